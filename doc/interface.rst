@@ -1,0 +1,323 @@
+Interface specification
+=======================
+
+The ray dispatch balancer ``rdb`` is seen through its ports, the packets on its command and return
+streams, and the registers that those packets reach. This document gives every rule that a user or a
+testbench needs at the ports. The architecture behind it is in the Crestline-RDB design
+specification.
+
+Cycle numbering is by rising edges of the port's clock. A transfer on a valid/ready port happens at
+an edge at which both are sampled high. Every output is driven from a register, and every input is
+registered before it is used.
+
+Clocks and resets
+-----------------
+
+=============  =====  =========================================================================
+Port           Dir    Function
+=============  =====  =========================================================================
+core_clk       in     core clock, 1.25 ns (800 MHz)
+fab_clk        in     fabric clock of the spill and fill port, 1.499 ns (667 MHz), asynchronous
+core_rst_n     in     core reset, active low, asynchronous at the port
+fab_rst_n      in     fabric reset, active low, asynchronous at the port
+test_mode      in     0 in the functional mode; 1 in scan shift and capture
+scan_en        in     scan shift enable
+scan_in[39:0]  in     scan chain inputs (chains 0 to 34 on core_clk, 35 to 39 on fab_clk)
+scan_out[39:0] out    scan chain outputs
+=============  =====  =========================================================================
+
+Each reset passes a two-flop synchronizer in its own clock domain and then resets every register of
+that domain synchronously. Assertion and release therefore both take effect two edges after the port
+changes. With ``test_mode`` high the reset ports act on the registers directly.
+
+Let edge 1 be the first rising edge of a domain's clock at which its reset port is sampled high after
+a reset.
+
+* Every ready output of the domain is low up to edge 3, and is first high in the cycle after edge 3
+  unless the port is held off for another reason. A transfer presented before then is held and is
+  taken at edge 4 at the earliest.
+* An input that cannot be held off (``launch_credit``, ``fab_req_credit``, ``fab_fill_valid``) is
+  counted when it is high in the cycle that ends at edge 3 or any later edge. A pulse in an earlier
+  cycle is ignored.
+* The reset must be held low for at least four edges of its own clock.
+
+A core reset alone clears all bins, the spill directory, the miss queue, the ray-generation queue,
+the raster queue, the configuration registers and the counters. Every compute-unit credit counter
+is zero after it. A wave whose beats were cut by the reset has no last beat, and the compute units,
+which share the core reset, discard it. Records in memory from earlier spills are abandoned.
+
+A fabric reset alone abandons every spill and fill in flight and invalidates the whole spill
+directory, because the block cannot know which writes reached memory. The memory endpoint's port
+logic must share the fabric reset (see Integration requirements). Each record held in the directory,
+and each spilled record that a bin was still waiting to have filled, is added to ``LOST_RECORDS``.
+A bin that was waiting for a fill stops waiting and launches the entries written by its own hits,
+with the lanes of the lost entries masked. Until the fabric side is out of reset, a victim launches
+as a partial wave instead of spilling.
+
+While either domain is in reset both asynchronous FIFOs between the domains are held empty on both
+sides. The fabric side keeps, outside the core reset, the number of fill beats it has requested and
+not received. After a core reset it discards exactly that many beats, returns their fill credits,
+and sends no request until the number is zero and the core side is out of reset.
+
+Traversal result ports
+----------------------
+
+Two identical ports, ``trv0_`` and ``trv1_``, take the traversal unit's results.
+
+============  ====  ====================================================================
+Signal        Dir   Function
+============  ====  ====================================================================
+valid         in    a result is offered
+ready         out   the block takes the result at an edge with valid high
+record[63:0]  in    hit or miss record, carried to the launch port unchanged
+group[11:0]   in    hit-group index
+kind[1:0]     in    0 miss, 1 closest hit, 2 any hit, 3 intersection hit
+============  ====  ====================================================================
+
+Every kind other than 0 is a hit and is binned by ``group``. A miss goes to the miss queue and its
+``group`` is not kept. ``ready`` may fall in any cycle. It falls when a bank write queue that the
+port needs is full, when an allocation finds no free bin and no victim, when the miss queue is full,
+or when both ports carry a miss in one cycle (port 1 then loses one cycle).
+
+Order of hits. The hits of one group are taken in the order of their edges, and within one edge
+port 0 comes before port 1. The n-th hit of a group after it is allocated a bin (counting from 0)
+takes entry n of that bin, or entry c + n of a bin refilled with c spilled records.
+
+Same group on both ports in one cycle. Both hits join the same bin, port 0's at the lower entry. If
+the group has no open bin, the pair takes one new bin (entries 0 and 1). If port 0's hit takes the
+last entry of the bin, port 1's hit allocates a new bin alone and takes its entry 0.
+
+Launch port
+-----------
+
+=================  ====  ==========================================================================
+Signal             Dir   Function
+=================  ====  ==========================================================================
+launch_valid       out   a beat is on the port
+launch_beat[1:0]   out   beat number within the wave, from 0
+launch_last        out   last beat of the wave
+launch_class[1:0]  out   0 hit, 1 miss, 2 ray generation, 3 raster
+launch_cu[3:0]     out   compute unit that receives the wave (0 to 9)
+launch_group[11:0] out   hit group (hit and ray-generation waves), 0 otherwise
+launch_lanes[7:0]  out   lane j of this beat carries a record
+launch_data[511:0] out   lane j in bits 64j+63 to 64j
+launch_credit[9:0] in    one-cycle pulse on bit n returns one wave slot of compute unit n
+=================  ====  ==========================================================================
+
+The launch port has no ready. A wave is granted only when its compute unit has a free slot, and its
+beats then leave on consecutive cycles. Hit, miss and ray-generation waves have four beats. A raster
+wave has one beat. ``launch_cu``, ``launch_class`` and ``launch_group`` are constant over a wave.
+
+Hit waves. A bin holds E = 2048 / BINS entries (32 at 64 bins, 64 at 32 bins) and launches each 32
+entries as one wave. At 32 bins the bin's first half launches when it is full while the second half
+fills. Each bin has a rotation r from 0 to 7. Entry 32w + 8k + i of the bin (wave w, beat k) is in
+lane (i + r) mod 8 of beat k. Equivalently lane j of beat k carries entry 32w + 8k + ((j - r) mod 8).
+A new bin gets r from a three-bit counter that advances by one at every allocation, new or refill,
+and starts at 0 after a core reset. Two allocations in one cycle take r and r + 1, port 0's first.
+A refilled bin takes the rotation that its group had when it was spilled. A partial hit wave
+(flush, idle age, or a victim that cannot spill) carries entries 0 to c - 1 in the same lanes and
+masks the others.
+
+Miss waves. Misses are queued in their order of acceptance (port 0 first within a cycle). A miss
+wave carries the next 32 misses, miss 8k + j in lane j of beat k. A miss wave is partial only at a
+flush.
+
+Ray-generation waves. A descriptor of count n and base index b gives ceil(n / 32) waves. Lane j of
+beat k of wave w carries ray index b + 32w + 8k + j, as the record ``{20'd0, group, index}``. The last
+wave masks the lanes beyond n.
+
+Raster waves. Each raster descriptor is one wave of one beat with ``launch_lanes`` = 8'b0000_0011,
+the descriptor in ``launch_data[127:0]`` and zero above.
+
+Arbitration. The four classes are served by weighted round robin with the weights of the
+``WEIGHTS`` register. The arbiter keeps a current class p and the number g of grants it has given p
+in a row. At each grant, if p has a wave waiting and g is below p's weight, p is granted again.
+Otherwise the next class after p in the order hit, miss, ray generation, raster (and round to hit)
+that has a wave waiting becomes p and is granted. A weight of 0 counts as 1. A grant waits until the
+previous wave's last beat has been registered and some compute unit has a free slot.
+
+Compute-unit choice. Each compute unit n has a free-slot counter. It is zero after a core reset,
+takes the value written to ``SLOTS_n`` on the first write after reset, falls by one at each grant to
+unit n and rises by one for each pulse on ``launch_credit[n]``. A pulse and a grant to the same unit
+in one cycle leave the counter unchanged. The grant goes to the unit with the most free slots, the
+lowest index on a tie. A credit pulse sampled at edge t is counted from edge t + 2, so a grant at
+edge t + 2 or later sees it.
+
+Latency. When the last hit of a wave is taken at edge t, the wave's first beat is sampled on the port
+at edge t + 9 at the latest, provided that a compute unit has a free slot and no other wave is
+waiting or leaving.
+
+Throughput. With both traversal ports valid every cycle, hits from fewer groups than bins (so that
+nothing spills) and free slots, the block takes at least 1,990 hits and launches at least 62 hit waves
+per 1,000 cycles, against the ideal 2,000 and 62.5. This holds for groups in random order and for 32
+groups in strict rotation, whose bins all fill within the same 16 cycles. An order chosen so that many
+groups' next entries fall in one bank can fill that bank's write queue and drop ready for a few
+cycles. Bank reads for waves and spills take at most four of any eight consecutive cycles, so that
+bank writes are never held off for longer.
+
+Raster descriptor port
+----------------------
+
+===========  ====  ===========================================
+Signal       Dir   Function
+===========  ====  ===========================================
+raster_valid in    a raster descriptor is offered
+raster_desc  in    [127:0] descriptor, carried unchanged
+raster_ready out   the descriptor is taken at an edge with valid
+===========  ====  ===========================================
+
+The block queues two descriptors. Raster waves launch in their order of acceptance.
+
+Spill and fill port
+-------------------
+
+All ``fab_`` signals are on ``fab_clk``.
+
+====================  ====  ========================================================================
+Signal                Dir   Function
+====================  ====  ========================================================================
+fab_req_valid         out   a request word is sent (one per edge, no ready)
+fab_req_write         out   1 spill write, 0 fill read
+fab_req_addr[39:0]    out   byte address, 32-byte aligned
+fab_req_data[255:0]   out   spill data, 0 for a fill read
+fab_req_credit        in    one pulse returns one request-word credit
+fab_fill_valid        in    a fill beat is delivered (one per edge)
+fab_fill_data[255:0]  in    fill data
+fab_fill_credit       out   one pulse returns one fill-beat credit
+====================  ====  ========================================================================
+
+Requests. The block holds a request credit count that is zero after a fabric reset and rises by one
+for each ``fab_req_credit`` pulse. Each request word takes one credit. The endpoint gives its initial
+credits by pulses after the reset. Spill writes and fill reads are on one channel and are performed
+by memory in order, so a fill of a slot never overtakes that slot's spill.
+
+Fill beats. The endpoint may have at most four fill beats delivered and not yet credited. It starts
+with four credits after a fabric reset and gains one for each ``fab_fill_credit`` pulse.
+
+Spill images. Slot s (0 to 63) lies at ``SPILL_BASE`` + 256 s. A spill is eight write words at
+addresses ``SPILL_BASE`` + 256 s + 32 k for k = 0 to 7. Word k carries row k div 2 of the bin's four
+rows that hold the spilled wave, banks 4 (k mod 2) to 4 (k mod 2) + 3, bank i in bits 64 (i mod 4) + 63
+to 64 (i mod 4). A fill is one read word at the slot's address, answered by eight fill beats in the
+same order. The layout in memory is the block's own, and only the block reads it.
+
+Spill and refill order. A victim's image is written only after every write of its hits has reached
+the banks. A group's spill slot stops matching in the cycle in which its refill bin is allocated, so a
+later hit of that group that finds no open bin starts an empty bin. The slot is reused only after
+its fill read has entered the request channel. A bin waiting for its fill is never a victim. It
+launches only after all eight fill beats are written, and fill beats write only the entries below the
+spilled count.
+
+Command and return streams
+--------------------------
+
+============  ====  ======================================================
+Signal        Dir   Function
+============  ====  ======================================================
+cmd_valid     in    a command word is offered
+cmd_ready     out   the word is taken at an edge with valid high
+cmd_last      in    last word of a packet
+cmd_data      in    [63:0] command word
+rsp_valid     out   a response word is offered
+rsp_ready     in    the word is taken at an edge with valid high
+rsp_last      out   last word of a response
+rsp_data      out   [63:0] response word
+============  ====  ======================================================
+
+Packets are taken one at a time, and every packet gets one response, in packet order. The first word
+of a packet is its header, with the opcode in bits 63 to 56.
+
+==========  ======  ======  =====================================================  ==============
+Packet      Opcode  Words   Header fields and second word                          Response words
+==========  ======  ======  =====================================================  ==============
+WRITE       0x01    2       address [15:0]; second word is the data                1
+READ        0x02    1       address [15:0]                                         2
+READ_CLEAR  0x03    1       address [15:0]; a counter is cleared as it is read     2
+RAYGEN      0x04    2       group [43:32], count [15:0]; second word base [31:0]   1
+FLUSH       0x05    1       none                                                   1
+==========  ======  ======  =====================================================  ==============
+
+The first response word has the request's opcode with bit 7 set in bits 63 to 56, the status in bits
+55 to 48 and the request's address in bits 15 to 0. A READ or READ_CLEAR response has the data as its
+second word. Status 0 is done, 1 refused (a write-once register already written), 2 unknown address,
+3 malformed packet (unknown opcode, or ``cmd_last`` on the wrong word). A malformed packet's words are
+dropped up to ``cmd_last`` and its response has opcode 0xFF.
+
+A RAYGEN response is sent when the descriptor is queued. A descriptor with count 0 is answered and
+gives no wave. The ray-generation queue holds four descriptors, and ``cmd_ready`` stays low while it is
+full.
+
+Flush. A FLUSH takes a snapshot, in the cycle in which it is parsed, of the open bins, the spill slots
+in use, the miss-queue entries and the queued ray-generation descriptors. Each snapshot bin launches
+as a wave (partial if not full) and leaves the match, so a later hit of its group starts a new bin.
+Each snapshot slot is filled into a bin and launched. The snapshot misses launch in miss waves, which
+may also carry later misses in their remaining lanes. The FLUSH response is sent when all of the
+snapshot has launched, whatever other traffic arrives. No other packet is parsed until then. With
+free slots and a memory that answers a fill within 64 fabric cycles, the response comes within
+16 cycles for each snapshot wave and 128 cycles for each snapshot slot, counted from the edge at
+which the FLUSH is taken.
+
+Configuration write under traffic. A register write takes effect at the edge after the WRITE's last
+word is taken. A wave already granted keeps the weights and slots in force at its grant.
+
+Registers
+---------
+
+Addresses are byte addresses of 64-bit registers. Bits not listed read 0 and are ignored on a write.
+
+=========  ==================  ======  =======  ========================================================
+Address    Name                Access  Reset    Fields
+=========  ==================  ======  =======  ========================================================
+0x0000     ID                  RO      (fixed)  [15:0] 0x5244, [23:16] version 1, [31:24] BINS
+0x0008     WEIGHTS             RW      0x1111   [3:0] hit, [7:4] miss, [11:8] ray generation, [15:12] raster
+0x0010     WATERMARK           RW      BINS-8   [6:0] open bins at which the oldest partial bin spills
+0x0018     IDLE_AGE            RW      0        [15:0] cycles without a hit after which a partial bin launches; 0 off
+0x0020     SPILL_BASE          W1      0        [39:8] base address; [0] reads 1 once written
+0x0028     STATUS              RO      0        [6:0] open bins, [14:8] free bins, [22:16] slots in use,
+                                                [31:24] miss-queue level, [32] fabric side ready, [33] flush pending
+0x0030     LOST_RECORDS        RC      0        [31:0] records lost to fabric resets
+0x0040+8n  SLOTS_n (n = 0-9)   W1      0        [7:0] slot count; [15:8] free slots now; [16] written
+0x0100+    counters            RC      0        [31:0], see below
+=========  ==================  ======  =======  ========================================================
+
+W1 registers take their first write after a core reset and refuse later ones with status 1. Spilling
+is off until ``SPILL_BASE`` is written, so a victim launches as a partial wave until then. No wave
+goes to unit n until ``SLOTS_n`` is written. RC registers are read by READ and read and cleared by
+READ_CLEAR.
+
+Counters
+--------
+
+Following the per-port scheme of *Verification and Performance Evaluation Methodologies for
+Open-Source SoCs on FPGA Proof-of-Concept Platforms*, section 5.2, each queue q has three saturating
+32-bit counters at 0x0100 + 0x20 q: request at +0x00, stall at +0x08 and grant at +0x10. Request
+counts the cycles with a request, stall those with a request and no grant, grant those with both.
+
+=====  ===================  ======================================  ===========================
+q      Queue                Request                                 Grant
+=====  ===================  ======================================  ===========================
+0      traversal port 0     trv0_valid                              trv0_valid and trv0_ready
+1      traversal port 1     trv1_valid                              trv1_valid and trv1_ready
+2      raster input         raster_valid                            raster_valid and raster_ready
+3      command input        cmd_valid                               cmd_valid and cmd_ready
+4      hit class            a hit wave waits for the arbiter        the arbiter grants it
+5      miss class           a miss wave waits                       granted
+6      ray generation       a ray-generation wave waits             granted
+7      raster class         a raster wave waits                     granted
+8      spill request        a request word waits to enter the FIFO  the word enters
+9      fill                 a fill beat waits in the core side      the beat is written
+=====  ===================  ======================================  ===========================
+
+A counter read while it counts. For the port queues (0 to 3), a READ or READ_CLEAR whose header is
+taken at edge a returns the events sampled at edges up to and including a. After a READ_CLEAR the
+counter holds the events sampled after edge a. The internal queues (4 to 9) follow the same rule
+against the internal edge at which the read is made, which lies between a and a + 4.
+
+Integration requirements
+------------------------
+
+* The compute units' slot logic shares the core reset, and a unit discards a wave that has no last
+  beat.
+* ``fab_rst_n`` also resets the memory endpoint's port logic. It cancels the endpoint's outstanding
+  reads and restores both credit pools (four fill credits at the endpoint, and request credits given
+  again by ``fab_req_credit`` pulses) before either side sends.
+* Software writes ``SLOTS_0`` to ``SLOTS_9`` and ``SPILL_BASE`` after each core reset.

@@ -1,0 +1,677 @@
+Crestline-RDB design specification
+==================================
+
+The ray dispatch balancer ``rdb`` sits beside the ray traversal unit of one shader engine. It takes
+deferred hits and misses from two traversal result ports, sorts the hits into bins by hit-group
+index, and launches each full bin to the compute units as a wave of 32 rays. Miss waves,
+ray-generation waves and raster waves share the same launch port under a weighted arbiter that
+spends the wave slots of ten compute units. Bins that cannot stay on chip are spilled to memory over
+a credit-based port on the fabric clock and filled back when their hit group returns. The block is
+built for 800 MHz on ASAP7 with the yield-approved cell list, as one flat level of about 50,000
+placed cells and nine SRAM macros.
+
+Everything that is seen at the ports, the packets of the command and return streams, and the
+registers with their reset values are given in the Interface specification. This document gives the
+architecture behind them, the floorplan, clocking and test, and the budgets from which the main
+sizes follow.
+
+==============================  ==========================================================
+Item                            Value
+==============================  ==========================================================
+Top module and sign-off level   ``rdb``, one flat level
+Clocks                          ``core_clk`` 1.25 ns, ``fab_clk`` 1.499 ns, asynchronous
+Resets                          ``core_rst_n``, ``fab_rst_n``, active low
+Modes                           ``func``, and ``shift`` with both clocks at 10 ns
+Sizing parameter                ``BINS``, from 32 to 64, planned at 64
+==============================  ==========================================================
+
+No partition is hardened. At about 50,000 cells a flat run is practical, while a hierarchy would add
+abstracts, a shared IR-drop budget and a flat timing script. The project's flat-timing script
+therefore has no levels to join.
+
+Units
+-----
+
+====================  ==========================================  ===================================================
+Unit                  Module                                      Contents
+====================  ==========================================  ===================================================
+Ingress (two)         ``rdb_ingress``                             port register, two-entry skid, group copies,
+                                                                  hit or miss steering, counter taps
+Binner                ``rdb_binner``                              tags, counts, rotations and states of the bins,
+                                                                  match and count loop, pending allocations,
+                                                                  free list, age order, victim select
+Bank scheduler        ``rdb_bank_sched``                          2-to-8 write crossbar, per-bank write queues,
+                                                                  bank arbitration, writes in flight per bin
+Bin banks (eight)     ``rdb_bank_ram``                            wrapper of one ``fakeram_256x64``
+Miss queue            ``rdb_miss_queue``, ``rdb_miss_ram``        FIFO control around one ``fakeregfile_128x64``,
+                                                                  miss wave staging
+Wave former           ``rdb_wave_former``                         hit wave reads, beat sequencing
+Dispatch              ``rdb_dispatch``                            weighted arbiter, ten credit counters,
+                                                                  compute-unit choice, launch register
+Raster ingress        ``rdb_raster_in``                           descriptor register and two-entry queue
+Spill engine          ``rdb_spill``                               spill directory, spill and fill sequencing,
+                                                                  watermark
+Fabric bridge         ``rdb_fab_bridge``                          ``fab_clk`` logic, spill and fill FIFOs, credit
+                                                                  counts, outstanding fill beats, reset handshake
+Command               ``rdb_command``                             packet parser, configuration registers,
+                                                                  ray-generation queue and wave expansion,
+                                                                  flush, responses
+Counters              ``rdb_counters``                            request, stall and grant counters
+Primitives            ``rdb_clock_gate``, ``rdb_sync``,           wrappers of the ICG, the synchronizers and the
+                      ``rdb_reset_sync``, ``rdb_async_fifo``      asynchronous FIFO
+====================  ==========================================  ===================================================
+
+Function
+--------
+
+Ingress
+~~~~~~~
+
+Each traversal port has its own ingress unit with a port register and a two-entry skid, so that
+``ready`` can be driven from a register and still lose no result when it falls. A result of kind 0
+is a miss and goes to the miss queue. Every other kind is a hit and goes to the binner. The hit's
+group is held in four copies per port, and each copy feeds the compare of 16 bins, which keeps the
+fanout of one register to 16. The ingress also holds the request and grant taps of its port's
+counters.
+
+The miss queue takes one miss a cycle. When both ports carry a miss in one cycle, port 1's miss
+waits in its skid and port 1 loses one cycle of ``ready``.
+
+Binning
+~~~~~~~
+
+There are ``BINS`` bins, each tagged with a 12-bit hit-group index. A hit is registered at its port
+at edge t. In the cycle that ends at edge t + 1 (the match cycle), both hits are compared with the
+tags of the open bins and with the allocations requested at edge t, and each matching bin's count
+advances by the number of hits that joined it (0, 1 or 2). This compare and count update is the one
+loop that must close in a single cycle, so that back-to-back hits to one bin never stall. It is
+kept local to each bin: one 12-bit compare per port, a small adder and the bin's own registers.
+
+The two hits' groups are also compared with each other in the match cycle.
+
+* Same group, room for both in the matched bin: port 0 takes the lower entry and port 1 the next.
+* Same group, port 0 takes the last entry: the bin closes and port 1's hit allocates a bin alone.
+* Same group, no open bin: the pair takes a single allocation, port 0 at entry 0 and port 1 at
+  entry 1.
+* Different groups: each hit is handled alone.
+
+A hit that matches nothing, or whose bin has no entry left, requests an allocation. The allocation
+stage takes a bin from the free list (at most two in a cycle), gives it a rotation and writes its
+tag. Until the tag is written, the pending allocation is compared like a tag, so a following hit of
+the same group joins it without a stall. A group matches either its pending allocation or its tag,
+never both. The spill directory is compared with both hits in the match cycle as well, beside the
+tags but outside the count loop, so that the allocation knows whether it is a refill and with which
+count and rotation.
+
+A new bin's rotation r comes from a 3-bit counter that advances at every allocation, new or refill,
+and is 0 after a core reset. Two allocations in one cycle take r and r + 1, port 0's first. A
+refilled bin takes the rotation that its group had when it was spilled.
+
+Bin storage
+~~~~~~~~~~~
+
+The eight banks hold 8 x 256 = 2,048 records, so a bin holds E = 2048 / ``BINS`` entries: 32 at 64
+bins and 64 at 32 bins. Entry e of bin b is stored in bank (e + r) mod 8 at row b x E / 8 + e div 8.
+One row of all eight banks is therefore one beat of eight rays, and the lane of an entry is the
+number of its bank. The lane order at the launch port follows from this mapping (Interface
+specification, section "Launch port"). Because the rotation advances at every allocation, the first
+entries of bins allocated together fall in different banks.
+
+Every bank does one access a cycle. A wave read and a spill read each take all eight banks for one
+row per cycle. Bank reads for waves and spills take at most four of any eight consecutive cycles,
+so that bank writes are never starved. Hit writes and fill writes wait in per-bank write queues of
+four entries. An ingress lowers ``ready`` only when a queue that its hit needs is full. Every bank write has its own write enable, so a row can be written in part.
+
+A bin is handed to the wave former only when it is full and none of its writes is still queued. It
+returns to the free list only after its wave read or spill read has finished.
+
+Miss queue
+~~~~~~~~~~
+
+Misses are written into the 128-entry register file in their order of acceptance, one a cycle. A
+miss wave is staged from the queue into a buffer of 32 records before it asks the arbiter for a
+slot, so that its four beats leave on consecutive cycles like a hit wave's. The buffer frees beat by
+beat, so staging of the next wave overlaps the current wave's launch and the miss path sustains one
+miss a cycle.
+
+Waves
+~~~~~
+
+At 64 bins a full bin closes, leaves the match and waits in the ready list, and the group's next hit
+allocates a new bin. At 32 bins a bin holds two waves. Its first half enters the ready list when it
+is full and the bin stays open while the second half fills. The bin closes when its second half is
+full.
+
+The wave former reads the four rows of a hit wave on four consecutive cycles, straight into the
+launch register of the dispatch unit. Ray-generation descriptors from the command stream expand into
+waves of 32 ray indices. A raster descriptor is one wave of one beat. The lane contents of every
+class are stated in the Interface specification, section "Launch port".
+
+Dispatch
+~~~~~~~~
+
+The four classes (hit, miss, ray generation, raster) are served by weighted round robin with 4-bit
+weights from configuration. A grant needs one free slot at some compute unit, and the unit with the
+most free slots wins, the lowest index on a tie. Since the slot is taken before the first beat, a
+launch is never held off. The arbitration order, the credit counters and the timing of a credit pulse are stated in the
+Interface specification, section "Launch port".
+
+Spill and fill
+~~~~~~~~~~~~~~
+
+When the open bins reach the watermark, or an allocation finds no free bin, a victim is chosen. The
+victim is the oldest partial bin that has no wave in the ready list and is not waiting for a fill.
+A bin waiting for its fill is never a victim. If no other bin qualifies, the allocation waits and
+the ingress lowers ``ready`` until a bin frees.
+
+The victim leaves the match at the edge at which it is chosen, and from that edge its group is found
+in the spill directory, so that a later hit of the group refills it rather than opening a second
+bin. Its read starts only when none of its writes is still queued, so the count recorded is the
+count stored. Only the open part of the bin is spilled: at most 32 entries, which at 32 bins is the
+open half. A row is read from the banks whenever two words of the four-word spill FIFO are free, so
+no bin image is buffered whole. The eight words leave on the request channel, and group, count and
+rotation stay in the directory slot. The 64 slots lie in memory from ``SPILL_BASE``, and the word
+layout of a slot is given in the Interface specification, section "Spill and fill port".
+
+A group relaunches when traversal returns a hit for it again. The hit misses the tags and hits the
+directory. A bin is allocated with the spilled rotation and count c, and a fill read is sent. The
+fill read of a slot enters the request channel only after the slot's own spill words, and memory
+performs the channel in order. New hits take entries c and up. Fill beats write only the entries
+below c, in the lanes they had before the spill. The refilled bin may enter the ready list only after
+all eight fill beats have been written, and while it waits it is never a victim.
+
+The directory slot stops matching in the cycle in which its refill bin is allocated. A later hit of
+the group then joins the refill bin, or starts an empty bin if the refill bin has closed. The slot
+is reused only after its fill read has entered the request channel.
+
+A victim launches as a partial wave instead of spilling when no directory slot is free, when the
+fabric side is in reset, or while ``SPILL_BASE`` has not been written since the last core reset. In
+each case binning keeps making progress.
+
+Command stream
+~~~~~~~~~~~~~~
+
+In-band packets on the 64-bit command stream carry register writes, register and counter reads,
+ray-generation descriptors and a flush, and each packet gets one response on the return stream. The
+packet formats, status codes and registers are in the Interface specification, sections "Command and
+return streams" and "Registers".
+
+The slot counts ``SLOTS_0`` to ``SLOTS_9`` and ``SPILL_BASE`` are written once after each core
+reset. Each credit counter is zero after a core reset and is loaded by the first write of its slot
+count. Later writes of a slot count are refused until the next core reset, and no wave goes to a
+unit whose slot count has not been written. Spilling stays off until ``SPILL_BASE`` is written.
+
+A flush takes a snapshot, in the cycle in which it is parsed, of the open bins, the spill slots in
+use, the miss-queue entries and the queued ray-generation descriptors. It launches each of them as a
+wave, filling spilled groups first, and answers when all of the snapshot has launched, whatever
+traffic arrives meanwhile. An idle age, when configured, launches a partial bin that has seen no hit
+for that number of cycles.
+
+Counters
+~~~~~~~~
+
+The event counters follow the per-port scheme of *Verification and Performance Evaluation
+Methodologies for Open-Source SoCs on FPGA Proof-of-Concept Platforms*, section 5.2. Each queue has
+a request counter (request asserted), a stall counter (request without grant) and a grant counter
+(request and grant). The queues are the two traversal ports, the raster and command inputs, the four
+classes at the arbiter, the spill request channel and the fill channel. Each counter is 32 bits and
+saturates. The request and grant taps sit in each queue's own unit and are registered once on their
+way to ``rdb_counters``. The spill request and fill queues are counted on the core side of their
+FIFOs, so every counter runs on ``core_clk`` and none crosses a clock domain. Addresses and the
+cycle at which a read samples a counter are given in the Interface specification, section
+"Counters".
+
+Resets of one domain
+~~~~~~~~~~~~~~~~~~~~
+
+Each reset port is asynchronous at the boundary. It passes a two-flop reset synchronizer in its own
+domain and then resets every register of that domain synchronously. With ``test_mode`` high the
+reset port acts on the registers directly, so that the tester controls it. Each domain sees the
+other domain's reset through a synchronizer. No port accepts a transfer while the logic behind it is
+in reset. The cycle at which each ready rises, and the first cycle at which an input that cannot be
+held off is counted, are stated in the Interface specification, section "Clocks and resets".
+
+A core reset alone clears the bins, the spill directory, the miss queue, the ray-generation and
+raster queues, the configuration registers and the counters, and leaves every credit counter at
+zero. The compute units' slot logic shares the core reset, so a wave cut between beats is discarded
+by its unit and no credit is lost or counted twice. Records in memory from earlier spills are
+abandoned. The fabric side keeps, outside the core reset, the number of fill beats it has requested
+and not received. After a core reset it discards exactly that many, returns their fill credits, and
+sends no request until the number is zero and the core side is out of reset.
+
+A fabric reset alone abandons every spill and fill in flight and invalidates the whole spill
+directory, because the block cannot know which spill writes reached memory. Every record held in
+the directory, and every spilled record that a bin was still waiting for, is added to
+``LOST_RECORDS``. A bin that was waiting for a fill stops waiting and launches the entries written by
+its own hits, with the lost lanes masked. Until the fabric side is out of reset, victims launch as
+partial waves. The memory endpoint's port logic shares the fabric reset, which cancels its
+outstanding reads, so no fill beat of a read sent before the reset can arrive after it.
+
+While either domain is in reset, both asynchronous FIFOs are held empty on both sides.
+
+Pipeline and latency
+--------------------
+
+The last hit of a wave is taken at edge t. Without contention, the stages register at the following
+edges.
+
+=======  ====================  ============================================================================
+Edge     Stage                 Registered at this edge
+=======  ====================  ============================================================================
+t        ingress               record, group and kind in the port register and the group copies
+t + 1    match                 the bin's count, the hit's entry, and the write or allocation request
+t + 2    allocation or write   the write in its bank's queue, through the crossbar (an allocation writes
+                               the new bin's tag and rotation at this edge)
+t + 3    bank write            the record written into the bank, and the bin's writes in flight less one
+t + 4    ready list            the full bin, now with no write queued, in the ready list
+t + 5    grant                 the arbiter's grant, the compute unit, the slot taken, row 0's address
+t + 6    SRAM read             row 0 read by all eight banks
+t + 7    launch register       beat 0 in the launch register, driving the port
+t + 8    port                  beat 0 sampled by the compute unit
+=======  ====================  ============================================================================
+
+The Interface specification allows the first beat at edge t + 9. The design point is edge t + 8, so
+one of the nine cycles is margin, which the RTL may spend on one extra register stage where timing
+closure needs it. Beats 1 to 3 follow on the next three edges. A following four-beat wave can be
+granted at the earliest at the edge after the last beat is registered, so the launch port carries at
+most one four-beat wave every six cycles. A hit written into a bin that is not yet full has no
+latency bound. Its wave leaves within this budget of the hit that fills the bin.
+
+The match stage is the single-cycle loop described under "Binning". Allocation, victim select and
+the directory update trail it by a cycle. The allocation or write stage carries the write across the
+crossbar from the binner at the notch corner to the write queues in the bank channels, so that each
+bank write starts from a register beside its bank.
+
+Memories
+--------
+
+=================  ======================  =====  ===============  =============================================
+Use                Macro                   Count  Size (um)        Notes
+=================  ======================  =====  ===============  =============================================
+Bin banks          ``fakeram_256x64``      8      16.72 x 42.00    single port, 139 signal pins on one long edge
+                                                                   in M4, obstructs M1 to M4
+Miss queue         ``fakeregfile_128x64``  1      8.36 x 33.60     1R1W, ``rclk`` and ``wclk`` both on
+                                                                   ``core_clk``, write mask tied high
+=================  ======================  =====  ===============  =============================================
+
+The bank is 702.2 um2 and the register file 280.9 um2, 5,898.8 um2 together. Both macros have a
+typical Liberty view alone (0.7 V, 25 C). Timing derates their arcs by 10% at every corner, and every
+figure that rests on them is an estimate: the read path, the SRAM input checks, the macro power and
+the static drop that follows from it. The bank's typical clock-to-output is 218 ps and its setup and
+hold on every input are 50 ps. No bank has a bit mask, so the per-bank write enable is the only
+write granularity, one 64-bit entry.
+
+The register file's shipped behavioural model has the pins of a single-port RAM, while its LEF and
+Liberty have separate read and write ports, so the project writes its own model with the LEF's pins.
+The bank's shipped model ORs each write into the stored word, and simulation uses a model that
+replaces the word. Neither macro has a GDS, so both are black boxes in DRC and LVS, where their pins
+are compared and spacing and shorts to their metal are checked.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is an L. Its bounding box is W by H with W = 1.4 H, and a notch of 0.4 W by 0.45 H is
+cut from the northeast corner for the traversal unit, so the L holds 1 - 0.4 x 0.45 = 0.82 of the
+box. The west arm is 0.6 W wide and H tall, and the south arm is 0.4 W wide and 0.55 H tall. The
+starting utilization is 53%, counted as standard cells and macros over the L-shaped core.
+
+The standard cells and macros of the budget below take 14,873 um2. At 53% the core is
+14,873 / 0.53 = 28,062 um2 and the box 28,062 / 0.82 = 34,222 um2. With W = 1.4 H this gives
+H = sqrt(34,222 / 1.4) = 156 um and W = 219 um, a west arm of 131 by 156 um, a south arm of 88 by
+86 um and a notch of 88 by 70 um. The floorplan script computes the outline from the synthesized
+area and these ratios, so the first synthesis sets the real figure.
+
+Placement
+~~~~~~~~~
+
+The binner and both ingress units sit at the notch's inside corner, where both traversal ports enter.
+The eight banks stand in the west arm in two rows of four. Each row is two facing pairs placed back
+to back. In a facing pair one bank is mirrored so that the pin edges of both face one vertical
+channel of their own, which holds the two banks' interface registers and their hold buffers. A row's
+four banks take 4 x 16.72 = 67 um of the west arm's 131 um, which leaves 64 um across the row for the
+two channels, the gap between the pairs and the launch register along the west edge. The two rows
+take 84 um of the arm's 156 um height, and the rest holds the fabric strip along the north edge, the
+write bus between the rows and the raster, command and return logic in the south.
+
+::
+
+    y=156 +----------------------------------------+
+          | fab_ pins, fabric bridge (north strip) |             notch 88 x 70 um
+          |  [B>|<B][B>|<B]        trv1 ingress    |<- trv1_     (traversal unit)
+          |                                        |
+          | launch    write bus  <-  binner        +------------------------------+ y=86
+          | register                               trv0 ingress          ^ trv0_  |
+          |  [B>|<B][B>|<B]        miss queue      command, counters              |
+          | raster ingress, command and return streams                            |
+      y=0 +-----------------------------------------------------------------------+
+         x=0   launch_ on the west edge          x=131                           x=219
+
+          [B>|<B] is a facing pair: two banks with their pins toward one channel
+
+Write data runs west from the binner along the channel between the rows. The macros block M1 to
+M4 and M5 runs vertically, so read data crosses the banks westward on M6 to the launch register and
+reaches the spill FIFO to the north on M5 and M7. The miss queue sits in the south arm beside the
+binner with its pins facing it. The fabric domain is confined to a strip along the north edge of the
+west arm. Its 1,700 flip-flops and about 2,400 other cells take about 850 um2, so at 53% the strip
+is about 12 um deep across the arm's 131 um.
+
+Each channel keeps room for about five hold buffers on every macro input and carries soft placement
+blockages at its mouths. Rows beside the macros keep their tap cells within 30 um of every cell. The
+bank arrangement is judged at global route on the congestion map and changed if the channel at the
+inside corner overflows.
+
+Pins
+~~~~
+
+==================================  ===========  ======================================  =====  ==============
+Edge                                Length (um)  Interfaces                              Pins   um per pin
+==================================  ===========  ======================================  =====  ==============
+Notch, south side (y = 0.55 H)      88           ``trv0_``                               80     1.10
+Notch, west side (x = 0.6 W)        70           ``trv1_``                               80     0.88
+West                                156          ``launch_`` and ``launch_credit``       552    0.28
+South                               219          ``raster_``, ``cmd_``, ``rsp_``,        348    0.63
+                                                 scan and test, ``core_clk``,
+                                                 ``core_rst_n``
+North, west arm only                131          ``fab_``, ``fab_clk``, ``fab_rst_n``    559    0.23
+==================================  ===========  ======================================  =====  ==============
+
+The launch port has 542 outputs and ten credit inputs. The spill and fill port has 557 signals. At
+the 48 nm pitch of M4 and M5 the two dense edges leave about six tracks per pin on the west edge
+and five on the north edge, and the north edge can also use M7. The east edge of the south arm
+carries no pins.
+
+Routing layers and power
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Signals route on M1 to M7. M8 and M9 carry power alone. The supplies are VDD and VSS. Rails are on
+M1 and M2, the standard-cell grid has M5 and M6 straps, the block grid has M7, M8 and M9, and each
+macro's M4 stripes are joined by M5 straps in a macro grid. The M9 straps are the block's supply
+pins, where IR analysis feeds the grid.
+
+Static drop stays within 3% of each rail, 0.03 x 0.7 V = 21 mV on VDD and on VSS. The block is one
+level, so the whole 21 mV belongs to its own grid. IR analysis adds 4.0 mW for each bank and 2.5 mW
+for the miss queue, 8 x 4.0 + 2.5 = 34.5 mW or 49 mA at 0.7 V, to the standard cells' power from the
+workload's activity. The sign-off power and drop runs report the totals.
+
+Clocking
+--------
+
+Clocks and modes
+~~~~~~~~~~~~~~~~
+
+==========  ===========  ============  =================  ================  ==========================
+Clock       Period func  Period shift  Setup uncertainty  Hold uncertainty  Domain
+==========  ===========  ============  =================  ================  ==========================
+core_clk    1.25 ns      10 ns         35 ps              8 ps              all but the fabric strip
+fab_clk     1.499 ns     10 ns         45 ps              8 ps              spill and fill port
+==========  ===========  ============  =================  ================  ==========================
+
+Setup is checked at SS (0.63 V, 100 C) and hold at SS and FF (0.77 V, 0 C), with 5% OCV derates early
+and late on cells and nets and 10% on the two macros, which have a typical view alone. In ``shift``
+``test_mode`` and ``scan_en`` are high, both clocks run at 10 ns and every port has 4 ns of input
+and output delay.
+
+The two clocks are asynchronous. The only paths between them are the Gray pointers of the two
+asynchronous FIFOs, the reset state of each domain seen by the other, and the FIFO words, which are
+read only under a synchronized pointer. Each pointer and reset-state signal enters a two-flop
+synchronizer (``rdb_sync``). Every such path is bounded by ``set_max_delay -ignore_clock_latency``
+of 1.25 ns, the shorter period, with ``set_false_path -hold``. The bound keeps the bits of a Gray
+pointer within one cycle of each other at the receiver. No clock groups are declared, because they
+would remove the bound. The reset ports are asynchronous inputs into their reset synchronizers and
+carry the same kind of bound.
+
+Port budgets
+~~~~~~~~~~~~
+
+Port delays count from the mean clock arrival at the port registers, so the insertion delay of the
+tree is charged to neither side.
+
+================================  =====  =========  ==========  ============================================
+Ports                             Clock  Delay      Inside      Reason
+================================  =====  =========  ==========  ============================================
+``trv0_``, ``trv1_`` in and out   core   500 ps     715 ps      the traversal unit abuts at the notch
+``launch_``, ``launch_credit``    core   625 ps     590 ps      the compute units are across the shader array
+``raster_``, ``cmd_``, ``rsp_``   core   560 ps     655 ps      the shader engine's budget for these streams
+``fab_`` in and out               fab    825 ps     629 ps      the fabric's share of its own period, up to
+                                                                the memory endpoint
+scan and ``test_mode``            both   4 ns       (shift)     scan shift at 100 MHz
+================================  =====  =========  ==========  ============================================
+
+The inside column is the period less the outside delay and the setup uncertainty
+(1,250 - 625 - 35 = 590 ps for the launch port). Every output is driven from a register and every
+input is registered at its own port unit, so no path runs from one port to another. Every port is
+driven by ``BUFx2_ASAP7_75t_R`` and loads 5 fF in the SDC.
+
+Every port register sits within 30 um of its pins. The path inside is then one buffer and a short
+wire, so the budget does not depend on placement, and the port registers sit on a few neighboring
+leaves of the tree, which keeps their clock arrivals within the sign-off bound on port-register
+skew. The minimum delays are 0, so hold at an input register compares the pin-to-register delay with
+that skew, and the hold repair at these registers is counted in the repair allowance of the budget.
+
+Clock trees
+~~~~~~~~~~~
+
+The core clock enters on the south edge below the center of the west arm, where the tree's root
+sits. The west arm holds the banks, their interface registers, the launch register and most of the
+other registers, so the root is central to the sinks. The SRAM clock pins are hung on the register
+tree and not on a separate macro tree, so that the banks and the registers that feed and capture
+them see the same kind of latency and their skew is that of neighboring leaves. The fabric clock
+enters on the north edge, and its tree stays in the fabric strip. Clock buffers and clock gates are
+LVT. Clock gates are ``ICGx*`` cells, instantiated through ``rdb_clock_gate`` or inferred, on every
+register group held by an enable.
+
+Cell list and thresholds
+------------------------
+
+A build-time script derives the approved libraries from the installed kit. It removes every cell
+with a fractional drive in its name (``xp33``, ``xp5``, ``xp67``, ``x1p5`` and the like), every AOI
+and OAI cell with more than four inputs, and every SLVT flip-flop, latch and clock gate. Tap, filler
+and decap cells have no drive and stay. Everything else is unchanged, so the kit's DRC and LVS decks
+still apply. Synthesis and every later stage read only the approved libraries, and a project script
+counts the instances outside the list and the SLVT share in the synthesized, post-CTS, routed and ECO
+netlists.
+
+Flip-flops and clock-tree cells are LVT. Logic is LVT and RVT, and SLVT is used by timing repair
+alone, with at most 28% of instances, about 14,400 of the 51,600 estimated below. The approved list
+has no delay cells, since the ``HB`` cells have fractional drives, so hold repair uses the smallest
+buffers.
+
+Test
+----
+
+The design has full scan with muxed-D flip-flops (``SDFHx*``). These have a QN output alone, so every
+stage of a chain inverts and the scan shift simulation expects each chain's output in its own
+parity. Flip-flops are swapped to their scan versions by an odb script after floorplan and stitched
+by location after global placement.
+
+There are 40 chains. Chains 0 to 34 are on ``core_clk`` and chains 35 to 39 on ``fab_clk``, no chain
+mixes clocks, and none is longer than 400 flip-flops. The budget's 12,970 core flip-flops give 371
+per chain and its 1,700 fabric flip-flops 340 per chain. The limit allows 14,000 core and 2,000
+fabric flip-flops, 8% and 18% above the budget. At 100 MHz a chain of 400 loads in 4 us.
+
+Clock gates have their SE pin on ``scan_en``, so every gated clock runs during shift. In ``shift``
+and capture ``test_mode`` selects each reset port directly, bypassing the reset synchronizers, so
+that the tester controls the resets. The two macros are not scanned. A scan shift simulation runs
+through every chain, and a short four-state simulation checks that no control output is unknown
+after reset.
+
+Budgets
+-------
+
+Flip-flops and cells
+~~~~~~~~~~~~~~~~~~~~
+
+=================================  ==========  =======  ===========================================================
+Unit                               Flip-flops  Cells    Main flip-flops
+=================================  ==========  =======  ===========================================================
+Ingress (two)                      570         1,300    per port a 79-bit register and a two-entry skid (237) and
+                                                        four 12-bit group copies (48)
+Binner                             2,300       9,000    64 bins of tag (12), count (7), rotation (3) and state (3),
+                                                        1,600, with the free list, age order and pending allocations
+Bank scheduler                     2,500       7,000    eight write queues of four 72-bit entries (record and
+                                                        row), 2,304, and writes in flight, 64 x 3
+Wave former with miss staging      2,400       5,500    miss staging buffer, 32 x 64 = 2,048, beat sequencing and
+                                                        ray-generation expansion
+Dispatch and raster ingress        1,000       3,600    launch register (542), raster register and queue
+                                                        (3 x 128), ten 8-bit credit counters
+Spill engine                       1,600       5,000    64 directory slots of group (12), count (6), rotation (3)
+                                                        and valid, 1,408, and sequencing
+Fabric bridge                      2,700       6,500    spill FIFO 4 x 256 (core side), fill FIFO 4 x 256, the
+                                                        fabric port registers (557), counts and pointers
+Command and counters               1,600       7,000    30 counters of 32 bits (960), ray-generation queue
+                                                        (4 descriptors), configuration, parser
+Total before scan, tree, repair    14,670      44,900
+=================================  ==========  =======  ===========================================================
+
+Clock tree, hold buffers and repair are expected to add 15% to the cell count,
+44,900 x 1.15 = 51,600 placed cells. About 1,700 flip-flops are in the fabric domain: the fill FIFO
+(1,024), the port registers (557) and the credit counts, pointers and synchronizers. The other
+12,970 are on ``core_clk``.
+
+The sign-off cell setting is 100,000, twice the estimate, as a ceiling against a runaway synthesis,
+because synthesis settings alone move the count by about half. The size target is the placed count
+against the estimate of about 50,000. Every run reports the placed count, and ``BINS`` is set from
+the first synthesis to come nearest the estimate. The first synthesis also reports flip-flops by unit
+and by domain against the table above.
+
+Area and outline
+~~~~~~~~~~~~~~~~
+
+=======================================================  ===========
+Item                                                     Area (um2)
+=======================================================  ===========
+Scan flip-flops, 14,670 x 0.36                           5,281
+Other cells, (51,600 - 14,670) x 0.10                    3,693
+Bin banks, 8 x 16.72 x 42.00                             5,618
+Miss queue, 8.36 x 33.60                                 281
+Total                                                    14,873
+Core at 53%                                              28,062
+Bounding box at 0.82                                     34,222
+=======================================================  ===========
+
+The flip-flop area is that of ``SDFHx1`` (0.36 um2). The outline that follows from the total is
+derived under "Outline". Placed cell area and utilization come from the placement run.
+
+Match loop
+~~~~~~~~~~
+
+The match and count loop has 600 ps of the 1,250 ps period at SS, with OCV and uncertainty counted
+as follows.
+
+=============================================================================  ======
+Item                                                                           ps
+=============================================================================  ======
+Period                                                                         1,250
+Setup uncertainty                                                              35
+Clock to QN of an ``SDFHx1`` at SS (78 to 94 ps at 40 ps clock slew), with 5%  95
+Setup of the capturing flip-flop at SS, with 5%                                25
+Compare, pair resolution, count adder and next-state select, with 5%           600
+Left for wire after placement and skew between the group copies and the bins   495
+=============================================================================  ======
+
+The loop's logic is held to less than half the period because the approved list has lost its
+fastest complex gates and the SLVT sequentials, so repair has fewer cells to work with on this path. The placed timing report
+gives the real slack.
+
+SRAM read path
+~~~~~~~~~~~~~~
+
+A bank read reaches the launch register in one cycle.
+
+=============================================================================  ======
+Item                                                                           ps
+=============================================================================  ======
+Period                                                                         1,250
+Setup uncertainty                                                              35
+Bank clock to output, 218 ps typical with the 10% derate                       240
+Wire and class select from the bank to the launch register                     150
+Setup of the launch register, with 5%                                          25
+Left                                                                           800
+=============================================================================  ======
+
+The figures rest on the typical-only view and are estimates. The SRAM clock pins are on the register
+tree, so the clock skew between the bank and the launch register is that of neighboring leaves.
+On the input side, the write queue's registers sit in the bank's channel and the bank's 50 ps setup
+becomes 55 ps with the derate. The same 55 ps of hold at the fast corner is what the channel's hold
+buffers are for.
+
+Throughput
+~~~~~~~~~~
+
+Both traversal ports valid every cycle give 2 hits a cycle, 2,000 per 1,000 cycles. A wave is 32
+hits, so one hit wave is launched every 32 / 2 = 16 cycles, 62.5 per 1,000 cycles.
+
+The banks carry this with margin. The hits need 2 writes a cycle over eight banks, 0.25 writes per
+bank per cycle. A wave read takes each bank for 4 cycles every 16, another 0.25 per bank per cycle.
+The read rule leaves each bank at least 4 cycles in 8 for writes, 0.5 per cycle, twice the average
+write load, and the four-entry write queues take up the short bursts when the two hits of a cycle
+map to the same bank. The rule also lets hit waves be read at most once every 8 cycles, twice the
+rate needed, and the launch port carries a four-beat wave at most once every 6 cycles, 166 per 1,000
+cycles, of which hit waves at full rate use 62.5.
+
+The miss path takes one miss a cycle and launches one miss wave every 32 misses. The staging buffer
+frees a beat each cycle of the launch, so staging the next wave never waits for a whole buffer.
+
+Spill and fill bandwidth
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A spilled bin is at most 32 entries of 64 bits, 2,048 bits, or eight 256-bit words. At one word per
+``fab_clk`` cycle a spill takes 8 x 1.499 = 12.0 ns, 9.6 core cycles, while a bin fills at two hits
+a cycle in no less than 16 core cycles, 20 ns. The port therefore carries one spill every 12 ns when
+its credits allow, 1.7 times the rate at which any one bin can fill. A fill is one request word and
+eight 256-bit beats, 12 ns of beats after the memory's latency. Each fill beat is half a row and
+writes four banks through their write queues. The fill FIFO holds four beats, matching the four fill
+beats that the endpoint may have delivered and not yet credited, and a fill credit is returned as
+each beat leaves the FIFO.
+
+On the core side a spill is four row reads of two words each. A row is read only when two words of
+the spill FIFO are free, so the reads spread out at the pace of the fabric side and stay within the
+read rule of four cycles in eight.
+
+Power and drop
+~~~~~~~~~~~~~~
+
+The drop limit is 21 mV per rail, derived under "Routing layers and power". The macros' 34.5 mW is
+fixed by the figures for IR analysis. The standard cells' share comes from the workload run's
+activity on the final netlist, which the sign-off power run reports with the drop on each rail.
+
+Verification
+------------
+
+The self-checking top-level testbench is written from this document and the Interface
+specification, and has the following runs.
+
+==================  ===========================================================================================
+Run                 Purpose
+==================  ===========================================================================================
+test=workload       both ports valid every cycle with fewer groups than bins, including 32 groups in strict
+                    rotation, which prints ``FIGURE hits_per_kcycle`` (at least 1,990) and
+                    ``FIGURE waves_per_kcycle`` (at least 62) over a steady window of at least 10,000 cycles,
+                    and gives the activity for power
+test=latency        prints ``FIGURE wave_latency_cycles``, the most cycles from the last hit of a wave at its
+                    port to the wave's first beat without contention (at most 9)
+test=same_group     one group on both ports at first arrival and across many wave boundaries
+test=spill_fill     spills at several counts and rotations, refills with hits before, during and after the
+                    fill beats, a group returning while its victim is still being spilled
+test=fabric_reset   fabric reset alone in mid-spill and mid-fill, then a flush and ``LOST_RECORDS``
+test=core_reset     core reset alone in mid-wave and mid-fill, with the compute units reset alongside
+test=flush          flush under full traffic, answered within the Interface specification's bound
+test=arbiter        weights, class order and compute-unit choice
+test=counters       request, stall and grant counts, and reads while they count
+test=miss_only      misses on both ports, reporting misses accepted per 1,000 cycles
+test=config         write-once registers, refused writes, spilling off until ``SPILL_BASE`` is written
+test=bins32         the design at ``BINS`` = 32 (two waves per bin), with credits withheld and many groups
+==================  ===========================================================================================
+
+Each reset run also presents a transfer in the first cycle after the reset ends and holds it until
+it is taken, and pulses a credit in that cycle. The Design review names the run that covers each
+of its findings.
+
+RTL freeze
+----------
+
+The RTL is not frozen yet. The outline joins the sign-off limits at RTL freeze, and coverage joins
+the checks run at every landing from then on.
