@@ -13,18 +13,18 @@ registered before it is used.
 Clocks and resets
 -----------------
 
-=============  =====  =========================================================================
-Port           Dir    Function
-=============  =====  =========================================================================
-core_clk       in     core clock, 1.25 ns (800 MHz)
-fab_clk        in     fabric clock of the spill and fill port, 1.499 ns (667 MHz), asynchronous
-core_rst_n     in     core reset, active low, asynchronous at the port
-fab_rst_n      in     fabric reset, active low, asynchronous at the port
-test_mode      in     0 in the functional mode; 1 in scan shift and capture
-scan_en        in     scan shift enable
-scan_in[39:0]  in     scan chain inputs (chains 0 to 34 on core_clk, 35 to 39 on fab_clk)
-scan_out[39:0] out    scan chain outputs
-=============  =====  =========================================================================
+==============  =====  =========================================================================
+Port            Dir    Function
+==============  =====  =========================================================================
+core_clk        in     core clock, 1.25 ns (800 MHz)
+fab_clk         in     fabric clock of the spill and fill port, 1.499 ns (667 MHz), asynchronous
+core_rst_n      in     core reset, active low, asynchronous at the port
+fab_rst_n       in     fabric reset, active low, asynchronous at the port
+test_mode       in     0 in the functional mode; 1 in scan shift and capture
+scan_en         in     scan shift enable
+scan_in[39:0]   in     scan chain inputs (chains 0 to 34 on core_clk, 35 to 39 on fab_clk)
+scan_out[39:0]  out    scan chain outputs
+==============  =====  =========================================================================
 
 Each reset passes a two-flop synchronizer in its own clock domain and then resets every register of
 that domain synchronously. Assertion and release therefore both take effect two edges after the port
@@ -45,6 +45,9 @@ A core reset alone clears all bins, the spill directory, the miss queue, the ray
 the raster queue, the configuration registers and the counters. Every compute-unit credit counter
 is zero after it. A wave whose beats were cut by the reset has no last beat, and the compute units,
 which share the core reset, discard it. Records in memory from earlier spills are abandoned.
+
+``STATUS`` bit 32 (fabric side ready) is low while either domain is in reset and rises between 6
+and 12 core cycles after both resets have ended, depending on the phase of the two clocks.
 
 A fabric reset alone abandons every spill and fill in flight and invalidates the whole spill
 directory, because the block cannot know which writes reached memory. The memory endpoint's port
@@ -90,19 +93,19 @@ last entry of the bin, port 1's hit allocates a new bin alone and takes its entr
 Launch port
 -----------
 
-=================  ====  ==========================================================================
-Signal             Dir   Function
-=================  ====  ==========================================================================
-launch_valid       out   a beat is on the port
-launch_beat[1:0]   out   beat number within the wave, from 0
-launch_last        out   last beat of the wave
-launch_class[1:0]  out   0 hit, 1 miss, 2 ray generation, 3 raster
-launch_cu[3:0]     out   compute unit that receives the wave (0 to 9)
-launch_group[11:0] out   hit group (hit and ray-generation waves), 0 otherwise
-launch_lanes[7:0]  out   lane j of this beat carries a record
-launch_data[511:0] out   lane j in bits 64j+63 to 64j
-launch_credit[9:0] in    one-cycle pulse on bit n returns one wave slot of compute unit n
-=================  ====  ==========================================================================
+===================  ====  ==========================================================================
+Signal               Dir   Function
+===================  ====  ==========================================================================
+launch_valid         out   a beat is on the port
+launch_beat[1:0]     out   beat number within the wave, from 0
+launch_last          out   last beat of the wave
+launch_class[1:0]    out   0 hit, 1 miss, 2 ray generation, 3 raster
+launch_cu[3:0]       out   compute unit that receives the wave (0 to 9)
+launch_group[11:0]   out   hit group (hit and ray-generation waves), 0 otherwise
+launch_lanes[7:0]    out   lane j of this beat carries a record
+launch_data[511:0]   out   lane j in bits 64j+63 to 64j
+launch_credit[9:0]   in    one-cycle pulse on bit n returns one wave slot of compute unit n
+===================  ====  ==========================================================================
 
 The launch port has no ready. A wave is granted only when its compute unit has a free slot, and its
 beats then leave on consecutive cycles. Hit, miss and ray-generation waves have four beats. A raster
@@ -116,7 +119,7 @@ A new bin gets r from a three-bit counter that advances by one at every allocati
 and starts at 0 after a core reset. Two allocations in one cycle take r and r + 1, port 0's first.
 A refilled bin takes the rotation that its group had when it was spilled. A partial hit wave
 (flush, idle age, or a victim that cannot spill) carries entries 0 to c - 1 in the same lanes and
-masks the others.
+masks the others. In every class the data of a masked lane is unspecified.
 
 Miss waves. Misses are queued in their order of acceptance (port 0 first within a cycle). A miss
 wave carries the next 32 misses, miss 8k + j in lane j of beat k. A miss wave is partial only at a
@@ -134,7 +137,8 @@ Arbitration. The four classes are served by weighted round robin with the weight
 in a row. At each grant, if p has a wave waiting and g is below p's weight, p is granted again.
 Otherwise the next class after p in the order hit, miss, ray generation, raster (and round to hit)
 that has a wave waiting becomes p and is granted. A weight of 0 counts as 1. A grant waits until the
-previous wave's last beat has been registered and some compute unit has a free slot.
+previous wave's last beat has been registered and some compute unit has a free slot, and two grants
+are at least two cycles apart. After a core reset p is the hit class with g = 0.
 
 Compute-unit choice. Each compute unit n has a free-slot counter. It is zero after a core reset,
 takes the value written to ``SLOTS_n`` on the first write after reset, falls by one at each grant to
@@ -158,15 +162,16 @@ bank writes are never held off for longer.
 Raster descriptor port
 ----------------------
 
-===========  ====  ===========================================
-Signal       Dir   Function
-===========  ====  ===========================================
-raster_valid in    a raster descriptor is offered
-raster_desc  in    [127:0] descriptor, carried unchanged
-raster_ready out   the descriptor is taken at an edge with valid
-===========  ====  ===========================================
+==================  ====  ==============================================
+Signal              Dir   Function
+==================  ====  ==============================================
+raster_valid        in    a raster descriptor is offered
+raster_desc[127:0]  in    descriptor, carried unchanged
+raster_ready        out   the descriptor is taken at an edge with valid high
+==================  ====  ==============================================
 
-The block queues two descriptors. Raster waves launch in their order of acceptance.
+The block holds two descriptors, the port register included, and takes at most two in any five
+cycles. Raster waves launch in their order of acceptance.
 
 Spill and fill port
 -------------------
@@ -210,21 +215,25 @@ spilled count.
 Command and return streams
 --------------------------
 
-============  ====  ======================================================
-Signal        Dir   Function
-============  ====  ======================================================
-cmd_valid     in    a command word is offered
-cmd_ready     out   the word is taken at an edge with valid high
-cmd_last      in    last word of a packet
-cmd_data      in    [63:0] command word
-rsp_valid     out   a response word is offered
-rsp_ready     in    the word is taken at an edge with valid high
-rsp_last      out   last word of a response
-rsp_data      out   [63:0] response word
-============  ====  ======================================================
+==============  ====  ======================================================
+Signal          Dir   Function
+==============  ====  ======================================================
+cmd_valid       in    a command word is offered
+cmd_ready       out   the word is taken at an edge with valid high
+cmd_last        in    last word of a packet
+cmd_data[63:0]  in    command word
+rsp_valid       out   a response word is offered
+rsp_ready       in    the word is taken at an edge with valid high
+rsp_last        out   last word of a response
+rsp_data[63:0]  out   response word
+==============  ====  ======================================================
 
 Packets are taken one at a time, and every packet gets one response, in packet order. The first word
-of a packet is its header, with the opcode in bits 63 to 56.
+of a packet is its header, with the opcode in bits 63 to 56. ``cmd_ready`` is low in the cycle after
+each word taken, so the stream carries at most one word every two cycles. It is also low while a
+FLUSH is pending, while the ray-generation queue is full and while two responses wait on
+``rsp_ready``. The first response word is offered at edge b + 5 at the earliest, where b is the edge
+that takes the packet's last word.
 
 ==========  ======  ======  =====================================================  ==============
 Packet      Opcode  Words   Header fields and second word                          Response words
@@ -237,8 +246,10 @@ FLUSH       0x05    1       none                                                
 ==========  ======  ======  =====================================================  ==============
 
 The first response word has the request's opcode with bit 7 set in bits 63 to 56, the status in bits
-55 to 48 and the request's address in bits 15 to 0. A READ or READ_CLEAR response has the data as its
-second word. Status 0 is done, 1 refused (a write-once register already written), 2 unknown address,
+55 to 48 and bits 15 to 0 of the request's header (the address, or the count of a RAYGEN) in bits 15
+to 0. A READ or READ_CLEAR response always has two words, the second being the data, or 0 when the
+status is not 0. A WRITE to a read-only register, a counter, an unaligned or an unmapped address gives
+status 2 and changes nothing. A READ_CLEAR of a register that is not RC reads it and clears nothing. Status 0 is done, 1 refused (a write-once register already written), 2 unknown address,
 3 malformed packet (unknown opcode, or ``cmd_last`` on the wrong word). A malformed packet's words are
 dropped up to ``cmd_last`` and its response has opcode 0xFF.
 
@@ -253,8 +264,8 @@ Each snapshot slot is filled into a bin and launched. The snapshot misses launch
 may also carry later misses in their remaining lanes. The FLUSH response is sent when all of the
 snapshot has launched, whatever other traffic arrives. No other packet is parsed until then. With
 free slots and a memory that answers a fill within 64 fabric cycles, the response comes within
-16 cycles for each snapshot wave and 128 cycles for each snapshot slot, counted from the edge at
-which the FLUSH is taken.
+16 cycles for each snapshot hit or ray-generation wave, 40 cycles for each snapshot miss wave and
+128 cycles for each snapshot slot, counted from the edge at which the FLUSH is taken.
 
 Configuration write under traffic. A register write takes effect at the edge after the WRITE's last
 word is taken. A wave already granted keeps the weights and slots in force at its grant.
@@ -310,7 +321,7 @@ q      Queue                Request                                 Grant
 A counter read while it counts. For the port queues (0 to 3), a READ or READ_CLEAR whose header is
 taken at edge a returns the events sampled at edges up to and including a. After a READ_CLEAR the
 counter holds the events sampled after edge a. The internal queues (4 to 9) follow the same rule
-against the internal edge at which the read is made, which lies between a and a + 4.
+against their own internal events, so for them the edge a is an internal one.
 
 Integration requirements
 ------------------------

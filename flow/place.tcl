@@ -1,0 +1,56 @@
+set input_db build/rdb/3_3_place_gp.odb
+source flow/common.tcl
+read_sdc constraints/rdb.sdc
+
+set block [ord::get_db_block]
+set slvt_cells [get_lib_cells */*_ASAP7_75t_SL]
+set_dont_use $slvt_cells
+estimate_parasitics -placement
+
+# port buffers and electrical repair
+buffer_ports
+repair_design
+global_connect
+
+detailed_placement
+estimate_parasitics -placement
+
+# setup repair at the slow corner
+# SLVT serves repair alone. Its share is counted afterwards against the specification's 28%.
+unset_dont_use $slvt_cells
+repair_timing -setup -repair_tns 100
+global_connect
+
+detailed_placement
+optimize_mirroring
+check_placement
+estimate_parasitics -placement
+
+# results
+set instances 0
+set slvt 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
+    continue
+  }
+  incr instances
+  if {[string match *_ASAP7_75t_SL [$master getName]]} {
+    incr slvt
+  }
+}
+puts [format "instances %d, SLVT %d (%.1f%%)" $instances $slvt [expr {100.0 * $slvt / $instances}]]
+
+foreach clock {core_clk fab_clk} {
+  set path [lindex [find_timing_paths -path_group $clock -path_delay max -sort_by_slack] 0]
+  puts [format "worst setup slack %s: %.1f ps" $clock [get_property $path slack]]
+}
+report_tns
+report_checks -path_delay max -group_path_count 1 -fields {slew cap fanout} -format full_clock_expanded
+
+write_db $build_dir/3_place.odb
+write_def $build_dir/3_place.def
+
+if {$slvt > 0.28 * $instances} {
+  error "SLVT share is above 28%"
+}

@@ -1,0 +1,205 @@
+module rdb_bank_sched #(
+  parameter int BINS = 64,
+  localparam int BIN_W = $clog2(BINS)
+) (
+  input  logic                 clk,
+  input  logic                 rst,
+  input  logic                 scan_en,
+
+  input  logic [1:0]           write_valid,
+  input  logic                 write_push,
+  input  logic [5:0]           write_bank,
+  input  logic [15:0]          write_row,
+  input  logic [127:0]         write_data,
+  input  logic [2*BIN_W-1:0]   write_bin,
+  output logic                 write_room_ok,
+
+  input  logic                 fill_valid,
+  input  logic [7:0]           fill_row,
+  input  logic                 fill_upper,
+  input  logic [3:0]           fill_enable,
+  input  logic [255:0]         fill_data,
+  output logic                 fill_accept,
+  output logic                 fill_queued,
+
+  input  logic                 wave_read,
+  input  logic [7:0]           wave_row,
+  input  logic                 wave_pending,
+  output logic                 window_ok,
+
+  input  logic                 spill_read_req,
+  input  logic [7:0]           spill_row,
+  input  logic                 spill_upper,
+  output logic                 spill_read_grant,
+
+  output logic [7:0]           done_valid,
+  output logic [8*BIN_W-1:0]   done_bin,
+  output logic [7:0]           done_half,
+
+  output logic [7:0]           ram_ce,
+  output logic [7:0]           ram_we,
+  output logic [63:0]          ram_addr,
+  output logic [511:0]         ram_wd
+);
+
+  localparam int DEPTH = 4;
+
+  // write queues
+  logic [7:0][2:0]                    queue_count;
+  logic [7:0][DEPTH-1:0][7:0]         queue_row;
+  logic [7:0][DEPTH-1:0][63:0]        queue_data;
+  logic [7:0][DEPTH-1:0][BIN_W-1:0]   queue_bin;
+  logic [7:0][DEPTH-1:0]              queue_fill;
+
+  logic [6:0] read_history;
+
+  // room for this cycle's writes, counting the head written in this cycle
+  logic [7:0][1:0] write_need;
+  logic [7:0]      bank_ok;
+  logic [7:0]      fill_ok;
+  logic [7:0]      pop;
+
+  always_comb begin
+    for (int q = 0; q < 8; q++) begin
+      logic [2:0] room;
+      room = 3'(DEPTH) - queue_count[q] + 3'(pop[q]);
+      write_need[q] = 2'(write_valid[0] && write_bank[2:0] == 3'(q)) + 2'(write_valid[1] && write_bank[5:3] == 3'(q));
+      bank_ok[q] = 3'(write_need[q]) <= room;
+      fill_ok[q] = !(fill_upper == q[2] && fill_enable[q % 4]) || 3'(write_need[q]) + 3'd1 <= room;
+    end
+  end
+
+  assign write_room_ok = &bank_ok;
+  assign fill_accept = fill_valid && (&fill_ok);
+
+  // read arbitration
+  logic [2:0] history_sum;
+
+  always_comb begin
+    history_sum = '0;
+    for (int i = 0; i < 7; i++) begin
+      history_sum += 3'(read_history[i]);
+    end
+  end
+
+  assign window_ok = read_history[3:0] == 4'd0;
+  assign spill_read_grant = spill_read_req && !wave_read && !wave_pending && history_sum <= 3'd3;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_history <= '0;
+    end else begin
+      read_history <= {read_history[5:0], wave_read || spill_read_grant};
+    end
+  end
+
+  // per-bank access and queue update
+  logic [7:0][DEPTH-1:0]             entry_load;
+  logic [7:0][DEPTH-1:0][7:0]        entry_row;
+  logic [7:0][DEPTH-1:0][63:0]       entry_data;
+  logic [7:0][DEPTH-1:0][BIN_W-1:0]  entry_bin;
+  logic [7:0][DEPTH-1:0]             entry_fill;
+  logic [7:0][2:0]                   count_next;
+
+  logic [7:0] read_here;
+
+  always_comb begin
+    for (int q = 0; q < 8; q++) begin
+      read_here[q] = wave_read || (spill_read_grant && spill_upper == q[2]);
+      pop[q] = queue_count[q] != 3'd0 && !read_here[q];
+    end
+  end
+
+  always_comb begin
+    for (int q = 0; q < 8; q++) begin
+      logic [2:0] slot;
+
+      ram_ce[q] = read_here[q] || queue_count[q] != 3'd0;
+      ram_we[q] = !read_here[q];
+      ram_addr[8*q +: 8] = wave_read ? wave_row : read_here[q] ? spill_row : queue_row[q][0];
+      ram_wd[64*q +: 64] = queue_data[q][0];
+
+      done_valid[q] = pop[q] && !queue_fill[q][0];
+      done_bin[BIN_W*q +: BIN_W] = queue_bin[q][0];
+      done_half[q] = queue_row[q][0][2];
+
+      for (int i = 0; i < DEPTH; i++) begin
+        entry_load[q][i] = pop[q] && i < DEPTH - 1 && 3'(i + 1) < queue_count[q];
+        entry_row[q][i] = i < DEPTH - 1 ? queue_row[q][(i + 1) % DEPTH] : queue_row[q][i];
+        entry_data[q][i] = i < DEPTH - 1 ? queue_data[q][(i + 1) % DEPTH] : queue_data[q][i];
+        entry_bin[q][i] = i < DEPTH - 1 ? queue_bin[q][(i + 1) % DEPTH] : queue_bin[q][i];
+        entry_fill[q][i] = i < DEPTH - 1 ? queue_fill[q][(i + 1) % DEPTH] : queue_fill[q][i];
+      end
+
+      slot = queue_count[q] - 3'(pop[q]);
+      for (int p = 0; p < 2; p++) begin
+        if (write_push && write_valid[p] && write_bank[3*p +: 3] == 3'(q)) begin
+          entry_load[q][slot[1:0]] = 1'b1;
+          entry_row[q][slot[1:0]] = write_row[8*p +: 8];
+          entry_data[q][slot[1:0]] = write_data[64*p +: 64];
+          entry_bin[q][slot[1:0]] = write_bin[BIN_W*p +: BIN_W];
+          entry_fill[q][slot[1:0]] = 1'b0;
+          slot = slot + 3'd1;
+        end
+      end
+      if (fill_accept && fill_upper == q[2] && fill_enable[q % 4]) begin
+        entry_load[q][slot[1:0]] = 1'b1;
+        entry_row[q][slot[1:0]] = fill_row;
+        entry_data[q][slot[1:0]] = fill_data[64*(q % 4) +: 64];
+        entry_bin[q][slot[1:0]] = '0;
+        entry_fill[q][slot[1:0]] = 1'b1;
+        slot = slot + 3'd1;
+      end
+      count_next[q] = slot;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue_count <= '0;
+    end else begin
+      queue_count <= count_next;
+    end
+  end
+
+  for (genvar q = 0; q < 8; q++) begin : bank
+    for (genvar i = 0; i < DEPTH; i++) begin : entry
+      logic             entry_gclk;
+      logic [7:0]       row;
+      logic [63:0]      data;
+      logic [BIN_W-1:0] bin;
+      logic             fill;
+
+      rdb_clock_gate gate (
+        .clk(clk),
+        .enable(entry_load[q][i]),
+        .test_en(scan_en),
+        .gclk(entry_gclk)
+      );
+
+      always_ff @(posedge entry_gclk) begin
+        row <= entry_row[q][i];
+        data <= entry_data[q][i];
+        bin <= entry_bin[q][i];
+        fill <= entry_fill[q][i];
+      end
+
+      assign queue_row[q][i] = row;
+      assign queue_data[q][i] = data;
+      assign queue_bin[q][i] = bin;
+      assign queue_fill[q][i] = fill;
+    end
+  end
+
+  always_comb begin
+    fill_queued = 1'b0;
+    for (int q = 0; q < 8; q++) begin
+      for (int i = 0; i < DEPTH; i++) begin
+        if (3'(i) < queue_count[q] && queue_fill[q][i]) begin
+          fill_queued = 1'b1;
+        end
+      end
+    end
+  end
+
+endmodule

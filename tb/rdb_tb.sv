@@ -1,0 +1,2273 @@
+`timescale 1ns/1ps
+
+module rdb_tb;
+  import rdb_model_pkg::*;
+
+  localparam int OP_WRITE = 8'h01;
+  localparam int OP_READ = 8'h02;
+  localparam int OP_READ_CLEAR = 8'h03;
+  localparam int OP_RAYGEN = 8'h04;
+  localparam int OP_FLUSH = 8'h05;
+
+  localparam int ADDR_ID = 16'h0000;
+  localparam int ADDR_WEIGHTS = 16'h0008;
+  localparam int ADDR_WATERMARK = 16'h0010;
+  localparam int ADDR_IDLE_AGE = 16'h0018;
+  localparam int ADDR_SPILL_BASE = 16'h0020;
+  localparam int ADDR_STATUS = 16'h0028;
+  localparam int ADDR_LOST = 16'h0030;
+  localparam int ADDR_SLOTS = 16'h0040;
+  localparam int ADDR_COUNTERS = 16'h0100;
+
+  localparam int GEN_IDLE = 0;
+  localparam int GEN_ROTATE = 1;
+  localparam int GEN_RANDOM = 2;
+  localparam int GEN_MISS = 3;
+
+  logic core_clk = 0;
+  logic fab_clk = 0;
+  logic core_rst_n = 0;
+  logic fab_rst_n = 0;
+  logic test_mode = 0;
+  logic scan_en = 0;
+  logic [39:0] scan_in = '0;
+  logic [39:0] scan_out;
+
+  logic trv0_valid;
+  logic trv0_ready;
+  logic [63:0] trv0_record;
+  logic [11:0] trv0_group;
+  logic [1:0] trv0_kind;
+  logic trv1_valid;
+  logic trv1_ready;
+  logic [63:0] trv1_record;
+  logic [11:0] trv1_group;
+  logic [1:0] trv1_kind;
+
+  logic launch_valid;
+  logic [1:0] launch_beat;
+  logic launch_last;
+  logic [1:0] launch_class;
+  logic [3:0] launch_cu;
+  logic [11:0] launch_group;
+  logic [7:0] launch_lanes;
+  logic [511:0] launch_data;
+  logic [9:0] launch_credit;
+
+  logic raster_valid;
+  logic [127:0] raster_desc;
+  logic raster_ready;
+
+  logic cmd_valid;
+  logic cmd_ready;
+  logic cmd_last;
+  logic [63:0] cmd_data;
+  logic rsp_valid;
+  logic rsp_ready;
+  logic rsp_last;
+  logic [63:0] rsp_data;
+
+  logic fab_req_valid;
+  logic fab_req_write;
+  logic [39:0] fab_req_addr;
+  logic [255:0] fab_req_data;
+  logic fab_req_credit;
+  logic fab_fill_valid;
+  logic [255:0] fab_fill_data;
+  logic fab_fill_credit;
+
+  rdb dut (
+    .core_clk        (core_clk),
+    .fab_clk         (fab_clk),
+    .core_rst_n      (core_rst_n),
+    .fab_rst_n       (fab_rst_n),
+    .test_mode       (test_mode),
+    .scan_en         (scan_en),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out),
+    .trv0_valid      (trv0_valid),
+    .trv0_ready      (trv0_ready),
+    .trv0_record     (trv0_record),
+    .trv0_group      (trv0_group),
+    .trv0_kind       (trv0_kind),
+    .trv1_valid      (trv1_valid),
+    .trv1_ready      (trv1_ready),
+    .trv1_record     (trv1_record),
+    .trv1_group      (trv1_group),
+    .trv1_kind       (trv1_kind),
+    .launch_valid    (launch_valid),
+    .launch_beat     (launch_beat),
+    .launch_last     (launch_last),
+    .launch_class    (launch_class),
+    .launch_cu       (launch_cu),
+    .launch_group    (launch_group),
+    .launch_lanes    (launch_lanes),
+    .launch_data     (launch_data),
+    .launch_credit   (launch_credit),
+    .raster_valid    (raster_valid),
+    .raster_desc     (raster_desc),
+    .raster_ready    (raster_ready),
+    .cmd_valid       (cmd_valid),
+    .cmd_ready       (cmd_ready),
+    .cmd_last        (cmd_last),
+    .cmd_data        (cmd_data),
+    .rsp_valid       (rsp_valid),
+    .rsp_ready       (rsp_ready),
+    .rsp_last        (rsp_last),
+    .rsp_data        (rsp_data),
+    .fab_req_valid   (fab_req_valid),
+    .fab_req_write   (fab_req_write),
+    .fab_req_addr    (fab_req_addr),
+    .fab_req_data    (fab_req_data),
+    .fab_req_credit  (fab_req_credit),
+    .fab_fill_valid  (fab_fill_valid),
+    .fab_fill_data   (fab_fill_data),
+    .fab_fill_credit (fab_fill_credit)
+  );
+
+  rdb_tb_units u_units (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .launch_valid  (launch_valid),
+    .launch_beat   (launch_beat),
+    .launch_last   (launch_last),
+    .launch_cu     (launch_cu),
+    .launch_credit (launch_credit)
+  );
+
+  rdb_tb_memory u_memory (
+    .fab_clk         (fab_clk),
+    .fab_rst_n       (fab_rst_n),
+    .core_rst_n      (core_rst_n),
+    .fab_req_valid   (fab_req_valid),
+    .fab_req_write   (fab_req_write),
+    .fab_req_addr    (fab_req_addr),
+    .fab_req_data    (fab_req_data),
+    .fab_req_credit  (fab_req_credit),
+    .fab_fill_valid  (fab_fill_valid),
+    .fab_fill_data   (fab_fill_data),
+    .fab_fill_credit (fab_fill_credit)
+  );
+
+  // clocks
+  real core_period = 1.25;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period))
+      core_period = 1.25;
+    forever #(core_period / 2.0) core_clk = ~core_clk;
+  end
+
+  initial begin
+    #0.31;
+    forever begin
+      #0.749 fab_clk = 1;
+      #0.750 fab_clk = 0;
+    end
+  end
+
+  // models
+  rdb_random random;
+  rdb_records records;
+  rdb_hit_model hits;
+  rdb_miss_model misses;
+  rdb_raygen_model raygen;
+  rdb_raster_model raster;
+  rdb_dispatch_model dispatch;
+  rdb_port_counters ports;
+
+  int bin_count = 64;
+  string test_name;
+  int unsigned seed = 1;
+
+  // register shadow in packet order, and the values in force at the ports
+  logic [15:0] shadow_weights;
+  logic [6:0] shadow_watermark;
+  logic [15:0] shadow_idle;
+  logic [39:0] shadow_spill_base;
+  bit shadow_spill_written;
+  int shadow_slots [10];
+  bit shadow_slots_written [10];
+  int weights_now [4];
+  logic [39:0] spill_base_now;
+  bit spill_written_now;
+  int lost_read_base;
+
+  // traversal generators
+  int gen_mode [2];
+  int gen_left [2];
+  int gen_base [2];
+  int gen_groups [2];
+  int gen_index [2];
+  int gen_miss_percent [2];
+  int gen_gap_percent [2];
+  int gen_next_mode [2];
+  int gen_next_base [2];
+  int gen_next_groups [2];
+  int gen_next_left [2];
+  int queue_group [2][$];
+  int queue_kind [2][$];
+  bit presented [2];
+  int unsigned present_seq [2];
+  int present_group [2];
+  int present_kind [2];
+  logic trv_valid [2];
+  logic [63:0] trv_record [2];
+  logic [11:0] trv_group [2];
+  logic [1:0] trv_kind [2];
+
+  assign trv0_valid = trv_valid[0];
+  assign trv0_record = trv_record[0];
+  assign trv0_group = trv_group[0];
+  assign trv0_kind = trv_kind[0];
+  assign trv1_valid = trv_valid[1];
+  assign trv1_record = trv_record[1];
+  assign trv1_group = trv_group[1];
+  assign trv1_kind = trv_kind[1];
+
+  // raster and command drivers
+  logic [127:0] raster_queue [$];
+  int raster_percent;
+  bit raster_presented;
+  rdb_packet cmd_queue [$];
+  rdb_packet rsp_expect [$];
+  int cmd_word;
+  int expected_upto;
+  int cmd_gap_percent;
+  bit cmd_presented;
+  int rsp_ready_percent = 100;
+  longint last_raygen_cycle = -1000;
+
+  // reset bookkeeping
+  int core_low_edges;
+  int core_release_edges;
+  int fab_low_edges;
+  int fab_release_edges;
+  longint fab_reset_cycle = -100000;
+  bit fab_second_mark;
+  longint core_assert_fab_cycle = -100000;
+  bit core_low_fab;
+
+  // launch monitor
+  bit wave_active;
+  int wave_class;
+  int wave_cu;
+  int wave_group;
+  int wave_beats;
+  longint wave_first;
+  logic [7:0] wave_lanes [4];
+  logic [511:0] wave_data [4];
+  longint last_launch_cycle;
+  int class_waves [4];
+  int partial_hit_waves;
+
+  // flush bookkeeping
+  bit flush_active;
+  longint flush_taken;
+  int flush_bound = -1;
+  int flush_window;
+  longint flush_bound_at = -1;
+  longint flush_check_at = -1;
+  longint flush_release_at = -1;
+  int flushes_answered;
+  bit bound_applies;
+  longint flush_answer_cycle = -100000;
+  longint flush_worst;
+
+  // configuration effects at the edge after a write
+  rdb_packet effect_packets [$];
+  longint effect_cycles [$];
+
+  // throughput window
+  bit window_active;
+  longint window_start;
+  longint window_end;
+  longint window_hits;
+  longint window_misses;
+  longint window_hit_waves;
+
+  // fabric port bookkeeping
+  int slot_state [64];
+  int slot_words [64];
+  logic [255:0] slot_image [64][8];
+  int spill_images;
+  int fill_reads;
+  longint last_fill_read_cycle = -100000;
+  int request_words;
+  int fab_reads_total;
+  bit expect_no_fab;
+  bit expect_no_spill;
+
+  // port 0 then port 1, as the block orders them
+  function automatic bit trv_ready_of(int port);
+    return port == 0 ? trv0_ready : trv1_ready;
+  endfunction
+
+  function automatic void reset_shadow();
+    shadow_weights = 16'h1111;
+    shadow_watermark = 7'(bin_count - 8);
+    shadow_idle = 0;
+    shadow_spill_base = 0;
+    shadow_spill_written = 0;
+    foreach (shadow_slots[n]) begin
+      shadow_slots[n] = 0;
+      shadow_slots_written[n] = 0;
+    end
+    weights_now = '{1, 1, 1, 1};
+    spill_written_now = 0;
+    spill_base_now = 0;
+    lost_read_base = 0;
+  endfunction
+
+  function automatic void core_reset_model();
+    if (hits != null) begin
+      hits.check_structure(0);
+      records.drop_all();
+      hits.core_reset();
+      hits.idle_age = 0;
+      misses.core_reset();
+      raygen.core_reset();
+      raster.core_reset();
+      dispatch.core_reset();
+    end
+    ports.core_reset(0);
+    reset_shadow();
+    foreach (cmd_queue[i]) begin
+      cmd_queue[i].aborted = 1;
+      cmd_queue[i].done = 1;
+    end
+    foreach (rsp_expect[i]) begin
+      rsp_expect[i].aborted = 1;
+      rsp_expect[i].done = 1;
+    end
+    cmd_queue.delete();
+    rsp_expect.delete();
+    expected_upto = 0;
+    cmd_word = 0;
+    cmd_presented = 0;
+    effect_packets.delete();
+    effect_cycles.delete();
+    flush_active = 0;
+    flush_bound_at = -1;
+    flush_check_at = -1;
+    flush_release_at = -1;
+    wave_active = 0;
+    raster_queue.delete();
+    raster_presented = 0;
+    for (int s = 0; s < 64; s++) begin
+      slot_state[s] = 0;
+      slot_words[s] = 0;
+    end
+  endfunction
+
+  // traversal stimulus
+  function automatic bit next_item(int port, output int group, output int kind);
+    if (queue_group[port].size() > 0) begin
+      group = queue_group[port].pop_front();
+      kind = queue_kind[port].pop_front();
+      return 1;
+    end
+    if (gen_left[port] == 0 && gen_next_mode[port] != GEN_IDLE) begin
+      gen_mode[port] = gen_next_mode[port];
+      gen_base[port] = gen_next_base[port];
+      gen_groups[port] = gen_next_groups[port];
+      gen_left[port] = gen_next_left[port];
+      gen_index[port] = 0;
+      gen_next_mode[port] = GEN_IDLE;
+    end
+    if (gen_mode[port] == GEN_IDLE || gen_left[port] == 0)
+      return 0;
+    if (gen_gap_percent[port] > 0 && random.below(100) < gen_gap_percent[port])
+      return 0;
+    if (gen_left[port] > 0)
+      gen_left[port]--;
+    kind = random.range(1, 3);
+    case (gen_mode[port])
+      GEN_ROTATE: begin
+        group = gen_base[port] + (2 * gen_index[port] + port) % gen_groups[port];
+        gen_index[port]++;
+      end
+      GEN_RANDOM: begin
+        group = gen_base[port] + random.below(gen_groups[port]);
+        if (random.below(100) < gen_miss_percent[port])
+          kind = 0;
+      end
+      default: begin
+        group = random.below(4096);
+        kind = 0;
+      end
+    endcase
+    return 1;
+  endfunction
+
+  function automatic void accept_trv(int port);
+    void'(records.create_with(present_seq[port], present_kind[port] != 0, present_group[port], port));
+    if (present_kind[port] == 0) begin
+      misses.accept(present_seq[port]);
+      if (window_active)
+        window_misses++;
+    end else begin
+      hits.accept(present_seq[port], present_group[port]);
+      if (window_active)
+        window_hits++;
+    end
+  endfunction
+
+  // command packets
+  function automatic bit address_readable(int address);
+    if (address inside {ADDR_ID, ADDR_WEIGHTS, ADDR_WATERMARK, ADDR_IDLE_AGE, ADDR_SPILL_BASE, ADDR_STATUS, ADDR_LOST})
+      return 1;
+    if (address >= ADDR_SLOTS && address < ADDR_SLOTS + 80 && address % 8 == 0)
+      return 1;
+    if (address >= ADDR_COUNTERS && address < ADDR_COUNTERS + 10 * 32 && address % 32 inside {0, 8, 16})
+      return 1;
+    return 0;
+  endfunction
+
+  function automatic rdb_packet make_write(int address, logic [63:0] data);
+    rdb_packet packet = new();
+    packet.words = '{{8'(OP_WRITE), 40'd0, 16'(address)}, data};
+    packet.lasts = '{0, 1};
+    packet.opcode = OP_WRITE;
+    packet.address = address;
+    packet.name = $sformatf("WRITE %h", address);
+    return packet;
+  endfunction
+
+  function automatic rdb_packet make_read(int address, bit clear);
+    rdb_packet packet = new();
+    packet.words = '{{8'(clear ? OP_READ_CLEAR : OP_READ), 40'd0, 16'(address)}};
+    packet.lasts = '{1};
+    packet.opcode = clear ? OP_READ_CLEAR : OP_READ;
+    packet.address = address;
+    packet.name = $sformatf("%s %h", clear ? "READ_CLEAR" : "READ", address);
+    return packet;
+  endfunction
+
+  function automatic rdb_packet make_raygen(int group, int count, logic [31:0] base);
+    rdb_packet packet = new();
+    packet.words = '{{8'(OP_RAYGEN), 12'd0, 12'(group), 16'd0, 16'(count)}, {32'd0, base}};
+    packet.lasts = '{0, 1};
+    packet.opcode = OP_RAYGEN;
+    packet.address = count & 16'hffff;
+    packet.name = $sformatf("RAYGEN group %0d count %0d", group, count);
+    return packet;
+  endfunction
+
+  function automatic rdb_packet make_flush();
+    rdb_packet packet = new();
+    packet.words = '{{8'(OP_FLUSH), 56'd0}};
+    packet.lasts = '{1};
+    packet.opcode = OP_FLUSH;
+    packet.name = "FLUSH";
+    return packet;
+  endfunction
+
+  function automatic rdb_packet make_malformed(int opcode, int length, int last_at);
+    rdb_packet packet = new();
+    for (int i = 0; i < length; i++) begin
+      packet.words.push_back(i == 0 ? {8'(opcode), 40'd0, 16'h0008} : random.word());
+      packet.lasts.push_back(i == last_at);
+    end
+    packet.opcode = opcode;
+    packet.address = 16'h0008;
+    packet.malformed = 1;
+    packet.name = $sformatf("malformed opcode %h, %0d words", opcode, length);
+    return packet;
+  endfunction
+
+  // expected status and data, from the registers as the packets before this one leave them
+  function automatic void expect_packet(rdb_packet packet);
+    int address;
+    logic [63:0] data;
+    address = packet.address;
+    if (packet.malformed) begin
+      packet.expected_status = 3;
+      packet.response_words = 1;
+      return;
+    end
+    case (packet.opcode)
+      OP_WRITE: begin
+        data = packet.words[1];
+        packet.response_words = 1;
+        if (address == ADDR_WEIGHTS) begin
+          packet.expected_status = 0;
+          shadow_weights = data[15:0];
+        end else if (address == ADDR_WATERMARK) begin
+          packet.expected_status = 0;
+          shadow_watermark = data[6:0];
+        end else if (address == ADDR_IDLE_AGE) begin
+          packet.expected_status = 0;
+          shadow_idle = data[15:0];
+        end else if (address == ADDR_SPILL_BASE) begin
+          packet.expected_status = shadow_spill_written ? 1 : 0;
+          if (!shadow_spill_written)
+            shadow_spill_base = {data[39:8], 8'd0};
+          shadow_spill_written = 1;
+        end else if (address >= ADDR_SLOTS && address < ADDR_SLOTS + 80 && address % 8 == 0) begin
+          int unit;
+          unit = (address - ADDR_SLOTS) / 8;
+          packet.expected_status = shadow_slots_written[unit] ? 1 : 0;
+          if (!shadow_slots_written[unit])
+            shadow_slots[unit] = data[7:0];
+          shadow_slots_written[unit] = 1;
+        end else
+          packet.expected_status = 2;
+      end
+      OP_READ, OP_READ_CLEAR: begin
+        if (!address_readable(address)) begin
+          packet.expected_status = 2;
+          packet.response_words = 2;
+          return;
+        end
+        packet.expected_status = 0;
+        packet.response_words = 2;
+        if (packet.fixed)
+          return;
+        packet.check_data = 1;
+        packet.data_mask = '1;
+        case (address)
+          ADDR_ID: packet.data_expected = {32'd0, 8'(bin_count), 8'd1, 16'h5244};
+          ADDR_WEIGHTS: packet.data_expected = {48'd0, shadow_weights};
+          ADDR_WATERMARK: packet.data_expected = {57'd0, shadow_watermark};
+          ADDR_IDLE_AGE: packet.data_expected = {48'd0, shadow_idle};
+          ADDR_SPILL_BASE: packet.data_expected = shadow_spill_written ? {24'd0, shadow_spill_base[39:8], 7'd0, 1'b1} : 64'd0;
+          ADDR_STATUS, ADDR_LOST: packet.check_data = 0;
+          default: begin
+            if (address < ADDR_COUNTERS) begin
+              int unit;
+              unit = (address - ADDR_SLOTS) / 8;
+              packet.data_expected = {47'd0, shadow_slots_written[unit], 8'd0, 8'(shadow_slots[unit])};
+              packet.data_mask = {47'd0, 1'b1, 8'd0, 8'hff};
+              packet.data_mask[63:17] = '1;
+            end else if ((address - ADDR_COUNTERS) / 32 < 4) begin
+              packet.counter_queue = (address - ADDR_COUNTERS) / 32;
+              packet.counter_kind = ((address - ADDR_COUNTERS) % 32) / 8;
+              packet.clear = packet.opcode == OP_READ_CLEAR;
+            end else
+              packet.check_data = 0;
+          end
+        endcase
+      end
+      OP_RAYGEN, OP_FLUSH: begin
+        packet.expected_status = 0;
+        packet.response_words = 1;
+      end
+      default: ;
+    endcase
+  endfunction
+
+  function automatic void check_response(rdb_packet packet);
+    logic [63:0] header;
+    logic [7:0] opcode;
+    int status;
+    string where;
+    where = $sformatf("response to %s", packet.name);
+    header = packet.response[0];
+    opcode = packet.malformed ? 8'hff : 8'(packet.opcode | 8'h80);
+    status = header[55:48];
+    if (header[63:56] != opcode)
+      fail($sformatf("%s: opcode %h, expected %h", where, header[63:56], opcode));
+    if (packet.expected_status >= 0 && status != packet.expected_status)
+      fail($sformatf("%s: status %0d, expected %0d", where, status, packet.expected_status));
+    if (header[47:16] != 0)
+      fail($sformatf("%s: header bits 47 to 16 are %h", where, header[47:16]));
+    if (!packet.malformed && packet.opcode inside {OP_WRITE, OP_READ, OP_READ_CLEAR}) begin
+      if (header[15:0] != 16'(packet.address))
+        fail($sformatf("%s: address field %h", where, header[15:0]));
+    end else if (header[15:0] != 0 && header[15:0] != packet.words[0][15:0])
+      fail($sformatf("%s: bits 15 to 0 are %h, neither 0 nor the header's", where, header[15:0]));
+    if (packet.response.size() != packet.response_words &&
+        !(packet.expected_status == 2 && packet.response.size() == 1))
+      fail($sformatf("%s: %0d words, expected %0d", where, packet.response.size(), packet.response_words));
+    if (packet.response.size() == 2) begin
+      logic [63:0] data;
+      data = packet.response[1];
+      if (status != 0 && data != 0)
+        fail($sformatf("%s: data %h with status %0d", where, data, status));
+      if (status == 0 && packet.check_data) begin
+        if (packet.data_tolerance > 0) begin
+          if (data > packet.data_expected || data + packet.data_tolerance < packet.data_expected)
+            fail($sformatf("%s: data %0d, expected %0d less at most %0d", where, data, packet.data_expected,
+                           packet.data_tolerance));
+        end else if ((data & packet.data_mask) != (packet.data_expected & packet.data_mask))
+          fail($sformatf("%s: data %h, expected %h under mask %h", where, data, packet.data_expected, packet.data_mask));
+      end
+    end
+    if (packet.opcode == OP_FLUSH && !packet.malformed)
+      flush_answered();
+  endfunction
+
+  // effects of a packet once its last word is taken
+  function automatic void packet_taken(rdb_packet packet);
+    logic [63:0] data;
+    if (packet.malformed)
+      return;
+    case (packet.opcode)
+      OP_WRITE:
+        if (packet.expected_status == 0) begin
+          effect_packets.push_back(packet);
+          effect_cycles.push_back(cycle + 1);
+        end
+      OP_RAYGEN: begin
+        data = packet.words[0];
+        raygen.accept(data[43:32], data[15:0], packet.words[1][31:0]);
+        last_raygen_cycle = cycle;
+      end
+      OP_FLUSH: flush_started();
+      default: ;
+    endcase
+  endfunction
+
+  function automatic void apply_effect(rdb_packet packet);
+    logic [63:0] data;
+    int address;
+    data = packet.words[1];
+    address = packet.address;
+    if (address == ADDR_WEIGHTS)
+      weights_now = '{int'(data[3:0]), int'(data[7:4]), int'(data[11:8]), int'(data[15:12])};
+    else if (address == ADDR_IDLE_AGE)
+      hits.idle_age = data[15:0];
+    else if (address == ADDR_SPILL_BASE) begin
+      spill_base_now = {data[39:8], 8'd0};
+      spill_written_now = 1;
+    end else if (address >= ADDR_SLOTS && address < ADDR_SLOTS + 80) begin
+      int unit;
+      unit = (address - ADDR_SLOTS) / 8;
+      dispatch.slots_written(unit, data[7:0]);
+      u_units.capacity[unit] = data[7:0];
+    end
+  endfunction
+
+  function automatic void flush_started();
+    flush_active = 1;
+    flush_taken = cycle;
+    flush_bound = -1;
+    flush_bound_at = cycle + 16;
+    bound_applies = u_memory.fill_delay_high + 8 * (u_memory.beat_gap_high + 1) <= 64;
+    for (int n = 0; n < 10; n++)
+      if (u_units.hold[n])
+        bound_applies = 0;
+    flush_release_at = -1;
+    hits.open_cut_window(cycle - 4, cycle + 48);
+    misses.partial_from.push_back(cycle);
+    misses.partial_to.push_back(64'h7fff_ffff_ffff);
+    flush_window = misses.partial_to.size() - 1;
+  endfunction
+
+  function automatic void flush_answered();
+    longint taken;
+    taken = cycle - flush_taken;
+    flushes_answered++;
+    flush_answer_cycle = cycle;
+    if (taken > flush_worst)
+      flush_worst = taken;
+    if (flush_bound >= 0 && taken > flush_bound && bound_applies)
+      fail($sformatf("FLUSH answered %0d cycles after it was taken, over its bound of %0d", taken, flush_bound));
+    misses.partial_to[flush_window] = cycle + 8;
+    flush_check_at = cycle + 8;
+    flush_release_at = cycle + 8;
+  endfunction
+
+  // everything in the flush's snapshot must have launched by its response
+  function automatic void flush_snapshot_check();
+    int late;
+    foreach (records.entries[seq])
+      if (records.entries[seq].state == PENDING && records.entries[seq].epoch == records.epoch &&
+          records.entries[seq].cycle <= flush_taken - 8 && !records.entries[seq].loss_eligible) begin
+        late++;
+        if (late <= 3)
+          fail($sformatf("%s record %0d (group %0d), accepted at cycle %0d, had not launched when the FLUSH taken at cycle %0d answered",
+                         records.entries[seq].hit ? "hit" : "miss", seq, records.entries[seq].group,
+                         records.entries[seq].cycle, flush_taken));
+      end
+    foreach (raygen.queue[i])
+      if (raygen.queue[i].cycle <= flush_taken)
+        fail($sformatf("ray-generation descriptor of group %0d queued mark the FLUSH still has waves", raygen.queue[i].group));
+  endfunction
+
+  // launch port
+  function automatic void wave_complete();
+    if (trace)
+      $display("TRACE %0d wave class %0d unit %0d group %0d lanes %h %h %h %h first %0d", cycle, wave_class, wave_cu,
+               wave_group, wave_lanes[0], wave_lanes[1], wave_lanes[2], wave_lanes[3], wave_first);
+    class_waves[wave_class]++;
+    case (wave_class)
+      0: begin
+        int mark;
+        mark = hits.full_waves_launched;
+        hits.observe(wave_group, wave_lanes, wave_data, wave_first, wave_cu);
+        if (hits.full_waves_launched == mark)
+          partial_hit_waves++;
+      end
+      1: misses.observe(wave_group, wave_lanes, wave_data, wave_first);
+      2: raygen.observe(wave_group, wave_lanes, wave_data, wave_first);
+      default: raster.observe(wave_group, wave_lanes[0], wave_data[0], wave_first);
+    endcase
+  endfunction
+
+  function automatic bit cut_possible();
+    foreach (hits.cut_from[i])
+      if (hits.cut_from[i] <= cycle && hits.cut_to[i] >= cycle - 40)
+        return 1;
+    return flush_active || cycle - flush_answer_cycle < 400 || hits.idle_age != 0 || cycle - fab_reset_cycle < 400;
+  endfunction
+
+  function automatic void wave_start();
+    int availability [4];
+    string where;
+    where = $sformatf("grant of class %0d to unit %0d, first beat at cycle %0d", launch_class, launch_cu, cycle);
+    availability[0] = hits.availability(cycle - 4, cut_possible());
+    if (availability[0] == AVAIL_YES && (u_memory.pending_beats > 0 || cycle - last_fill_read_cycle < 400 || hits.live_slots() > 0))
+      availability[0] = AVAIL_UNKNOWN;
+    availability[1] = misses.availability(cycle - 4, flush_active);
+    availability[2] = raygen.availability(cycle - 4, last_raygen_cycle);
+    availability[3] = raster.availability(cycle - 4);
+    dispatch.grant_class(launch_class, availability, weights_now, where);
+    dispatch.grant_unit(launch_cu, cycle, where);
+    if (launch_class == 0) begin
+      hits.first_beat(launch_group);
+      if (window_active)
+        window_hit_waves++;
+    end
+  endfunction
+
+  function automatic void launch_monitor();
+    if (!launch_valid) begin
+      if (wave_active) begin
+        fail($sformatf("wave of class %0d stopped after %0d beats", wave_class, wave_beats));
+        wave_active = 0;
+      end
+      return;
+    end
+    last_launch_cycle = cycle;
+    if (launch_beat == 0) begin
+      if (wave_active)
+        fail($sformatf("beat 0 at cycle %0d while the previous wave has no last beat", cycle));
+      wave_active = 1;
+      wave_class = launch_class;
+      wave_cu = launch_cu;
+      wave_group = launch_group;
+      wave_beats = 0;
+      wave_first = cycle;
+      for (int k = 0; k < 4; k++) begin
+        wave_lanes[k] = 0;
+        wave_data[k] = '0;
+      end
+      wave_start();
+    end else if (!wave_active) begin
+      fail($sformatf("beat %0d at cycle %0d without beat 0", launch_beat, cycle));
+      return;
+    end
+    if (launch_beat != wave_beats)
+      fail($sformatf("beat %0d at cycle %0d, expected beat %0d", launch_beat, cycle, wave_beats));
+    if (launch_class != wave_class || launch_cu != wave_cu || launch_group != wave_group)
+      fail($sformatf("class, unit or group changed within a wave at cycle %0d", cycle));
+    wave_lanes[wave_beats % 4] = launch_lanes;
+    wave_data[wave_beats % 4] = launch_data;
+    wave_beats++;
+    if (wave_class == 3) begin
+      if (!launch_last)
+        fail($sformatf("raster wave at cycle %0d has no last on its single beat", cycle));
+      wave_active = 0;
+      wave_complete();
+    end else if (wave_beats == 4) begin
+      if (!launch_last)
+        fail($sformatf("beat 3 at cycle %0d without launch_last", cycle));
+      wave_active = 0;
+      wave_complete();
+    end else if (launch_last) begin
+      fail($sformatf("launch_last on beat %0d at cycle %0d", launch_beat, cycle));
+      wave_active = 0;
+    end
+  endfunction
+
+  // core domain: monitors first, then the next values of every driven input
+  always @(posedge core_clk) begin
+    bit in_reset;
+    cycle++;
+    in_reset = !core_rst_n;
+    if (in_reset) begin
+      core_release_edges = 0;
+      core_low_edges++;
+      if (core_low_edges == 1)
+        core_reset_model();
+    end else begin
+      core_release_edges++;
+      core_low_edges = 0;
+    end
+
+    // outputs while the core side is in reset, and readies at the first edge after it
+    // a reset takes effect two edges after its port changes, so outputs fall from the fourth low edge
+    if ((in_reset && core_low_edges >= 4) || (!in_reset && core_release_edges <= 3)) begin
+      if (trv0_ready || trv1_ready || raster_ready || cmd_ready)
+        fail($sformatf("a ready is high at core edge %0d of reset (%0d after release)", core_low_edges, core_release_edges));
+      if (launch_valid || rsp_valid)
+        fail("launch_valid or rsp_valid is high while the core side is in reset");
+    end
+    if (!in_reset && core_release_edges == 4 && !(trv0_ready && trv1_ready && raster_ready && cmd_ready))
+      fail($sformatf("readies %b%b%b%b at the fourth edge after core reset", trv0_ready, trv1_ready, raster_ready, cmd_ready));
+
+    if (!in_reset && core_release_edges >= 3) begin
+      ports.sample(0, trv0_valid, trv0_ready);
+      ports.sample(1, trv1_valid, trv1_ready);
+      ports.sample(2, raster_valid, raster_ready);
+      ports.sample(3, cmd_valid, cmd_ready);
+      for (int n = 0; n < 10; n++)
+        if (launch_credit[n])
+          dispatch.credit(n);
+    end
+
+    for (int p = 0; p < 2; p++)
+      if (trv_valid[p] && trv_ready_of(p)) begin
+        if (!in_reset)
+          accept_trv(p);
+        presented[p] = 0;
+      end
+
+    if (raster_valid && raster_ready) begin
+      if (!in_reset)
+        raster.accept(raster_desc);
+      raster_presented = 0;
+      if (raster_queue.size() > 0)
+        void'(raster_queue.pop_front());
+    end
+
+    while (expected_upto < cmd_queue.size()) begin
+      expect_packet(cmd_queue[expected_upto]);
+      expected_upto++;
+    end
+
+    if (cmd_valid && cmd_ready && !in_reset && cmd_queue.size() > 0) begin
+      rdb_packet packet;
+      packet = cmd_queue[0];
+      if (cmd_word == 0) begin
+        packet.header_cycle = cycle;
+        if (packet.counter_queue >= 0) begin
+          packet.data_expected = ports.value(packet.counter_queue, packet.counter_kind);
+          if (ports.uncertain[packet.counter_queue][packet.counter_kind])
+            packet.data_tolerance = 4;
+          if (packet.clear) begin
+            ports.clear(packet.counter_queue, packet.counter_kind);
+            ports.uncertain[packet.counter_queue][packet.counter_kind] = 0;
+          end
+        end
+        rsp_expect.push_back(packet);
+      end
+      cmd_word++;
+      cmd_presented = 0;
+      if (cmd_word == packet.words.size()) begin
+        packet.last_cycle = cycle;
+        if (trace)
+          $display("TRACE %0d taken %s", cycle, packet.name);
+        packet_taken(packet);
+        void'(cmd_queue.pop_front());
+        expected_upto--;
+        cmd_word = 0;
+      end
+    end
+
+    if (rsp_valid && rsp_ready && !in_reset) begin
+      if (rsp_expect.size() == 0)
+        fail($sformatf("response word %h with no packet outstanding", rsp_data));
+      else begin
+        rdb_packet packet;
+        packet = rsp_expect[0];
+        packet.response.push_back(rsp_data);
+        if (rsp_last) begin
+          packet.response_cycle = cycle;
+          if (trace)
+            $display("TRACE %0d response to %s: %h %h", cycle, packet.name, packet.response[0],
+                     packet.response.size() > 1 ? packet.response[1] : 64'd0);
+          check_response(packet);
+          packet.done = 1;
+          void'(rsp_expect.pop_front());
+        end else if (packet.response.size() >= 2) begin
+          fail($sformatf("response to %s runs past two words without rsp_last", packet.name));
+          packet.done = 1;
+          void'(rsp_expect.pop_front());
+        end
+      end
+    end
+
+    if (!in_reset)
+      launch_monitor();
+    else
+      wave_active = 0;
+
+    while (effect_cycles.size() > 0 && effect_cycles[0] <= cycle) begin
+      apply_effect(effect_packets.pop_front());
+      void'(effect_cycles.pop_front());
+    end
+    if (flush_bound_at == cycle) begin
+      int waves;
+      waves = hits.pending_waves() + (misses.queue.size() + 31) / 32 + raygen.waves_pending() + 2;
+      flush_bound = 16 * waves + 128 * (hits.live_slots() + 1);
+    end
+    if (flush_check_at == cycle)
+      flush_snapshot_check();
+    if (flush_release_at == cycle)
+      flush_active = 0;
+    if (!fab_second_mark && cycle == fab_reset_cycle + 12) begin
+      hits.fabric_reset(0);
+      fab_second_mark = 1;
+    end
+
+    // next inputs
+    for (int p = 0; p < 2; p++) begin
+      if (!presented[p]) begin
+        int group;
+        int kind;
+        if (next_item(p, group, kind)) begin
+          presented[p] = 1;
+          present_seq[p] = records.allocate();
+          present_group[p] = group;
+          present_kind[p] = kind;
+        end
+      end
+      trv_valid[p] <= presented[p];
+      trv_record[p] <= presented[p] ? record_of(present_seq[p]) : random.word();
+      trv_group[p] <= presented[p] ? 12'(present_group[p]) : 12'(random.next());
+      trv_kind[p] <= presented[p] ? 2'(present_kind[p]) : 2'(random.next());
+    end
+
+    if (!raster_presented && raster_percent > 0 && raster_queue.size() < 2 && random.below(100) < raster_percent)
+      raster_queue.push_back({random.word(), random.word()});
+    raster_presented = raster_queue.size() > 0;
+    raster_valid <= raster_presented;
+    raster_desc <= raster_presented ? raster_queue[0] : {random.word(), random.word()};
+
+    if (!cmd_presented && cmd_queue.size() > 0 && (cmd_gap_percent == 0 || random.below(100) >= cmd_gap_percent))
+      cmd_presented = 1;
+    cmd_valid <= cmd_presented;
+    cmd_data <= cmd_presented ? cmd_queue[0].words[cmd_word] : random.word();
+    cmd_last <= cmd_presented ? cmd_queue[0].lasts[cmd_word] : random.below(2) == 1;
+    rsp_ready <= rsp_ready_percent >= 100 || random.below(100) < rsp_ready_percent;
+  end
+
+  // fabric domain: every request word is checked against the spill layout
+  always @(posedge fab_clk) begin
+    bit in_reset;
+    fab_cycle++;
+    in_reset = !fab_rst_n;
+    if (in_reset) begin
+      fab_release_edges = 0;
+      fab_low_edges++;
+      if (fab_low_edges == 1 && hits != null) begin
+        hits.fabric_reset(1);
+        fab_reset_cycle = cycle;
+        fab_second_mark = 0;
+        for (int s = 0; s < 64; s++) begin
+          slot_state[s] = 0;
+          slot_words[s] = 0;
+        end
+      end
+    end else begin
+      fab_release_edges++;
+      fab_low_edges = 0;
+    end
+    if (!core_rst_n && !core_low_fab)
+      core_assert_fab_cycle = fab_cycle;
+    core_low_fab = !core_rst_n;
+    if (!core_rst_n && fab_cycle == core_assert_fab_cycle + 10)
+      for (int s = 0; s < 64; s++) begin
+        slot_state[s] = 0;
+        slot_words[s] = 0;
+      end
+
+    if ((in_reset && fab_low_edges >= 4) || (!in_reset && fab_release_edges <= 3))
+      if (fab_req_valid || fab_fill_credit)
+        fail($sformatf("fab_req_valid or fab_fill_credit high at fabric edge %0d of reset", fab_low_edges));
+
+    if (trace && fab_fill_valid)
+      $display("TRACE %0d fill beat (fabric %0d)", cycle, fab_cycle);
+    if (trace && fab_fill_credit)
+      $display("TRACE %0d fill credit (fabric %0d)", cycle, fab_cycle);
+    if (fab_req_valid && !in_reset)
+      check_request();
+  end
+
+  function automatic void check_request();
+    longint offset;
+    int slot;
+    int word;
+    begin
+      request_words++;
+      if (trace)
+        $display("TRACE %0d request %s %h (fabric %0d)", cycle, fab_req_write ? "write" : "read", fab_req_addr, fab_cycle);
+      if (!core_rst_n && fab_cycle > core_assert_fab_cycle + 10)
+        fail($sformatf("request word at fabric cycle %0d while the core side is in reset", fab_cycle));
+      if (expect_no_fab)
+        fail($sformatf("request word at fabric cycle %0d (address %h) while SPILL_BASE is unwritten", fab_cycle, fab_req_addr));
+      if (expect_no_spill)
+        fail($sformatf("spill traffic at fabric cycle %0d in a workload with fewer groups than bins", fab_cycle));
+      offset = longint'(fab_req_addr) - longint'(spill_base_now);
+      slot = int'(offset / 256);
+      word = int'((offset % 256) / 32);
+      if (fab_req_addr[4:0] != 0)
+        fail($sformatf("request address %h is not 32-byte aligned", fab_req_addr));
+      else if (!spill_written_now || offset < 0 || offset >= 64 * 256)
+        fail($sformatf("request address %h outside the 64 slots at SPILL_BASE %h", fab_req_addr, spill_base_now));
+      else if (fab_cycle <= core_assert_fab_cycle + 10)
+        ;
+      else if (fab_req_write) begin
+        if (slot_state[slot] == 1)
+          fail($sformatf("spill write to slot %0d, whose image has not been read back", slot));
+        else if (word != slot_words[slot])
+          fail($sformatf("spill word %0d of slot %0d, expected word %0d", word, slot, slot_words[slot]));
+        else begin
+          slot_image[slot][word] = fab_req_data;
+          slot_words[slot]++;
+          if (slot_words[slot] == 8) begin
+            slot_state[slot] = 1;
+            slot_words[slot] = 0;
+            spill_images++;
+            hits.observe_spill(slot, slot_image[slot], bin_count == 32);
+          end
+        end
+      end else begin
+        fab_reads_total++;
+        if (fab_req_data != '0)
+          fail($sformatf("fill read to %h carries nonzero data", fab_req_addr));
+        if (word != 0)
+          fail($sformatf("fill read to %h is not at a slot's first word", fab_req_addr));
+        else if (slot_state[slot] != 1)
+          fail($sformatf("fill read of slot %0d, which holds no complete image", slot));
+        else begin
+          slot_state[slot] = 0;
+          fill_reads++;
+          last_fill_read_cycle = cycle;
+          hits.observe_fill_read(slot);
+        end
+      end
+    end
+  endfunction
+
+  // test steps
+  task automatic tick(int count = 1);
+    repeat (count) @(negedge core_clk);
+  endtask
+
+  task automatic fab_tick(int count = 1);
+    repeat (count) @(negedge fab_clk);
+  endtask
+
+  task automatic send(rdb_packet packet);
+    cmd_queue.push_back(packet);
+  endtask
+
+  task automatic wait_packet(rdb_packet packet, int limit = 20000);
+    int waited;
+    while (!packet.done) begin
+      tick();
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("no response to %s within %0d cycles", packet.name, limit));
+        packet.done = 1;
+        return;
+      end
+    end
+  endtask
+
+  task automatic write_register(int address, logic [63:0] data);
+    rdb_packet packet;
+    packet = make_write(address, data);
+    send(packet);
+    wait_packet(packet);
+  endtask
+
+  task automatic read_register(int address, output logic [63:0] data, input bit clear = 0);
+    rdb_packet packet;
+    packet = make_read(address, clear);
+    send(packet);
+    wait_packet(packet);
+    data = packet.response.size() > 1 ? packet.response[1] : 64'd0;
+  endtask
+
+  task automatic expect_register(int address, logic [63:0] value, logic [63:0] mask = '1, input bit clear = 0);
+    rdb_packet packet;
+    packet = make_read(address, clear);
+    packet.fixed = 1;
+    packet.check_data = 1;
+    packet.data_expected = value;
+    packet.data_mask = mask;
+    send(packet);
+    wait_packet(packet);
+  endtask
+
+  task automatic flush();
+    rdb_packet packet;
+    packet = make_flush();
+    send(packet);
+    wait_packet(packet, 30000);
+  endtask
+
+  task automatic push_hit(int port, int group, int kind = 1);
+    queue_group[port].push_back(group);
+    queue_kind[port].push_back(kind);
+  endtask
+
+  task automatic push_pair(int group);
+    push_hit(0, group, 1);
+    push_hit(1, group, 2);
+  endtask
+
+  task automatic push_hits(int group, int count);
+    for (int i = 0; i < count; i++)
+      push_hit(i % 2, group, 1 + i % 3);
+  endtask
+
+  task automatic wait_ingress(int limit = 40000);
+    int waited;
+    while (queue_group[0].size() > 0 || queue_group[1].size() > 0 || presented[0] || presented[1]) begin
+      tick();
+      waited++;
+      if (waited > limit) begin
+        fail("traversal stimulus was not taken");
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_launch_idle(int quiet = 40, int limit = 40000);
+    int waited;
+    while (cycle - last_launch_cycle < quiet) begin
+      tick();
+      waited++;
+      if (waited > limit) begin
+        fail("the launch port did not go idle");
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_group(int group, int limit = 20000);
+    int waited;
+    while (hits.groups.exists(group) && hits.groups[group].pending > 0) begin
+      tick();
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%0d records of group %0d never launched", hits.groups[group].pending, group));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_spills(int count, int limit = 20000);
+    int waited;
+    while (spill_images < count) begin
+      tick();
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("spill image %0d never completed", count));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_fill_reads(int count, int limit = 20000);
+    int waited;
+    while (fill_reads < count) begin
+      tick();
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("fill read %0d never issued", count));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_beats(int count, int limit = 20000);
+    int waited;
+    while (u_memory.beats_delivered < count) begin
+      tick();
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("fill beat %0d never delivered", count));
+        return;
+      end
+    end
+  endtask
+
+  task automatic core_reset(int length = 6);
+    @(negedge core_clk);
+    core_rst_n = 0;
+    tick(length);
+    core_rst_n = 1;
+    tick(6);
+  endtask
+
+  task automatic fab_reset(int length = 8);
+    @(negedge fab_clk);
+    fab_rst_n = 0;
+    fab_tick(length);
+    fab_rst_n = 1;
+    fab_tick(6);
+  endtask
+
+  task automatic write_slots(int value);
+    for (int n = 0; n < 10; n++)
+      write_register(ADDR_SLOTS + 8 * n, value);
+  endtask
+
+  task automatic write_spill_base();
+    logic [39:0] base;
+    base = {random.next(), 8'd0};
+    base[39:38] = 2'b10;
+    write_register(ADDR_SPILL_BASE, {24'd0, base});
+  endtask
+
+  task automatic identify();
+    logic [63:0] data;
+    read_register(ADDR_ID, data);
+    if (data[15:0] != 16'h5244 || data[23:16] != 1)
+      fail($sformatf("ID reads %h", data));
+    if (data[31:24] != 32 && data[31:24] != 64) begin
+      fail($sformatf("ID reports %0d bin_count, and this bench models 32 or 64", data[31:24]));
+      return;
+    end
+    bin_count = data[31:24];
+    hits.set_bins(bin_count);
+    reset_shadow();
+  endtask
+
+  task automatic start(bit slots = 1, bit spill = 1);
+    core_rst_n = 0;
+    fab_rst_n = 0;
+    tick(8);
+    fab_rst_n = 1;
+    core_rst_n = 1;
+    tick(12);
+    identify();
+    if (spill)
+      write_spill_base();
+    if (slots)
+      write_slots(4);
+  endtask
+
+  task automatic release_all();
+    for (int n = 0; n < 10; n++) begin
+      u_units.hold[n] = 0;
+      u_units.release_count[n] = 1000;
+    end
+  endtask
+
+  // final flush, then every record, credit, counter and status accounted for
+  task automatic finish_checks();
+    logic [63:0] data;
+    int settled;
+    gen_mode = '{GEN_IDLE, GEN_IDLE};
+    gen_next_mode = '{GEN_IDLE, GEN_IDLE};
+    raster_percent = 0;
+    wait_ingress();
+    tick(64);
+    flush();
+    wait_launch_idle(64);
+    settled = hits.settle_lost(1);
+    if (misses.queue.size() != 0)
+      fail($sformatf("%0d misses never launched", misses.queue.size()));
+    if (raygen.queue.size() != 0)
+      fail($sformatf("%0d ray-generation descriptors never finished", raygen.queue.size()));
+    if (raster.queue.size() != 0)
+      fail($sformatf("%0d raster descriptors never launched", raster.queue.size()));
+    hits.check_structure(1);
+    read_register(ADDR_LOST, data);
+    if (data[31:0] != hits.lost_count - lost_read_base)
+      fail($sformatf("LOST_RECORDS reads %0d, %0d records were lost", data[31:0], hits.lost_count - lost_read_base));
+    release_all();
+    tick(200);
+    for (int n = 0; n < 10; n++)
+      if (shadow_slots_written[n] && (dispatch.free_slots[n] != shadow_slots[n] || u_units.in_flight[n] != 0))
+        note($sformatf("unit %0d: %0d free slots by the pulses seen, %0d waves in flight at the unit (held %0d, owed %0d, release %0d, hold %0d)", n,
+                       dispatch.free_slots[n], u_units.in_flight[n], u_units.held[n], u_units.owed[n], u_units.release_count[n], u_units.hold[n]));
+    for (int n = 0; n < 10; n++)
+      if (shadow_slots_written[n])
+        expect_register(ADDR_SLOTS + 8 * n, {47'd0, 1'b1, 8'(shadow_slots[n]), 8'(shadow_slots[n])});
+    if (bin_count == 64)
+      expect_register(ADDR_STATUS, {30'd0, 1'b0, 1'b1, 8'd0, 1'b0, 7'd0, 1'b0, 7'd64, 1'b0, 7'd0},
+                      {30'd0, 2'b11, 8'd0, 1'b0, 7'h7f, 1'b0, 7'h7f, 1'b0, 7'h7f});
+    else
+      expect_register(ADDR_STATUS, {30'd0, 1'b0, 1'b1, 8'd0, 1'b0, 7'd0, 24'd0}, {30'd0, 2'b11, 8'hff, 1'b0, 7'h7f, 24'd0});
+    if (u_memory.pending_beats != 0 || u_memory.fill_credits != 4)
+      fail($sformatf("memory endpoint ends with %0d beats pending and %0d fill credits", u_memory.pending_beats,
+                     u_memory.fill_credits));
+    note($sformatf("%0d hit waves (%0d partial), %0d miss, %0d ray-generation, %0d raster; %0d spills, %0d fills, %0d lost; %0d rotation checks, %0d strict unit choices, %0d exact arbiter steps",
+                   class_waves[0], partial_hit_waves, class_waves[1], class_waves[2], class_waves[3], spill_images,
+                   fill_reads, hits.lost_count, hits.rotation_checks, dispatch.strict_checks, dispatch.order_checks));
+  endtask
+
+  task automatic end_run();
+    $display("FIGURE cycles %0d", cycle);
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors)", error_count);
+    $finish;
+  endtask
+
+  // shared pieces of the tests
+  task automatic spill_start(int group, int count, int fillers);
+    write_register(ADDR_WATERMARK, 4);
+    push_hits(group, count);
+    wait_ingress();
+    tick(16);
+    for (int f = 0; f < 3; f++)
+      push_hit(f % 2, fillers + f);
+    wait_ingress();
+  endtask
+
+  task automatic spill_finish(int fillers);
+    write_register(ADDR_WATERMARK, bin_count - 8);
+    for (int f = 0; f < 3; f++)
+      push_hits(fillers + f, 31);
+    wait_ingress();
+    wait_launch_idle();
+  endtask
+
+  // a group with count hits is the oldest of four open bins when the watermark is four
+  task automatic spill_group(int group, int count, int fillers);
+    int mark;
+    mark = spill_images;
+    spill_start(group, count, fillers);
+    wait_spills(mark + 1);
+    if (hits.last_spill_group != group)
+      fail($sformatf("the victim was group %0d, not the oldest partial bin (group %0d)", hits.last_spill_group, group));
+    spill_finish(fillers);
+  endtask
+
+  task automatic stimulate(int port, int mode, int base, int groups, int count, int miss_percent = 0);
+    gen_mode[port] = mode;
+    gen_base[port] = base;
+    gen_groups[port] = groups;
+    gen_left[port] = count;
+    gen_index[port] = 0;
+    gen_miss_percent[port] = miss_percent;
+  endtask
+
+  task automatic generate_next(int port, int mode, int base, int groups, int count);
+    gen_next_mode[port] = mode;
+    gen_next_base[port] = base;
+    gen_next_groups[port] = groups;
+    gen_next_left[port] = count;
+  endtask
+
+  function automatic bit generators_done();
+    for (int p = 0; p < 2; p++)
+      if (gen_mode[p] != GEN_IDLE && gen_left[p] != 0 || gen_next_mode[p] != GEN_IDLE)
+        return 0;
+    return 1;
+  endfunction
+
+  // each case ends one wave alone on the port, so its latency is the uncontended figure
+  task automatic latency_cases(int base, int count);
+    for (int i = 0; i < count; i++) begin
+      int group;
+      group = base + i;
+      case (i % 6)
+        0, 1: begin
+          for (int e = 0; e < 31; e++)
+            push_hit(i % 2, group, 1 + e % 3);
+          wait_ingress();
+          tick(30);
+          push_hit(i % 2, group, 3);
+        end
+        2: begin
+          push_hits(group, 30);
+          wait_ingress();
+          tick(30);
+          push_pair(group);
+        end
+        3:
+          for (int e = 0; e < 16; e++)
+            push_pair(group);
+        4: begin
+          group = base + i - 1;
+          push_hits(group, 31);
+          wait_ingress();
+          tick(30);
+          push_hit(1, group, 2);
+        end
+        default: begin
+          push_hits(group, 31);
+          wait_ingress();
+          tick(30);
+          push_hit(0, group, 1);
+          push_hit(1, base + 100 + i, 1);
+        end
+      endcase
+      wait_ingress();
+      wait_launch_idle(24);
+    end
+  endtask
+
+  task automatic throughput(int rotation_groups, int random_groups, int rounds, int random_cycles, string suffix);
+    real cycles;
+    real hits_rate;
+    real waves_rate;
+    for (int p = 0; p < 2; p++) begin
+      stimulate(p, GEN_ROTATE, 16, rotation_groups, rounds * 32 * rotation_groups / 2);
+      generate_next(p, GEN_RANDOM, 1000, random_groups, random_cycles);
+    end
+    tick(512);
+    window_active = 1;
+    window_start = cycle;
+    $display("FIGURE window_start_ns%s %0.1f", suffix, $realtime);
+    while (!generators_done())
+      tick();
+    window_active = 0;
+    window_end = cycle;
+    $display("FIGURE window_end_ns%s %0.1f", suffix, $realtime);
+    cycles = window_end - window_start;
+    hits_rate = 1000.0 * window_hits / cycles;
+    waves_rate = 1000.0 * window_hit_waves / cycles;
+    $display("FIGURE hits_per_kcycle%s %0.1f", suffix, hits_rate);
+    $display("FIGURE waves_per_kcycle%s %0.2f", suffix, waves_rate);
+    note($sformatf("%0d hits and %0d hit waves in a window of %0d cycles", window_hits, window_hit_waves, window_end - window_start));
+    if (hits_rate < 1990.0)
+      fail($sformatf("traversal ports took %0.1f hits per 1,000 cycles with both valid every cycle", hits_rate));
+    if (waves_rate < 62.0)
+      fail($sformatf("%0.2f hit waves per 1,000 cycles", waves_rate));
+    window_hits = 0;
+    window_hit_waves = 0;
+  endtask
+
+  task automatic test_workload();
+    start();
+    u_units.delay_low = 16;
+    u_units.delay_high = 48;
+    expect_no_spill = 1;
+    throughput(bin_count / 2, bin_count * 5 / 8, 12, 6000, "");
+    wait_ingress();
+    finish_checks();
+  endtask
+
+  task automatic test_latency();
+    start();
+    u_units.delay_low = 4;
+    u_units.delay_high = 8;
+    hits.latency_enable = 1;
+    latency_cases(200, 24);
+    hits.latency_enable = 0;
+    $display("FIGURE wave_latency_cycles %0d", hits.latency_max);
+    if (hits.latency_waves < 20)
+      fail($sformatf("only %0d waves measured for latency", hits.latency_waves));
+    if (hits.latency_max > 9)
+      fail($sformatf("a wave's first beat came %0d cycles after its last hit, over nine", hits.latency_max));
+    finish_checks();
+  endtask
+
+  task automatic test_same_group();
+    start();
+    for (int i = 0; i < 40; i++)
+      push_pair(300 + i);
+    wait_ingress();
+    for (int k = 0; k < 1200; k++) begin
+      int first;
+      first = 300 + random.below(40);
+      push_hit(0, first, random.range(1, 3));
+      push_hit(1, random.below(2) == 1 ? first : 300 + random.below(40), random.range(1, 3));
+    end
+    wait_ingress();
+    for (int shift = 0; shift < 3; shift++) begin
+      for (int k = 0; k < 320; k++)
+        push_pair(350);
+      wait_ingress();
+      if (shift < 2) begin
+        push_hit(shift, 350, 1);
+        wait_ingress();
+      end
+    end
+    for (int k = 0; k < 100; k++)
+      push_pair(351);
+    wait_ingress();
+    finish_checks();
+  endtask
+
+  task automatic test_spill();
+    int counts [6] = '{1, 7, 8, 10, 20, 31};
+    int fills;
+    int beats;
+    int mark;
+    start();
+    u_memory.fill_delay_low = 150;
+    u_memory.fill_delay_high = 220;
+    u_memory.beat_gap_low = 3;
+    u_memory.beat_gap_high = 8;
+
+    // spill at several counts and rotations, refill hits before, during and after the beats
+    foreach (counts[i]) begin
+      int group;
+      group = 400 + 10 * i;
+      for (int extra = 0; extra < i; extra++)
+        push_hits(480 + 10 * i + extra, 32);
+      wait_ingress();
+      wait_launch_idle();
+      spill_group(group, counts[i], 440 + 10 * i);
+      fills = fill_reads;
+      beats = u_memory.beats_delivered;
+      push_hit(0, group, 1);
+      push_hit(1, group, 2);
+      push_hit(0, group, 3);
+      wait_fill_reads(fills + 1);
+      wait_beats(beats + 1);
+      push_hits(group, 3);
+      wait_beats(beats + 8);
+      tick(20);
+      push_hits(group, (32 - counts[i] - 6 > 0 ? 32 - counts[i] - 6 : 0) + 4);
+      wait_ingress();
+      wait_launch_idle();
+      flush();
+    end
+
+    // a victim chosen while its group takes hits on both ports
+    for (int v = 0; v < 3; v++) begin
+      int group;
+      group = 500 + v;
+      mark = spill_images;
+      write_register(ADDR_WATERMARK, 6);
+      for (int k = 0; k <= v; k++)
+        push_pair(group);
+      for (int k = 0; k < 16; k++)
+        if (k % 2 == 0)
+          push_pair(group);
+        else begin
+          push_hit(0, 510 + 10 * v + k / 2, 1);
+          push_hit(1, group, 2);
+        end
+      wait_ingress();
+      wait_spills(mark + 1);
+      if (hits.groups[group].spills.size() == 0)
+        fail($sformatf("group %0d, the oldest partial bin, was not spilled", group));
+      write_register(ADDR_WATERMARK, bin_count - 8);
+      for (int k = 0; k < 20; k++)
+        push_pair(group);
+      wait_ingress();
+      wait_launch_idle();
+      flush();
+    end
+
+    // a bin waiting for its fill is not a victim
+    spill_group(600, 10, 601);
+    u_memory.fill_delay_low = 400;
+    u_memory.fill_delay_high = 450;
+    fills = fill_reads;
+    beats = u_memory.beats_delivered;
+    push_hit(0, 600, 1);
+    wait_fill_reads(fills + 1);
+    write_register(ADDR_WATERMARK, 3);
+    mark = hits.spill_log.size();
+    push_hits(610, 5);
+    wait_ingress();
+    push_hit(0, 611, 1);
+    push_hit(1, 612, 1);
+    wait_ingress();
+    wait_spills(spill_images + 1);
+    if (hits.spill_log.size() > mark && hits.spill_log[mark] != 610)
+      fail($sformatf("with group 600 waiting for its fill, the victim was group %0d, not group 610", hits.spill_log[mark]));
+    write_register(ADDR_WATERMARK, bin_count - 8);
+    wait_beats(beats + 8);
+    push_hits(600, 30);
+    wait_ingress();
+    wait_launch_idle();
+    flush();
+
+    // spilled at 20: the refill bin closes before its fill, the 13th hit starts an empty bin
+    u_memory.fill_delay_low = 150;
+    u_memory.fill_delay_high = 220;
+    spill_group(700, 20, 701);
+    u_memory.fill_delay_low = 300;
+    u_memory.fill_delay_high = 350;
+    beats = u_memory.beats_delivered;
+    for (int k = 0; k < 16; k++)
+      push_pair(700);
+    wait_ingress();
+    wait_beats(beats + 8);
+    wait_launch_idle();
+    finish_checks();
+  endtask
+
+  task automatic test_fabric_reset();
+    int fills;
+    int beats;
+    int lost;
+    int mark;
+    start();
+    u_memory.fill_delay_low = 100;
+    u_memory.fill_delay_high = 120;
+    u_memory.beat_gap_low = 12;
+    u_memory.beat_gap_high = 16;
+
+    // fabric reset after three of eight fill beats, a second group still in the directory
+    spill_group(800, 12, 801);
+    spill_group(810, 5, 811);
+    fills = fill_reads;
+    beats = u_memory.beats_delivered;
+    push_hit(0, 800, 1);
+    push_hit(1, 800, 2);
+    wait_fill_reads(fills + 1);
+    wait_beats(beats + 3);
+    @(negedge fab_clk);
+    fab_rst_n = 0;
+    tick(24);
+    expect_register(ADDR_STATUS, 64'd0, 64'h1_0000_0000);
+    fab_tick(4);
+    fab_rst_n = 1;
+    tick(60);
+    expect_register(ADDR_STATUS, 64'h1_0000_0000, 64'h1_007f_0000);
+    wait_launch_idle();
+    flush();
+    expect_register(ADDR_LOST, 17);
+    expect_register(ADDR_LOST, 17, '1, 1);
+    expect_register(ADDR_LOST, 0);
+    lost_read_base = 17;
+
+    // fabric reset before any beat and after six: no old beat is taken by a later fill
+    for (int v = 0; v < 2; v++) begin
+      int group;
+      group = 820 + 10 * v;
+      spill_group(group, 9, group + 1);
+      fills = fill_reads;
+      beats = u_memory.beats_delivered;
+      push_hit(v, group, 1);
+      wait_fill_reads(fills + 1);
+      if (v == 1)
+        wait_beats(beats + 6);
+      fab_reset(8);
+      tick(60);
+      wait_launch_idle();
+      expect_register(ADDR_LOST, 9 * (v + 1));
+    end
+    u_memory.fill_delay_low = 20;
+    u_memory.fill_delay_high = 40;
+    u_memory.beat_gap_low = 0;
+    u_memory.beat_gap_high = 0;
+    spill_group(850, 9, 851);
+    push_hits(850, 23);
+    wait_ingress();
+    wait_group(850);
+
+    // fabric reset in the middle of a spill
+    u_memory.initial_credits = 3;
+    u_memory.credit_delay_low = 600;
+    u_memory.credit_delay_high = 700;
+    fab_reset(8);
+    tick(20);
+    mark = u_memory.writes_accepted;
+    spill_start(860, 15, 861);
+    for (int waited = 0; u_memory.writes_accepted < mark + 3 && waited < 4000; waited++)
+      tick();
+    tick(20);
+    if (u_memory.writes_accepted != mark + 3)
+      fail($sformatf("spill sent %0d words on three credits", u_memory.writes_accepted - mark));
+    u_memory.initial_credits = 8;
+    u_memory.credit_delay_low = 2;
+    u_memory.credit_delay_high = 12;
+    fab_reset(8);
+    tick(60);
+    write_register(ADDR_WATERMARK, bin_count - 8);
+    for (int f = 0; f < 3; f++)
+      push_hits(861 + f, 31);
+    push_hits(860, 3);
+    wait_ingress();
+    wait_launch_idle();
+    flush();
+    expect_register(ADDR_LOST, 9 + 9 + 15);
+    finish_checks();
+  endtask
+
+  task automatic test_core_reset();
+    int received;
+    int waves;
+    int mark;
+    rdb_packet packet;
+    start(0, 0);
+
+    // no wave before SLOTS_n is written, and the count written is the count used
+    for (int g = 900; g < 903; g++)
+      push_hits(g, 32);
+    wait_ingress();
+    tick(300);
+    if (class_waves[0] != 0)
+      fail($sformatf("%0d waves launched mark any SLOTS_n was written", class_waves[0]));
+    u_units.hold[3] = 1;
+    write_register(ADDR_SLOTS + 24, 2);
+    tick(200);
+    if (u_units.waves_received[3] != 2)
+      fail($sformatf("unit 3 took %0d waves on a slot count of 2", u_units.waves_received[3]));
+    packet = make_write(ADDR_SLOTS + 24, 5);
+    send(packet);
+    wait_packet(packet);
+    expect_register(ADDR_SLOTS + 24, {47'd0, 1'b1, 8'd0, 8'd2});
+
+    // with SPILL_BASE unwritten a victim launches as a partial wave
+    expect_no_fab = 1;
+    hits.open_cut_window(cycle, 64'h7fff_ffff_ffff);
+    write_register(ADDR_WATERMARK, 4);
+    mark = partial_hit_waves;
+    for (int g = 910; g < 918; g++)
+      push_hit(g % 2, g, 1);
+    wait_ingress();
+    tick(50);
+    for (int n = 0; n < 10; n++)
+      if (n != 3)
+        write_register(ADDR_SLOTS + 8 * n, 4);
+    wait_launch_idle();
+    if (partial_hit_waves - mark < 4)
+      fail($sformatf("only %0d victims launched as partial waves with spilling off", partial_hit_waves - mark));
+    u_units.hold[3] = 0;
+    u_units.release_count[3] = 10;
+    write_spill_base();
+    tick(20);
+    expect_no_fab = 0;
+    write_register(ADDR_WATERMARK, bin_count - 8);
+    flush();
+    hits.cut_to[hits.cut_to.size() - 1] = cycle;
+
+    // core reset in the middle of a wave, the compute units reset with it
+    stimulate(0, GEN_RANDOM, 920, 20, -1);
+    stimulate(1, GEN_RANDOM, 920, 20, -1);
+    for (int waited = 0; !(launch_valid && launch_beat == 1) && waited < 5000; waited++)
+      tick();
+    gen_mode = '{GEN_IDLE, GEN_IDLE};
+    core_reset(6);
+    queue_group[0].delete();
+    queue_group[1].delete();
+    write_spill_base();
+    write_slots(2);
+    for (int n = 0; n < 10; n++)
+      u_units.hold[n] = 1;
+    received = 0;
+    for (int n = 0; n < 10; n++)
+      received += u_units.waves_received[n];
+    waves = class_waves[0];
+    for (int g = 940; g < 965; g++)
+      push_hits(g, 32);
+    wait_ingress();
+    wait_launch_idle(100);
+    if (class_waves[0] - waves != 20)
+      fail($sformatf("%0d waves launched on 20 slots with credits withheld", class_waves[0] - waves));
+    for (int n = 0; n < 10; n++)
+      expect_register(ADDR_SLOTS + 8 * n, {47'd0, 1'b1, 8'd0, 8'd2});
+    release_all();
+    wait_launch_idle(100);
+    if (class_waves[0] - waves != 25)
+      fail($sformatf("%0d of 25 waves launched after the credits returned", class_waves[0] - waves));
+
+    // core reset in the middle of a spill
+    u_memory.initial_credits = 3;
+    u_memory.credit_delay_low = 500;
+    u_memory.credit_delay_high = 600;
+    fab_reset(8);
+    tick(20);
+    mark = u_memory.writes_accepted;
+    spill_start(950, 15, 951);
+    for (int waited = 0; u_memory.writes_accepted < mark + 3 && waited < 4000; waited++)
+      tick();
+    tick(10);
+    core_reset(6);
+    u_memory.initial_credits = 8;
+    u_memory.credit_delay_low = 2;
+    u_memory.credit_delay_high = 12;
+    write_spill_base();
+    write_slots(4);
+    spill_group(960, 11, 961);
+    push_hits(960, 21);
+    wait_ingress();
+    wait_group(960);
+
+    // core reset in the middle of a fill, its beats arriving late
+    u_memory.fill_delay_low = 300;
+    u_memory.fill_delay_high = 350;
+    spill_group(970, 12, 971);
+    mark = fill_reads;
+    push_hit(0, 970, 1);
+    wait_fill_reads(mark + 1);
+    tick(5);
+    core_reset(5);
+    write_spill_base();
+    write_slots(4);
+    u_memory.fill_delay_low = 20;
+    u_memory.fill_delay_high = 40;
+    spill_group(980, 7, 981);
+    push_hits(980, 25);
+    wait_ingress();
+    wait_launch_idle();
+    finish_checks();
+  endtask
+
+  task automatic test_flush();
+    start();
+    u_memory.fill_delay_low = 20;
+    u_memory.fill_delay_high = 45;
+    u_units.delay_low = 8;
+    u_units.delay_high = 24;
+    for (int p = 0; p < 2; p++)
+      stimulate(p, GEN_RANDOM, 1000, 48, -1, 10);
+    raster_percent = 2;
+    for (int r = 0; r < 3; r++) begin
+      tick(700);
+      if (r == 1) begin
+        rdb_packet packet;
+        packet = make_raygen(1100, 100, random.next());
+        send(packet);
+        wait_packet(packet);
+      end
+      flush();
+    end
+    write_register(ADDR_WATERMARK, 40);
+    for (int r = 0; r < 2; r++) begin
+      tick(700);
+      flush();
+    end
+    note($sformatf("%0d flushes under traffic, the slowest answered in %0d cycles", flushes_answered, flush_worst));
+    finish_checks();
+  endtask
+
+  task automatic test_reset_edge();
+    rdb_packet packet;
+    int mark;
+
+    // transfers held from before the core reset ends are taken at its fourth edge
+    core_rst_n = 0;
+    fab_rst_n = 0;
+    tick(8);
+    fab_rst_n = 1;
+    tick(8);
+    ports.core_reset(1);
+    push_hit(0, 1100, 1);
+    push_hit(1, 1101, 2);
+    packet = make_read(ADDR_SLOTS + 8, 0);
+    packet.fixed = 1;
+    packet.check_data = 1;
+    packet.data_expected = 64'h0000_0100;
+    send(packet);
+    u_units.pulse_at_edge[0] = 2;
+    u_units.pulse_at_edge[1] = 3;
+    u_units.pulse_at_edge[2] = 4;
+    tick(4);
+    core_rst_n = 1;
+    tick(12);
+    for (int n = 0; n < 10; n++)
+      u_units.pulse_at_edge[n] = 0;
+    wait_packet(packet);
+    identify();
+    ports.uncertain = '{'{0, 0, 0}, '{0, 0, 0}, '{0, 0, 0}, '{0, 0, 0}};
+    expect_register(ADDR_SLOTS, 64'h0);
+    expect_register(ADDR_SLOTS + 16, 64'h0000_0100);
+    if (hits.groups.exists(1100) && records.entries[hits.groups[1100].seqs[0]].cycle != 0)
+      ;
+    for (int q = 0; q < 4; q++)
+      for (int kind = 0; kind < 3; kind++) begin
+        rdb_packet counter;
+        counter = make_read(ADDR_COUNTERS + 32 * q + 8 * kind, 1);
+        send(counter);
+        wait_packet(counter);
+      end
+    write_slots(4);
+    write_spill_base();
+    flush();
+
+    // the fabric side ignores a credit pulse before its third edge and counts the one at it
+    u_memory.early_pulse = 1;
+    u_memory.strict_credits = 1;
+    fab_reset(6);
+    tick(20);
+    spill_group(1110, 5, 1111);
+    mark = u_memory.writes_accepted;
+    spill_start(1120, 6, 1121);
+    tick(300);
+    if (u_memory.writes_accepted != mark)
+      fail("request words sent with every initial request credit used");
+    u_memory.strict_credits = 0;
+    wait_spills(spill_images + 1);
+    spill_finish(1121);
+    u_memory.early_pulse = 0;
+    push_hits(1110, 27);
+    push_hits(1120, 26);
+    wait_ingress();
+    wait_launch_idle();
+
+    // a second core reset under traffic, then a pulse and a transfer at its first edges
+    stimulate(0, GEN_RANDOM, 1130, 16, -1);
+    stimulate(1, GEN_RANDOM, 1130, 16, -1);
+    raster_percent = 5;
+    tick(400);
+    @(negedge core_clk);
+    core_rst_n = 0;
+    tick(2);
+    raster_percent = 0;
+    gen_mode = '{GEN_IDLE, GEN_IDLE};
+    tick(4);
+    ports.core_reset(1);
+    push_hit(0, 1140, 1);
+    push_hit(1, 1140, 1);
+    raster_queue.push_back({random.word(), random.word()});
+    packet = make_read(ADDR_ID, 0);
+    send(packet);
+    tick(2);
+    core_rst_n = 1;
+    tick(12);
+    wait_packet(packet);
+    ports.uncertain = '{'{0, 0, 0}, '{0, 0, 0}, '{0, 0, 0}, '{0, 0, 0}};
+    write_slots(4);
+    write_spill_base();
+    push_hits(1140, 30);
+    wait_ingress();
+    finish_checks();
+  endtask
+
+  task automatic test_miss();
+    real cycles;
+    real rate;
+    start();
+    u_units.delay_low = 8;
+    u_units.delay_high = 24;
+    stimulate(0, GEN_MISS, 0, 1, -1);
+    stimulate(1, GEN_MISS, 0, 1, -1);
+    tick(500);
+    window_active = 1;
+    window_start = cycle;
+    tick(6000);
+    window_active = 0;
+    window_end = cycle;
+    gen_mode = '{GEN_IDLE, GEN_IDLE};
+    cycles = window_end - window_start;
+    rate = 1000.0 * window_misses / cycles;
+    $display("FIGURE misses_per_kcycle %0.1f", rate);
+    finish_checks();
+  endtask
+
+  task automatic test_arbiter();
+    int pattern [10] = '{3, 1, 4, 1, 5, 9, 2, 6, 5, 3};
+    rdb_packet packet;
+    int received [10];
+    start(0, 1);
+
+    // unit choice with every credit withheld: most free slots, then the lowest index
+    for (int n = 0; n < 10; n++) begin
+      u_units.hold[n] = 1;
+      write_register(ADDR_SLOTS + 8 * n, pattern[n]);
+    end
+    tick(20);
+    packet = make_raygen(1200, 32 * 45, 32'hffff_fe00);
+    send(packet);
+    wait_packet(packet);
+    tick(600);
+    for (int n = 0; n < 10; n++) begin
+      if (u_units.waves_received[n] != pattern[n])
+        fail($sformatf("unit %0d took %0d waves on %0d slots", n, u_units.waves_received[n], pattern[n]));
+      expect_register(ADDR_SLOTS + 8 * n, {47'd0, 1'b1, 8'd0, 8'(pattern[n])});
+    end
+    for (int n = 9; n >= 0; n--) begin
+      u_units.release_count[n] = pattern[n];
+      tick(60);
+    end
+    release_all();
+    wait_launch_idle(60);
+
+    // ray-generation waves at odd counts and across the index wrap
+    foreach (pattern[i])
+      if (i < 6) begin
+        int counts [6] = '{1, 31, 33, 0, 64, 95};
+        packet = make_raygen(1201 + i, counts[i], i == 4 ? 32'hffff_fff0 : random.next());
+        send(packet);
+      end
+    wait_packet(packet);
+    wait_launch_idle(60);
+
+    // weighted round robin, one credit at a time so that every class is waiting
+    core_reset(6);
+    write_spill_base();
+    write_register(ADDR_WEIGHTS, 16'h0123);
+    for (int g = 1210; g < 1218; g++)
+      push_hits(g, 32);
+    for (int k = 0; k < 160; k++)
+      push_hit(k % 2, random.below(4096), 0);
+    packet = make_raygen(1220, 32 * 6, random.next());
+    send(packet);
+    for (int k = 0; k < 8; k++)
+      raster_queue.push_back({random.word(), random.word()});
+    wait_ingress();
+    wait_packet(packet);
+    tick(300);
+    u_units.hold[0] = 1;
+    write_register(ADDR_SLOTS, 1);
+    for (int k = 0; k < 26; k++) begin
+      tick(90);
+      if (k == 12)
+        write_register(ADDR_WEIGHTS, 16'h2011);
+      u_units.release_count[0] = 1;
+    end
+    tick(90);
+    if (dispatch.order_checks < 20)
+      fail($sformatf("the arbiter order was checked exactly at only %0d grants", dispatch.order_checks));
+    release_all();
+
+    // all classes mixed with credits returning at random
+    for (int n = 1; n < 10; n++)
+      write_register(ADDR_SLOTS + 8 * n, 3);
+    write_register(ADDR_WEIGHTS, 16'h1312);
+    stimulate(0, GEN_RANDOM, 1240, 24, 1500, 20);
+    stimulate(1, GEN_RANDOM, 1240, 24, 1500, 20);
+    raster_percent = 5;
+    packet = make_raygen(1230, 200, random.next());
+    send(packet);
+    wait_packet(packet);
+    tick(1500);
+    finish_checks();
+  endtask
+
+  task automatic read_port_counters();
+    for (int q = 0; q < 4; q++)
+      for (int kind = 0; kind < 3; kind++) begin
+        rdb_packet counter;
+        counter = make_read(ADDR_COUNTERS + 32 * q + 8 * kind, 0);
+        send(counter);
+        wait_packet(counter);
+      end
+  endtask
+
+  task automatic test_command();
+    rdb_packet packet;
+    rdb_packet packets [$];
+    logic [63:0] data;
+    logic [63:0] request;
+    logic [63:0] stall;
+    logic [63:0] grant;
+    int expected_grant [10];
+    int unknown [8] = '{16'h0038, 16'h0090, 16'h0118, 16'h0240, 16'h8000, 16'hfff8, 16'h0004, 16'h00f8};
+    longint start_cycle;
+    int waves;
+    start();
+
+    // registers, their widths and write-once rules
+    write_register(ADDR_WEIGHTS, 64'hffff_ffff_ffff_4321);
+    read_register(ADDR_WEIGHTS, data);
+    write_register(ADDR_WATERMARK, '1);
+    read_register(ADDR_WATERMARK, data);
+    write_register(ADDR_WATERMARK, bin_count - 8);
+    write_register(ADDR_IDLE_AGE, 64'hdead_beef_abcd_1234);
+    read_register(ADDR_IDLE_AGE, data);
+    write_register(ADDR_IDLE_AGE, 0);
+    read_register(ADDR_SPILL_BASE, data);
+    write_register(ADDR_SPILL_BASE, 64'h00_0000_1234_5600);
+    read_register(ADDR_SPILL_BASE, data);
+    write_register(ADDR_SLOTS + 32, 7);
+    expect_register(ADDR_SLOTS + 32, {47'd0, 1'b1, 8'd4, 8'd4});
+    read_register(ADDR_ID, data);
+    foreach (unknown[i]) begin
+      read_register(unknown[i], data);
+      read_register(unknown[i], data, 1);
+    end
+    write_register(16'h0038, 1);
+    write_register(16'h0300, 1);
+    write_register(16'h0098, 1);
+
+    // malformed packets: unknown opcodes and cmd_last on the wrong word
+    send(make_malformed(8'h00, 1, 0));
+    send(make_malformed(8'h06, 1, 0));
+    send(make_malformed(8'h7f, 3, 2));
+    send(make_malformed(OP_WRITE, 1, 0));
+    send(make_malformed(OP_READ, 2, 1));
+    send(make_malformed(OP_RAYGEN, 1, 0));
+    send(make_malformed(OP_FLUSH, 2, 1));
+    send(make_malformed(OP_READ_CLEAR, 3, 2));
+    send(make_malformed(8'hff, 2, 1));
+    read_register(ADDR_WEIGHTS, data);
+
+    // back-pressure on both streams
+    rsp_ready_percent = 30;
+    cmd_gap_percent = 40;
+    for (int i = 0; i < 40; i++) begin
+      case (random.below(5))
+        0: packet = make_read(ADDR_ID, 0);
+        1: packet = make_read(ADDR_SLOTS + 8 * random.below(10), 0);
+        2: packet = make_write(ADDR_WEIGHTS, random.word());
+        3: packet = make_read(ADDR_WEIGHTS, random.below(2));
+        default: packet = make_read(ADDR_SPILL_BASE, 0);
+      endcase
+      send(packet);
+    end
+    wait_packet(packet);
+    rsp_ready_percent = 100;
+    cmd_gap_percent = 0;
+    write_register(ADDR_WEIGHTS, 16'h1111);
+
+    // port counters read while they count
+    stimulate(0, GEN_MISS, 0, 1, -1);
+    stimulate(1, GEN_MISS, 0, 1, -1);
+    tick(100);
+    for (int i = 0; i < 6; i++) begin
+      int q;
+      int kind;
+      q = random.below(2);
+      kind = random.below(3);
+      packet = make_read(ADDR_COUNTERS + 32 * q + 8 * kind, i % 2);
+      send(packet);
+      wait_packet(packet);
+      tick(random.below(40));
+    end
+    gen_mode = '{GEN_IDLE, GEN_IDLE};
+
+    // raster and command stalls with the credits withheld
+    for (int n = 0; n < 10; n++)
+      u_units.hold[n] = 1;
+    for (int k = 0; k < 60; k++)
+      raster_queue.push_back({random.word(), random.word()});
+    tick(200);
+    for (int k = 0; k < 6; k++)
+      send(make_raygen(1250 + k, 128, random.next()));
+    tick(100);
+    packet = make_read(ADDR_COUNTERS + 64, 1);
+    send(packet);
+    release_all();
+    wait_packet(packet);
+    wait_launch_idle(60);
+    read_port_counters();
+
+    // internal queues, quiescent: request is stall plus grant, grants match what was seen
+    spill_group(1300, 9, 1301);
+    push_hits(1300, 23);
+    wait_ingress();
+    wait_launch_idle(60);
+    tick(100);
+    expected_grant[4] = class_waves[0];
+    expected_grant[5] = class_waves[1];
+    expected_grant[6] = class_waves[2];
+    expected_grant[7] = class_waves[3];
+    expected_grant[8] = request_words;
+    expected_grant[9] = 8 * fill_reads;
+    for (int q = 4; q < 10; q++) begin
+      read_register(ADDR_COUNTERS + 32 * q, request);
+      read_register(ADDR_COUNTERS + 32 * q + 8, stall);
+      read_register(ADDR_COUNTERS + 32 * q + 16, grant);
+      if (request != stall + grant)
+        fail($sformatf("queue %0d: request %0d is not stall %0d plus grant %0d", q, request, stall, grant));
+      if (grant != expected_grant[q])
+        fail($sformatf("queue %0d: grant counter %0d, %0d were seen", q, grant, expected_grant[q]));
+    end
+
+    // READ_CLEAR of an internal counter while it counts
+    waves = class_waves[0];
+    for (int g = 1310; g < 1316; g++)
+      push_hits(g, 32);
+    tick(40);
+    read_register(ADDR_COUNTERS + 32 * 4 + 16, data, 1);
+    wait_ingress();
+    wait_launch_idle(60);
+    read_register(ADDR_COUNTERS + 32 * 4 + 16, grant);
+    if (data + grant != class_waves[0])
+      fail($sformatf("hit grants read and cleared (%0d) and read after (%0d) do not add up to %0d", data, grant, class_waves[0]));
+    if (data < waves || data > class_waves[0])
+      fail($sformatf("hit grant counter cleared at %0d outside %0d to %0d", data, waves, class_waves[0]));
+
+    // status with one spilled group and three open bins
+    spill_group(1330, 6, 1331);
+    for (int g = 1320; g < 1323; g++)
+      push_hits(g, 5);
+    wait_ingress();
+    tick(40);
+    expect_register(ADDR_STATUS, {30'd0, 1'b0, 1'b1, 8'd0, 1'b0, 7'd1, 1'b0, 7'(bin_count - 3), 1'b0, 7'd3});
+    flush();
+    tick(40);
+    expect_register(ADDR_STATUS, {30'd0, 1'b0, 1'b1, 8'd0, 1'b0, 7'd0, 1'b0, 7'(bin_count), 1'b0, 7'd0});
+
+    // idle age launches a partial bin
+    write_register(ADDR_IDLE_AGE, 200);
+    push_hits(1340, 5);
+    wait_ingress();
+    start_cycle = cycle;
+    for (int waited = 0; hits.groups[1340].pending > 0 && waited < 600; waited++)
+      tick();
+    if (hits.groups[1340].pending > 0 || cycle - start_cycle < 195 || cycle - start_cycle > 280)
+      fail($sformatf("partial bin with IDLE_AGE 200 launched %0d cycles after its last hit", cycle - start_cycle));
+    write_register(ADDR_IDLE_AGE, 0);
+    finish_checks();
+  endtask
+
+  task automatic test_bins32();
+    start();
+    if (bin_count != 32) begin
+      fail("+test=bins32 needs the block built with RDB_BINS=32");
+      return;
+    end
+    u_units.delay_low = 16;
+    u_units.delay_high = 48;
+    expect_no_spill = 1;
+    throughput(16, 20, 8, 2000, "_bins32");
+    wait_ingress();
+    wait_launch_idle();
+    expect_no_spill = 0;
+    hits.latency_enable = 1;
+    latency_cases(1350, 12);
+    hits.latency_enable = 0;
+    $display("FIGURE wave_latency_cycles_bins32 %0d", hits.latency_max);
+    if (hits.latency_max > 9)
+      fail($sformatf("a wave's first beat came %0d cycles after its last hit, over nine", hits.latency_max));
+    flush();
+
+    // credits withheld, more groups than bins: only open halves spill
+    core_reset(6);
+    write_spill_base();
+    u_units.hold[0] = 1;
+    write_register(ADDR_SLOTS, 1);
+    stimulate(0, GEN_RANDOM, 1400, 40, 1200);
+    stimulate(1, GEN_RANDOM, 1400, 40, 1200);
+    for (int waited = 0; !generators_done() && waited < 3000; waited++)
+      tick();
+    note($sformatf("%0d spills with credits withheld", spill_images));
+    for (int n = 1; n < 10; n++)
+      write_register(ADDR_SLOTS + 8 * n, 4);
+    release_all();
+    wait_ingress();
+    finish_checks();
+  endtask
+
+  task automatic run_test(string name);
+    case (name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "same_group": test_same_group();
+      "spill": test_spill();
+      "fabric_reset": test_fabric_reset();
+      "core_reset": test_core_reset();
+      "flush": test_flush();
+      "reset_edge": test_reset_edge();
+      "miss": test_miss();
+      "arbiter": test_arbiter();
+      "command": test_command();
+      "bins32": test_bins32();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
+  initial begin
+    int limit;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    trace = $test$plusargs("trace");
+    random = new(seed);
+    u_memory.random = new(seed * 3 + 1);
+    u_units.random = new(seed * 7 + 5);
+    records = new();
+    hits = new(records);
+    misses = new(records);
+    raygen = new();
+    raster = new();
+    dispatch = new();
+    ports = new();
+    reset_shadow();
+    run_test(test_name);
+    end_run();
+  end
+
+  // watchdog
+  initial begin
+    #(1.25 * 90000);
+    fail("watchdog: the run did not finish within 90,000 core cycles");
+    end_run();
+  end
+
+endmodule
