@@ -65,3 +65,4 @@ check-cells-cases: libs
 
 # floorplan to GDS
 -include flow/stages.mk
+-include tests/checks.mk

@@ -537,7 +537,7 @@ module rdb_command #(
       response_count <= response_count + 2'(response_push) - 2'(response_pop);
       if (response_load) begin
         rsp_valid <= response_count != 2'd0;
-        rsp_last <= response_second || !response_has_data;
+        rsp_last <= response_count != 2'd0 && (response_second || !response_has_data);
         if (response_count != 2'd0)
           response_second <= !response_second && response_has_data;
       end

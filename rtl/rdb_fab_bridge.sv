@@ -188,9 +188,12 @@ module rdb_fab_bridge (
     if (fab_rst) begin
       request_credits <= 8'd0;
       fab_req_valid <= 1'b0;
+      fab_req_write <= 1'b0;
     end else begin
       request_credits <= request_credits + 8'(credit_in) - 8'(request_send);
       fab_req_valid <= request_send;
+      if (request_send)
+        fab_req_write <= request_word[296];
     end
   end
 
@@ -202,7 +205,6 @@ module rdb_fab_bridge (
   );
 
   always_ff @(posedge output_clk) begin
-    fab_req_write <= request_word[296];
     fab_req_addr <= request_word[295:256];
     fab_req_data <= request_word[255:0] & {256{request_word[296]}};
   end
