@@ -16,12 +16,11 @@ set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram_256x64 */fak
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x64 */fakeregfile_128x64}]
 
 # test controls
-if {[info exists ::SIGNOFF_MODE]} {
-    # Sign-off times the functional mode with scan and test held off. The flow leaves both free, so
-    # that the shift paths and the scan enable tree are also repaired at the functional clock.
-    set_case_analysis 0 [get_ports scan_en]
-    set_case_analysis 0 [get_ports test_mode]
-}
+# The functional mode holds scan and test off, in the flow as at sign-off. Shift paths are timed
+# and repaired against the shift constraints instead, since a scan enable timed at 800 MHz would
+# only grow a 16,000-load tree that the tester drives at 100 MHz.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
 
 # port loading
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
@@ -70,15 +69,6 @@ for {set chain 0} {$chain < 40} {incr chain} {
     set_input_delay {*}$clock -max 625 [get_ports scan_in\[$chain\]]
     set_output_delay {*}$clock -min 0 [get_ports scan_out\[$chain\]]
     set_output_delay {*}$clock -max 625 [get_ports scan_out\[$chain\]]
-}
-
-# scan enable and test mode in the flow
-if {![info exists ::SIGNOFF_MODE]} {
-    set inputs [get_ports {scan_en test_mode}]
-    set_input_delay {*}$core -min 0 $inputs
-    set_input_delay {*}$core -max 625 $inputs
-    set_input_delay {*}$fabric -min 0 -add_delay $inputs
-    set_input_delay {*}$fabric -max 625 -add_delay $inputs
 }
 
 # resets

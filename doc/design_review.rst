@@ -37,7 +37,7 @@ Each finding is covered by the testbench run (``+test=NAME``) or the flow run na
      - high
      - The victim leaves the match at the edge at which it is chosen, and its read waits until
        none of its writes is queued, so the count recorded is the count stored.
-     - test=spill_fill
+     - test=spill
    * - DR-3
      - A group spilled at count 10 is refilled into another bin, and about nineteen new hits land
        before the last fill beat. The full eight-beat fill overwrote entries 10 to 31, and a
@@ -45,7 +45,7 @@ Each finding is covered by the testbench run (``+test=NAME``) or the flow run na
      - high
      - Each bin has its own 3-bit rotation, which a refilled bin inherits. Every bank write has its
        own enable, and fill beats write only the entries below the restored count.
-     - test=spill_fill
+     - test=spill
    * - DR-4
      - Three of eight fill beats arrive before a fabric reset and the rest never come. The bin
        waited forever, never launched or freed, and a later flush never answered.
@@ -90,7 +90,7 @@ Each finding is covered by the testbench run (``+test=NAME``) or the flow run na
      - Inputs that cannot be held off (credit returns, fill beats) are counted from the first cycle
        after the synchronized reset ends, and each ready rises at an edge stated in the Interface
        specification.
-     - test=core_reset, test=fabric_reset, each with a transfer and a credit pulse in the first
+     - test=reset_edge, with a transfer and a credit pulse in the first
        cycle after the reset ends
    * - DR-10
      - One queue read a cycle stages a miss wave in 32 cycles. With a single staging buffer held
@@ -99,7 +99,7 @@ Each finding is covered by the testbench run (``+test=NAME``) or the flow run na
      - medium
      - The staging buffer frees beat by beat, so staging the next wave overlaps the current wave's
        launch.
-     - test=miss_only
+     - test=miss
    * - DR-11
      - Reading four 512-bit rows in four cycles needed 2,048 bits of spill buffer that no budget
        line held, and the core-domain flip-flops exceeded what the scan chains could hold.
@@ -129,7 +129,7 @@ Each finding is covered by the testbench run (``+test=NAME``) or the flow run na
      - high
      - A bin waiting for its fill is never a victim. When no other victim exists the allocation
        waits, and the ingress lowers ``ready`` until a bin frees.
-     - test=spill_fill
+     - test=spill
    * - DR-15
      - With 32 groups in strict rotation at 64 bins, all 32 bins fill within one 16-cycle window
        and their waves are read one after another. Wave reads with absolute priority held the bank
@@ -147,7 +147,7 @@ Each finding is covered by the testbench run (``+test=NAME``) or the flow run na
        its slot count. Later writes are refused until the next core reset, and no wave goes to a
        unit whose slot count has not been written. Spilling stays off until ``SPILL_BASE`` is
        written, and a victim launches as a partial wave until then.
-     - test=core_reset, test=config
+     - test=core_reset, test=command
    * - DR-17
      - After a fabric reset alone, a memory endpoint that kept running could still deliver the
        beats of a fill read sent before the reset, and they were taken as the next fill's data.
@@ -163,4 +163,4 @@ Each finding is covered by the testbench run (``+test=NAME``) or the flow run na
      - high
      - A slot stops matching in the cycle in which its refill bin is allocated, and it is reused
        only after its fill read has entered the request channel.
-     - test=spill_fill
+     - test=spill

@@ -151,8 +151,8 @@ Latency. When the last hit of a wave is taken at edge t, the wave's first beat i
 at edge t + 9 at the latest, provided that a compute unit has a free slot and no other wave is
 waiting or leaving.
 
-Throughput. With both traversal ports valid every cycle, hits from fewer groups than bins (so that
-nothing spills) and free slots, the block takes at least 1,990 hits and launches at least 62 hit waves
+Throughput. With both traversal ports valid every cycle, hits from fewer groups than ``WATERMARK``
+(so that nothing spills) and free slots, the block takes at least 1,990 hits and launches at least 62 hit waves
 per 1,000 cycles, against the ideal 2,000 and 62.5. This holds for groups in random order and for 32
 groups in strict rotation, whose bins all fill within the same 16 cycles. An order chosen so that many
 groups' next entries fall in one bank can fill that bank's write queue and drop ready for a few
@@ -266,6 +266,19 @@ snapshot has launched, whatever other traffic arrives. No other packet is parsed
 free slots and a memory that answers a fill within 64 fabric cycles, the response comes within
 16 cycles for each snapshot hit or ray-generation wave, 40 cycles for each snapshot miss wave and
 128 cycles for each snapshot slot, counted from the edge at which the FLUSH is taken.
+
+A hit that refills a spilled group in the cycle in which the FLUSH is parsed takes the slot first.
+The slot then leaves the snapshot and its refill bin joins it, so the group's records still launch
+exactly once and no extra bin is allocated. Hits still in an ingress skid register when the FLUSH is
+parsed are not in the snapshot. Snapshot waves are launched ahead of other hit waves.
+
+Idle age. With ``IDLE_AGE`` = A above 0, a partial bin that has taken no hit for A cycles launches
+between A + 1 and 1.25 A + 4 cycles after its last hit, because the ages are checked in turn.
+
+Victims. A victim is the open partial bin that was allocated first, the lowest bin on a tie, among
+the bins that have no wave waiting and are not waiting for a fill. One victim is taken at a time.
+An allocation that finds no free bin waits while a wave is waiting to launch and the victim cannot
+spill, since that wave frees a bin.
 
 Configuration write under traffic. A register write takes effect at the edge after the WRITE's last
 word is taken. A wave already granted keeps the weights and slots in force at its grant.

@@ -1,7 +1,5 @@
 source flow/common.tcl
 
-read_sdc constraints/rdb.sdc
-
 set db [ord::get_db]
 set block [ord::get_db_block]
 

@@ -27,8 +27,6 @@ global_placement -timing_driven -routability_driven -density 0.62 -pad_left 1 -p
 source flow/scan_stitch.tcl
 global_connect
 
-write_db $build_dir/3_3_place_gp.odb
-
 # illegal macros
 # Each macro lies inside the die outline, on the manufacturing grid, fixed, and overlaps no other.
 proc inside_outline {points x y} {
@@ -95,12 +93,25 @@ foreach net {VDD VSS} {
 }
 
 # unconstrained endpoints
-with_output_to_variable unconstrained {
+# An endpoint that the timer lists as unconstrained but that a set_max_delay bounds (the reset
+# synchronizers' first stages) is timed, as sign-off takes it.
+with_output_to_variable unconstrained_log {
   check_setup -verbose -unconstrained_endpoints
 }
-puts -nonewline $unconstrained
-
-if {[llength $illegal] > 0 || $open_supplies > 0 || [string length [string trim $unconstrained]] > 0} {
-  puts [join $illegal \n]
-  error "global placement checks: [llength $illegal] macro faults, $open_supplies open supply pins, unconstrained endpoints above"
+set unconstrained {}
+foreach line [split $unconstrained_log \n] {
+  if {[regexp {^  (\S+)$} $line -> pin] && [llength [find_timing_paths -to [get_pins $pin] -path_delay max]] == 0} {
+    lappend unconstrained $pin
+  }
 }
+
+puts [format "global placement checks: %d macro faults, %d open supply pins, %d unconstrained endpoints" \
+        [llength $illegal] $open_supplies [llength $unconstrained]]
+
+# A database that fails these checks is kept under another name, so that make does not go on from it.
+if {[llength $illegal] > 0 || $open_supplies > 0 || [llength $unconstrained] > 0} {
+  puts [join [concat $illegal $unconstrained] \n]
+  write_db $build_dir/3_3_place_gp-failed.odb
+  error "global placement checks failed"
+}
+write_db $build_dir/3_3_place_gp.odb

@@ -37,7 +37,6 @@ set bank_master [[lindex $banks 0] getMaster]
 set bank_width [micron [$bank_master getWidth]]
 set bank_height [micron [$bank_master getHeight]]
 set miss_master [$miss_ram getMaster]
-set miss_width [micron [$miss_master getWidth]]
 set miss_height [micron [$miss_master getHeight]]
 set buffer_area [expr {[micron [[$db findMaster BUFx2_ASAP7_75t_L] getWidth]] * $row_height}]
 set flop_area [expr {[micron [[$db findMaster SDFHx1_ASAP7_75t_L] getWidth]] * $row_height}]
@@ -84,7 +83,6 @@ foreach y $row_y row_orientations $orientations {
     incr bank_index
   }
 }
-set banks_east [expr {$x - $channel_width}]
 
 # miss queue
 # The miss queue sits in the south arm a band below the inside corner of the notch, where the binner

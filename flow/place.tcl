@@ -41,16 +41,26 @@ foreach inst [$block getInsts] {
 }
 puts [format "instances %d, SLVT %d (%.1f%%)" $instances $slvt [expr {100.0 * $slvt / $instances}]]
 
+# worst setup slack by capture clock
+# The second figure holds the test controls at 0, as sign-off's functional mode does.
 foreach clock {core_clk fab_clk} {
-  set path [lindex [find_timing_paths -path_group $clock -path_delay max -sort_by_slack] 0]
-  puts [format "worst setup slack %s: %.1f ps" $clock [get_property $path slack]]
+  set path [lindex [find_timing_paths -to [get_clocks $clock] -path_delay max -sort_by_slack] 0]
+  set flow_slack($clock) [get_property $path slack]
+}
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+foreach clock {core_clk fab_clk} {
+  set path [lindex [find_timing_paths -to [get_clocks $clock] -path_delay max -sort_by_slack] 0]
+  puts [format "worst setup slack %s: %.1f ps, %.1f ps with the test controls at 0 (%s to %s)" $clock \
+          $flow_slack($clock) [get_property $path slack] \
+          [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
 }
 report_tns
 report_checks -path_delay max -group_path_count 1 -fields {slew cap fanout} -format full_clock_expanded
-
-write_db $build_dir/3_place.odb
-write_def $build_dir/3_place.def
+unset_case_analysis [get_ports {scan_en test_mode}]
 
 if {$slvt > 0.28 * $instances} {
+  write_db $build_dir/3_place-failed.odb
   error "SLVT share is above 28%"
 }
+write_db $build_dir/3_place.odb
+write_def $build_dir/3_place.def

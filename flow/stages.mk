@@ -11,7 +11,7 @@ global-place: $(RDB_BUILD)/3_3_place_gp.odb
 place: $(RDB_BUILD)/3_place.odb
 
 $(SYNTH_NETLIST):
-	$(MAKE) synth
+	$(MAKE) synth-netlist
 
 $(RDB_BUILD)/2_floorplan.odb: $(SYNTH_NETLIST) $(FLOORPLAN_SCRIPTS) constraints/rdb.sdc
 	mkdir -p $(STAGE_LOGS)
@@ -30,8 +30,10 @@ check-floorplan: $(RDB_BUILD)/3_place.odb
 	    $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(STAGE_LOGS)/check_floorplan.log
 
 # A bank turned to face away from its channel must fail the check.
-check-floorplan-bad: $(RDB_BUILD)/3_place.odb
-	PLACED_DB=$(RDB_BUILD)/3_place.odb BAD_DB=$(RDB_BUILD)/check_turned_bank.odb \
+CHECK_DB ?= $(RDB_BUILD)/3_place.odb
+
+check-floorplan-bad: $(CHECK_DB)
+	PLACED_DB=$(CHECK_DB) BAD_DB=$(RDB_BUILD)/check_turned_bank.odb \
 	    $(OPENROAD) tests/cases/turned_bank.tcl > $(STAGE_LOGS)/check_turned_bank.log 2>&1
 	! FLOORPLAN_DB=$(RDB_BUILD)/2_floorplan.odb PLACED_DB=$(RDB_BUILD)/check_turned_bank.odb \
 	    $(OPENROAD) scripts/check_floorplan.tcl >> $(STAGE_LOGS)/check_turned_bank.log 2>&1

@@ -49,8 +49,8 @@ package rdb_model_pkg;
     endfunction
   endclass
 
-  // A record carries its sequence number in the upper half and a mix of it in the lower
-  // half, so that every data bit toggles and a corrupted record is never mistaken for another.
+  // a record carries its sequence number in the upper half and a mix of it in the lower
+  // half, so that every data bit toggles and a corrupted record is never mistaken for another
   function automatic logic [31:0] record_mix(int unsigned seq);
     logic [31:0] value;
     value = seq * 32'h9e37_79b1;
@@ -121,8 +121,8 @@ package rdb_model_pkg;
     longint last_cycle;
     bit bin_open;
 
-    function new(int id);
-      this.id = id;
+    function new(int number);
+      id = number;
     endfunction
   endclass
 
@@ -216,8 +216,8 @@ package rdb_model_pkg;
     int idle_age;
     longint idle_since;
 
-    function new(rdb_records records);
-      this.records = records;
+    function new(rdb_records store);
+      records = store;
     endfunction
 
     function void set_bins(int count);
@@ -249,6 +249,13 @@ package rdb_model_pkg;
     function void open_cut_window(longint from, longint to);
       cut_from.push_back(from);
       cut_to.push_back(to);
+    endfunction
+
+    function bit cut_between(longint low, longint high);
+      foreach (cut_from[i])
+        if (cut_from[i] <= high && cut_to[i] >= low)
+          return 1;
+      return idle_age != 0 && high - low >= idle_age - 2;
     endfunction
 
     function bit cut_legal(longint low, longint high, longint launch, int group);
@@ -325,8 +332,8 @@ package rdb_model_pkg;
       return count;
     endfunction
 
-    // A hit wave as it left the launch port. The wave's records must be consecutive hits of
-    // its group, entry e in beat e/8 and lane (e + r) mod 8, with only those lanes set.
+    // a hit wave's records must be consecutive hits of its group, entry e in beat e/8 and
+    // lane (e + r) mod 8, with only those lanes set
     function void observe(int group, logic [7:0] lanes [4], logic [511:0] data [4], longint first, int cu);
       rdb_group entry;
       int unsigned seq;
@@ -473,8 +480,8 @@ package rdb_model_pkg;
       end
     endfunction
 
-    // A complete spill image: eight words, word k holding banks 4(k mod 2) to 4(k mod 2)+3 of
-    // row k/2. Entry 0 is the first record of an open bin, and the image holds its next c records.
+    // word k of an image holds banks 4(k mod 2) to 4(k mod 2)+3 of row k/2, and entry 0 is the
+    // first record of an open bin
     function void observe_spill(int slot, logic [255:0] words [8], bit empty_allowed);
       logic [63:0] image [4][8];
       int unsigned seq;
@@ -482,11 +489,24 @@ package rdb_model_pkg;
       int best_group;
       int best_start;
       int best_rotation;
+      int best_corrupt;
       rdb_spill_event event_entry;
 
       for (int k = 0; k < 8; k++)
         for (int m = 0; m < 4; m++)
           image[k / 2][4 * (k % 2) + m] = words[k][64*m +: 64];
+      if (trace)
+        for (int k = 0; k < 4; k++) begin
+          string line;
+          line = "";
+          for (int j = 0; j < 8; j++)
+            if (record_seq(image[k][j], seq) && records.known(seq))
+              line = {line, $sformatf(" %0d:%0d:%s", records.entries[seq].group, records.entries[seq].index,
+                                      records.entries[seq].state == PENDING ? "p" : "x")};
+            else
+              line = {line, " -"};
+          $display("TRACE %0d slot %0d row %0d%s", cycle, slot, k, line);
+        end
       best_count = 0;
       for (int j = 0; j < 8; j++) begin
         if (!record_seq(image[0][j], seq) || !records.known(seq))
@@ -497,9 +517,14 @@ package rdb_model_pkg;
           rdb_group entry;
           int count;
           int start;
+          int broken;
+          int corrupt;
           entry = group_of(records.entries[seq].group);
           start = records.entries[seq].index;
+          // the image holds the bin's records up to its count, so a wrong entry below the
+          // last matching one is a write that landed in the wrong bin or came too late
           count = 0;
+          broken = -1;
           for (int e = 0; e < 32; e++) begin
             int unsigned expected;
             if (start + e >= entry.seqs.size())
@@ -507,15 +532,21 @@ package rdb_model_pkg;
             expected = entry.seqs[start + e];
             if (records.entries[expected].state != PENDING)
               break;
-            if (image[e / 8][(e % 8 + j) % 8] != record_of(expected))
-              break;
-            count++;
+            if (image[e / 8][(e % 8 + j) % 8] == record_of(expected))
+              count = e + 1;
+            else if (broken < 0)
+              broken = e;
           end
+          if (broken >= 0 && broken < count)
+            corrupt = broken;
+          else
+            corrupt = -1;
           if (count > best_count) begin
             best_count = count;
             best_group = entry.id;
             best_start = start;
             best_rotation = j;
+            best_corrupt = corrupt;
           end
         end
       end
@@ -523,6 +554,15 @@ package rdb_model_pkg;
         if (!empty_allowed)
           fail($sformatf("spill image in slot %0d holds no open bin's first entry", slot));
         return;
+      end
+      if (best_corrupt >= 0) begin
+        int unsigned found;
+        string what;
+        what = "no record";
+        if (record_seq(image[best_corrupt / 8][(best_corrupt % 8 + best_rotation) % 8], found) && records.known(found))
+          what = $sformatf("record %0d of group %0d", found, records.entries[found].group);
+        fail($sformatf("spill image of group %0d in slot %0d: entry %0d holds %s, while entries up to %0d hold the group's records",
+                       best_group, slot, best_corrupt, what, best_count - 1));
       end
       event_entry = new();
       event_entry.group = best_group;
@@ -552,7 +592,7 @@ package rdb_model_pkg;
           end
     endfunction
 
-    // On a fabric reset every pending hit may be lost, and the directory is gone.
+    // on a fabric reset every pending hit may be lost, and the directory is gone
     function void fabric_reset(bit first);
       if (first)
         lost_from.push_back(cycle);
@@ -564,7 +604,7 @@ package rdb_model_pkg;
           groups[id].spills[i].dropped = 1;
     endfunction
 
-    // Never-launched records that a fabric reset may have lost are counted; any other fails.
+    // a never-launched record counts as lost only if a fabric reset could have lost it
     function int settle_lost(bit final_check);
       int count;
       foreach (groups[id])
@@ -585,8 +625,8 @@ package rdb_model_pkg;
       return count;
     endfunction
 
-    // Walks each group's waves in record order and every allocation in hit order, checking the
-    // bank rotation of each new bin against the allocation counter.
+    // each group's waves in record order give its allocations, and in hit order every new
+    // bin's rotation must follow the allocation counter
     function void check_structure(bit complete);
       longint horizon;
       longint event_order [$];
@@ -647,7 +687,23 @@ package rdb_model_pkg;
             break;
           end
           wave = entry.intervals[position];
-          if (first || !previous_full || half == halves - 1) begin
+          // a flush or other cut between two waves may have closed a bin whose open half was empty
+          if (!first && previous_full && half < halves - 1 &&
+              cut_between(records.entries[entry.seqs[position - 1]].cycle, records.entries[seq].cycle) &&
+              wave.rotation != previous_rotation) begin
+            event_order.push_back(records.entries[seq].order);
+            event_kind.push_back(0);
+            event_rotation.push_back(wave.rotation);
+            event_group.push_back(id);
+            half = 0;
+          end else if (!first && previous_full && half < halves - 1 &&
+                       cut_between(records.entries[entry.seqs[position - 1]].cycle, records.entries[seq].cycle)) begin
+            event_order.push_back(records.entries[seq].order);
+            event_kind.push_back(3);
+            event_rotation.push_back(wave.rotation);
+            event_group.push_back(id);
+            half++;
+          end else if (first || !previous_full || half == halves - 1) begin
             event_order.push_back(records.entries[seq].order);
             event_kind.push_back(0);
             event_rotation.push_back(wave.rotation);
@@ -725,6 +781,13 @@ package rdb_model_pkg;
               within_window = 1;
           end
 
+        if (trace)
+          $display("TRACE allocation order %0d group %0d kind %0d rotation %0d counter %0d known %0d window %0d",
+                   event_order[i], event_group[i], event_kind[i], event_rotation[i], counter, counter_known, within_window);
+        if (event_kind[i] == 3) begin
+          counter_known = 0;
+          continue;
+        end
         if (event_kind[i] == 0) begin
           if (counter_known) begin
             rotation_checks++;
@@ -761,8 +824,8 @@ package rdb_model_pkg;
     longint partial_from[$];
     longint partial_to[$];
 
-    function new(rdb_records records);
-      this.records = records;
+    function new(rdb_records store);
+      records = store;
     endfunction
 
     function void accept(int unsigned seq);
@@ -838,7 +901,7 @@ package rdb_model_pkg;
     int count;
     logic [31:0] base;
     int next_wave;
-    longint cycle;
+    longint accepted;
   endclass
 
   class rdb_raygen_model;
@@ -854,7 +917,7 @@ package rdb_model_pkg;
       entry.group = group;
       entry.count = count;
       entry.base = base;
-      entry.cycle = cycle;
+      entry.accepted = cycle;
       queue.push_back(entry);
     endfunction
 
@@ -866,7 +929,7 @@ package rdb_model_pkg;
     endfunction
 
     function int availability(longint grant_cycle, longint last_packet_cycle);
-      if (queue.size() > 0 && queue[0].cycle <= grant_cycle - 30 && last_wave_cycle <= grant_cycle - 30)
+      if (queue.size() > 0 && queue[0].accepted <= grant_cycle - 30 && last_wave_cycle <= grant_cycle - 30)
         return AVAIL_YES;
       if (queue.size() == 0 && last_packet_cycle < grant_cycle - 30)
         return AVAIL_NO;
@@ -1038,7 +1101,7 @@ package rdb_model_pkg;
       counts.push_back(count_value);
     endfunction
 
-    // Every state that the arbiter may be in is carried, with each unknown class tried both ways.
+    // every state that the arbiter may be in is carried, with each unknown class tried both ways
     function void grant_class(int granted, int availability [4], int weights [4], string where);
       int next_class[$];
       int next_count[$];

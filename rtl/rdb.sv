@@ -230,9 +230,9 @@ module rdb #(
   logic [127:0]             write_data;
   logic [2*BIN_W-1:0]       write_bin;
   logic                     write_room_ok;
-  logic [7:0]               done_valid;
-  logic [8*BIN_W-1:0]       done_bin;
-  logic [7:0]               done_half;
+  logic [2*BIN_W-1:0]       probe_bin;
+  logic [1:0]               probe_half;
+  logic [1:0]               probe_clear;
 
   // ready list and waves
   logic                     pick_valid;
@@ -287,9 +287,9 @@ module rdb #(
     .write_data(write_data),
     .write_bin(write_bin),
     .write_room_ok(write_room_ok),
-    .done_valid(done_valid),
-    .done_bin(done_bin),
-    .done_half(done_half),
+    .probe_bin(probe_bin),
+    .probe_half(probe_half),
+    .probe_clear(probe_clear),
     .victim_valid(victim_valid),
     .victim_bin(victim_bin),
     .victim_take(victim_take),
@@ -374,9 +374,9 @@ module rdb #(
     .spill_row(spill_read_row),
     .spill_upper(spill_read_upper),
     .spill_read_grant(spill_read_grant),
-    .done_valid(done_valid),
-    .done_bin(done_bin),
-    .done_half(done_half),
+    .probe_bin(probe_bin),
+    .probe_half(probe_half),
+    .probe_clear(probe_clear),
     .ram_ce(ram_ce),
     .ram_we(ram_we),
     .ram_addr(ram_addr),

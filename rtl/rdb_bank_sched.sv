@@ -1,6 +1,7 @@
 module rdb_bank_sched #(
   parameter int BINS = 64,
-  localparam int BIN_W = $clog2(BINS)
+  localparam int BIN_W = $clog2(BINS),
+  localparam int HALVES = 2048 / BINS / 32
 ) (
   input  logic                 clk,
   input  logic                 rst,
@@ -32,9 +33,9 @@ module rdb_bank_sched #(
   input  logic                 spill_upper,
   output logic                 spill_read_grant,
 
-  output logic [7:0]           done_valid,
-  output logic [8*BIN_W-1:0]   done_bin,
-  output logic [7:0]           done_half,
+  input  logic [2*BIN_W-1:0]   probe_bin,
+  input  logic [1:0]           probe_half,
+  output logic [1:0]           probe_clear,
 
   output logic [7:0]           ram_ce,
   output logic [7:0]           ram_we,
@@ -51,18 +52,21 @@ module rdb_bank_sched #(
   logic [7:0][DEPTH-1:0][BIN_W-1:0]   queue_bin;
   logic [7:0][DEPTH-1:0]              queue_fill;
 
-  logic [6:0] read_history;
+  // head entry whose write sits in the macro input register
+  logic [7:0] issued;
+  logic [7:0] pop;
+
+  assign pop = issued;
 
   // room for this cycle's writes, counting the head written in this cycle
   logic [7:0][1:0] write_need;
   logic [7:0]      bank_ok;
   logic [7:0]      fill_ok;
-  logic [7:0]      pop;
 
   always_comb begin
     for (int q = 0; q < 8; q++) begin
       logic [2:0] room;
-      room = 3'(DEPTH) - queue_count[q] + 3'(pop[q]);
+      room = 3'(DEPTH) - queue_count[q] + 3'(issued[q]);
       write_need[q] = 2'(write_valid[0] && write_bank[2:0] == 3'(q)) + 2'(write_valid[1] && write_bank[5:3] == 3'(q));
       bank_ok[q] = 3'(write_need[q]) <= room;
       fill_ok[q] = !(fill_upper == q[2] && fill_enable[q % 4]) || 3'(write_need[q]) + 3'd1 <= room;
@@ -73,6 +77,7 @@ module rdb_bank_sched #(
   assign fill_accept = fill_valid && (&fill_ok);
 
   // read arbitration
+  logic [6:0] read_history;
   logic [2:0] history_sum;
 
   always_comb begin
@@ -93,7 +98,72 @@ module rdb_bank_sched #(
     end
   end
 
-  // per-bank access and queue update
+  // macro input registers: a read, or the oldest write not yet issued
+  logic [7:0] read_here;
+  logic [7:0] write_issue;
+
+  always_comb begin
+    for (int q = 0; q < 8; q++) begin
+      read_here[q] = wave_read || (spill_read_grant && spill_upper == q[2]);
+      write_issue[q] = !read_here[q] && queue_count[q] > 3'(issued[q]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      issued <= '0;
+      ram_ce <= '0;
+    end else begin
+      issued <= write_issue;
+      ram_ce <= read_here | write_issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < 8; q++) begin
+      ram_we[q] <= !read_here[q];
+      if (wave_read) begin
+        ram_addr[8*q +: 8] <= wave_row;
+      end else if (read_here[q]) begin
+        ram_addr[8*q +: 8] <= spill_row;
+      end else begin
+        ram_addr[8*q +: 8] <= issued[q] ? queue_row[q][1] : queue_row[q][0];
+      end
+    end
+  end
+
+  // the issued write is at the head when the macro takes it
+  always_comb begin
+    for (int q = 0; q < 8; q++) begin
+      ram_wd[64*q +: 64] = queue_data[q][0];
+    end
+  end
+
+  // writes still owed to the banks, for the ready list and the spill drain
+  logic [7:0][DEPTH-1:0] owed;
+
+  always_comb begin
+    for (int q = 0; q < 8; q++) begin
+      for (int i = 0; i < DEPTH; i++) begin
+        owed[q][i] = 3'(i) < queue_count[q] && !queue_fill[q][i]
+                     && !(i == 0 && (issued[q] || write_issue[q]))
+                     && !(i == 1 && issued[q] && write_issue[q]);
+      end
+    end
+    for (int p = 0; p < 2; p++) begin
+      probe_clear[p] = 1'b1;
+      for (int q = 0; q < 8; q++) begin
+        for (int i = 0; i < DEPTH; i++) begin
+          if (owed[q][i] && queue_bin[q][i] == probe_bin[BIN_W*p +: BIN_W]
+              && (HALVES == 1 || queue_row[q][i][2] == probe_half[p])) begin
+            probe_clear[p] = 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  // queue update
   logic [7:0][DEPTH-1:0]             entry_load;
   logic [7:0][DEPTH-1:0][7:0]        entry_row;
   logic [7:0][DEPTH-1:0][63:0]       entry_data;
@@ -101,27 +171,9 @@ module rdb_bank_sched #(
   logic [7:0][DEPTH-1:0]             entry_fill;
   logic [7:0][2:0]                   count_next;
 
-  logic [7:0] read_here;
-
-  always_comb begin
-    for (int q = 0; q < 8; q++) begin
-      read_here[q] = wave_read || (spill_read_grant && spill_upper == q[2]);
-      pop[q] = queue_count[q] != 3'd0 && !read_here[q];
-    end
-  end
-
   always_comb begin
     for (int q = 0; q < 8; q++) begin
       logic [2:0] slot;
-
-      ram_ce[q] = read_here[q] || queue_count[q] != 3'd0;
-      ram_we[q] = !read_here[q];
-      ram_addr[8*q +: 8] = wave_read ? wave_row : read_here[q] ? spill_row : queue_row[q][0];
-      ram_wd[64*q +: 64] = queue_data[q][0];
-
-      done_valid[q] = pop[q] && !queue_fill[q][0];
-      done_bin[BIN_W*q +: BIN_W] = queue_bin[q][0];
-      done_half[q] = queue_row[q][0][2];
 
       for (int i = 0; i < DEPTH; i++) begin
         entry_load[q][i] = pop[q] && i < DEPTH - 1 && 3'(i + 1) < queue_count[q];
@@ -191,11 +243,12 @@ module rdb_bank_sched #(
     end
   end
 
+  // fill writes not yet issued
   always_comb begin
     fill_queued = 1'b0;
     for (int q = 0; q < 8; q++) begin
       for (int i = 0; i < DEPTH; i++) begin
-        if (3'(i) < queue_count[q] && queue_fill[q][i]) begin
+        if (3'(i) < queue_count[q] && queue_fill[q][i] && !(i == 0 && issued[q])) begin
           fill_queued = 1'b1;
         end
       end

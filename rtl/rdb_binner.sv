@@ -44,9 +44,9 @@ module rdb_binner #(
   output logic [127:0]           write_data,
   output logic [2*BIN_W-1:0]     write_bin,
   input  logic                   write_room_ok,
-  input  logic [7:0]             done_valid,
-  input  logic [8*BIN_W-1:0]     done_bin,
-  input  logic [7:0]             done_half,
+  output logic [2*BIN_W-1:0]     probe_bin,
+  output logic [1:0]             probe_half,
+  input  logic [1:0]             probe_clear,
 
   output logic                   victim_valid,
   output logic [BIN_W-1:0]       victim_bin,
@@ -102,7 +102,6 @@ module rdb_binner #(
   logic [BINS-1:0]              free;
   logic [BINS-1:0][5:0]         age;
   logic [BINS-1:0][2:0]         idle;
-  logic [BINS-1:0][HALVES-1:0][5:0] in_flight;
 
   // allocation stage
   logic [1:0]                   new_valid;
@@ -376,6 +375,8 @@ module rdb_binner #(
   end
 
   // bank writes of the allocation stage
+  logic [1:0] write_half;
+
   always_comb begin
     for (int p = 0; p < 2; p++) begin
       logic [BIN_W-1:0]   bin;
@@ -395,6 +396,7 @@ module rdb_binner #(
       write_bank[3*p +: 3] = entry[2:0] + entry_rot;
       write_row[8*p +: 8] = row;
       write_bin[BIN_W*p +: BIN_W] = bin;
+      write_half[p] = HALVES == 2 && entry[COUNT_W-2];
     end
   end
 
@@ -546,49 +548,18 @@ module rdb_binner #(
     end
   end
 
-  // writes completed per bin
-  logic [BINS-1:0][HALVES-1:0][3:0] done_count;
-  logic [7:0][BINS-1:0]             done_onehot;
-
-  function automatic logic [3:0] count_ones(input logic [7:0] bits);
-    logic [1:0][2:0] quad;
-    for (int i = 0; i < 2; i++) begin
-      quad[i] = (3'(bits[4*i]) + 3'(bits[4*i+1])) + (3'(bits[4*i+2]) + 3'(bits[4*i+3]));
-    end
-    return 4'(quad[0]) + 4'(quad[1]);
-  endfunction
-
-  always_comb begin
-    for (int q = 0; q < 8; q++) begin
-      for (int b = 0; b < BINS; b++) begin
-        done_onehot[q][b] = done_valid[q] && done_bin[BIN_W*q +: BIN_W] == BIN_W'(b);
-      end
-    end
-    for (int b = 0; b < BINS; b++) begin
-      for (int h = 0; h < HALVES; h++) begin
-        logic [7:0] bits;
-        for (int q = 0; q < 8; q++) begin
-          bits[q] = done_onehot[q][b] && (HALVES == 1 || done_half[q] == h[0]);
-        end
-        done_count[b][h] = count_ones(bits);
-      end
-    end
-  end
-
   // per-bin events
   logic                          any_alloc;
   logic [BINS-1:0][COUNT_W-1:0]  count_next;
   logic [BINS-1:0]               close;
   logic [BINS-1:0]               release_bin;
   logic [BINS-1:0]               next_half;
-  logic [BINS-1:0][HALVES-1:0][1:0] added;
 
   assign any_alloc = flush_alloc_go || (advance_alloc && new_valid != 2'b00);
 
   always_comb begin
     for (int b = 0; b < BINS; b++) begin
       logic [COUNT_W-1:0] open_count;
-      logic [COUNT_W-1:0] entry1;
       logic               victim_here;
       logic               more_waves;
 
@@ -597,17 +568,6 @@ module rdb_binner #(
         count_next[b] = count[b] + COUNT_W'(take0[b]) + COUNT_W'(take1[b]);
       end
       open_count = count_next[b] - (half[b] ? COUNT_W'(32) : COUNT_W'(0));
-
-      entry1 = count[b] + COUNT_W'(take0[b]);
-      added[b] = '0;
-      for (int h = 0; h < HALVES; h++) begin
-        if (advance_match && take0[b] && (HALVES == 1 || count[b][COUNT_W-2] == h[0])) begin
-          added[b][h] += 2'd1;
-        end
-        if (advance_match && take1[b] && (HALVES == 1 || entry1[COUNT_W-2] == h[0])) begin
-          added[b][h] += 2'd1;
-        end
-      end
 
       victim_here = victim_take && victim_bin == BIN_W'(b);
       close[b] = open[b] && (count_next[b] == COUNT_W'(E)
@@ -635,18 +595,13 @@ module rdb_binner #(
   logic [1:0]                       load_wave;
   logic [1:0]                       load_fill;
   logic [1:0]                       load_flush;
-  logic [1:0][HALVES-1:0][5:0]      load_flight;
 
   always_comb begin
     for (int k = 0; k < 2; k++) begin
       logic [2:0]         joins;
-      logic [COUNT_W-1:0] low;
       logic [COUNT_W-1:0] high;
-      logic [5:0]         first_half;
       joins = 3'(advance_match && join0[k]) + 3'(advance_match && join1[k]);
-      low = new_start[k];
       high = new_after[k] + COUNT_W'(joins);
-      first_half = 6'((high < COUNT_W'(32) ? high : COUNT_W'(32)) - (low < COUNT_W'(32) ? low : COUNT_W'(32)));
       load_valid[k] = advance_alloc && new_valid[k];
       load_bin[k] = alloc_bin[k];
       load_group[k] = new_group[k];
@@ -656,9 +611,6 @@ module rdb_binner #(
       load_wave[k] = high >= COUNT_W'(32) || flush_start || new_flush;
       load_fill[k] = new_refill[k];
       load_flush[k] = flush_start || new_flush;
-      load_flight[k] = '0;
-      load_flight[k][0] = HALVES == 2 ? first_half : 6'(high - low);
-      load_flight[k][HALVES-1] = HALVES == 2 ? 6'(high - low) - first_half : 6'(high - low);
     end
     if (flush_alloc_go) begin
       load_valid[0] = 1'b1;
@@ -670,7 +622,6 @@ module rdb_binner #(
       load_wave[0] = 1'b1;
       load_fill[0] = 1'b1;
       load_flush[0] = 1'b1;
-      load_flight[0] = '0;
     end
   end
 
@@ -690,7 +641,6 @@ module rdb_binner #(
         in_launch[b] <= 1'b0;
         half[b] <= 1'b0;
         flush_member[b] <= 1'b0;
-        in_flight[b] <= '0;
       end else if (load_here != 2'b00) begin
         tag[b] <= load_group[k];
         count[b] <= load_count[k];
@@ -704,13 +654,8 @@ module rdb_binner #(
         flush_member[b] <= load_flush[k];
         age[b] <= 6'd0;
         idle[b] <= 3'd0;
-        in_flight[b] <= load_flight[k];
       end else begin
         count[b] <= count_next[b];
-
-        for (int h = 0; h < HALVES; h++) begin
-          in_flight[b][h] <= in_flight[b][h] + 6'(added[b][h]) - 6'(done_count[b][h]);
-        end
 
         if (advance_match && (take0[b] || take1[b])) begin
           idle[b] <= 3'd0;
@@ -779,43 +724,102 @@ module rdb_binner #(
     end
   end
 
-  // ready list: flush snapshot first, then round robin over drained full or closed bins
-  logic [BINS-1:0]  ready;
-  logic [BINS-1:0]  rotate_mask;
-  logic [BINS-1:0]  ready_high;
-  logic [BINS-1:0]  ready_flush;
-  logic [BINS-1:0]  pick_next;
-  logic [BIN_W-1:0] last_pick;
+  // Bins with a write in a stalled allocation stage are passed over by the ready list, and a
+  // starved allocation does not wait for them, since that stage may wait for a free bin.
+  logic            stage_stuck;
+  logic [BINS-1:0] stage_held;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage_stuck <= 1'b0;
+    end else begin
+      stage_stuck <= stage_valid != 2'b00 && !advance_alloc;
+    end
+  end
 
   always_comb begin
     for (int b = 0; b < BINS; b++) begin
-      ready[b] = busy[b] && wave_wait[b] && !fill_wait[b] && !in_launch[b]
-                 && in_flight[b][HALVES == 2 ? half[b] : 0] == 6'd0
-                 && !(pick_take && pick_bin == BIN_W'(b));
-      rotate_mask[b] = b > int'(last_pick);
-    end
-    ready_high = lowest_one(ready & rotate_mask);
-    ready_flush = lowest_one(ready & flush_member);
-    if (ready_flush != '0) begin
-      pick_next = ready_flush;
-    end else if (ready_high != '0) begin
-      pick_next = ready_high;
-    end else begin
-      pick_next = lowest_one(ready);
+      stage_held[b] = stage_stuck && ((stage_valid[0] && write_bin[BIN_W-1:0] == BIN_W'(b))
+                                      || (stage_valid[1] && write_bin[2*BIN_W-1:BIN_W] == BIN_W'(b)));
     end
   end
+
+  // writes of a bin and half still in the allocation stage
+  function automatic logic staged(input logic [BIN_W-1:0] bin, input logic bin_half);
+    logic found;
+    found = 1'b0;
+    for (int p = 0; p < 2; p++) begin
+      if (stage_valid[p] && write_bin[BIN_W*p +: BIN_W] == bin && (HALVES == 1 || write_half[p] == bin_half)) begin
+        found = 1'b1;
+      end
+    end
+    return found;
+  endfunction
+
+  // ready list, first stage: flush snapshot first, then round robin over waiting bins
+  logic [BINS-1:0]  waiting;
+  logic [BINS-1:0]  rotate_mask;
+  logic [BINS-1:0]  waiting_high;
+  logic [BINS-1:0]  waiting_flush;
+  logic [BINS-1:0]  candidate_next;
+  logic [BIN_W-1:0] last_pick;
+  logic             candidate_valid;
+  logic [BIN_W-1:0] candidate_bin;
+
+  always_comb begin
+    for (int b = 0; b < BINS; b++) begin
+      waiting[b] = busy[b] && wave_wait[b] && !fill_wait[b] && !in_launch[b] && !stage_held[b];
+      rotate_mask[b] = b > int'(last_pick);
+    end
+    waiting_high = lowest_one(waiting & rotate_mask);
+    waiting_flush = lowest_one(waiting & flush_member);
+    if (waiting_flush != '0) begin
+      candidate_next = waiting_flush;
+    end else if (waiting_high != '0) begin
+      candidate_next = waiting_high;
+    end else begin
+      candidate_next = lowest_one(waiting);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      candidate_valid <= 1'b0;
+    end else begin
+      candidate_valid <= candidate_next != '0;
+    end
+    candidate_bin <= encode(candidate_next);
+  end
+
+  // ready list, second stage: the candidate still waits and none of its writes is owed
+  assign probe_bin[BIN_W-1:0] = candidate_bin;
+  assign probe_half[0] = half[candidate_bin];
+
+  // A pick is held until it is taken, because the grant answers the request of the cycle before.
+  logic pick_load;
+
+  assign pick_load = pick_take || !pick_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       pick_valid <= 1'b0;
       last_pick <= '1;
     end else begin
-      pick_valid <= pick_next != '0;
+      if (pick_load) begin
+        pick_valid <= candidate_valid && waiting[candidate_bin] && probe_clear[0]
+                      && !staged(candidate_bin, half[candidate_bin])
+                      && !(pick_take && pick_bin == candidate_bin);
+      end
       if (pick_take) begin
         last_pick <= pick_bin;
       end
     end
-    pick_bin <= encode(pick_next);
+  end
+
+  always_ff @(posedge clk) begin
+    if (pick_load) begin
+      pick_bin <= candidate_bin;
+    end
   end
 
   always_comb begin
@@ -828,21 +832,48 @@ module rdb_binner #(
   end
 
   // bin information for the spill engine
+  assign probe_bin[2*BIN_W-1:BIN_W] = info_bin;
+  assign probe_half[1] = half[info_bin];
+
   always_comb begin
     info_count = count[info_bin] - (half[info_bin] ? COUNT_W'(32) : COUNT_W'(0));
     info_rot = rot[info_bin];
     info_group = tag[info_bin];
     info_half = half[info_bin];
-    info_drained = in_flight[info_bin][HALVES == 2 ? half[info_bin] : 0] == 6'd0;
   end
 
-  // victim select: oldest open partial bin, two pipeline stages
-  logic [BINS-1:0] eligible;
-  logic [BINS/4-1:0]            group_valid;
-  logic [BINS/4-1:0][5:0]       group_age;
-  logic [BINS/4-1:0][BIN_W-1:0] group_bin;
-  logic                         victim_candidate_valid;
-  logic [BIN_W-1:0]             victim_candidate;
+  // A victim has left the match, so once its writes are drained they stay drained and the
+  // registered answer may be a cycle old.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      info_drained <= 1'b0;
+    end else begin
+      info_drained <= probe_clear[1] && !staged(info_bin, half[info_bin]);
+    end
+  end
+
+  // victim select: oldest open partial bin, a four-way maximum per stage
+  localparam int GROUPS = BINS / 4;
+  localparam int QUADS = BINS / 16;
+
+  typedef struct packed {
+    logic             valid;
+    logic [5:0]       age;
+    logic [BIN_W-1:0] bin;
+  } victim_t;
+
+  function automatic victim_t older(input victim_t first, input victim_t second);
+    return second.valid && (!first.valid || second.age > first.age) ? second : first;
+  endfunction
+
+  function automatic victim_t oldest(input victim_t [3:0] choice);
+    return older(older(choice[0], choice[1]), older(choice[2], choice[3]));
+  endfunction
+
+  logic [BINS-1:0]          eligible;
+  victim_t [GROUPS-1:0]     group_best;
+  victim_t [QUADS-1:0]      quad_best;
+  victim_t                  victim_best;
 
   always_comb begin
     for (int b = 0; b < BINS; b++) begin
@@ -852,54 +883,43 @@ module rdb_binner #(
   end
 
   always_ff @(posedge clk) begin
-    for (int g = 0; g < BINS / 4; g++) begin
-      logic             best_valid;
-      logic [5:0]       best_age;
-      logic [BIN_W-1:0] best_bin;
-      best_valid = 1'b0;
-      best_age = '0;
-      best_bin = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      victim_t [3:0] choice;
       for (int i = 0; i < 4; i++) begin
-        if (eligible[4*g+i] && (!best_valid || age[4*g+i] > best_age)) begin
-          best_valid = 1'b1;
-          best_age = age[4*g+i];
-          best_bin = BIN_W'(4*g+i);
-        end
+        choice[i].valid = eligible[4*g+i];
+        choice[i].age = age[4*g+i];
+        choice[i].bin = BIN_W'(4*g+i);
       end
+      group_best[g] <= oldest(choice);
       if (rst) begin
-        group_valid[g] <= 1'b0;
-      end else begin
-        group_valid[g] <= best_valid;
+        group_best[g].valid <= 1'b0;
       end
-      group_age[g] <= best_age;
-      group_bin[g] <= best_bin;
     end
   end
 
   always_ff @(posedge clk) begin
-    logic             best_valid;
-    logic [5:0]       best_age;
-    logic [BIN_W-1:0] best_bin;
-    best_valid = 1'b0;
-    best_age = '0;
-    best_bin = '0;
-    for (int g = 0; g < BINS / 4; g++) begin
-      if (group_valid[g] && (!best_valid || group_age[g] > best_age)) begin
-        best_valid = 1'b1;
-        best_age = group_age[g];
-        best_bin = group_bin[g];
+    for (int g = 0; g < QUADS; g++) begin
+      quad_best[g] <= oldest(group_best[4*g +: 4]);
+      if (rst) begin
+        quad_best[g].valid <= 1'b0;
       end
     end
-    if (rst) begin
-      victim_candidate_valid <= 1'b0;
-    end else begin
-      victim_candidate_valid <= best_valid;
-    end
-    victim_candidate <= best_bin;
   end
 
-  assign victim_valid = victim_candidate_valid && eligible[victim_candidate] && !victim_hold;
-  assign victim_bin = victim_candidate;
+  always_ff @(posedge clk) begin
+    victim_t [3:0] choice;
+    choice = '0;
+    for (int g = 0; g < QUADS; g++) begin
+      choice[g] = quad_best[g];
+    end
+    victim_best <= oldest(choice);
+    if (rst) begin
+      victim_best.valid <= 1'b0;
+    end
+  end
+
+  assign victim_valid = victim_best.valid && eligible[victim_best.bin] && !victim_hold;
+  assign victim_bin = victim_best.bin;
 
   assign flush_busy = |flush_member;
 
@@ -938,7 +958,7 @@ module rdb_binner #(
     end else begin
       open_bins <= open_total;
       free_bins <= free_total;
-      waves_waiting <= |(busy & wave_wait);
+      waves_waiting <= |(busy & wave_wait & ~stage_held);
     end
   end
 

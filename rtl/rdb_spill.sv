@@ -152,6 +152,7 @@ module rdb_spill #(
     SPILL_RECORD,
     SPILL_DRAIN,
     SPILL_READ,
+    SPILL_WAIT,
     SPILL_PUSH,
     SPILL_ABORT
   } spill_state_t;
@@ -201,12 +202,24 @@ module rdb_spill #(
   logic             send_waiting;
   logic             send_blocked;
 
+  // The bank read is issued from registered state alone, so that the request FIFO's ready does not
+  // reach the bank macros. A word that then finds the FIFO full is read again.
+  logic channel_open;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      channel_open <= 1'b0;
+    end else begin
+      channel_open <= req_ready && fab_ready && !fab_reset_seen;
+    end
+  end
+
   assign send_waiting = send_pointer != tail_pointer;
   assign send_blocked = state != SPILL_IDLE && state != SPILL_ABORT && table_slot[send_pointer[2:0]] == spill_slot;
 
   assign push_spill = state == SPILL_PUSH;
   assign push_fill_read = !push_spill && send_waiting && !send_blocked && req_ready && fab_ready && !fab_reset_seen;
-  assign issue_read = state == SPILL_READ && !push_fill_read && req_ready && fab_ready && !fab_reset_seen;
+  assign issue_read = state == SPILL_READ && channel_open && !(send_waiting && !send_blocked);
 
   assign spill_read_req = issue_read;
   assign spill_read_row = 8'(spill_bin) * 8'(ROWS) + (spill_half ? 8'd4 : 8'd0) + 8'(spill_word[2:1]);
@@ -255,8 +268,11 @@ module rdb_spill #(
         end
         SPILL_READ: begin
           if (issue_read && spill_read_grant) begin
-            state <= SPILL_PUSH;
+            state <= SPILL_WAIT;
           end
+        end
+        SPILL_WAIT: begin
+          state <= SPILL_PUSH;
         end
         SPILL_PUSH: begin
           if (req_ready) begin
@@ -559,38 +575,19 @@ module rdb_spill #(
   assign fill_done = fill_settle && !fill_queued && !fab_reset_seen;
   assign fill_done_bin = table_bin[receive_pointer[2:0]];
 
-  // records held in the directory and awaited by bins
-  logic [12:0] directory_records;
-  logic [12:0] awaited_records;
+  // records held in the directory or awaited by bins; a refill moves records between the two and
+  // leaves the sum unchanged
+  logic [12:0] held_records;
+  logic [5:0]  recorded;
   logic        lost_gclk;
 
   always_ff @(posedge clk) begin
-    logic [12:0] directory_next;
-    logic [12:0] awaited_next;
-    directory_next = directory_records;
-    awaited_next = awaited_records;
-    if (state == SPILL_RECORD) begin
-      directory_next += 13'(info_count);
-    end
-    for (int p = 0; p < 2; p++) begin
-      if (refill_alloc[p]) begin
-        directory_next -= 13'(refill_count[COUNT_W*p +: COUNT_W]);
-        awaited_next += 13'(refill_count[COUNT_W*p +: COUNT_W]);
-      end
-    end
-    if (flush_alloc_ack) begin
-      directory_next -= 13'(slot_count[flush_select]);
-      awaited_next += 13'(slot_count[flush_select]);
-    end
-    if (fill_done) begin
-      awaited_next -= 13'(table_count[receive_pointer[2:0]]);
-    end
     if (rst || fab_reset_seen) begin
-      directory_records <= 13'd0;
-      awaited_records <= 13'd0;
+      recorded <= 6'd0;
+      held_records <= 13'd0;
     end else begin
-      directory_records <= directory_next;
-      awaited_records <= awaited_next;
+      recorded <= state == SPILL_RECORD ? 6'(info_count) : 6'd0;
+      held_records <= held_records + 13'(recorded) - (fill_done ? 13'(table_count[receive_pointer[2:0]]) : 13'd0);
     end
   end
 
@@ -603,7 +600,7 @@ module rdb_spill #(
 
   always_ff @(posedge lost_gclk) begin
     logic [32:0] sum;
-    sum = 33'(lost_clear ? 32'd0 : lost_records) + 33'(directory_records) + 33'(awaited_records);
+    sum = 33'(lost_clear ? 32'd0 : lost_records) + 33'(held_records) + 33'(recorded);
     if (rst) begin
       lost_records <= 32'd0;
     end else if (fab_reset_seen) begin

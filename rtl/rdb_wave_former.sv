@@ -126,10 +126,17 @@ module rdb_wave_former #(
     beat_group <= pick_group;
   end
 
+  // the bank macros take the read one edge after it is issued, so beats trail the reads by two
+  logic       row_valid;
+  logic       row_last;
+  logic [7:0] row_lanes;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       reading <= 1'b0;
       row_index <= 2'd0;
+      row_valid <= 1'b0;
+      row_last <= 1'b0;
       beat_valid <= 1'b0;
       beat_last <= 1'b0;
       wave_done <= 1'b0;
@@ -138,14 +145,17 @@ module rdb_wave_former #(
         row_index <= read_index + 2'd1;
       end
       reading <= wave_read && read_index != 2'd3;
-      beat_valid <= wave_read;
-      beat_last <= wave_read && read_index == 2'd3;
+      row_valid <= wave_read;
+      row_last <= wave_read && read_index == 2'd3;
+      beat_valid <= row_valid;
+      beat_last <= row_last;
       wave_done <= wave_read && read_index == 2'd3;
     end
   end
 
   always_ff @(posedge clk) begin
-    beat_lanes <= read_lanes;
+    row_lanes <= read_lanes;
+    beat_lanes <= row_lanes;
     wave_done_bin <= read_bin;
   end
 

@@ -178,6 +178,7 @@ module rdb_tb;
 
   int bin_count = 64;
   string test_name;
+  int trace_group = -1;
   int unsigned seed = 1;
 
   // register shadow in packet order, and the values in force at the ports
@@ -285,6 +286,7 @@ module rdb_tb;
   longint window_hits;
   longint window_misses;
   longint window_hit_waves;
+  int window_stalls [2];
 
   // fabric port bookkeeping
   int slot_state [64];
@@ -401,6 +403,9 @@ module rdb_tb;
   endfunction
 
   function automatic void accept_trv(int port);
+    if (trace && present_group[port] == trace_group)
+      $display("TRACE %0d accept port %0d group %0d kind %0d record %0d", cycle, port, present_group[port],
+               present_kind[port], present_seq[port]);
     void'(records.create_with(present_seq[port], present_kind[port] != 0, present_group[port], port));
     if (present_kind[port] == 0) begin
       misses.accept(present_seq[port]);
@@ -682,7 +687,7 @@ module rdb_tb;
                          records.entries[seq].cycle, flush_taken));
       end
     foreach (raygen.queue[i])
-      if (raygen.queue[i].cycle <= flush_taken)
+      if (raygen.queue[i].accepted <= flush_taken)
         fail($sformatf("ray-generation descriptor of group %0d queued mark the FLUSH still has waves", raygen.queue[i].group));
   endfunction
 
@@ -817,6 +822,13 @@ module rdb_tb;
         if (launch_credit[n])
           dispatch.credit(n);
     end
+
+    for (int p = 0; p < 2; p++)
+      if (window_active && trv_valid[p] && !trv_ready_of(p)) begin
+        window_stalls[p]++;
+        if (window_stalls[0] + window_stalls[1] <= 6)
+          note($sformatf("port %0d ready low with a hit offered", p));
+      end
 
     for (int p = 0; p < 2; p++)
       if (trv_valid[p] && trv_ready_of(p)) begin
@@ -1219,7 +1231,15 @@ module rdb_tb;
 
   task automatic identify();
     logic [63:0] data;
-    read_register(ADDR_ID, data);
+    rdb_packet packet;
+    packet = make_read(ADDR_ID, 0);
+    packet.fixed = 1;
+    packet.check_data = 1;
+    packet.data_expected = 64'h0001_5244;
+    packet.data_mask = 64'hffff_ffff_00ff_ffff;
+    send(packet);
+    wait_packet(packet);
+    data = packet.response.size() > 1 ? packet.response[1] : 64'd0;
     if (data[15:0] != 16'h5244 || data[23:16] != 1)
       fail($sformatf("ID reads %h", data));
     if (data[31:24] != 32 && data[31:24] != 64) begin
@@ -1287,7 +1307,7 @@ module rdb_tb;
       expect_register(ADDR_STATUS, {30'd0, 1'b0, 1'b1, 8'd0, 1'b0, 7'd0, 1'b0, 7'd64, 1'b0, 7'd0},
                       {30'd0, 2'b11, 8'd0, 1'b0, 7'h7f, 1'b0, 7'h7f, 1'b0, 7'h7f});
     else
-      expect_register(ADDR_STATUS, {30'd0, 1'b0, 1'b1, 8'd0, 1'b0, 7'd0, 24'd0}, {30'd0, 2'b11, 8'hff, 1'b0, 7'h7f, 24'd0});
+      expect_register(ADDR_STATUS, {30'd0, 1'b0, 1'b1, 8'd0, 1'b0, 7'd0, 16'd0}, {30'd0, 2'b11, 8'hff, 1'b0, 7'h7f, 16'd0});
     if (u_memory.pending_beats != 0 || u_memory.fill_credits != 4)
       fail($sformatf("memory endpoint ends with %0d beats pending and %0d fill credits", u_memory.pending_beats,
                      u_memory.fill_credits));
@@ -1344,7 +1364,7 @@ module rdb_tb;
     gen_miss_percent[port] = miss_percent;
   endtask
 
-  task automatic generate_next(int port, int mode, int base, int groups, int count);
+  task automatic stimulate_next(int port, int mode, int base, int groups, int count);
     gen_next_mode[port] = mode;
     gen_next_base[port] = base;
     gen_next_groups[port] = groups;
@@ -1406,7 +1426,7 @@ module rdb_tb;
     real waves_rate;
     for (int p = 0; p < 2; p++) begin
       stimulate(p, GEN_ROTATE, 16, rotation_groups, rounds * 32 * rotation_groups / 2);
-      generate_next(p, GEN_RANDOM, 1000, random_groups, random_cycles);
+      stimulate_next(p, GEN_RANDOM, 16, random_groups, random_cycles);
     end
     tick(512);
     window_active = 1;
@@ -1422,7 +1442,8 @@ module rdb_tb;
     waves_rate = 1000.0 * window_hit_waves / cycles;
     $display("FIGURE hits_per_kcycle%s %0.1f", suffix, hits_rate);
     $display("FIGURE waves_per_kcycle%s %0.2f", suffix, waves_rate);
-    note($sformatf("%0d hits and %0d hit waves in a window of %0d cycles", window_hits, window_hit_waves, window_end - window_start));
+    note($sformatf("%0d hits and %0d hit waves in a window of %0d cycles, ready low %0d and %0d cycles on ports 0 and 1",
+                   window_hits, window_hit_waves, window_end - window_start, window_stalls[0], window_stalls[1]));
     if (hits_rate < 1990.0)
       fail($sformatf("traversal ports took %0.1f hits per 1,000 cycles with both valid every cycle", hits_rate));
     if (waves_rate < 62.0)
@@ -1436,7 +1457,7 @@ module rdb_tb;
     u_units.delay_low = 16;
     u_units.delay_high = 48;
     expect_no_spill = 1;
-    throughput(bin_count / 2, bin_count * 5 / 8, 12, 6000, "");
+    throughput(bin_count / 2, bin_count / 2, 12, 6000, "");
     wait_ingress();
     finish_checks();
   endtask
@@ -1676,7 +1697,7 @@ module rdb_tb;
   endtask
 
   task automatic test_core_reset();
-    int received;
+    int received [10];
     int waves;
     int mark;
     rdb_packet packet;
@@ -1736,9 +1757,8 @@ module rdb_tb;
     write_slots(2);
     for (int n = 0; n < 10; n++)
       u_units.hold[n] = 1;
-    received = 0;
     for (int n = 0; n < 10; n++)
-      received += u_units.waves_received[n];
+      received[n] = u_units.waves_received[n];
     waves = class_waves[0];
     for (int g = 940; g < 965; g++)
       push_hits(g, 32);
@@ -1746,9 +1766,13 @@ module rdb_tb;
     wait_launch_idle(100);
     if (class_waves[0] - waves != 20)
       fail($sformatf("%0d waves launched on 20 slots with credits withheld", class_waves[0] - waves));
-    for (int n = 0; n < 10; n++)
+    for (int n = 0; n < 10; n++) begin
+      if (u_units.waves_received[n] - received[n] != 2)
+        fail($sformatf("unit %0d took %0d waves on 2 slots after the core reset", n, u_units.waves_received[n] - received[n]));
       expect_register(ADDR_SLOTS + 8 * n, {47'd0, 1'b1, 8'd0, 8'd2});
+    end
     release_all();
+    tick(20);
     wait_launch_idle(100);
     if (class_waves[0] - waves != 25)
       fail($sformatf("%0d of 25 waves launched after the credits returned", class_waves[0] - waves));
@@ -1854,8 +1878,6 @@ module rdb_tb;
     ports.uncertain = '{'{0, 0, 0}, '{0, 0, 0}, '{0, 0, 0}, '{0, 0, 0}};
     expect_register(ADDR_SLOTS, 64'h0);
     expect_register(ADDR_SLOTS + 16, 64'h0000_0100);
-    if (hits.groups.exists(1100) && records.entries[hits.groups[1100].seqs[0]].cycle != 0)
-      ;
     for (int q = 0; q < 4; q++)
       for (int kind = 0; kind < 3; kind++) begin
         rdb_packet counter;
@@ -1939,8 +1961,8 @@ module rdb_tb;
 
   task automatic test_arbiter();
     int pattern [10] = '{3, 1, 4, 1, 5, 9, 2, 6, 5, 3};
+    int raygen_counts [6] = '{1, 31, 33, 0, 64, 95};
     rdb_packet packet;
-    int received [10];
     start(0, 1);
 
     // unit choice with every credit withheld: most free slots, then the lowest index
@@ -1966,12 +1988,10 @@ module rdb_tb;
     wait_launch_idle(60);
 
     // ray-generation waves at odd counts and across the index wrap
-    foreach (pattern[i])
-      if (i < 6) begin
-        int counts [6] = '{1, 31, 33, 0, 64, 95};
-        packet = make_raygen(1201 + i, counts[i], i == 4 ? 32'hffff_fff0 : random.next());
-        send(packet);
-      end
+    foreach (raygen_counts[i]) begin
+      packet = make_raygen(1201 + i, raygen_counts[i], i == 4 ? 32'hffff_fff0 : random.next());
+      send(packet);
+    end
     wait_packet(packet);
     wait_launch_idle(60);
 
@@ -2009,6 +2029,7 @@ module rdb_tb;
     write_register(ADDR_WEIGHTS, 16'h1312);
     stimulate(0, GEN_RANDOM, 1240, 24, 1500, 20);
     stimulate(1, GEN_RANDOM, 1240, 24, 1500, 20);
+    gen_gap_percent = '{10, 10};
     raster_percent = 5;
     packet = make_raygen(1230, 200, random.next());
     send(packet);
@@ -2083,7 +2104,7 @@ module rdb_tb;
         0: packet = make_read(ADDR_ID, 0);
         1: packet = make_read(ADDR_SLOTS + 8 * random.below(10), 0);
         2: packet = make_write(ADDR_WEIGHTS, random.word());
-        3: packet = make_read(ADDR_WEIGHTS, random.below(2));
+        3: packet = make_read(ADDR_WEIGHTS, random.below(2) == 1);
         default: packet = make_read(ADDR_SPILL_BASE, 0);
       endcase
       send(packet);
@@ -2102,7 +2123,7 @@ module rdb_tb;
       int kind;
       q = random.below(2);
       kind = random.below(3);
-      packet = make_read(ADDR_COUNTERS + 32 * q + 8 * kind, i % 2);
+      packet = make_read(ADDR_COUNTERS + 32 * q + 8 * kind, i % 2 == 1);
       send(packet);
       wait_packet(packet);
       tick(random.below(40));
@@ -2147,7 +2168,7 @@ module rdb_tb;
         fail($sformatf("queue %0d: grant counter %0d, %0d were seen", q, grant, expected_grant[q]));
     end
 
-    // READ_CLEAR of an internal counter while it counts
+    // an internal counter read and cleared while it counts
     waves = class_waves[0];
     for (int g = 1310; g < 1316; g++)
       push_hits(g, 32);
@@ -2193,11 +2214,22 @@ module rdb_tb;
     end
     u_units.delay_low = 16;
     u_units.delay_high = 48;
-    expect_no_spill = 1;
-    throughput(16, 20, 8, 2000, "_bins32");
+    throughput(16, 16, 8, 2000, "_bins32");
     wait_ingress();
     wait_launch_idle();
-    expect_no_spill = 0;
+    flush();
+
+    // more groups than bins with credits free: binning slows to the spill rate but keeps going
+    stimulate(0, GEN_RANDOM, 1380, 40, 400);
+    stimulate(1, GEN_RANDOM, 1380, 40, 400);
+    for (int waited = 0; !generators_done() && waited < 12000; waited++)
+      tick();
+    if (!generators_done())
+      fail("traversal ports stopped with 40 groups on 32 bins and free credits");
+    gen_mode = '{GEN_IDLE, GEN_IDLE};
+    wait_ingress();
+    wait_launch_idle();
+    flush();
     hits.latency_enable = 1;
     latency_cases(1350, 12);
     hits.latency_enable = 0;
@@ -2248,6 +2280,7 @@ module rdb_tb;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     trace = $test$plusargs("trace");
+    void'($value$plusargs("trace_group=%d", trace_group));
     random = new(seed);
     u_memory.random = new(seed * 3 + 1);
     u_units.random = new(seed * 7 + 5);
@@ -2267,6 +2300,8 @@ module rdb_tb;
   initial begin
     #(1.25 * 90000);
     fail("watchdog: the run did not finish within 90,000 core cycles");
+    note($sformatf("memory endpoint: %0d request credits held by the block, %0d beats pending, %0d fill credits, %0d credits owed",
+                   u_memory.credits_held, u_memory.pending_beats, u_memory.fill_credits, u_memory.credit_due.size()));
     end_run();
   end
 

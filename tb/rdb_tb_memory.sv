@@ -119,8 +119,8 @@ module rdb_tb_memory
           credit_due.push_back(fab_cycle + random.range(credit_delay_low, credit_delay_high));
       end
 
-      // Strict mode withholds every returned credit until the test ends it, so a block that
-      // missed one initial pulse stalls and one that counted an extra pulse overruns.
+      // strict mode withholds every returned credit until the test ends it, so a block that
+      // missed one initial pulse stalls and one that counted an extra pulse overruns
       if (!strict_credits && credits_withheld > 0) begin
         for (int i = 0; i < credits_withheld; i++)
           credit_due.push_back(fab_cycle + random.range(credit_delay_low, credit_delay_high));

@@ -13,7 +13,7 @@ $(CHECKS_HOME)/fakeram_256x64.v: $(KIT_VERILOG)/fakeram_256x64.v
 
 # four-state check after reset
 # Icarus cannot elaborate the RTL's SystemVerilog, so it simulates the Verilog that read_slang makes of it.
-XCHECK_RTL = $(shell jq -r '.files[]' design.json)
+XCHECK_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 XCHECK_MODELS = tests/xcheck/ICGx2_ASAP7_75t_L.v tb/macros/fakeregfile_128x64.v $(CHECKS_HOME)/fakeram_256x64.v
 
 xcheck_run = rm -f $(1)/xcheck.log && mkdir -p $(1) && \
