@@ -83,7 +83,8 @@ port needs is full, when an allocation finds no free bin and no victim, when the
 or when both ports carry a miss in one cycle (port 1 then loses one cycle).
 
 Order of hits. The hits of one group are taken in the order of their edges, and within one edge
-port 0 comes before port 1. The n-th hit of a group after it is allocated a bin (counting from 0)
+port 0 comes before port 1. A hit never passes an older miss held at the other port's skid, so a
+hit may wait a cycle behind it. The n-th hit of a group after it is allocated a bin (counting from 0)
 takes entry n of that bin, or entry c + n of a bin refilled with c spilled records.
 
 Same group on both ports in one cycle. Both hits join the same bin, port 0's at the lower entry. If
@@ -136,7 +137,9 @@ Arbitration. The four classes are served by weighted round robin with the weight
 ``WEIGHTS`` register. The arbiter keeps a current class p and the number g of grants it has given p
 in a row. At each grant, if p has a wave waiting and g is below p's weight, p is granted again.
 Otherwise the next class after p in the order hit, miss, ray generation, raster (and round to hit)
-that has a wave waiting becomes p and is granted. A weight of 0 counts as 1. A grant waits until the
+that has a wave waiting becomes p and is granted. A weight of 0 counts as 1. A full hit bin
+is not waiting while a spill read holds the banks, and a spill read kept out by hit waves for 16
+cycles takes the banks before the next hit wave. A grant waits until the
 previous wave's last beat has been registered and some compute unit has a free slot, and two grants
 are at least two cycles apart. After a core reset p is the hit class with g = 0.
 
@@ -203,7 +206,8 @@ Spill images. Slot s (0 to 63) lies at ``SPILL_BASE`` + 256 s. A spill is eight 
 addresses ``SPILL_BASE`` + 256 s + 32 k for k = 0 to 7. Word k carries row k div 2 of the bin's four
 rows that hold the spilled wave, banks 4 (k mod 2) to 4 (k mod 2) + 3, bank i in bits 64 (i mod 4) + 63
 to 64 (i mod 4). A fill is one read word at the slot's address, answered by eight fill beats in the
-same order. The layout in memory is the block's own, and only the block reads it.
+same order. The layout in memory is the block's own, and only the block reads it. Entries at and above the
+spilled count hold whatever the bin held before and are unspecified.
 
 Spill and refill order. A victim's image is written only after every write of its hits has reached
 the banks. A group's spill slot stops matching in the cycle in which its refill bin is allocated, so a

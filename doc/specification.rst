@@ -322,7 +322,9 @@ The standard cells and macros of the budget below take 14,873 um2. At 53% the co
 14,873 / 0.53 = 28,062 um2 and the box 28,062 / 0.82 = 34,222 um2. With W = 1.4 H this gives
 H = sqrt(34,222 / 1.4) = 156 um and W = 219 um, a west arm of 131 by 156 um, a south arm of 88 by
 86 um and a notch of 88 by 70 um. The floorplan script computes the outline from the synthesized
-area and these ratios, so the first synthesis sets the real figure.
+area and these ratios, so the first synthesis sets the real figure. On the first synthesis, which
+came to about twice the estimated cell area, the box was 257.8 by 184.1 um with a notch of 103.1 by
+82.9 um and a core of 37,971 um2 (run record First placement).
 
 Placement
 ~~~~~~~~~

@@ -10,7 +10,7 @@ floorplan: $(RDB_BUILD)/2_floorplan.odb
 global-place: $(RDB_BUILD)/3_3_place_gp.odb
 place: $(RDB_BUILD)/3_place.odb
 
-$(SYNTH_NETLIST):
+$(SYNTH_NETLIST): $(wildcard rtl/*.sv) flow/config.mk constraints/rdb.sdc
 	$(MAKE) synth-netlist
 
 $(RDB_BUILD)/2_floorplan.odb: $(SYNTH_NETLIST) $(FLOORPLAN_SCRIPTS) constraints/rdb.sdc

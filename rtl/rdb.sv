@@ -102,6 +102,8 @@ module rdb #(
   logic [1:0]   order_hit;
   logic [1:0][3:0] order_stamp;
 
+  // Each ingress sees the other head as a hit, so a hit never passes an older miss there. A hit of
+  // the same group taken at the same or an earlier edge may wait behind that miss.
   rdb_ingress ingress0 (
     .clk(core_clk),
     .rst(core_rst),
@@ -125,7 +127,7 @@ module rdb #(
     .order_stamp(order_stamp[0]),
     .other_accept(order_accept[1]),
     .other_valid(order_valid[1]),
-    .other_hit(order_hit[1]),
+    .other_hit(1'b1),
     .other_stamp(order_stamp[1]),
     .evt_req(evt_req[0]),
     .evt_grant(evt_grant[0])
@@ -154,7 +156,7 @@ module rdb #(
     .order_stamp(order_stamp[1]),
     .other_accept(order_accept[0]),
     .other_valid(order_valid[0]),
-    .other_hit(order_hit[0]),
+    .other_hit(1'b1),
     .other_stamp(order_stamp[0]),
     .evt_req(evt_req[1]),
     .evt_grant(evt_grant[1])

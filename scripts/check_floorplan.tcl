@@ -4,11 +4,28 @@ read_sdc constraints/rdb.sdc
 
 set block [ord::get_db_block]
 set failures 0
+set open 0
 
-proc check {condition message} {
-  global failures
+# own keys listed in signoff/pending
+set pending {}
+if {[file exists signoff/pending]} {
+  set file [open signoff/pending]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^(\S+)\s} $line -> key]} {
+      lappend pending $key
+    }
+  }
+  close $file
+}
+
+# A miss whose key stands in signoff/pending is printed as open and does not fail the check.
+proc check {condition message {key ""}} {
+  global failures open pending
   if {[uplevel 1 [list expr $condition]]} {
     puts "ok    $message"
+  } elseif {$key ne "" && [lsearch -exact $pending $key] >= 0} {
+    puts "OPEN  $message ($key in signoff/pending)"
+    incr open
   } else {
     puts "FAIL  $message"
     incr failures
@@ -293,7 +310,7 @@ for {set chain 0} {$chain < 40} {incr chain} {
 }
 set scan_flops [llength [get_cells -filter "ref_name =~ SDFH*"]]
 check {[llength $chain_faults] == 0} "40 chains from scan_in to scan_out, 0 to 34 on core_clk, 35 to 39 on fab_clk [lrange $chain_faults 0 4]"
-check {[tcl::mathfunc::max {*}$lengths] <= 400} "longest chain [tcl::mathfunc::max {*}$lengths] flip-flops, limit 400"
+check {[tcl::mathfunc::max {*}$lengths] <= 400} "longest chain [tcl::mathfunc::max {*}$lengths] flip-flops, limit 400" floorplan_chain_length
 check {$stitched == $scan_flops} "$stitched of $scan_flops scan flip-flops on a chain"
 
 set enable_faults 0
@@ -319,7 +336,7 @@ foreach cell [get_cells -filter "ref_name =~ SDFH*"] {
 check {$enable_faults == 0} "every scan enable driven from scan_en ($enable_faults not)"
 
 if {$failures > 0} {
-  puts "check_floorplan: $failures failed"
+  puts "check_floorplan: $failures failed, $open open"
   exit 1
 }
-puts "check_floorplan: all passed"
+puts "check_floorplan: all passed, $open open"

@@ -31,6 +31,6 @@ reason = "scan flip-flops are swapped in after floorplan and the 40 chains are s
 
 [[extra_bench]]
 top = "rdb_tb"
-files = ["model/rdb_model.sv", "tb/rdb_tb.sv"]
+files = ["model/rdb_model.sv", "tb/rdb_tb_units.sv", "tb/rdb_tb_memory.sv", "tb/rdb_tb.sv"]
 defines = ["RDB_BINS=32"]
 plusargs = ["+test=bins32"]

@@ -3,6 +3,14 @@
 module rdb_tb;
   import rdb_model_pkg::*;
 
+  class rdb_grant;
+    int granted;
+    int availability [4];
+    int weights [4];
+    longint first;
+    string where;
+  endclass
+
   localparam int OP_WRITE = 8'h01;
   localparam int OP_READ = 8'h02;
   localparam int OP_READ_CLEAR = 8'h03;
@@ -176,7 +184,13 @@ module rdb_tb;
   rdb_dispatch_model dispatch;
   rdb_port_counters ports;
 
-  int bin_count = 64;
+`ifdef RDB_BINS
+  localparam int BUILT_BINS = `RDB_BINS;
+`else
+  localparam int BUILT_BINS = 64;
+`endif
+
+  int bin_count = BUILT_BINS;
   string test_name;
   int trace_group = -1;
   int unsigned seed = 1;
@@ -238,6 +252,7 @@ module rdb_tb;
   bit cmd_presented;
   int rsp_ready_percent = 100;
   longint last_raygen_cycle = -1000;
+  bit cmd_taken_before;
 
   // reset bookkeeping
   int core_low_edges;
@@ -259,6 +274,9 @@ module rdb_tb;
   logic [7:0] wave_lanes [4];
   logic [511:0] wave_data [4];
   longint last_launch_cycle;
+  longint last_hit_beat = -100000;
+  longint last_spill_word = -100000;
+  rdb_grant deferred_grants [$];
   int class_waves [4];
   int partial_hit_waves;
 
@@ -322,6 +340,8 @@ module rdb_tb;
   endfunction
 
   function automatic void core_reset_model();
+    judge_grants(1);
+    last_hit_beat = -100000;
     if (hits != null) begin
       hits.check_structure(0);
       records.drop_all();
@@ -577,13 +597,9 @@ module rdb_tb;
       fail($sformatf("%s: status %0d, expected %0d", where, status, packet.expected_status));
     if (header[47:16] != 0)
       fail($sformatf("%s: header bits 47 to 16 are %h", where, header[47:16]));
-    if (!packet.malformed && packet.opcode inside {OP_WRITE, OP_READ, OP_READ_CLEAR}) begin
-      if (header[15:0] != 16'(packet.address))
-        fail($sformatf("%s: address field %h", where, header[15:0]));
-    end else if (header[15:0] != 0 && header[15:0] != packet.words[0][15:0])
-      fail($sformatf("%s: bits 15 to 0 are %h, neither 0 nor the header's", where, header[15:0]));
-    if (packet.response.size() != packet.response_words &&
-        !(packet.expected_status == 2 && packet.response.size() == 1))
+    if (header[15:0] != packet.words[0][15:0])
+      fail($sformatf("%s: bits 15 to 0 are %h, the request header's are %h", where, header[15:0], packet.words[0][15:0]));
+    if (packet.response.size() != packet.response_words)
       fail($sformatf("%s: %0d words, expected %0d", where, packet.response.size(), packet.response_words));
     if (packet.response.size() == 2) begin
       logic [63:0] data;
@@ -718,19 +734,42 @@ module rdb_tb;
     return flush_active || cycle - flush_answer_cycle < 400 || hits.idle_age != 0 || cycle - fab_reset_cycle < 400;
   endfunction
 
+  // A full bin is certainly waiting only when nothing else may hold the bank reads that form its
+  // wave: no fill, no flush snapshot (whose waves go first), no hit wave formed just before it and
+  // no spill, whose reads come before its words reach the port. The class is judged 48 cycles late
+  // so that the spill words of that window have been seen.
+  function automatic void judge_grant(rdb_grant grant);
+    if (grant.availability[0] == AVAIL_YES && last_spill_word >= grant.first - 48)
+      grant.availability[0] = AVAIL_UNKNOWN;
+    dispatch.grant_class(grant.granted, grant.availability, grant.weights, grant.where);
+  endfunction
+
+  function automatic void judge_grants(bit all);
+    while (deferred_grants.size() > 0 && (all || deferred_grants[0].first + 48 <= cycle))
+      judge_grant(deferred_grants.pop_front());
+  endfunction
+
   function automatic void wave_start();
-    int availability [4];
+    rdb_grant grant;
     string where;
     where = $sformatf("grant of class %0d to unit %0d, first beat at cycle %0d", launch_class, launch_cu, cycle);
-    availability[0] = hits.availability(cycle - 4, cut_possible());
-    if (availability[0] == AVAIL_YES && (u_memory.pending_beats > 0 || cycle - last_fill_read_cycle < 400 || hits.live_slots() > 0))
-      availability[0] = AVAIL_UNKNOWN;
-    availability[1] = misses.availability(cycle - 4, flush_active);
-    availability[2] = raygen.availability(cycle - 4, last_raygen_cycle);
-    availability[3] = raster.availability(cycle - 4);
-    dispatch.grant_class(launch_class, availability, weights_now, where);
+    grant = new();
+    grant.granted = launch_class;
+    grant.first = cycle;
+    grant.where = where;
+    grant.weights = weights_now;
+    grant.availability[0] = hits.availability(cycle - 4, cut_possible());
+    if (grant.availability[0] == AVAIL_YES &&
+        (u_memory.pending_beats > 0 || cycle - last_fill_read_cycle < 400 || hits.live_slots() > 0 || flush_active ||
+         cycle - last_hit_beat < 18))
+      grant.availability[0] = AVAIL_UNKNOWN;
+    grant.availability[1] = misses.availability(cycle - 4, flush_active);
+    grant.availability[2] = raygen.availability(cycle - 4, last_raygen_cycle);
+    grant.availability[3] = raster.availability(cycle - 4);
+    deferred_grants.push_back(grant);
     dispatch.grant_unit(launch_cu, cycle, where);
     if (launch_class == 0) begin
+      last_hit_beat = cycle;
       hits.first_beat(launch_group);
       if (window_active)
         window_hit_waves++;
@@ -850,6 +889,10 @@ module rdb_tb;
       expected_upto++;
     end
 
+    if (!in_reset && cmd_taken_before && cmd_ready)
+      fail($sformatf("cmd_ready is high at edge %0d, the cycle after a command word was taken", cycle));
+    cmd_taken_before = cmd_valid && cmd_ready && !in_reset;
+
     if (cmd_valid && cmd_ready && !in_reset && cmd_queue.size() > 0) begin
       rdb_packet packet;
       packet = cmd_queue[0];
@@ -879,6 +922,14 @@ module rdb_tb;
       end
     end
 
+    // the first response word is offered five edges after the packet's last word at the earliest
+    if (rsp_valid && !in_reset && rsp_expect.size() > 0 && rsp_expect[0].response.size() == 0 &&
+        (rsp_expect[0].last_cycle < 0 || cycle < rsp_expect[0].last_cycle + 5))
+      fail($sformatf("response to %s offered at edge %0d, its last word was taken at edge %0d", rsp_expect[0].name,
+                     cycle, rsp_expect[0].last_cycle));
+    if (rsp_valid && !in_reset && rsp_expect.size() == 0 && core_release_edges > 3)
+      fail($sformatf("rsp_valid at edge %0d with no packet outstanding", cycle));
+
     if (rsp_valid && rsp_ready && !in_reset) begin
       if (rsp_expect.size() == 0)
         fail($sformatf("response word %h with no packet outstanding", rsp_data));
@@ -906,6 +957,7 @@ module rdb_tb;
       launch_monitor();
     else
       wave_active = 0;
+    judge_grants(0);
 
     while (effect_cycles.size() > 0 && effect_cycles[0] <= cycle) begin
       apply_effect(effect_packets.pop_front());
@@ -1023,6 +1075,7 @@ module rdb_tb;
       else if (fab_cycle <= core_assert_fab_cycle + 10)
         ;
       else if (fab_req_write) begin
+        last_spill_word = cycle;
         if (slot_state[slot] == 1)
           fail($sformatf("spill write to slot %0d, whose image has not been read back", slot));
         else if (word != slot_words[slot])
@@ -1230,25 +1283,13 @@ module rdb_tb;
   endtask
 
   task automatic identify();
-    logic [63:0] data;
     rdb_packet packet;
     packet = make_read(ADDR_ID, 0);
     packet.fixed = 1;
     packet.check_data = 1;
-    packet.data_expected = 64'h0001_5244;
-    packet.data_mask = 64'hffff_ffff_00ff_ffff;
+    packet.data_expected = {32'd0, 8'(bin_count), 8'd1, 16'h5244};
     send(packet);
     wait_packet(packet);
-    data = packet.response.size() > 1 ? packet.response[1] : 64'd0;
-    if (data[15:0] != 16'h5244 || data[23:16] != 1)
-      fail($sformatf("ID reads %h", data));
-    if (data[31:24] != 32 && data[31:24] != 64) begin
-      fail($sformatf("ID reports %0d bin_count, and this bench models 32 or 64", data[31:24]));
-      return;
-    end
-    bin_count = data[31:24];
-    hits.set_bins(bin_count);
-    reset_shadow();
   endtask
 
   task automatic start(bit slots = 1, bit spill = 1);
@@ -1317,6 +1358,7 @@ module rdb_tb;
   endtask
 
   task automatic end_run();
+    judge_grants(1);
     $display("FIGURE cycles %0d", cycle);
     if (error_count == 0)
       $display("BENCH PASS");
@@ -2286,6 +2328,7 @@ module rdb_tb;
     u_units.random = new(seed * 7 + 5);
     records = new();
     hits = new(records);
+    hits.set_bins(bin_count);
     misses = new(records);
     raygen = new();
     raster = new();
