@@ -23,6 +23,7 @@ $(RDB_BUILD)/3_3_place_gp.odb: $(RDB_BUILD)/2_floorplan.odb $(PLACE_SCRIPTS) con
 
 $(RDB_BUILD)/3_place.odb: $(RDB_BUILD)/3_3_place_gp.odb flow/common.tcl flow/place.tcl constraints/rdb.sdc
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(STAGE_LOGS)/3_place.log
+	$(call check_cells,$@) | tee $(STAGE_LOGS)/3_place_cells.log
 
 # floorplan and scan targets
 check-floorplan: $(RDB_BUILD)/3_place.odb
