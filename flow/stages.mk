@@ -47,3 +47,9 @@ ci-place: $(RDB_BUILD)/3_3_place_gp.odb
 
 layout-image: $(RDB_BUILD)/3_place.odb
 	klayout -zz -rd def_file=$(RDB_BUILD)/3_place.def -rd image_file=doc/rdb_layout.png -r scripts/layout_image.py
+
+# global route of the placed design, for its congestion report (no routed database is kept)
+route-report: $(RDB_BUILD)/3_place.odb
+	mkdir -p $(RDB_BUILD)/route_report
+	PLACED_DB=$< REPORT_DIR=$(RDB_BUILD)/route_report $(OPENROAD) scripts/global_route_report.tcl 2>&1 \
+	    | tee $(STAGE_LOGS)/route_report.log

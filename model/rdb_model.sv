@@ -101,7 +101,6 @@ package rdb_model_pkg;
     int count;
     int rotation;
     int slot;
-    longint order_spilled;
     longint cycle_spilled;
     bit refilled;
     longint order_refill;
@@ -490,6 +489,7 @@ package rdb_model_pkg;
       int best_start;
       int best_rotation;
       int best_corrupt;
+      longint best_newest;
       rdb_spill_event event_entry;
 
       for (int k = 0; k < 8; k++)
@@ -507,46 +507,75 @@ package rdb_model_pkg;
               line = {line, " -"};
           $display("TRACE %0d slot %0d row %0d%s", cycle, slot, k, line);
         end
+      // entries at and above the spilled count are stale, so no count of matches can name the
+      // owner: entry 0 must start a run of the group's pending records, and a run that a slot still
+      // holds in memory, or a part of a refilled run, is stale data of a reused bin
       best_count = 0;
+      best_newest = -1;
       for (int j = 0; j < 8; j++) begin
+        rdb_group entry;
+        int count;
+        int start;
+        bit valid;
+        longint newest;
         if (!record_seq(image[0][j], seq) || !records.known(seq))
           continue;
         if (!records.entries[seq].hit || records.entries[seq].state != PENDING || records.entries[seq].epoch != records.epoch)
           continue;
-        begin
-          rdb_group entry;
-          int count;
-          int start;
-          int broken;
-          int corrupt;
-          entry = group_of(records.entries[seq].group);
-          start = records.entries[seq].index;
-          // the image holds the bin's records up to its count, so a wrong entry below the
-          // last matching one is a write that landed in the wrong bin or came too late
-          count = 0;
-          broken = -1;
-          for (int e = 0; e < 32; e++) begin
-            int unsigned expected;
-            if (start + e >= entry.seqs.size())
-              break;
-            expected = entry.seqs[start + e];
-            if (records.entries[expected].state != PENDING)
-              break;
-            if (image[e / 8][(e % 8 + j) % 8] == record_of(expected))
-              count = e + 1;
-            else if (broken < 0)
-              broken = e;
-          end
-          if (broken >= 0 && broken < count)
-            corrupt = broken;
-          else
-            corrupt = -1;
-          if (count > best_count) begin
-            best_count = count;
-            best_group = entry.id;
-            best_start = start;
-            best_rotation = j;
-            best_corrupt = corrupt;
+        entry = group_of(records.entries[seq].group);
+        start = records.entries[seq].index;
+
+        // a lane that continues the run of the lane before it is not entry 0
+        if (start > 0 && image[0][(j + 7) % 8] == record_of(entry.seqs[start - 1]) &&
+            records.entries[entry.seqs[start - 1]].state == PENDING)
+          continue;
+
+        count = 0;
+        newest = -1;
+        for (int e = 0; e < 32; e++) begin
+          int unsigned expected;
+          if (start + e >= entry.seqs.size())
+            break;
+          expected = entry.seqs[start + e];
+          if (records.entries[expected].state != PENDING || image[e / 8][(e % 8 + j) % 8] != record_of(expected))
+            break;
+          count = e + 1;
+          if (records.entries[expected].order > newest)
+            newest = records.entries[expected].order;
+        end
+
+        valid = 1;
+        foreach (entry.spills[s])
+          if (entry.spills[s].start < start + count && start < entry.spills[s].start + entry.spills[s].count)
+            if (!entry.spills[s].refilled || entry.spills[s].start != start ||
+                entry.spills[s].rotation != j || entry.spills[s].count > count)
+              valid = 0;
+        if (!valid)
+          continue;
+
+        // stale data was written before the bin was allocated again
+        if (best_count == 0 || newest > best_newest) begin
+          best_count = count;
+          best_newest = newest;
+          best_group = entry.id;
+          best_start = start;
+          best_rotation = j;
+        end
+      end
+
+      // an owner's record above a wrong entry means a write landed in the wrong bin or too late
+      best_corrupt = -1;
+      if (best_count > 0) begin
+        rdb_group entry;
+        entry = groups[best_group];
+        for (int e = best_count; e < 32 && best_start + e < entry.seqs.size(); e++) begin
+          int unsigned expected;
+          expected = entry.seqs[best_start + e];
+          if (records.entries[expected].state == PENDING &&
+              image[e / 8][(e % 8 + best_rotation) % 8] == record_of(expected)) begin
+            if (best_corrupt < 0)
+              best_corrupt = best_count;
+            best_count = e + 1;
           end
         end
       end
@@ -570,7 +599,6 @@ package rdb_model_pkg;
       event_entry.count = best_count;
       event_entry.rotation = best_rotation;
       event_entry.slot = slot;
-      event_entry.order_spilled = records.order;
       event_entry.cycle_spilled = cycle;
       groups[best_group].spills.push_back(event_entry);
       if (trace)
@@ -635,7 +663,7 @@ package rdb_model_pkg;
       int event_group [$];
       longint window_from [$];
       longint window_to [$];
-      bit window_applied [$];
+      int window_state [$];
       int counter;
       bit counter_known;
 
@@ -725,13 +753,24 @@ package rdb_model_pkg;
                 fail($sformatf("group %0d: spilled at rotation %0d, refilled wave launched at rotation %0d",
                                id, entry.spills[s].rotation, wave.rotation));
               if (entry.spills[s].count < wave.length && entry.spills[s].count > wave.lost) begin
-                event_order.push_back(records.entries[entry.seqs[position + entry.spills[s].count]].order);
-                event_kind.push_back(1);
-                event_rotation.push_back(-1);
-                event_group.push_back(id);
+                longint refill_order;
+                bit logged;
+                // one hit makes at most one allocation, however many images held the run
+                refill_order = records.entries[entry.seqs[position + entry.spills[s].count]].order;
+                logged = 0;
+                foreach (event_order[i])
+                  if (event_order[i] == refill_order && event_group[i] == id)
+                    logged = 1;
+                if (!logged) begin
+                  event_order.push_back(refill_order);
+                  event_kind.push_back(1);
+                  event_rotation.push_back(-1);
+                  event_group.push_back(id);
+                end
                 half = 0;
               end else if (entry.spills[s].refilled) begin
-                window_from.push_back(entry.spills[s].order_spilled);
+                // a refill may take the slot as soon as the victim is chosen, before its image is out
+                window_from.push_back(records.entries[entry.seqs[position + entry.spills[s].count - 1]].order);
                 window_to.push_back(entry.spills[s].order_refill);
                 half = 0;
               end
@@ -764,26 +803,29 @@ package rdb_model_pkg;
       counter = 0;
       counter_known = 1;
       foreach (window_from[w])
-        window_applied.push_back(0);
+        window_state.push_back(0);
       foreach (event_order[i]) begin
-        bit within_window;
+        int open_windows;
         if (horizon >= 0 && event_order[i] > horizon)
           break;
 
-        // a refill that no hit caused happened at an unknown point inside its window
-        within_window = 0;
-        foreach (window_from[w])
-          if (window_from[w] <= event_order[i]) begin
-            if (!window_applied[w])
-              counter_known = 0;
-            window_applied[w] = 1;
-            if (window_to[w] >= event_order[i])
-              within_window = 1;
+        // a refill that no hit caused advanced the counter once at an unknown point inside its
+        // window, so a bin allocated there may be up to one ahead for each open window
+        open_windows = 0;
+        foreach (window_from[w]) begin
+          if (window_state[w] == 0 && window_from[w] < event_order[i])
+            window_state[w] = 1;
+          if (window_state[w] == 1 && window_to[w] < event_order[i]) begin
+            window_state[w] = 2;
+            counter = (counter + 1) % 8;
           end
+          if (window_state[w] == 1)
+            open_windows++;
+        end
 
         if (trace)
           $display("TRACE allocation order %0d group %0d kind %0d rotation %0d counter %0d known %0d window %0d",
-                   event_order[i], event_group[i], event_kind[i], event_rotation[i], counter, counter_known, within_window);
+                   event_order[i], event_group[i], event_kind[i], event_rotation[i], counter, counter_known, open_windows);
         if (event_kind[i] == 3) begin
           counter_known = 0;
           continue;
@@ -791,10 +833,10 @@ package rdb_model_pkg;
         if (event_kind[i] == 0) begin
           if (counter_known) begin
             rotation_checks++;
-            if (event_rotation[i] != counter)
-              fail($sformatf("group %0d: bin allocated at hit order %0d has rotation %0d, the allocation counter is at %0d",
-                             event_group[i], event_order[i], event_rotation[i], counter));
-          end else if (!within_window) begin
+            if ((event_rotation[i] - counter + 8) % 8 > open_windows)
+              fail($sformatf("group %0d: bin allocated at hit order %0d has rotation %0d, the allocation counter is at %0d with %0d refills unplaced",
+                             event_group[i], event_order[i], event_rotation[i], counter, open_windows));
+          end else if (open_windows == 0) begin
             counter = event_rotation[i];
             counter_known = 1;
           end

@@ -11,7 +11,7 @@ First synthesis                   7b8967f   synthesis       -903 / +34 ps     -1
 Synthesis with ABC                7b8967f   synthesis       not run           not run       n/a     n/a       n/a    97,071
 Synthesis at 32 bins              7b8967f   synthesis       not run           not run       n/a     n/a       n/a    88,334
 First placement                   (tree)    placement       -555 / -557 ps    -1,588 ns     n/a     0 (GR)    n/a    110,628
-Placement after pipelining        dd4a3b0   placement       +6.9 / +368.6 ps  0             n/a     not run   n/a    97,973
+Placement after pipelining        dd4a3b0   global route    +6.9 / +368.6 ps  0             n/a     0         n/a    97,973
 ================================  ========  ==============  ================  ============  ======  ========  =====  ===========
 
 The first placement used a netlist of the working tree between 7b8967f and dd4a3b0. Synthesis
@@ -19,4 +19,5 @@ estimates are unplaced, with no wires. Area: 18,820 um2 at the first synthesis (
 macros), 18,242 um2 after pipelining. No run has reached detailed routing, so the DRC column is
 empty.
 
-Records: synth-first.rst, bins-parameter.rst, placement-first.rst, placement-pipelined.rst.
+Records: synth-first.rst, bins-parameter.rst, placement-first.rst, placement-pipelined.rst,
+global-route-first.rst.
