@@ -13,7 +13,8 @@ The design is documented in doc/specification.rst (architecture, floorplan, cloc
 doc/interface.rst (ports, packets, registers, reset rules) and doc/design_review.rst (the review
 table). Run records are in runs/.
 
-**Status: not signed off.** The block is placed, not routed. The RTL is not frozen.
+**Status: not signed off.** The block is placed and globally routed, not detail-routed. The RTL is
+not frozen. Figures below name the run and commit that made them.
 
 ## Targets and measured results
 
@@ -22,10 +23,10 @@ table). Run records are in runs/.
 | core_clk setup at SS, placed, ideal clocks | 1.25 ns, no worse than -62 ps (5%) for the trial netlist | +6.9 ps | Placement after pipelining, commit dd4a3b0 |
 | fab_clk setup at SS, placed, ideal clocks | 1.499 ns, no worse than -75 ps (5%) | +368.6 ps | Placement after pipelining, commit dd4a3b0 |
 | Hold at SS and FF | met | not run (no clock tree yet) | |
-| Hits per 1,000 cycles | at least 1,990 | 1,990.1 | bench +test=workload, commit c200103 |
-| Hit waves per 1,000 cycles | at least 62 | 63.3 | bench +test=workload, commit c200103 |
-| Last hit to first beat | at most 9 cycles | 8 | bench +test=latency, commit c200103 |
-| Misses per 1,000 cycles (miss-only) | no stall in the miss path | 1,000 | bench +test=miss, commit c200103 |
+| Hits per 1,000 cycles | at least 1,990 | 1,990.1 | bench +test=workload, commit 609561e |
+| Hit waves per 1,000 cycles | at least 62 | 63.3 | bench +test=workload, commit 609561e |
+| Last hit to first beat | at most 9 cycles | 8 | bench +test=latency, commit 609561e |
+| Misses per 1,000 cycles (miss-only) | no stall in the miss path | 1,000 | bench +test=miss, commit 609561e |
 | Placed cells | about 50,000 | 97,973 | Placement after pipelining, commit dd4a3b0 |
 | Synthesized cells | at most 1.5 x 100,000 | 96,447 | synthesis of commit dd4a3b0 |
 | Cells outside the approved list | 0 | 0 (synthesis), 0 (placement) | synthesis and placement of commit dd4a3b0 (scripts/check_cells.tcl) |
@@ -48,11 +49,17 @@ Closed:
   four-state check after reset (`make xcheck-bad`) and the scan flush through every chain
   (`make scan-flush-bad`).
 
-Open (each listed in tb/pending or signoff/pending):
-- Bench runs `flush` and `arbiter` fail, and the 32-bin configuration hangs; see tb/pending.
+Open (the first three stand in signoff/pending):
+- Every bench run passes at 64 bins. Built at 32 bins, the bench measures 1,989.9 hits per 1,000
+  cycles against 1,990, so the block stays at 64 bins although the plan's rule for the bin count
+  selects 32 (runs/bins-parameter.rst).
 - The design is about twice the plan's cell count, and the core domain has more flip-flops than
   35 chains of 400 can hold.
-- Clock trees, routing, GDS, the whole sign-off run and hand-off views are not done yet.
+- Clock trees, detailed routing, GDS, the whole sign-off run, gate-level simulation, coverage and
+  hand-off views are not done yet. Mutants have not been run in CI.
+- Weaknesses seen in the runs: in the sustained workload ready still falls for about 58 cycles per
+  port, inside the goal; a hit waits behind an older miss at the other port, which costs a cycle
+  in mixed traffic; the ingress's own hit-passing logic is tied off at the top rather than removed.
 - Flat timing across a hierarchy does not apply: the block is one flat level.
 
 ## Building
