@@ -28,9 +28,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after floorplan and the 40 chains are stitched after global placement"
-
-[[extra_bench]]
-top = "rdb_tb"
-files = ["model/rdb_model.sv", "tb/rdb_tb_units.sv", "tb/rdb_tb_memory.sv", "tb/rdb_tb.sv"]
-defines = ["RDB_BINS=32"]
-plusargs = ["+test=bins32"]

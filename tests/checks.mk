@@ -69,3 +69,18 @@ scan-flush-bad: $(SCAN_FLUSH_DB) $(SCAN_CHAINS) $(SCAN_FLUSH_MODELS)
 	! ( $(call scan_flush_run,$(SCAN_FLUSH_HOME)/bad) )
 	grep -q '^scan_flush: chain 12 (core_clk): length ' $(SCAN_FLUSH_HOME)/bad/flush.log
 	grep -q '^scan_flush FAIL: 1 of 40 chains wrong: 12$$' $(SCAN_FLUSH_HOME)/bad/flush.log
+
+# the bench built at 32 bins
+# Sign-off elaborates the RTL once at its default bin count, so this configuration is built here.
+BENCH32_HOME = $(CHECKS_HOME)/bench32
+BENCH32_FILES = tests/xcheck/ICGx2_ASAP7_75t_L.v tb/macros/fakeram_256x64.v tb/macros/fakeregfile_128x64.v \
+                $(XCHECK_RTL) model/rdb_model.sv tb/rdb_tb_units.sv tb/rdb_tb_memory.sv tb/rdb_tb.sv
+
+.PHONY: bench-bins32
+bench-bins32:
+	mkdir -p $(BENCH32_HOME)
+	verilator --binary --timing -j 8 -Wno-fatal -Wno-lint -Wno-style --top-module rdb_tb -DRDB_BINS=32 \
+	    --Mdir $(BENCH32_HOME) $(BENCH32_FILES) > $(BENCH32_HOME)/build.log 2>&1
+	timeout 120 $(BENCH32_HOME)/Vrdb_tb +test=bins32 +period_ns=1.25 > $(BENCH32_HOME)/bins32.log 2>&1; \
+	    grep FIGURE $(BENCH32_HOME)/bins32.log; tail -n 3 $(BENCH32_HOME)/bins32.log
+	test "$$(grep -E 'BENCH (PASS|FAIL)' $(BENCH32_HOME)/bins32.log | tail -n 1)" = "BENCH PASS"
