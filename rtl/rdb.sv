@@ -96,14 +96,10 @@ module rdb #(
   logic [127:0] miss_record;
   logic [9:0]   evt_req;
   logic [9:0]   evt_grant;
-  logic         miss_full;
   logic [1:0]   order_accept;
   logic [1:0]   order_valid;
-  logic [1:0]   order_hit;
   logic [1:0][3:0] order_stamp;
 
-  // Each ingress sees the other head as a hit, so a hit never passes an older miss there. A hit of
-  // the same group taken at the same or an earlier edge may wait behind that miss.
   rdb_ingress ingress0 (
     .clk(core_clk),
     .rst(core_rst),
@@ -120,14 +116,11 @@ module rdb #(
     .miss_valid(miss_valid[0]),
     .miss_record(miss_record[63:0]),
     .miss_take(miss_take[0]),
-    .miss_full(miss_full),
     .order_accept(order_accept[0]),
     .order_valid(order_valid[0]),
-    .order_hit(order_hit[0]),
     .order_stamp(order_stamp[0]),
     .other_accept(order_accept[1]),
     .other_valid(order_valid[1]),
-    .other_hit(1'b1),
     .other_stamp(order_stamp[1]),
     .evt_req(evt_req[0]),
     .evt_grant(evt_grant[0])
@@ -149,14 +142,11 @@ module rdb #(
     .miss_valid(miss_valid[1]),
     .miss_record(miss_record[127:64]),
     .miss_take(miss_take[1]),
-    .miss_full(miss_full),
     .order_accept(order_accept[1]),
     .order_valid(order_valid[1]),
-    .order_hit(order_hit[1]),
     .order_stamp(order_stamp[1]),
     .other_accept(order_accept[0]),
     .other_valid(order_valid[0]),
-    .other_hit(1'b1),
     .other_stamp(order_stamp[0]),
     .evt_req(evt_req[1]),
     .evt_grant(evt_grant[1])
@@ -563,7 +553,6 @@ module rdb #(
     .miss_record(miss_record),
     .miss_take(miss_take),
     .level(miss_level),
-    .full(miss_full),
     .flush_start(flush_start),
     .flush_busy(miss_flush_busy),
     .wave_req(wave_req[1]),

@@ -19,15 +19,12 @@ module rdb_ingress #(
   output logic                   miss_valid,
   output logic [63:0]            miss_record,
   input  logic                   miss_take,
-  input  logic                   miss_full,
 
   output logic                   order_accept,
   output logic                   order_valid,
-  output logic                   order_hit,
   output logic [3:0]             order_stamp,
   input  logic                   other_accept,
   input  logic                   other_valid,
-  input  logic                   other_hit,
   input  logic [3:0]             other_stamp,
 
   output logic                   evt_req,
@@ -58,8 +55,8 @@ module rdb_ingress #(
   assign accept = trv_valid && trv_ready;
 
   // Both ports drain in the order of their accepting edges, because the hits of one group
-  // and all misses keep that order. A hit may pass an older miss at the other head only when
-  // the miss queue takes that miss in the same cycle.
+  // and all misses keep that order. A hit never passes an older miss at the other head, since
+  // a hit of its group may be queued behind that miss.
   logic order_ok;
 
   always_comb begin
@@ -67,7 +64,7 @@ module rdb_ingress #(
     logic       other_older;
     distance = head_stamp - other_stamp;
     other_older = other_valid && distance != 4'd0 && !distance[3];
-    order_ok = !other_older || (head_hit && !other_hit && !miss_full);
+    order_ok = !other_older;
   end
 
   assign consume = head_valid && order_ok && (head_hit ? hit_take : miss_take);
@@ -171,7 +168,6 @@ module rdb_ingress #(
   assign miss_valid = head_valid && !head_hit && order_ok;
   assign order_accept = accept;
   assign order_valid = head_valid;
-  assign order_hit = head_hit;
   assign order_stamp = head_stamp;
   assign hit_record = head_record;
   assign miss_record = head_record;

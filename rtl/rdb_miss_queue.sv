@@ -7,7 +7,6 @@ module rdb_miss_queue (
   input  logic [127:0] miss_record,
   output logic [1:0]   miss_take,
   output logic [7:0]   level,
-  output logic         full,
 
   input  logic         flush_start,
   output logic         flush_busy,
@@ -92,7 +91,6 @@ module rdb_miss_queue (
   );
 
   assign level = queued;
-  assign full = full_q;
 
   // rows of the head wave that a read issued now may overwrite when its data lands at the next edge
   assign head_present = head_req || sending;

@@ -46,8 +46,8 @@ step_open() {
     fi
 }
 
-# function: lock, design and bench on the RTL; mutants join once every run of the bench passes
-step signoff_function signoff run signoff/rdb.toml --only lock,design,bench -j "$threads" --out build/signoff/ci-function
+# function: lock, design, bench and mutants on the RTL
+step signoff_function signoff run signoff/rdb.toml --only lock,design,bench,mutants -j "$threads" --out build/signoff/ci-function
 
 # the bench built at 32 bins, and own checks on the RTL
 step_open bench_bins32 bench_bins32 make bench-bins32

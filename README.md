@@ -56,10 +56,11 @@ Open (the first three stand in signoff/pending):
 - The design is about twice the plan's cell count, and the core domain has more flip-flops than
   35 chains of 400 can hold.
 - Clock trees, detailed routing, GDS, the whole sign-off run, gate-level simulation, coverage and
-  hand-off views are not done yet. Mutants have not been run in CI.
+  hand-off views are not done yet. The mutant check runs in CI and is open at 24 of 30 and 13 of
+  20 caught.
 - Weaknesses seen in the runs: in the sustained workload ready still falls for about 58 cycles per
   port, inside the goal; a hit waits behind an older miss at the other port, which costs a cycle
-  in mixed traffic; the ingress's own hit-passing logic is tied off at the top rather than removed.
+  in mixed traffic.
 - Flat timing across a hierarchy does not apply: the block is one flat level.
 
 ## Building
@@ -82,6 +83,6 @@ time.
 
 Test command: `bash scripts/ci.sh`
 
-It runs `signoff run --only lock,design,bench` (mutants join once every bench run passes), the four-state check, synthesis, the flow
+It runs `signoff run --only lock,design,bench,mutants`, the 32-bin bench, the four-state check, synthesis, the flow
 through global placement with its floorplan and scan check, the scan flush, `signoff run --early` on
 the placed database, and each own check on its bad input.
