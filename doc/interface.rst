@@ -212,7 +212,9 @@ spilled count hold whatever the bin held before and are unspecified.
 Spill and refill order. A victim's image is written only after every write of its hits has reached
 the banks. A group's spill slot stops matching in the cycle in which its refill bin is allocated, so a
 later hit of that group that finds no open bin starts an empty bin. The slot is reused only after
-its fill read has entered the request channel. A bin waiting for its fill is never a victim. It
+its fill read has entered the request channel. A refill, by a hit or by a FLUSH, may be allocated
+before the victim's image has finished writing, since the fill read waits in the ordered request
+channel behind the image. A bin waiting for its fill is never a victim. It
 launches only after all eight fill beats are written, and fill beats write only the entries below the
 spilled count.
 

@@ -656,16 +656,20 @@ test=workload       both ports valid every cycle with fewer groups than bins, in
 test=latency        prints ``FIGURE wave_latency_cycles``, the most cycles from the last hit of a wave at its
                     port to the wave's first beat without contention (at most 9)
 test=same_group     one group on both ports at first arrival and across many wave boundaries
-test=spill_fill     spills at several counts and rotations, refills with hits before, during and after the
-                    fill beats, a group returning while its victim is still being spilled
+test=spill          spills at several counts and rotations, refills with hits before, during and after the
+                    fill beats, a victim still receiving hits, a bin waiting for its fill under the watermark,
+                    and a group spilled at count 20 returning at two hits a cycle
 test=fabric_reset   fabric reset alone in mid-spill and mid-fill, then a flush and ``LOST_RECORDS``
-test=core_reset     core reset alone in mid-wave and mid-fill, with the compute units reset alongside
+test=core_reset     core reset alone in mid-wave and mid-fill, with the compute units reset alongside, slot
+                    counts written again and ``SPILL_BASE`` left unwritten
 test=flush          flush under full traffic, answered within the Interface specification's bound
-test=arbiter        weights, class order and compute-unit choice
-test=counters       request, stall and grant counts, and reads while they count
-test=miss_only      misses on both ports, reporting misses accepted per 1,000 cycles
-test=config         write-once registers, refused writes, spilling off until ``SPILL_BASE`` is written
-test=bins32         the design at ``BINS`` = 32 (two waves per bin), with credits withheld and many groups
+test=reset_edge     a transfer presented in the first cycle after each reset ends and held until taken, and a
+                    credit pulse in that cycle
+test=miss           misses on both ports, reporting ``FIGURE misses_per_kcycle``
+test=arbiter        all four classes, weights, class order and compute-unit choice
+test=command        every packet kind, malformed packets, refused writes, and the counters read while they count
+test=bins32         the design at ``BINS`` = 32 (two waves per bin), with credits withheld and many groups,
+                    built by ``make bench-bins32`` because sign-off elaborates the design at its default size
 ==================  ===========================================================================================
 
 Each reset run also presents a transfer in the first cycle after the reset ends and holds it until
