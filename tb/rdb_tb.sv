@@ -1646,6 +1646,28 @@ module rdb_tb;
     wait_ingress();
     wait_beats(beats + 8);
     wait_launch_idle();
+    flush();
+
+    // the same with other bins open, so that the refill bin moves across the bins
+    for (int open = 1; open <= 12; open++) begin
+      int group;
+      group = 720 + 4 * open;
+      u_memory.fill_delay_low = 150;
+      u_memory.fill_delay_high = 220;
+      spill_group(group, 20, group + 1);
+      for (int j = 0; j < open; j++)
+        push_hit(j % 2, 800 + 16 * open + j, 1);
+      wait_ingress();
+      u_memory.fill_delay_low = 300;
+      u_memory.fill_delay_high = 350;
+      beats = u_memory.beats_delivered;
+      for (int k = 0; k < 16; k++)
+        push_pair(group);
+      wait_ingress();
+      wait_beats(beats + 8);
+      wait_launch_idle();
+      flush();
+    end
     finish_checks();
   endtask
 
@@ -2037,6 +2059,30 @@ module rdb_tb;
     wait_packet(packet);
     wait_launch_idle(60);
 
+    // one unit at a time with credits returning soon, so that a credit meets a grant
+    u_units.delay_low = 1;
+    u_units.delay_high = 12;
+    for (int unit = 0; unit < 10; unit++) begin
+      int received;
+      tick(60);
+      core_reset(6);
+      write_spill_base();
+      received = u_units.waves_received[unit];
+      write_register(ADDR_SLOTS + 8 * unit, 2 + unit % 3);
+      packet = make_raygen(1270 + unit, 32 * 24, random.next());
+      send(packet);
+      wait_packet(packet);
+      for (int waited = 0; u_units.waves_received[unit] < received + 24 && waited < 4000; waited++)
+        tick();
+      wait_launch_idle(60);
+      tick(60);
+      if (u_units.waves_received[unit] != received + 24)
+        fail($sformatf("unit %0d took %0d of 24 waves when it alone had slots", unit, u_units.waves_received[unit] - received));
+      expect_register(ADDR_SLOTS + 8 * unit, {47'd0, 1'b1, 8'(2 + unit % 3), 8'(2 + unit % 3)});
+    end
+    u_units.delay_low = 8;
+    u_units.delay_high = 40;
+
     // weighted round robin, one credit at a time so that every class is waiting
     core_reset(6);
     write_spill_base();
@@ -2244,6 +2290,25 @@ module rdb_tb;
       tick();
     if (hits.groups[1340].pending > 0 || cycle - start_cycle < 195 || cycle - start_cycle > 280)
       fail($sformatf("partial bin with IDLE_AGE 200 launched %0d cycles after its last hit", cycle - start_cycle));
+
+    // every bin open, with hits spaced below the idle age for longer than the age itself
+    write_register(ADDR_WATERMARK, 127);
+    for (int round = 0; round < 4; round++) begin
+      for (int g = 0; g < bin_count; g++)
+        push_hit(g % 2, 1500 + g, 1);
+      wait_ingress();
+      tick(round == 3 ? 4 : 120 - bin_count / 2);
+      for (int g = 0; g < bin_count; g++)
+        if (hits.groups[1500 + g].pending != round + 1)
+          fail($sformatf("group %0d launched with hits %0d cycles apart and IDLE_AGE 200", 1500 + g, 120));
+    end
+    for (int g = 0; g < bin_count; g++) begin
+      for (int waited = 0; hits.groups[1500 + g].pending > 0 && waited < 3000; waited++)
+        tick();
+      if (hits.groups[1500 + g].pending > 0)
+        fail($sformatf("group %0d did not launch on IDLE_AGE", 1500 + g));
+    end
+    write_register(ADDR_WATERMARK, bin_count - 8);
     write_register(ADDR_IDLE_AGE, 0);
     finish_checks();
   endtask

@@ -56,8 +56,8 @@ Open (the first three stand in signoff/pending):
 - The design is about twice the plan's cell count, and the core domain has more flip-flops than
   35 chains of 400 can hold.
 - Clock trees, detailed routing, GDS, the whole sign-off run, gate-level simulation, coverage and
-  hand-off views are not done yet. The mutant check runs in CI and is open at 24 of 30 and 13 of
-  20 caught.
+  hand-off views are not done yet. The mutant check runs in CI: 14 of 20 control mutants are caught
+  (bar 14), and 25 of 30 over all modules (bar 26) stands open.
 - Weaknesses seen in the runs: in the sustained workload ready still falls for about 58 cycles per
   port, inside the goal; a hit waits behind an older miss at the other port, which costs a cycle
   in mixed traffic.
