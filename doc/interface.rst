@@ -79,7 +79,7 @@ kind[1:0]     in    0 miss, 1 closest hit, 2 any hit, 3 intersection hit
 
 Every kind other than 0 is a hit and is binned by ``group``. A miss goes to the miss queue and its
 ``group`` is not kept. ``ready`` may fall in any cycle. It falls when a bank write queue that the
-port needs is full, when an allocation finds no free bin and no victim, when the miss queue is full,
+port needs is full and the spare write entry is taken, when an allocation finds no free bin and no victim, when the miss queue is full,
 or when both ports carry a miss in one cycle (port 1 then loses one cycle).
 
 Order of hits. The hits of one group are taken in the order of their edges, and within one edge

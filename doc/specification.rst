@@ -120,7 +120,10 @@ entries of bins allocated together fall in different banks.
 Every bank does one access a cycle. A wave read and a spill read each take all eight banks for one
 row per cycle. Bank reads for waves and spills take at most four of any eight consecutive cycles,
 so that bank writes are never starved. Hit writes and fill writes wait in per-bank write queues of
-four entries. An ingress lowers ``ready`` only when a queue that its hit needs is full. Every bank write has its own write enable, so a row can be written in part.
+four entries. A hit write that finds its queue full waits in one spare entry shared by the eight
+banks, and enters its queue ahead of newer writes as soon as the queue has room. A bin whose write
+is in the spare entry counts as having a write queued. An ingress lowers ``ready`` only when a
+queue that its hit needs is full and the spare entry is taken. Every bank write has its own write enable, so a row can be written in part.
 
 A bin is handed to the wave former only when it is full and none of its writes is still queued. It
 returns to the free list only after its wave read or spill read has finished.
@@ -610,7 +613,12 @@ The banks carry this with margin. The hits need 2 writes a cycle over eight bank
 bank per cycle. A wave read takes each bank for 4 cycles every 16, another 0.25 per bank per cycle.
 The read rule leaves each bank at least 4 cycles in 8 for writes, 0.5 per cycle, twice the average
 write load, and the four-entry write queues take up the short bursts when the two hits of a cycle
-map to the same bank. The rule also lets hit waves be read at most once every 8 cycles, twice the
+map to the same bank. A wave read holds the banks for 4 cycles, in which about 8 hit writes arrive at
+random banks, and one bank receives 4 or more of them after about one read in twelve. Without the
+spare entry that bank's queue overflowed and the match stopped for 1 to 4 cycles, which cost the
+sustained workload 0.3% to 0.7% of its hits depending on the seed (1,986.5 to 1,992.0 hits per 1,000
+cycles over five seeds). The spare entry costs 82 flip-flops, against about 630 for a fifth entry in
+every queue. The rule also lets hit waves be read at most once every 8 cycles, twice the
 rate needed, and the launch port carries a four-beat wave at most once every 6 cycles, 166 per 1,000
 cycles, of which hit waves at full rate use 62.5.
 

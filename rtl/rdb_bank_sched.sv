@@ -58,23 +58,71 @@ module rdb_bank_sched #(
 
   assign pop = issued;
 
+  // One hit write that finds its bank's queue full waits in a spare entry shared by all banks, so
+  // a wave read does not stop the match when a single queue overflows. The spare goes first into
+  // its bank's queue when that queue has room.
+  logic             spare_valid;
+  logic [2:0]       spare_bank;
+  logic [7:0]       spare_row;
+  logic [63:0]      spare_data;
+  logic [BIN_W-1:0] spare_bin;
+
   // room for this cycle's writes, counting the head written in this cycle
+  logic [7:0][2:0] room;
+  logic [7:0][2:0] avail;
   logic [7:0][1:0] write_need;
-  logic [7:0]      bank_ok;
+  logic [7:0]      spare_here;
   logic [7:0]      fill_ok;
 
   always_comb begin
     for (int q = 0; q < 8; q++) begin
-      logic [2:0] room;
-      room = 3'(DEPTH) - queue_count[q] + 3'(issued[q]);
+      room[q] = 3'(DEPTH) - queue_count[q] + 3'(issued[q]);
+      spare_here[q] = spare_valid && spare_bank == 3'(q);
+      avail[q] = room[q] - 3'(spare_here[q] && room[q] != 3'd0);
       write_need[q] = 2'(write_valid[0] && write_bank[2:0] == 3'(q)) + 2'(write_valid[1] && write_bank[5:3] == 3'(q));
-      bank_ok[q] = 3'(write_need[q]) <= room;
-      fill_ok[q] = !(fill_upper == q[2] && fill_enable[q % 4]) || 3'(write_need[q]) + 3'd1 <= room;
+      fill_ok[q] = !(fill_upper == q[2] && fill_enable[q % 4]) || 3'(write_need[q]) + 3'(spare_here[q]) + 3'd1 <= room[q];
     end
   end
 
-  assign write_room_ok = &bank_ok;
+  logic [1:0] write_fit;
+  logic [1:0] write_spare;
+  logic       spare_drain;
+  logic       spare_free;
+
+  always_comb begin
+    write_fit[0] = avail[write_bank[2:0]] != 3'd0;
+    write_fit[1] = avail[write_bank[5:3]] > 3'(write_valid[0] && write_bank[2:0] == write_bank[5:3]);
+    write_spare = write_valid & ~write_fit;
+    spare_drain = spare_valid && room[spare_bank] != 3'd0;
+    spare_free = !spare_valid || spare_drain;
+  end
+
+  assign write_room_ok = write_spare == 2'b00 || (write_spare != 2'b11 && spare_free);
   assign fill_accept = fill_valid && (&fill_ok);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      spare_valid <= 1'b0;
+    end else begin
+      spare_valid <= (spare_valid && !spare_drain) || (write_push && write_spare != 2'b00);
+    end
+  end
+
+  logic spare_gclk;
+
+  rdb_clock_gate spare_gate (
+    .clk(clk),
+    .enable(write_push && write_spare != 2'b00),
+    .test_en(scan_en),
+    .gclk(spare_gclk)
+  );
+
+  always_ff @(posedge spare_gclk) begin
+    spare_bank <= write_spare[0] ? write_bank[2:0] : write_bank[5:3];
+    spare_row <= write_spare[0] ? write_row[7:0] : write_row[15:8];
+    spare_data <= write_spare[0] ? write_data[63:0] : write_data[127:64];
+    spare_bin <= write_spare[0] ? write_bin[BIN_W-1:0] : write_bin[2*BIN_W-1:BIN_W];
+  end
 
   // read arbitration
   logic [6:0] read_history;
@@ -151,7 +199,8 @@ module rdb_bank_sched #(
       end
     end
     for (int p = 0; p < 2; p++) begin
-      probe_clear[p] = 1'b1;
+      probe_clear[p] = !(spare_valid && spare_bin == probe_bin[BIN_W*p +: BIN_W]
+                         && (HALVES == 1 || spare_row[2] == probe_half[p]));
       for (int q = 0; q < 8; q++) begin
         for (int i = 0; i < DEPTH; i++) begin
           if (owed[q][i] && queue_bin[q][i] == probe_bin[BIN_W*p +: BIN_W]
@@ -184,8 +233,16 @@ module rdb_bank_sched #(
       end
 
       slot = queue_count[q] - 3'(pop[q]);
+      if (spare_drain && spare_here[q]) begin
+        entry_load[q][slot[1:0]] = 1'b1;
+        entry_row[q][slot[1:0]] = spare_row;
+        entry_data[q][slot[1:0]] = spare_data;
+        entry_bin[q][slot[1:0]] = spare_bin;
+        entry_fill[q][slot[1:0]] = 1'b0;
+        slot = slot + 3'd1;
+      end
       for (int p = 0; p < 2; p++) begin
-        if (write_push && write_valid[p] && write_bank[3*p +: 3] == 3'(q)) begin
+        if (write_push && write_fit[p] && write_valid[p] && write_bank[3*p +: 3] == 3'(q)) begin
           entry_load[q][slot[1:0]] = 1'b1;
           entry_row[q][slot[1:0]] = write_row[8*p +: 8];
           entry_data[q][slot[1:0]] = write_data[64*p +: 64];
