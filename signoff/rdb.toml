@@ -15,6 +15,61 @@ name = "fakeram_256x64"
 name = "fakeregfile_128x64"
 model = ["tb/macros/fakeregfile_128x64.v"]
 
+# netlist structure
+[[allow]]
+what = "constant_output"
+names = ["fab_req_addr[0]", "fab_req_addr[1]", "fab_req_addr[2]", "fab_req_addr[3]", "fab_req_addr[4]"]
+reason = "spill and fill addresses are 32-byte aligned, one 256-bit beat each"
+
+[[allow]]
+what = "constant_output"
+names = ["rsp_data[40]", "rsp_data[41]", "rsp_data[42]", "rsp_data[43]", "rsp_data[44]", "rsp_data[45]",
+         "rsp_data[46]", "rsp_data[47]", "rsp_data[50]", "rsp_data[51]", "rsp_data[52]", "rsp_data[53]",
+         "rsp_data[54]", "rsp_data[55]"]
+reason = "no register or counter is wider than 40 bits, and the status in bits 55 to 48 of a response header is 0 to 3"
+
+[[allow]]
+what = "unread_input"
+names = ["cmd_data[44]", "cmd_data[45]", "cmd_data[46]", "cmd_data[47]", "cmd_data[48]", "cmd_data[49]",
+         "cmd_data[50]", "cmd_data[51]", "cmd_data[52]", "cmd_data[53]", "cmd_data[54]", "cmd_data[55]"]
+reason = "bits 55 to 44 of a command header carry no field in any packet"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["fab_bridge.fill_fifo.rd_binary[2]", "fab_bridge.fill_fifo.rd_gray", "fab_bridge.fill_fifo.wr_binary[2]", "fab_bridge.fill_fifo.wr_gray",
+        "fab_bridge.request_fifo.rd_binary[2]", "fab_bridge.request_fifo.rd_gray", "fab_bridge.request_fifo.wr_binary[2]", "fab_bridge.request_fifo.wr_gray"]
+reason = "Gray pointers of the spill and fill FIFOs; the top bit of the binary count equals the Gray top bit, and synthesis merges them"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n"]
+to = ["core_reset.release_meta"]
+reason = "asynchronous core reset port into its two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["fab_rst_n"]
+to = ["fab_reset.release_meta"]
+reason = "asynchronous fabric reset port into its two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_reset.release_stable", "fab_bridge.core_reset_to_fab.q", "fab_bridge.fab_reset_to_core.q", "fab_reset.release_stable"]
+reason = "each domain sees the other's synchronized reset through a synchronizer of its own, and the echo returns the same way"
+
+[[crossing]]
+scheme = "qualified"
+from = ["fab_bridge.request_fifo.word[*].value"]
+reason = "spill request FIFO words, read only when the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["fab_bridge.fill_fifo.word[*].value"]
+reason = "fill FIFO words, read only when the synchronized write pointer shows them written"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rdb.sdc"]
