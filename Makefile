@@ -1,4 +1,5 @@
 FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= python3
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 THREADS ?= 8
 RDB_BINS ?= 64
@@ -65,4 +66,5 @@ check-cells-cases: libs
 
 # floorplan to GDS
 -include flow/stages.mk
+include flow/views.mk
 -include tests/checks.mk

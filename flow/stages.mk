@@ -4,11 +4,15 @@ STAGE_LOGS = $(RDB_BUILD)/logs
 FLOORPLAN_SCRIPTS = flow/common.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl
 PLACE_SCRIPTS = flow/common.tcl flow/global_place.tcl flow/scan_stitch.tcl
 
-.PHONY: floorplan global-place place check-floorplan check-floorplan-bad ci-place layout-image
+.PHONY: floorplan global-place place cts global-route route final check-floorplan check-floorplan-bad ci-place layout-image congestion-map
 
 floorplan: $(RDB_BUILD)/2_floorplan.odb
 global-place: $(RDB_BUILD)/3_3_place_gp.odb
 place: $(RDB_BUILD)/3_place.odb
+cts: $(RDB_BUILD)/4_cts.odb
+global-route: $(RDB_BUILD)/5_1_grt.odb
+route: $(RDB_BUILD)/5_2_route.odb
+final: $(RDB_BUILD)/6_final.gds
 
 $(SYNTH_NETLIST): $(wildcard rtl/*.sv) flow/config.mk constraints/rdb.sdc
 	$(MAKE) synth-netlist
@@ -24,6 +28,41 @@ $(RDB_BUILD)/3_3_place_gp.odb: $(RDB_BUILD)/2_floorplan.odb $(PLACE_SCRIPTS) con
 $(RDB_BUILD)/3_place.odb: $(RDB_BUILD)/3_3_place_gp.odb flow/common.tcl flow/place.tcl constraints/rdb.sdc
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(STAGE_LOGS)/3_place.log
 	$(call check_cells,$@) | tee $(STAGE_LOGS)/3_place_cells.log
+
+# clock trees, repaired at both corners in func, then hold in shift
+$(RDB_BUILD)/4_1_cts.odb: $(RDB_BUILD)/3_place.odb flow/corners.tcl flow/cts.tcl constraints/rdb.sdc
+	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(STAGE_LOGS)/4_1_cts.log
+
+$(RDB_BUILD)/4_cts.odb: $(RDB_BUILD)/4_1_cts.odb flow/cts_shift.tcl constraints/rdb_shift.sdc
+	$(OPENROAD) flow/cts_shift.tcl 2>&1 | tee $(STAGE_LOGS)/4_2_cts_shift.log
+	$(call check_cells,$@) | tee $(STAGE_LOGS)/4_cts_cells.log
+
+$(RDB_BUILD)/5_1_grt.odb: $(RDB_BUILD)/4_cts.odb flow/corners.tcl flow/global_route.tcl constraints/rdb.sdc
+	mkdir -p $(RDB_BUILD)/reports
+	$(OPENROAD) flow/global_route.tcl 2>&1 | tee $(STAGE_LOGS)/5_1_grt.log
+
+$(RDB_BUILD)/5_2_route.odb: $(RDB_BUILD)/5_1_grt.odb flow/detail_route.tcl
+	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(STAGE_LOGS)/5_2_route.log
+	$(call check_cells,$@) | tee $(STAGE_LOGS)/5_2_route_cells.log
+
+$(RDB_BUILD)/6_final.odb: $(RDB_BUILD)/5_2_route.odb flow/final.tcl
+	$(OPENROAD) flow/final.tcl 2>&1 | tee $(STAGE_LOGS)/6_final.log
+
+# GDS stream
+# The standard cells' layouts are merged in. The SRAM macros have no layout and stay empty cells.
+GDS_OBJECTS = $(RDB_BUILD)/objects
+STD_GDS = $(foreach mark,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(mark)_220121a.gds)
+GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+           $(foreach mark,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(mark)_1x_220121a.lef) \
+           $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+
+$(RDB_BUILD)/6_final.gds: $(RDB_BUILD)/6_final.odb
+	mkdir -p $(GDS_OBJECTS)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --output $(GDS_OBJECTS)/klayout.lyt --lef-files $(GDS_LEFS) --reference-dir $(RDB_BUILD)
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=rdb -rd in_def=$(RDB_BUILD)/6_final.def \
+	    -rd in_files="$(STD_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(GDS_OBJECTS)/klayout.lyt \
+	    -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(STAGE_LOGS)/6_gds.log
 
 # floorplan and scan targets
 check-floorplan: $(RDB_BUILD)/3_place.odb
@@ -53,3 +92,55 @@ route-report: $(RDB_BUILD)/3_place.odb
 	mkdir -p $(RDB_BUILD)/route_report
 	PLACED_DB=$< REPORT_DIR=$(RDB_BUILD)/route_report $(OPENROAD) scripts/global_route_report.tcl 2>&1 \
 	    | tee $(STAGE_LOGS)/route_report.log
+
+# congestion map at global route of the placed design
+congestion-map: $(RDB_BUILD)/3_place.odb
+	mkdir -p $(RDB_BUILD)/congestion
+	PLACED_DB=$< CONGESTION_DATA=$(RDB_BUILD)/congestion/gcells.txt $(OPENROAD) scripts/congestion_map.tcl 2>&1 \
+	    | tee $(STAGE_LOGS)/congestion_map.log
+	klayout -zz -rd data_file=$(RDB_BUILD)/congestion/gcells.txt -rd image_file=doc/rdb_congestion.png \
+	    -r scripts/congestion_map.py | tee $(RDB_BUILD)/congestion/summary.txt
+
+# clock insertion and skew at the registers and at the SRAM clock pins
+.PHONY: clock-report clock-report-bad check-utilization check-utilization-bad
+CLOCK_DB ?= $(RDB_BUILD)/4_cts.odb
+
+clock-report: $(CLOCK_DB)
+	CLOCK_DB=$(CLOCK_DB) $(OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(STAGE_LOGS)/clock_report.log
+
+# The miss queue's write clock taken off the tree must fail the report.
+clock-report-bad: $(CLOCK_DB)
+	CLOCK_DB=$(CLOCK_DB) BAD_DB=$(RDB_BUILD)/check_unclocked_macro.odb \
+	    $(OPENROAD) tests/cases/unclocked_macro.tcl > $(STAGE_LOGS)/clock_report_bad.log 2>&1
+	! CLOCK_DB=$(RDB_BUILD)/check_unclocked_macro.odb $(OPENROAD) scripts/clock_report.tcl >> $(STAGE_LOGS)/clock_report_bad.log 2>&1
+	grep '^FAIL  .*/wclk is unclocked$$' $(STAGE_LOGS)/clock_report_bad.log
+
+# utilization of the L-shaped core
+# The floorplan sizes the core for 53%, and rounding the outline to rows and sites moves it by a
+# few tenths. Later stages pass their own limit.
+UTILIZATION_DB ?= $(RDB_BUILD)/2_floorplan.odb
+UTILIZATION_LIMIT ?= 53.5
+
+check-utilization: $(UTILIZATION_DB)
+	UTILIZATION_DB=$(UTILIZATION_DB) UTILIZATION_LIMIT=$(UTILIZATION_LIMIT) \
+	    $(OPENROAD) scripts/check_utilization.tcl 2>&1 | tee $(STAGE_LOGS)/utilization.log
+
+# A notch widened by 20 um must fail the floorplan's limit.
+check-utilization-bad: $(RDB_BUILD)/2_floorplan.odb
+	FLOORPLAN_DB=$< BAD_DB=$(RDB_BUILD)/check_wide_notch.odb \
+	    $(OPENROAD) tests/cases/wide_notch.tcl > $(STAGE_LOGS)/utilization_bad.log 2>&1
+	! UTILIZATION_DB=$(RDB_BUILD)/check_wide_notch.odb UTILIZATION_LIMIT=53.5 \
+	    $(OPENROAD) scripts/check_utilization.tcl >> $(STAGE_LOGS)/utilization_bad.log 2>&1
+	grep '^FAIL  utilization' $(STAGE_LOGS)/utilization_bad.log
+
+# the whole run
+# Every stage is rebuilt as its inputs require, the own checks run on the final database, and the
+# sign-off command judges the result last.
+.PHONY: signoff own-checks
+own-checks: $(RDB_BUILD)/6_final.gds
+	$(MAKE) synth-estimate synth-units check-cells-cases xcheck xcheck-bad scan-flush scan-flush-bad \
+	    check-floorplan check-floorplan-bad check-utilization check-utilization-bad \
+	    clock-report clock-report-bad bench-bins32
+
+signoff: own-checks
+	signoff run signoff/rdb.toml -j $(THREADS)

@@ -1,0 +1,45 @@
+set input_db build/rdb/4_cts.odb
+source flow/corners.tcl
+set ::clock_tree_built 1
+read_sdc constraints/rdb.sdc
+
+set slvt_cells [get_lib_cells */*_ASAP7_75t_SL]
+set_dont_use $slvt_cells
+
+# routing layers
+# M8 and M9 carry the supply alone. Clocks keep off M2 and M3, where the cell pins crowd.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+pin_access
+global_route -congestion_iterations 30 -congestion_report_file $build_dir/reports/congestion_grt.rpt -verbose
+
+# repair on global-route parasitics
+estimate_parasitics -global_routing
+repair_design
+unset_dont_use $slvt_cells
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 5 -allow_setup_violations
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair.rpt
+global_connect
+
+# antennas
+repair_antennas -iterations 5 -ratio_margin 20
+check_placement
+check_antennas -report_file $build_dir/reports/antenna_grt.rpt
+
+estimate_parasitics -global_routing
+foreach {corner delay} {slow max fast min} {
+  foreach clock {core_clk fab_clk} {
+    set path [lindex [find_timing_paths -to [get_clocks $clock] -path_delay $delay -corner $corner -sort_by_slack] 0]
+    puts [format "worst %s slack %s at %s: %.1f ps (%s to %s)" [expr {$delay eq "max" ? "setup" : "hold"}] \
+            $clock $corner [get_property $path slack] \
+            [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
+}
+report_tns
+report_checks -path_delay max -corner slow -group_path_count 1 -fields {slew cap fanout} -format full_clock_expanded
+
+write_db $build_dir/5_1_grt.odb
