@@ -3,6 +3,8 @@ source flow/corners.tcl
 set ::clock_tree_built 1
 read_sdc constraints/rdb.sdc
 
+# The router runs on twelve threads, pinned, since its result depends on the count.
+set_thread_count 12
 set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
   -output_drc $build_dir/reports/route_drc.rpt -verbose 1

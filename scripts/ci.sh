@@ -47,7 +47,7 @@ step_open() {
 }
 
 # function: lock, design, bench and mutants on the RTL
-step signoff_function signoff run signoff/rdb.toml --only lock,design,bench,mutants -j "$threads" --out build/signoff/ci-function
+step signoff_function signoff run signoff/rdb.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/signoff/ci-function
 
 # the bench built at 32 bins, and own checks on the RTL
 step_open bench_bins32 bench_bins32 make bench-bins32

@@ -309,6 +309,7 @@ module rdb_tb;
   // fabric port bookkeeping
   int slot_state [64];
   int slot_words [64];
+  int slot_owner [64];
   logic [255:0] slot_image [64][8];
   int spill_images;
   int fill_reads;
@@ -1088,6 +1089,7 @@ module rdb_tb;
             slot_words[slot] = 0;
             spill_images++;
             hits.observe_spill(slot, slot_image[slot], bin_count == 32);
+            slot_owner[slot] = hits.last_spill_group;
           end
         end
       end else begin
@@ -1668,6 +1670,59 @@ module rdb_tb;
       wait_launch_idle();
       flush();
     end
+
+    // 48 groups in the directory, then the group in the highest slot refilled while the request
+    // FIFO is full and a victim taken at once, so that its slot is still owed a fill read
+    u_memory.fill_delay_low = 20;
+    u_memory.fill_delay_high = 50;
+    write_register(ADDR_WATERMARK, 2);
+    mark = spill_images;
+    for (int g = 0; g < 49; g++)
+      push_pair(1600 + g);
+    wait_ingress();
+    wait_spills(mark + 48);
+    tick(60);
+    begin
+      int newest;
+      int words;
+      newest = 0;
+      for (int s = 0; s < 64; s++)
+        if (slot_state[s] == 1)
+          newest = s;
+      u_memory.strict_credits = 1;
+      push_pair(1649);
+      wait_ingress();
+      wait_spills(mark + 49);
+      u_memory.credits_released = 4;
+      tick(40);
+      words = u_memory.writes_accepted;
+      push_pair(1650);
+      wait_ingress();
+      for (int waited = 0; u_memory.writes_accepted < words + 4 && waited < 400; waited++)
+        tick();
+      tick(40);
+      if (u_memory.writes_accepted != words + 4)
+        fail($sformatf("spill sent %0d words on four request credits", u_memory.writes_accepted - words));
+      fills = fill_reads;
+      push_hit(0, slot_owner[newest], 1);
+      wait_ingress();
+      tick(60);
+      u_memory.strict_credits = 0;
+      wait_fill_reads(fills + 1);
+      wait_spills(mark + 51);
+    end
+
+    // every group refilled by a hit, the first on alternate ports
+    write_register(ADDR_WATERMARK, bin_count - 8);
+    fills = fill_reads;
+    beats = u_memory.beats_delivered;
+    for (int g = 0; g < 51; g++)
+      push_hit((g + 1) % 2, 1600 + g, 3);
+    wait_ingress();
+    wait_fill_reads(fills + 50);
+    wait_beats(beats + 8 * 50);
+    tick(40);
+    flush();
     finish_checks();
   endtask
 
@@ -1880,6 +1935,16 @@ module rdb_tb;
     push_hits(980, 25);
     wait_ingress();
     wait_launch_idle();
+
+    // a core reset with every fill beat delivered leaves the request channel open
+    tick(100);
+    core_reset(6);
+    write_spill_base();
+    write_slots(4);
+    spill_group(990, 6, 991);
+    push_hits(990, 26);
+    wait_ingress();
+    wait_group(990);
     finish_checks();
   endtask
 
@@ -2082,6 +2147,32 @@ module rdb_tb;
     end
     u_units.delay_low = 8;
     u_units.delay_high = 40;
+
+    // a credit pulse at each offset from a grant to its unit: the free-slot count stays exact
+    for (int unit = 0; unit < 10; unit++) begin
+      core_reset(6);
+      write_spill_base();
+      u_units.hold[unit] = 1;
+      write_register(ADDR_SLOTS + 8 * unit, 2);
+      for (int offset = 1; offset <= 6; offset++) begin
+        int received;
+        received = u_units.waves_received[unit];
+        packet = make_raygen(1280 + unit, 32 * 4, random.next());
+        send(packet);
+        wait_packet(packet);
+        for (int waited = 0; u_units.held[unit] < 2 && waited < 400; waited++)
+          tick();
+        u_units.release_count[unit] = 1;
+        tick(offset);
+        u_units.release_count[unit] = 1;
+        for (int waited = 0; u_units.waves_received[unit] < received + 4 && waited < 400; waited++)
+          tick();
+        u_units.release_count[unit] = u_units.held[unit];
+        wait_launch_idle(30);
+        expect_register(ADDR_SLOTS + 8 * unit, {47'd0, 1'b1, 8'd2, 8'd2});
+      end
+      u_units.hold[unit] = 0;
+    end
 
     // weighted round robin, one credit at a time so that every class is waiting
     core_reset(6);

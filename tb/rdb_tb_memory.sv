@@ -24,6 +24,7 @@ module rdb_tb_memory
   int beat_gap_low = 0;
   int beat_gap_high = 0;
   bit strict_credits;
+  int credits_released;
   bit early_pulse;
   int seed = 1;
 
@@ -125,6 +126,11 @@ module rdb_tb_memory
         for (int i = 0; i < credits_withheld; i++)
           credit_due.push_back(fab_cycle + random.range(credit_delay_low, credit_delay_high));
         credits_withheld = 0;
+      end
+      while (strict_credits && credits_released > 0 && credits_withheld > 0) begin
+        credit_due.push_back(fab_cycle + random.range(credit_delay_low, credit_delay_high));
+        credits_withheld--;
+        credits_released--;
       end
 
       if (early_pulse && edge_count == 1)
