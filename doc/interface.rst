@@ -276,7 +276,9 @@ free slots and a memory that answers a fill within 64 fabric cycles, the respons
 A hit that refills a spilled group in the cycle in which the FLUSH is parsed takes the slot first.
 The slot then leaves the snapshot and its refill bin joins it, so the group's records still launch
 exactly once and no extra bin is allocated. Hits still in an ingress skid register when the FLUSH is
-parsed are not in the snapshot. Snapshot waves are launched ahead of other hit waves.
+parsed are not in the snapshot, however long they have waited there. A hit waits in the skid while
+allocation is held, which lasts as long as every refill entry waits for its fill (up to the fill
+latency of the memory) or no bin is free and no victim can leave. Snapshot waves are launched ahead of other hit waves.
 
 Idle age. With ``IDLE_AGE`` = A above 0, a partial bin that has taken no hit for A cycles launches
 between A + 1 and 1.25 A + 4 cycles after its last hit, because the ages are checked in turn.
