@@ -465,7 +465,14 @@ other registers, so the root is central to the sinks. The SRAM clock pins are hu
 tree and not on a separate macro tree, so that the banks and the registers that feed and capture
 them see the same kind of latency and their skew is that of neighboring leaves. The fabric clock
 enters on the north edge, and its tree stays in the fabric strip. Clock buffers and clock gates are
-LVT. Clock gates are ``ICGx*`` cells, instantiated through ``rdb_clock_gate`` or inferred, on every
+LVT.
+
+The tree builder hangs the clock gates at the register leaves, so a register behind a gate is
+clocked a gate and a subtree (about 110 ps at SS) after an ungated one. Each leaf net's ungated
+registers therefore get their own chain of ``BUFx2`` stages, added one stage at a time until the mean
+arrivals of the two groups lie within 20 ps. The gates' enable paths then start at registers that
+are clocked later than the gates, which costs them the gate's own insertion, and they are repaired
+like any other path. Clock gates are ``ICGx*`` cells, instantiated through ``rdb_clock_gate`` or inferred, on every
 register group held by an enable.
 
 Cell list and thresholds
