@@ -694,5 +694,7 @@ of its findings.
 RTL freeze
 ----------
 
-The RTL is not frozen yet. The outline joins the sign-off limits at RTL freeze, and coverage joins
-the checks run at every landing from then on.
+The RTL is frozen at commit 63f0171, the netlist that the first routed run was built from. A later
+change to rtl/ needs a reason from a report, a review or a failing test, named in its commit and in
+runs/. Coverage of lines and branches runs in CI from this point. The outline at freeze is given in
+the README with the run that measured it.

@@ -26,9 +26,9 @@ global_route -end_incremental -congestion_report_file $build_dir/reports/congest
 global_connect
 
 # antennas
-repair_antennas -iterations 5 -ratio_margin 20
+# The kit has no antenna diode cell, so repair here cannot insert one, and a check of the global
+# routes took over half an hour at this size. Antennas are checked after detailed routing.
 check_placement
-check_antennas -report_file $build_dir/reports/antenna_grt.rpt
 
 estimate_parasitics -global_routing
 foreach {corner delay} {slow max fast min} {

@@ -27,3 +27,6 @@ carry most of the wire (61%), as expected for the dense standard-cell area aroun
 Not done. The congestion picture was not made: the run that tried it under a virtual display found
 no heat-map data to draw (``GUI-0066``), so the per-layer report above stands in for it. No
 detailed routing was run, so the notch edge has not been seen to hold against the detailed router.
+
+The congestion picture was made later without a display, from the router's per-gcell usage
+(routed-first.rst).
