@@ -275,8 +275,9 @@ free slots and a memory that answers a fill within 64 fabric cycles, the respons
 
 A hit that refills a spilled group in the cycle in which the FLUSH is parsed takes the slot first.
 The slot then leaves the snapshot and its refill bin joins it, so the group's records still launch
-exactly once and no extra bin is allocated. Hits still in an ingress skid register when the FLUSH is
-parsed are not in the snapshot, however long they have waited there. A hit waits in the skid while
+exactly once and no extra bin is allocated. Records still held at an ingress when the FLUSH is
+parsed (in its port register or its two skid entries, at most three a port) are not in the snapshot,
+hits and misses alike, however long they have waited there. They launch later like any other record. A hit waits in the skid while
 allocation is held, which lasts as long as every refill entry waits for its fill (up to the fill
 latency of the memory) or no bin is free and no victim can leave. Snapshot waves are launched ahead of other hit waves.
 

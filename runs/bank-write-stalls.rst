@@ -58,3 +58,14 @@ hit records are still unlaunched when the FLUSH answers, and partial waves launc
 idle age or victim to cut them. The unchanged RTL fails the same way on seeds 2 to 6 (7 to 12 errors,
 and on seed 3 the ports stop and the watchdog ends the run). With the spare entry the default seed
 reaches the same failure. This stands open in signoff/pending under ``bench_bins32``.
+
+Later finding at 32 bins
+------------------------
+
+The failure after the throughput window had two causes. The bench expected records held at an
+ingress during a FLUSH to be in its snapshot, which the interface specification does not require;
+the bench was corrected, and the default seed then passes. Seeds 2 to 6 still stop: with no free bin,
+two allocations wait on one prefetched bin, and the victim chosen to free one waits in its drain state
+for a write that ``staged()`` in rtl/rdb_binner.sv counts from the unfilled second prefetch entry.
+That write can only move once an allocation proceeds, so no bin frees and the ports stop. ``make
+bench-bins32`` runs seed 5 as well, which fails, and the item stays open under ``bench_bins32``.

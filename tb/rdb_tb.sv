@@ -293,6 +293,11 @@ module rdb_tb;
   longint flush_answer_cycle = -100000;
   longint flush_worst;
 
+  // An ingress holds at most three records (port register and two skid entries). Records still
+  // there when a FLUSH is parsed stay out of its snapshot however long they have waited.
+  int unsigned ingress_recent [2][$];
+  bit flush_held [int unsigned];
+
   // configuration effects at the edge after a write
   rdb_packet effect_packets [$];
   longint effect_cycles [$];
@@ -374,6 +379,9 @@ module rdb_tb;
     flush_bound_at = -1;
     flush_check_at = -1;
     flush_release_at = -1;
+    ingress_recent[0].delete();
+    ingress_recent[1].delete();
+    flush_held.delete();
     wave_active = 0;
     raster_queue.delete();
     raster_presented = 0;
@@ -428,6 +436,9 @@ module rdb_tb;
       $display("TRACE %0d accept port %0d group %0d kind %0d record %0d", cycle, port, present_group[port],
                present_kind[port], present_seq[port]);
     void'(records.create_with(present_seq[port], present_kind[port] != 0, present_group[port], port));
+    ingress_recent[port].push_back(present_seq[port]);
+    if (ingress_recent[port].size() > 3)
+      void'(ingress_recent[port].pop_front());
     if (present_kind[port] == 0) begin
       misses.accept(present_seq[port]);
       if (window_active)
@@ -672,6 +683,17 @@ module rdb_tb;
         bound_applies = 0;
     flush_release_at = -1;
     hits.open_cut_window(cycle - 4, cycle + 48);
+    flush_held.delete();
+    foreach (ingress_recent[p])
+      foreach (ingress_recent[p][i]) begin
+        int unsigned seq;
+        seq = ingress_recent[p][i];
+        if (records.entries[seq].state == PENDING) begin
+          flush_held[seq] = 1;
+          if (records.entries[seq].hit)
+            hits.open_cut_window(records.entries[seq].cycle, records.entries[seq].cycle);
+        end
+      end
     misses.partial_from.push_back(cycle);
     misses.partial_to.push_back(64'h7fff_ffff_ffff);
     flush_window = misses.partial_to.size() - 1;
@@ -696,7 +718,8 @@ module rdb_tb;
     int late;
     foreach (records.entries[seq])
       if (records.entries[seq].state == PENDING && records.entries[seq].epoch == records.epoch &&
-          records.entries[seq].cycle <= flush_taken - 8 && !records.entries[seq].loss_eligible) begin
+          records.entries[seq].cycle <= flush_taken - 8 && !records.entries[seq].loss_eligible &&
+          !flush_held.exists(seq)) begin
         late++;
         if (late <= 3)
           fail($sformatf("%s record %0d (group %0d), accepted at cycle %0d, had not launched when the FLUSH taken at cycle %0d answered",
@@ -706,6 +729,13 @@ module rdb_tb;
     foreach (raygen.queue[i])
       if (raygen.queue[i].accepted <= flush_taken)
         fail($sformatf("ray-generation descriptor of group %0d queued mark the FLUSH still has waves", raygen.queue[i].group));
+  endfunction
+
+  function automatic bit held_records_pending();
+    foreach (flush_held[seq])
+      if (records.entries[seq].state == PENDING && records.entries[seq].epoch == records.epoch)
+        return 1;
+    return 0;
   endfunction
 
   // launch port
@@ -1326,6 +1356,12 @@ module rdb_tb;
     tick(64);
     flush();
     wait_launch_idle(64);
+
+    // records held in an ingress at that flush were outside its snapshot and may still wait
+    if (held_records_pending()) begin
+      flush();
+      wait_launch_idle(64);
+    end
     settled = hits.settle_lost(1);
     if (misses.queue.size() != 0)
       fail($sformatf("%0d misses never launched", misses.queue.size()));

@@ -72,6 +72,7 @@ scan-flush-bad: $(SCAN_FLUSH_DB) $(SCAN_CHAINS) $(SCAN_FLUSH_MODELS)
 
 # the bench built at 32 bins
 # Sign-off elaborates the RTL once at its default bin count, so this configuration is built here.
+# Seed 5 is run as well because it reaches the allocation deadlock that the default seed misses.
 BENCH32_HOME = $(CHECKS_HOME)/bench32
 BENCH32_FILES = tests/xcheck/ICGx2_ASAP7_75t_L.v tb/macros/fakeram_256x64.v tb/macros/fakeregfile_128x64.v \
                 $(XCHECK_RTL) model/rdb_model.sv tb/rdb_tb_units.sv tb/rdb_tb_memory.sv tb/rdb_tb.sv
@@ -83,4 +84,7 @@ bench-bins32:
 	    --Mdir $(BENCH32_HOME) $(BENCH32_FILES) > $(BENCH32_HOME)/build.log 2>&1
 	timeout 120 $(BENCH32_HOME)/Vrdb_tb +test=bins32 +period_ns=1.25 > $(BENCH32_HOME)/bins32.log 2>&1; \
 	    grep FIGURE $(BENCH32_HOME)/bins32.log; tail -n 3 $(BENCH32_HOME)/bins32.log
+	timeout 120 $(BENCH32_HOME)/Vrdb_tb +test=bins32 +period_ns=1.25 +seed=5 > $(BENCH32_HOME)/bins32_seed5.log 2>&1; \
+	    tail -n 3 $(BENCH32_HOME)/bins32_seed5.log
 	test "$$(grep -E 'BENCH (PASS|FAIL)' $(BENCH32_HOME)/bins32.log | tail -n 1)" = "BENCH PASS"
+	test "$$(grep -E 'BENCH (PASS|FAIL)' $(BENCH32_HOME)/bins32_seed5.log | tail -n 1)" = "BENCH PASS"

@@ -88,9 +88,11 @@ Open (each miss stands in signoff/pending):
 - Detailed routing, fill, the GDS, the hand-off views and the whole `signoff run` have not completed.
   The scripts for them are in flow/ and `make signoff` runs them. The kit has no antenna diode cell,
   so antennas are reported after detailed routing and not repaired.
-- The 32-bin bench fails in its part with 40 groups on 32 bins (records unlaunched at the FLUSH
-  answer, partial waves with nothing to cut them); its throughput window passes at 2,000 hits per
-  1,000 cycles. The block stays at 64 bins although the plan's rule selects 32.
+- Built at 32 bins the block deadlocks on the bench's seed 5 (and seeds 2, 3, 4 and 6) with 40 groups
+  on 32 bins: an allocation waits for a free bin while the victim waits for a write that the binner
+  counts from a stale prefetch entry. The default seed passes, at 2,000 hits per 1,000 cycles. The
+  fault is in the frozen RTL and has not been seen at 64 bins in the runs made, but the same count is
+  used there. The block stays at 64 bins although the plan's rule selects 32.
 - The design is about twice the plan's cell count, and the core domain's 14,552 flip-flops do not
   fit 35 chains of 400 (longest 416).
 - Weaknesses seen in the runs: the clock gates' own subtrees are not balanced against each other
