@@ -6,7 +6,7 @@ read_sdc constraints/rdb.sdc
 # The router runs on twelve threads, pinned, since its result depends on the count.
 set_thread_count 12
 set_routing_layers -signal M2-M7 -clock M4-M7
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+detailed_route \
   -output_drc $build_dir/reports/route_drc.rpt -verbose 1
 
 write_db $build_dir/5_2_route.odb

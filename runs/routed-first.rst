@@ -81,7 +81,17 @@ Global route and the congestion map (DR-12)
    [INFO GRT-0018] Total wirelength: 1175115 um
 
 On global-route parasitics setup read -124.0 ps over 2,966 endpoints, and repair brought it to
-+0.9 ps. Hold repair inserted 657 buffers and ended at +5.0 ps.
++0.9 ps. Hold repair inserted 657 buffers. At the end of the stage:
+
+======================  ==============  ==============
+After global routing    Setup SS        Hold FF func
+======================  ==============  ==============
+core_clk                +0.9 ps         -1.5 ps
+fab_clk                 +367.9 ps       +5.0 ps
+======================  ==============  ==============
+
+The hold miss is at an input port register (``trv0_record[52]`` to ``ingress0.hit_record[52]``),
+whose minimum input delay is 0 against a clock that arrives later than the port's mean.
 
 doc/rdb_congestion.png is the map of ``make congestion-map`` on the placed database of this commit:
 wire demand over free tracks per gcell, M2 to M7, the larger of the two directions. Its summary:
@@ -107,7 +117,8 @@ watch at detailed routing.
 Failed and changed
 ------------------
 
-The first global-route stage ran ``repair_antennas`` and ``check_antennas`` on the global routes.
+The first detailed-routing start stopped at once with DRT-0509: the router no longer takes its
+layer range as arguments, and set_routing_layers alone gives it. The first global-route stage ran ``repair_antennas`` and ``check_antennas`` on the global routes.
 The kit has no antenna diode cell (GRT-0246), and the check had not ended after 45 minutes on one
 thread, so the stage was stopped and both were taken out of it. Antennas are checked after detailed
 routing instead.

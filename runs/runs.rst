@@ -14,14 +14,14 @@ First placement                   (tree)    placement       -555 / -557 ps    -1
 Placement after pipelining        dd4a3b0   global route    +6.9 / +368.6 ps  0             n/a     0         n/a    97,973
 Placement, spare write entry      63f0171   placement       +3.9 / +416.0 ps  0             n/a     n/a       n/a    102,992
 Clock trees                       63f0171   clock tree      -0.1 / +406.0 ps  -0.06 ps      +2.2    n/a       n/a    119,406
-Global route                      63f0171   global route    +0.9 ps (core)    0             +5.0    0         n/a    not read
+Global route                      63f0171   global route    +0.9 / +367.9 ps  0             -1.5    0         n/a    not read
 ================================  ========  ==============  ================  ============  ======  ========  =====  ===========
 
 The first placement used a netlist of the working tree between 7b8967f and dd4a3b0. Synthesis
 estimates are unplaced, with no wires. Area: 18,820 um2 at the first synthesis (5,899 um2 of it
 macros), 18,242 um2 after pipelining. No run has reached detailed routing, so the DRC column is
-empty. The cells of the clock-tree row are logic instances, taps aside. The global-route row's fabric
-slack and cell count were not read before the record was written.
+empty. The cells of the clock-tree row are logic instances, taps aside. The global-route row's cell
+count was not read before the record was written.
 
 Records: synth-first.rst, bins-parameter.rst, placement-first.rst, placement-pipelined.rst,
 global-route-first.rst, bank-write-stalls.rst, clock-tree-first.rst, routed-first.rst.

@@ -27,7 +27,8 @@ given. Figures below name the run and commit that made them.
 | core_clk / fab_clk setup at SS, after the clock trees | met | -0.1 ps / +406.0 ps (flow's estimate, placement parasitics) | clock tree of commit 63f0171 |
 | Hold at FF, after the clock trees, func | met | +2.5 ps (core), +2.2 ps (fab) | clock tree of commit 63f0171 |
 | Hold at FF, after the clock trees, shift | met | +9.6 ps (core), +7.7 ps (fab) | clock tree of commit 63f0171 |
-| Setup at SS on global-route parasitics | met | +0.9 ps after repair | global route of commit 63f0171 |
+| Setup at SS on global-route parasitics | met | +0.9 ps (core), +367.9 ps (fab) after repair | global route of commit 63f0171 |
+| Hold at FF on global-route parasitics, func | met | -1.5 ps (core, at an input port register), +5.0 ps (fab) | global route of commit 63f0171 |
 | Global route overflow | none | 0 on M2 to M7 | global route of commit 63f0171 |
 | Hits per 1,000 cycles | at least 1,990 | 2,000 | bench +test=workload, commit 63f0171 |
 | Hit waves per 1,000 cycles | at least 62 | 63.88 | bench +test=workload, commit 63f0171 |
