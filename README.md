@@ -74,7 +74,8 @@ Closed:
 
 Own scripts, each seen to fail on a bad input, for what the sign-off command does not measure:
 - cells outside the approved list and the SLVT share in the synthesized, placed, post-CTS and routed
-  databases (scripts/check_cells.tcl, `make check-cells-cases`);
+  databases (scripts/check_cells.tcl, `make check-cells-cases`), run at each of those stages; the
+  routed database's check has not run yet;
 - the floorplan and scan targets (scripts/check_floorplan.tcl, `make check-floorplan-bad`);
 - utilization of the L-shaped core (scripts/check_utilization.tcl, `make check-utilization-bad`);
 - clock insertion delay and skew at the registers and at the SRAM clock pins, since the command
