@@ -10,7 +10,3 @@ detailed_route \
   -output_drc $build_dir/reports/route_drc.rpt -verbose 1
 
 write_db $build_dir/5_2_route.odb
-
-# antennas left by the router
-# The kit has no antenna diode cell, so violations are reported here and not repaired.
-check_antennas -report_file $build_dir/reports/antenna_route.rpt

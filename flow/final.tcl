@@ -4,8 +4,10 @@ set ::clock_tree_built 1
 read_sdc constraints/rdb.sdc
 
 # fill
-# Filler and decap cells of every flavor are on the approved list.
-filler_placement {DECAP.*_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Each threshold flavor takes fill of its own implant, and filler and decap cells of every flavor
+# are on the approved list.
+filler_placement {DECAP*_ASAP7_75t_R DECAP*_ASAP7_75t_L DECAP*_ASAP7_75t_SL
+                  FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL}
 check_placement
 global_connect
 
