@@ -4,7 +4,7 @@ STAGE_LOGS = $(RDB_BUILD)/logs
 FLOORPLAN_SCRIPTS = flow/common.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl
 PLACE_SCRIPTS = flow/common.tcl flow/global_place.tcl flow/scan_stitch.tcl
 
-.PHONY: floorplan global-place place cts global-route route final check-floorplan check-floorplan-bad ci-place layout-image congestion-map
+.PHONY: floorplan global-place place cts global-route route eco final check-floorplan check-floorplan-bad ci-place layout-image congestion-map
 
 floorplan: $(RDB_BUILD)/2_floorplan.odb
 global-place: $(RDB_BUILD)/3_3_place_gp.odb
@@ -12,6 +12,7 @@ place: $(RDB_BUILD)/3_place.odb
 cts: $(RDB_BUILD)/4_cts.odb
 global-route: $(RDB_BUILD)/5_1_grt.odb
 route: $(RDB_BUILD)/5_2_route.odb
+eco: $(RDB_BUILD)/5_3_eco.odb
 final: $(RDB_BUILD)/6_final.gds
 
 $(SYNTH_NETLIST): $(wildcard rtl/*.sv) flow/config.mk constraints/rdb.sdc
@@ -44,6 +45,12 @@ $(RDB_BUILD)/5_1_grt.odb: $(RDB_BUILD)/4_cts.odb flow/corners.tcl flow/global_ro
 $(RDB_BUILD)/5_2_route.odb: $(RDB_BUILD)/5_1_grt.odb flow/detail_route.tcl
 	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(STAGE_LOGS)/5_2_route.log
 	$(call check_cells,$@) | tee $(STAGE_LOGS)/5_2_route_cells.log
+
+# ECO on the routed database for the scan enable's tree, slew and the last timing misses. It is
+# not in the chain to the GDS: its router pass has not converged (see flow/eco.tcl).
+$(RDB_BUILD)/5_3_eco.odb: $(RDB_BUILD)/5_2_route.odb flow/corners.tcl flow/eco.tcl constraints/rdb.sdc
+	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(STAGE_LOGS)/5_3_eco.log
+	$(call check_cells,$@) | tee $(STAGE_LOGS)/5_3_eco_cells.log
 
 $(RDB_BUILD)/6_final.odb: $(RDB_BUILD)/5_2_route.odb flow/final.tcl
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(STAGE_LOGS)/6_final.log
@@ -84,8 +91,8 @@ ci-place: $(RDB_BUILD)/3_3_place_gp.odb
 	FLOORPLAN_DB=$(RDB_BUILD)/2_floorplan.odb PLACED_DB=$(RDB_BUILD)/3_3_place_gp.odb \
 	    $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(STAGE_LOGS)/check_floorplan_gp.log
 
-layout-image: $(RDB_BUILD)/3_place.odb
-	klayout -zz -rd def_file=$(RDB_BUILD)/3_place.def -rd image_file=doc/rdb_layout.png -r scripts/layout_image.py
+layout-image: $(RDB_BUILD)/6_final.gds
+	klayout -zz -rd def_file=$(RDB_BUILD)/6_final.def -rd routed=1 -rd image_file=doc/rdb_layout.png -r scripts/layout_image.py
 
 # global route of the placed design, for its congestion report (no routed database is kept)
 route-report: $(RDB_BUILD)/3_place.odb
@@ -102,7 +109,7 @@ congestion-map: $(RDB_BUILD)/3_place.odb
 	    -r scripts/congestion_map.py | tee $(RDB_BUILD)/congestion/summary.txt
 
 # clock insertion and skew at the registers and at the SRAM clock pins
-.PHONY: clock-report clock-report-bad check-utilization check-utilization-bad
+.PHONY: clock-report clock-report-final clock-report-bad check-utilization check-utilization-bad
 CLOCK_DB ?= $(RDB_BUILD)/4_cts.odb
 
 clock-report: $(CLOCK_DB)
@@ -140,7 +147,15 @@ check-utilization-bad: $(RDB_BUILD)/2_floorplan.odb
 own-checks: $(RDB_BUILD)/6_final.gds
 	$(MAKE) synth-estimate synth-units check-cells-cases xcheck xcheck-bad scan-flush scan-flush-bad \
 	    check-floorplan check-floorplan-bad check-utilization check-utilization-bad \
-	    clock-report clock-report-bad bench-bins32
+	    clock-report-final clock-report-bad bench-bins32
 
-signoff: own-checks
-	signoff run signoff/rdb.toml -j $(THREADS)
+# clock report on the final database and its extracted wires
+clock-report-final: $(RDB_BUILD)/6_final.gds
+	$(MAKE) clock-report CLOCK_DB=$(RDB_BUILD)/6_final.odb CLOCK_SPEF=$(RDB_BUILD)/6_final.spef
+
+# A failing own check (the 32-bin bench is a listed miss) does not stop the sign-off run; the
+# target fails afterwards if either did.
+signoff: $(RDB_BUILD)/6_final.gds
+	status=0; $(MAKE) -k own-checks || status=1; \
+	signoff run signoff/rdb.toml -j $(THREADS) || status=1; \
+	exit $$status
