@@ -24,14 +24,26 @@ styles = {
     "M5.PIN": ("#c02020", 0, 2),
     "PLACEMENT_BLK": ("#20a020", 1, 2),
 }
+# A routed DEF shows its upper signal and clock wires too, drawn first and faint, so that the macros,
+# straps and pins stay on top.
+wires = {}
+if "routed" in globals() and routed == "1":
+    wires = {"M4": ("#a8c0f0", 3), "M5": ("#f0b890", 3), "M6": ("#c890d0", 3), "M7": ("#70b8b8", 2)}
+    # With fill in every gap the cell outlines would cover the core, so only the die's outline shows.
+    del styles["OUTLINE"]
 layout = view.cellview(0).layout()
 shown = {}
 for index in layout.layer_indexes():
     name = layout.get_info(index).name
-    if name in styles:
+    if name in styles or name in wires:
         shown[name] = index
 view.clear_layers()
-for name, index in shown.items():
+for name, colour_dither in wires.items():
+    if name in shown:
+        styles[name] = (colour_dither[0], colour_dither[1], 1)
+order = [name for name in wires if name in shown] + [name for name in shown if name not in wires]
+for name in order:
+    index = shown[name]
     colour, dither, width = styles[name]
     properties = pya.LayerPropertiesNode()
     info = layout.get_info(index)
