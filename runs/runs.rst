@@ -15,13 +15,19 @@ Placement after pipelining        dd4a3b0   global route    +6.9 / +368.6 ps  0 
 Placement, spare write entry      63f0171   placement       +3.9 / +416.0 ps  0             n/a     n/a       n/a    102,992
 Clock trees                       63f0171   clock tree      -0.1 / +406.0 ps  -0.06 ps      +2.2    n/a       n/a    119,406
 Global route                      63f0171   global route    +0.9 / +367.9 ps  0             -1.5    0         n/a    not read
+Detailed route and fill           3aeb1b8   GDS             -39.0 / +374 ps   -0.841 ns     -12.1   0         0      120,088
+Sign-off, first whole run         3aeb1b8   sign-off        -39.0 ps (worst)  -0.841 ns     -9.4    0         0      120,088
 ================================  ========  ==============  ================  ============  ======  ========  =====  ===========
 
 The first placement used a netlist of the working tree between 7b8967f and dd4a3b0. Synthesis
 estimates are unplaced, with no wires. Area: 18,820 um2 at the first synthesis (5,899 um2 of it
-macros), 18,242 um2 after pipelining. No run has reached detailed routing, so the DRC column is
-empty. The cells of the clock-tree row are logic instances, taps aside. The global-route row's cell
-count was not read before the record was written.
+macros), 18,242 um2 after pipelining. The cells of the clock-tree and later rows are logic
+instances, taps and fill aside. The global-route row's cell count was not read before the record
+was written. The detailed-route row gives the flow's own timing on extracted wires (hold at FF),
+and its DRC column the router's violations; the sign-off row gives the command's figures (worst setup
+at SS over both clocks, hold at FF, DRC in the judged rules). Commit 3aeb1b8 is the flow that built the database from
+the netlist of commit 63f0171.
 
 Records: synth-first.rst, bins-parameter.rst, placement-first.rst, placement-pipelined.rst,
-global-route-first.rst, bank-write-stalls.rst, clock-tree-first.rst, routed-first.rst.
+global-route-first.rst, bank-write-stalls.rst, clock-tree-first.rst, routed-first.rst,
+signoff-first-full.rst.
