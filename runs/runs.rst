@@ -17,6 +17,7 @@ Clock trees                       63f0171   clock tree      -0.1 / +406.0 ps  -0
 Global route                      63f0171   global route    +0.9 / +367.9 ps  0             -1.5    0         n/a    not read
 Detailed route and fill           3aeb1b8   GDS             -39.0 / +374 ps   -0.841 ns     -12.1   0         0      120,088
 Sign-off, first whole run         3aeb1b8   sign-off        -39.0 ps (worst)  -0.841 ns     -9.4    0         0      120,088
+Sign-off, second whole run        573e07d   sign-off        -39.0 ps (worst)  -0.841 ns     -9.4    0         0      120,088
 ================================  ========  ==============  ================  ============  ======  ========  =====  ===========
 
 The first placement used a netlist of the working tree between 7b8967f and dd4a3b0. Synthesis

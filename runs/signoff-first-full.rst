@@ -95,6 +95,16 @@ Causes found
   but synthesis merged that bit with the Gray bit under the Gray name, so the entry matched nothing.
   The name was taken out of the entry.
 
+Second whole run
+----------------
+
+The same command without ``--record``, on the same GDS and database, with the crossing entry
+corrected (commit 573e07d) and the misses above in signoff/pending (build/signoff/second-full, six
+jobs, about 3,100 s beside other work). Verdict SIGNOFF OPEN: 26 checks passed, among them crossings
+(8 of 8) and record (22 of 22 figures within 2% of runs/signoff.csv); slack, clocks and electrical
+are open with the figures of the first run; frozen, antenna, rebuilt, levels and faults had nothing
+to judge.
+
 ECO stage
 ---------
 

@@ -19,10 +19,11 @@ table). Run records are in runs/.
 
 **Status: not signed off.** The RTL is frozen at commit 63f0171. Its netlist has been taken through
 every stage to the GDS, and the whole `signoff run` (both modes, SS, TT and FF, every check) has
-run on that GDS (runs/signoff-first-full.rst): 24 checks pass; slack, clocks and electrical fail,
-each miss listed in signoff/pending; crossings failed on a name in the configuration, which has
-since been corrected and passes in a partial run. Figures below name the run and commit that made
-them.
+run on that GDS (runs/signoff-first-full.rst). The first run failed crossings on a name in the
+configuration, since corrected; the second whole run on the same GDS, with the configuration of
+commit 573e07d, ended SIGNOFF OPEN: 26 checks pass, and slack, clocks and electrical are open,
+each miss listed in signoff/pending (its verdict lines: runs/excerpts/signoff-second-full.txt).
+Figures below name the run and commit that made them.
 
 ## Targets and measured results
 
@@ -85,8 +86,9 @@ Closed:
   global routing with no overflow, detailed routing with no violation, fill of every threshold
   flavor, extraction and the GDS stream.
 - The whole `signoff run` on the routed GDS (runs/signoff-first-full.rst): lock, design, bench,
-  coverage, mutants, gatesim, size, equiv, rtl, structure, placement, macros, grid, routing, power,
-  ir, drc, lvs, corners, parasitics, sdc, constrained, exceptions and goals pass.
+  coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid,
+  routing, power, ir, drc, lvs, corners, parasitics, sdc, constrained, exceptions, goals and record
+  pass in the second run.
 - The hand-off views (`make views`, build/views) built from the routed database: GDS, LEF abstract,
   netlist, SPEF, SDC, and Liberty timing models at SS and FF, each written in an OpenROAD session of
   its own from constraints/rdb_views.sdc, which has no driving cell on the clock ports.
