@@ -2,7 +2,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-threads=${THREADS:-8}
+threads=${THREADS:-$(nproc)}
 logs=build/ci
 results=$logs/results.txt
 mkdir -p "$logs"
@@ -13,9 +13,9 @@ started=$EPOCHSECONDS
 
 # thread shares of the lanes
 # The function lane's sign-off run is the longest step, so it takes half of THREADS. The bench lane
-# takes one and the physical lane the rest.
+# builds at both ends of the bin range side by side on two, and the physical lane takes the rest.
 function_threads=$((threads / 2))
-bench_threads=1
+bench_threads=2
 physical_threads=$((threads - function_threads - bench_threads))
 if [ "$function_threads" -lt 1 ]; then
     function_threads=1
@@ -73,9 +73,13 @@ function_lane() {
 bench_lane() {
     run_step bench xcheck "" make xcheck
     run_step bench xcheck_bad "" make xcheck-bad
-    run_step bench bench_bins32 "" make BENCH_THREADS="$bench_threads" bench-bins32
-    run_step bench bench_whole_waves "" make BENCH_THREADS="$bench_threads" bench-whole-waves
-    run_step bench bench_bins64 "" make BENCH_THREADS="$bench_threads" bench-bins64
+    (
+        run_step bench bench_bins32 "" make BENCH_THREADS=1 bench-bins32
+        run_step bench bench_whole_waves "" make BENCH_THREADS=1 bench-whole-waves
+    ) &
+    local bins32=$!
+    run_step bench bench_bins64 "" make BENCH_THREADS=1 bench-bins64
+    wait "$bins32" || echo "lane bench (32 bins) ended with status $?" >> "$logs/lanes.txt"
 }
 
 # synthesis, placement and the checks on the placed database

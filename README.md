@@ -163,4 +163,6 @@ Test command: `bash scripts/ci.sh`
 It runs three lanes side by side: `signoff run --only lock,design,bench,coverage,mutants`; the
 four-state check and the further bench runs at 32 and at 64 bins; and synthesis, the flow through
 global placement with its floorplan and scan check, the scan flush, `signoff run --early` on the
-placed database, and each own check on its bad input.
+placed database, and each own check on its bad input. `THREADS` defaults to the machine's core
+count: half of it goes to the function lane, two to the bench lane, whose 32-bin and 64-bin builds
+run side by side, and the rest to the physical lane.
