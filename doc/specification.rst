@@ -356,10 +356,10 @@ H = sqrt(34,222 / 1.4) = 156 um and W = 219 um, a west arm of 131 by 156 um, a s
 
 The floorplan script computes the outline from the synthesized area and these ratios, so synthesis
 sets the real figure. The core is the L inset by four rows (1.08 um) on every side, and the box is
-rounded to whole rows and sites. At 32 bins the synthesized standard cells take 12,327.4 um2, about
+rounded to whole rows and sites. At 32 bins the synthesized standard cells take 12,303.9 um2, about
 1.4 times the estimate of 8,974 um2. With the macros' 5,898.8 um2 this gives a box of 245.322 by
 175.230 um (42,988 um2), a notch of 98.118 by 78.840 um from (147.204, 96.390) and a core of
-34,348.4 um2 at 53.1% (floorplan of the 32-bin pass, netlist of commit 2f8b704).
+34,348.4 um2 at 53.0% (floorplan of the 32-bin pass on the RTL of merge commit 5a4b657).
 
 The outline at RTL freeze is the limit. It was 257.040 by 183.600 um (47,192.5 um2) at 64 bins, and
 the bounding box of any later build must stay within 47,193 um2, which sign-off holds as a goal on
@@ -620,8 +620,8 @@ There are 40 chains. Chains 0 to 34 are on ``core_clk`` and chains 35 to 39 on `
 mixes clocks, and none is longer than 400 flip-flops. The budget's 12,970 core flip-flops give 371
 per chain and its 1,700 fabric flip-flops 340 per chain. The limit allows 14,000 core and 2,000
 fabric flip-flops, 8% and 18% above the budget. Built at 32 bins the block has 13,252 core and 1,628
-fabric flip-flops, and its longest chains hold 379 and 326 (global placement of the 32-bin pass,
-netlist of commit 2f8b704). At 64 bins the core domain had 14,552 and overfilled its chains (longest 416).
+fabric flip-flops, and its longest chains hold 379 and 326 (clock-tree stage of the 32-bin pass on
+the RTL of merge commit 5a4b657). At 64 bins the core domain had 14,552 and overfilled its chains (longest 416).
 At 100 MHz a chain of 400 loads in 4 us.
 
 Clock gates have their SE pin on ``scan_en``, so every gated clock runs during shift. In ``shift``
@@ -672,11 +672,32 @@ synthesis to come nearest the estimate, and every run reports the placed count.
 The first synthesis came to about twice the estimate, 101,510 cells at 64 bins and 88,334 at 32
 (commit 7b8967f, run record Choice of the bin count). Neither end of the range comes near 50,000, so
 ``BINS`` is 32, the nearer end, and the planned size is corrected to the measured count. No logic is
-added or removed to move it. The 32-bin netlist has 85,868 cells before scan, tree and repair, of
-them 14,880 flip-flops and 196 clock gates, and nine macros (synthesis of the 32-bin pass, commit
-2f8b704). Placement brought it to 86,757 cells (same pass). At 64 bins the clock tree, hold
-buffers and repair added 19% from synthesis to the routed netlist. At 32 bins the clock tree brought
-the count to 98,730 logic instances (same pass).
+added or removed to move it. The 32-bin netlist has 86,432 cells before scan, tree and repair, of
+them 14,880 flip-flops and 196 clock gates, and nine macros (synthesis of the RTL of merge commit
+5a4b657). Placement brought it to 87,301 logic instances, the clock trees and hold repair to 99,612
+(same pass). At 64 bins the clock tree, hold buffers and repair added 19% from synthesis to the
+routed netlist. The count by unit follows, from a synthesis that keeps every module (``make
+synth-units``), which does not merge across units and so counts more cells than the flat netlist.
+
+=================================  ==========  ===========  ========  =========
+Unit                               Flip-flops  Clock gates  Cells     Plan
+=================================  ==========  ===========  ========  =========
+Ingress (two)                      674         6            2,276     1,300
+Binner                             1,708       2            18,346    9,000
+Bank scheduler and write queues    2,690       33           27,476    7,000
+Wave former with miss staging      2,178       33           7,069     5,500
+Dispatch and raster ingress        1,060       4            6,040     3,600
+Spill engine                       1,870       65           14,735    5,000
+Fabric bridge                      2,854       9            7,766     6,500
+Command and counters               1,867       44           10,382    7,000
+Bin banks (eight macros)           0           0            8         n/a
+Reset synchronizers and top level  4           0            51        n/a
+Total                              14,905      196          94,149    44,900
+=================================  ==========  ===========  ========  =========
+
+By domain the same synthesis has 13,272 flip-flops on ``core_clk`` and 1,633 on ``fab_clk``. The
+binner, the bank scheduler and the spill engine exceed the plan most, because their match, queue
+and directory compares synthesize to wide multiplexers.
 
 Area and outline
 ~~~~~~~~~~~~~~~~
@@ -837,5 +858,6 @@ runs/. Two have been made since. Commit 2f8b704 fixed the allocation deadlock th
 found and made 32 bins the default (run records Allocation deadlock at 32 bins and Choice of the bin
 count). The release of empty open halves as victims followed the failing whole-waves run (run record
 Empty open halves at 32 bins), after the 32-bin physical pass had been started from commit 2f8b704's
-netlist. Coverage of lines and branches runs in CI from this point. The outline at freeze is given in
+netlist. The RTL is frozen again at merge commit 5a4b657, and the physical pass was run again from
+its synthesis. Coverage of lines and branches runs in CI from this point. The outline at freeze is given in
 the README with the run that measured it.
