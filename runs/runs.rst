@@ -24,6 +24,10 @@ Clock trees, split gates          b230bd6   clock tree      +0.1 / +360.0 ps  0 
 Global route, 32 bins             55111dd   global route    +25.2 / +343 ps   0             +4.8    0         n/a     not read
 Global route, 32 bins, again      8936e74   global route    +25.2 / +343 ps   0             +4.8    0         n/a     98,903
 Detailed route, 32 bins           8936e74   route, pass 2   not timed         not timed     n/a     0         33,964  not read
+Synthesis, frozen RTL             dcfa84f   synthesis       not run           not run       n/a     n/a       n/a     86,432
+Placement, frozen RTL             dcfa84f   placement       +2.9 / +376.0 ps  0             n/a     n/a       n/a     87,301
+Clock trees, frozen RTL           dcfa84f   clock tree      +0.5 / +371.8 ps  0             -0.7    n/a       n/a     99,612
+Global route, frozen RTL          dcfa84f   global route    +19.2 / +343 ps   0             +3.8    0         n/a     not read
 ================================  ========  ==============  ================  ============  ======  ========  ======  ===========
 
 The first placement used a netlist of the working tree between 7b8967f and dd4a3b0. Synthesis
@@ -40,9 +44,10 @@ each stage started from the one before. Setup at global route is the estimate af
 25 ps margin, on the calibrated layer capacitance. The second global route repeated the first from the same netlist and
 flow with the same figures at placement, clock tree and global route. Its detailed route was
 stopped in the router's second pass, and its DRC column gives the violations left by the first
-pass; the cell count of that row is the logic instances after global-route repair.
+pass; the cell count of that row is the logic instances after global-route repair. The frozen-RTL
+rows are the same flow on the RTL of merge commit 5a4b657, synthesized again.
 
 Records: synth-first.rst, bins-parameter.rst, placement-first.rst, placement-pipelined.rst,
 global-route-first.rst, bank-write-stalls.rst, clock-tree-first.rst, routed-first.rst,
 signoff-first-full.rst, deadlock-32-bins.rst, clock-tree-split.rst, rc-correlation.rst,
-detail-route-passes.rst, eco-route.rst, whole-waves.rst.
+detail-route-passes.rst, eco-route.rst, whole-waves.rst, pass-frozen-rtl.rst.

@@ -1,0 +1,62 @@
+Physical pass on the frozen RTL
+===============================
+
+The RTL of merge commit 5a4b657, which releases empty open halves as victims, was synthesized and
+taken through the flow of commit dcfa84f with ``make THREADS=8 final``, each stage started from the
+one before, on a machine shared with bench runs throughout and with a CI rehearsal from the global
+route on. The figures are the flow's own, at SS for setup and FF for hold, with OCV and
+uncertainty, on estimated parasitics until the route.
+
+Stages
+------
+
+=========================  ==========  ===================  =================  =========  ==========
+Stage                      Ended       Setup core / fab     Hold core / fab    Instances  SLVT
+=========================  ==========  ===================  =================  =========  ==========
+Synthesis                  15:27       not timed            not timed          86,432     0%
+Floorplan                  15:29       n/a                  n/a                n/a        n/a
+Global placement           15:38       n/a                  n/a                n/a        n/a
+Placement and repair       15:42       +2.9 / +376.0 ps     n/a                87,301     0.03%
+Clock trees, func          16:47       +0.5 / +371.8 ps     -0.7 / +5.0 ps     n/a        n/a
+Clock trees, shift hold    16:50       n/a                  +10.0 / +13.1 ps   99,612     0.20%
+Global route and repair    18:06       +19.2 / +343.0 ps    +3.8 / +1.0 ps     n/a        n/a
+=========================  ==========  ===================  =================  =========  ==========
+
+The synthesized netlist has the sha1 ec1497cc. Synthesis took 7 min, the clock-tree stage 64 min
+(setup repair from -240.1 ps over 2,658 endpoints, mostly clock-gate enables in the bank
+scheduler) and the global route 76 min, of which the setup repair from -72.6 ps over 1,970
+endpoints took most. Global routing left no overflow on any layer (1,010,061 um of wire).
+
+Against the pass on commit 2f8b704's netlist, the worst setup slack at global route is 6.0 ps lower
+(+19.2 against +25.2 ps), still above the 5 ps margin that the ECO stage repairs to. Hold repair at
+the clock tree inserted 5,651 buffers in ``func`` and 112 in ``shift`` (5,213 and 116 before), and
+78 more at global route (125 before). The worst ``func`` hold after the clock trees, -0.7 ps at the
+write data of bank 1's SRAM, is repaired at global route.
+
+Clock trees
+-----------
+
+scripts/clock_report.tcl on the database after the trees (placement parasitics, M5 clock wires):
+
+.. code-block:: text
+
+   core_clk  slow   registers   13252    416.8    452.2    491.4     74.6
+   core_clk  slow   macros         10    467.1    481.1    503.1     36.0
+   core_clk  slow   offset               +28.9  macros' mean less the registers'
+   fab_clk   slow   registers    1628    208.1    215.7    227.4     19.4
+   core_clk skew at slow 74.6 ps, target 100 ps
+   fab_clk skew at slow 19.4 ps, target 60 ps
+   FAIL  2 of 14880 register clock pins over 60 ps at typ, worst 90.5 ps at dispatch.launch_valid$_SDFF_PP0_/CLK
+
+The core skew is 74.6 ps against 47.0 ps in the pass before, and two register clock pins are over
+the 60 ps slew bound at TT, where none were. Both hang on leaf buffers of the tree that reach a
+register far from the rest of their cluster:
+
+.. code-block:: text
+
+   90.53 dispatch.launch_valid$_SDFF_PP0_/CLK at (8.748, 81.810) net clknet_5_10_0_core_clk_regs fanout 14, driver BUFx12 at (65.664, 74.790)
+   60.75 raster_in.port_desc[9]$_DFF_P_/CLK at (6.048, 11.070) net clknet_5_0_0_core_clk_regs fanout 19, driver BUFx12 at (43.578, 9.180)
+
+The launch-valid register sits at the west edge beside its port, 57 um from the leaf buffer that the
+clustering gave it. The flow's clock-net repair does not split a leaf net, so the fix is in the
+tree's clustering of the port registers, which has not been made in this pass.

@@ -20,27 +20,25 @@ and doc/integration.rst (the integration manual). Run records are in runs/.
 
 **Status: not signed off.** The last whole `signoff run` was made on the routed GDS of the 64-bin
 pass and ended SIGNOFF OPEN (runs/signoff-first-full.rst, runs/signoff.csv). The block is now built
-at 32 bins. The 32-bin pass (the netlist of commit 2f8b704 with the flow of commit 55111dd, whose
-stage scripts are unchanged at commit 8936e74) has run through global routing twice with the same
-figures at every stage, and its detailed route was stopped in its second pass, with 33,964 violations left by the first
-(runs/detail-route-passes.rst). Merge commit 5a4b657 then changed the RTL
-to release empty open halves as victims (runs/whole-waves.rst), so the physical pass must be run
-again on the present RTL. Figures below name the run and commit that made them.
+at 32 bins from the RTL frozen at merge commit 5a4b657. Its physical pass (the flow of commit
+dcfa84f, runs/pass-frozen-rtl.rst) has been synthesized, placed, given its clock trees and globally
+routed, and its detailed route was running when these figures were written. Figures below name the
+run and commit that made them. "The frozen-RTL pass" is that pass.
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk setup at SS, placed, ideal clocks | 1.25 ns, no worse than -62 ps (5%) | +4.2 ps | placement of the 32-bin pass |
-| fab_clk setup at SS, placed, ideal clocks | 1.499 ns, no worse than -75 ps (5%) | +381.7 ps | placement of the 32-bin pass |
-| Setup at SS after the clock trees, core / fab | met | +0.1 / +360.0 ps (placement parasitics) | clock tree of the 32-bin pass |
-| Hold at FF after the clock trees, func / shift | met | +3.0 / +10.0 ps (core), +5.0 / +10.1 ps (fab) | clock tree of the 32-bin pass |
-| Setup at SS on global-route parasitics | met | +25.2 ps (core), +343.0 ps (fab), after repair with a 25 ps margin | global route of the 32-bin pass |
-| Hold at FF on global-route parasitics | met | +4.8 ps (core), +5.1 ps (fab) | global route of the 32-bin pass |
-| Global route overflow | none | 0 on every layer | global route of the 32-bin pass |
-| Core skew at SS (own target) | at most 100 ps | 47.0 ps (37.0 at TT, 33.7 at FF), placement parasitics | scripts/clock_report.tcl, clock tree of the 32-bin pass |
-| fab_clk skew at SS (own target) | at most 60 ps | 20.0 ps | the same |
-| Register clock-pin slew at TT | at most 60 ps | 21.0 ps worst, placement parasitics | the same |
+| core_clk setup at SS, placed, ideal clocks | 1.25 ns, no worse than -62 ps (5%) | +2.9 ps | placement of the frozen-RTL pass |
+| fab_clk setup at SS, placed, ideal clocks | 1.499 ns, no worse than -75 ps (5%) | +376.0 ps | placement of the frozen-RTL pass |
+| Setup at SS after the clock trees, core / fab | met | +0.5 / +371.8 ps (placement parasitics) | clock tree of the frozen-RTL pass |
+| Hold at FF after the clock trees, func / shift | met | -0.7 / +10.0 ps (core), +5.0 / +13.1 ps (fab); the core miss is repaired at global route | clock tree of the frozen-RTL pass |
+| Setup at SS on global-route parasitics | met | +19.2 ps (core), +343.0 ps (fab), after repair with a 25 ps margin | global route of the frozen-RTL pass |
+| Hold at FF on global-route parasitics | met | +3.8 ps (core), +1.0 ps (fab) | global route of the frozen-RTL pass |
+| Global route overflow | none | 0 on every layer | global route of the frozen-RTL pass |
+| Core skew at SS (own target) | at most 100 ps | 74.6 ps (62.8 at TT, 55.8 at FF), placement parasitics | scripts/clock_report.tcl, clock tree of the frozen-RTL pass |
+| fab_clk skew at SS (own target) | at most 60 ps | 19.4 ps | the same |
+| Register clock-pin slew at TT | at most 60 ps | 90.5 ps worst, 2 of 14,880 pins over (open), placement parasitics | the same |
 | Detailed route | no violation | not finished: 33,964 violations after the first pass (57.9% on M2), stopped in the second | route of the 32-bin pass |
 | Setup at SS, routed, sign-off | met | -38.95 ps in func (open) | signoff run of the 64-bin pass (commit 3aeb1b8) |
 | Hold, routed, sign-off | met | -9.37 ps at FF at one input port register (open) | signoff run of the 64-bin pass |
@@ -56,19 +54,19 @@ again on the present RTL. Figures below name the run and commit that made them.
 | Spill beats per 1,000 cycles, 40 groups on 32 bins | reported | 285.8 to 294.7 | `make bench-bins32`, test=many_groups seeds 1 to 6 |
 | Line and branch coverage | at least 90% each | 99.74% lines, 98.94% branches | function sign-off of the merged RTL before its last spill case (runs/whole-waves.rst) |
 | Mutants caught | at least 85% of all, 70% in control | 90% (27 of 30), 85% (17 of 20) | the same |
-| Synthesized cells | at most 1.5 x 100,000 | 85,868 and 9 macros | synthesis of commit 2f8b704 |
-| Placed cells | about 50,000 | 86,757 at placement, 98,730 logic instances after the clock trees | the 32-bin pass |
-| Cells outside the approved list | 0 | 0 at synthesis, placement and clock tree | scripts/check_cells.tcl, 32-bin pass |
-| SLVT share of instances | at most 28% | 0% (synthesis), 0.05% (placement), 0.29% (clock tree) | the same |
-| Utilization at floorplan | 53% | 53.08% of a 34,348.4 um2 L-shaped core | scripts/check_utilization.tcl, floorplan of the 32-bin pass |
-| Scan chains | 40, at most 400 flip-flops each, no chain mixing clocks | 40, longest 379 (core) and 326 (fab) | placement of the 32-bin pass |
-| Die area (goal) | at most 47,193 um2 | 42,987.8 um2 | floorplan of the 32-bin pass |
+| Synthesized cells | at most 1.5 x 100,000 | 86,432 with 9 macros | synthesis of the frozen-RTL pass |
+| Placed cells | about 50,000 | 87,301 at placement, 99,612 logic instances after the clock trees | the frozen-RTL pass |
+| Cells outside the approved list | 0 | 0 at synthesis, placement and clock tree | scripts/check_cells.tcl, frozen-RTL pass |
+| SLVT share of instances | at most 28% | 0% (synthesis), 0.03% (placement), 0.20% (clock tree) | the same |
+| Utilization at floorplan | 53% | 53.01% of a 34,348.4 um2 L-shaped core | scripts/check_utilization.tcl, floorplan of the frozen-RTL pass |
+| Scan chains | 40, at most 400 flip-flops each, no chain mixing clocks | 40, longest 379 (core) and 326 (fab) | clock tree of the frozen-RTL pass |
+| Die area (goal) | at most 47,193 um2 | 42,987.8 um2 | floorplan of the frozen-RTL pass |
 
 ## Outline
 
 The limit is the outline at RTL freeze of the 64-bin build, measured by scripts/check_utilization.tcl
 on the floorplan of commit 63f0171: a bounding box of 257.040 x 183.600 um (47,192.5 um2). The
-32-bin build's floorplan (netlist of commit 2f8b704) is smaller:
+32-bin build's floorplan (the frozen-RTL pass) is smaller:
 
 | Item | Value |
 |---|---|
@@ -76,7 +74,7 @@ on the floorplan of commit 63f0171: a bounding box of 257.040 x 183.600 um (47,1
 | Notch, northeast corner | 98.118 x 78.840 um, 7,735.6 um2 |
 | L-shaped outline | 35,252.2 um2 |
 | Core inside the L | 34,348.4 um2 |
-| Utilization | 53.08% of the core (taps and fill left out) |
+| Utilization | 53.01% of the core (taps and fill left out) |
 
 ## What is closed and what is open
 
