@@ -1819,6 +1819,31 @@ module rdb_tb;
     wait_fill_reads(fills + 56);
     tick(40);
     flush();
+
+    // A FLUSH is parsed while both ports refill one group a cycle, from the highest slots, so that
+    // the refills in the cycle of the snapshot come from other slots than most of those left.
+    // Every slot still matching joins the snapshot.
+    write_register(ADDR_WATERMARK, 2);
+    mark = spill_images;
+    for (int g = 0; g < 36; g++)
+      push_pair(2600 + g);
+    wait_ingress();
+    wait_spills(mark + 32);
+    tick(60);
+    write_register(ADDR_WATERMARK, bin_count - 8);
+    begin
+      rdb_packet packet;
+      int refills;
+      packet = make_flush();
+      refills = 0;
+      for (int s = 63; s >= 0 && refills < 8; s--)
+        if (slot_state[s] == 1) begin
+          push_hit(refills % 2, slot_owner[s], 1);
+          refills++;
+        end
+      send(packet);
+      wait_packet(packet, 30000);
+    end
     finish_checks();
   endtask
 
