@@ -2094,7 +2094,76 @@ module rdb_tb;
       flush();
     end
     note($sformatf("%0d flushes under traffic, the slowest answered in %0d cycles", flushes_answered, flush_worst));
+    gen_mode = '{GEN_IDLE, GEN_IDLE};
+    raster_percent = 0;
+    wait_ingress();
+    write_register(ADDR_WATERMARK, bin_count - 8);
+    flush();
+    wait_launch_idle();
+    flush_after_victim();
     finish_checks();
+  endtask
+
+  // A victim taken after a FLUSH is parsed is outside its snapshot, so the response must not wait
+  // for that victim's spill, which here waits for request credits for about 600 fabric cycles. The
+  // snapshot holds three misses alone, which launch once unit 0 returns its one slot. At 32 bins the
+  // seven groups before leave bins 0 to 4 and the two top bins open with empty second halves, and
+  // the watermark of one gives these up, so the victim is bin 5.
+  task automatic flush_after_victim();
+    rdb_packet packet;
+    int words;
+    int mark;
+    u_memory.initial_credits = 3;
+    u_memory.credit_delay_low = 600;
+    u_memory.credit_delay_high = 700;
+    fab_reset(8);
+    core_reset(6);
+    write_spill_base();
+    write_register(ADDR_SLOTS, 1);
+    for (int g = 0; g < 7; g++)
+      push_hits(1160 + g, 32);
+    wait_ingress();
+    wait_launch_idle();
+
+    // unit 0 keeps its slot for a raster wave
+    u_units.hold[0] = 1;
+    raster_queue.push_back({random.word(), random.word()});
+    wait_launch_idle();
+    for (int k = 0; k < 3; k++)
+      push_hit(k % 2, random.below(4096), 0);
+    wait_ingress();
+    write_register(ADDR_WATERMARK, 1);
+    tick(80);
+
+    packet = make_flush();
+    send(packet);
+    for (int waited = 0; packet.last_cycle < 0 && waited < 100; waited++)
+      tick();
+    tick(8);
+    words = u_memory.writes_accepted;
+    mark = spill_images;
+    push_hits(1170, 5);
+    wait_ingress();
+    for (int waited = 0; u_memory.writes_accepted < words + 3 && waited < 400; waited++)
+      tick();
+    if (u_memory.writes_accepted < words + 3)
+      fail("no victim spilled after the FLUSH with a watermark of one");
+    tick(20);
+    u_units.release_count[0] = 1;
+    for (int waited = 0; !packet.done && waited < 300; waited++)
+      tick();
+    if (!packet.done)
+      fail("FLUSH not answered 300 cycles after its three misses could launch, while a victim taken after it waits to spill");
+    wait_packet(packet, 5000);
+
+    // the spill ends before the final FLUSH, whose bound has no term for slow request credits
+    u_memory.initial_credits = 8;
+    u_memory.credit_delay_low = 2;
+    u_memory.credit_delay_high = 12;
+    write_register(ADDR_WATERMARK, bin_count - 8);
+    release_all();
+    wait_spills(mark + 1);
+    tick(60);
   endtask
 
   task automatic test_reset_edge();
