@@ -1506,6 +1506,42 @@ module rdb_tb;
     end
   endtask
 
+  // Six groups are allocated in turn after a core reset, so they take rotations 0 to 5 and bins 0,
+  // the top bin, 1, the next to top, 2 and 3. The third group's 32nd hit closes its first wave with a
+  // write to bank 1. When crowded, port 1 carries in the same cycle the third hit of the sixth group,
+  // whose write to bank 7 waits third in that bank's queue behind writes of the first two groups,
+  // sent a cycle earlier. Its bin differs from the wave's in one bit only.
+  task automatic latency_beside_queue(int base, bit crowded, output int latency);
+    int counts [6] = '{7, 6, 31, 1, 1, 2};
+    int saved;
+    core_reset(6);
+    write_spill_base();
+    write_slots(4);
+    for (int k = 0; k < 6; k++) begin
+      push_hits(base + k, counts[k]);
+      wait_ingress();
+      tick(8);
+    end
+    tick(40);
+    saved = hits.latency_max;
+    hits.latency_max = 0;
+    hits.latency_enable = 1;
+    if (crowded) begin
+      push_hit(0, base, 1);
+      push_hit(1, base + 1, 2);
+      push_hit(1, base + 5, 3);
+    end
+    push_hit(0, base + 2, 1);
+    wait_ingress();
+    wait_group(base + 2);
+    hits.latency_enable = 0;
+    latency = hits.latency_max;
+    if (saved > hits.latency_max)
+      hits.latency_max = saved;
+    flush();
+    wait_launch_idle(24);
+  endtask
+
   task automatic throughput(int rotation_groups, int random_groups, int rounds, int random_cycles, string suffix);
     real cycles;
     real hits_rate;
@@ -1561,6 +1597,17 @@ module rdb_tb;
       fail($sformatf("only %0d waves measured for latency", hits.latency_waves));
     if (hits.latency_max > 9)
       fail($sformatf("a wave's first beat came %0d cycles after its last hit, over nine", hits.latency_max));
+
+    // writes of other bins queued in another bank do not hold a wave back
+    begin
+      int alone;
+      int crowded;
+      latency_beside_queue(260, 0, alone);
+      latency_beside_queue(270, 1, crowded);
+      if (crowded != alone)
+        fail($sformatf("a wave launched %0d cycles after its last hit with writes of other bins queued in bank 7, %0d without them",
+                       crowded, alone));
+    end
     finish_checks();
   endtask
 
