@@ -1542,6 +1542,58 @@ module rdb_tb;
     wait_launch_idle(24);
   endtask
 
+  // Bin 0 closes its first wave while the one fill write of a refill waits third in the queue of
+  // bank 2, behind writes of two other groups. The first two groups fill a wave each and are given
+  // up empty at a watermark of one, and the third, with one record at rotation 2, is spilled, so
+  // that its fill writes bank 2 alone and the eighth allocation takes bin 0 again. The fill beat
+  // reaches the banks some cycles after the port sees it, so the hits follow it at an offset.
+  task automatic latency_beside_fill(int base, int offset, output int latency);
+    int counts [4] = '{7, 6, 1, 1};
+    int saved;
+    int mark;
+    int beats;
+    core_reset(6);
+    write_spill_base();
+    write_slots(4);
+    push_hits(base, 32);
+    wait_ingress();
+    push_hits(base + 1, 32);
+    wait_ingress();
+    push_hit(0, base + 2, 1);
+    wait_ingress();
+    wait_launch_idle(24);
+    mark = spill_images;
+    write_register(ADDR_WATERMARK, 1);
+    wait_spills(mark + 1);
+    write_register(ADDR_WATERMARK, bin_count - 8);
+    for (int k = 0; k < 4; k++) begin
+      push_hits(base + 3 + k, counts[k]);
+      wait_ingress();
+    end
+    push_hits(base + 7, 31);
+    wait_ingress();
+    tick(20);
+
+    beats = u_memory.beats_delivered;
+    push_hit(1, base + 2, 2);
+    wait_beats(beats + 1);
+    tick(offset);
+    saved = hits.latency_max;
+    hits.latency_max = 0;
+    hits.latency_enable = 1;
+    push_hit(0, base + 3, 1);
+    push_hit(1, base + 4, 2);
+    push_hit(0, base + 7, 3);
+    wait_ingress();
+    wait_group(base + 7);
+    hits.latency_enable = 0;
+    latency = hits.latency_max;
+    if (saved > hits.latency_max)
+      hits.latency_max = saved;
+    flush();
+    wait_launch_idle(24);
+  endtask
+
   task automatic throughput(int rotation_groups, int random_groups, int rounds, int random_cycles, string suffix);
     real cycles;
     real hits_rate;
@@ -1607,6 +1659,13 @@ module rdb_tb;
       if (crowded != alone)
         fail($sformatf("a wave launched %0d cycles after its last hit with writes of other bins queued in bank 7, %0d without them",
                        crowded, alone));
+      for (int offset = 0; offset < 4; offset++) begin
+        int beside;
+        latency_beside_fill(2700 + 10 * offset, offset, beside);
+        if (beside != alone)
+          fail($sformatf("bin 0's wave launched %0d cycles after its last hit beside a fill write queued in bank 2 (offset %0d), %0d alone",
+                         beside, offset, alone));
+      end
     end
     finish_checks();
   endtask
