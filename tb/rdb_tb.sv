@@ -1506,6 +1506,94 @@ module rdb_tb;
     end
   endtask
 
+  // Six groups are allocated in turn after a core reset, so they take rotations 0 to 5 and bins 0,
+  // the top bin, 1, the next to top, 2 and 3. The third group's 32nd hit closes its first wave with a
+  // write to bank 1. When crowded, port 1 carries in the same cycle the third hit of the sixth group,
+  // whose write to bank 7 waits third in that bank's queue behind writes of the first two groups,
+  // sent a cycle earlier. Its bin differs from the wave's in one bit only.
+  task automatic latency_beside_queue(int base, bit crowded, output int latency);
+    int counts [6] = '{7, 6, 31, 1, 1, 2};
+    int saved;
+    core_reset(6);
+    write_spill_base();
+    write_slots(4);
+    for (int k = 0; k < 6; k++) begin
+      push_hits(base + k, counts[k]);
+      wait_ingress();
+      tick(8);
+    end
+    tick(40);
+    saved = hits.latency_max;
+    hits.latency_max = 0;
+    hits.latency_enable = 1;
+    if (crowded) begin
+      push_hit(0, base, 1);
+      push_hit(1, base + 1, 2);
+      push_hit(1, base + 5, 3);
+    end
+    push_hit(0, base + 2, 1);
+    wait_ingress();
+    wait_group(base + 2);
+    hits.latency_enable = 0;
+    latency = hits.latency_max;
+    if (saved > hits.latency_max)
+      hits.latency_max = saved;
+    flush();
+    wait_launch_idle(24);
+  endtask
+
+  // Bin 0 closes its first wave while the one fill write of a refill waits third in the queue of
+  // bank 2, behind writes of two other groups. The first two groups fill a wave each and are given
+  // up empty at a watermark of one, and the third, with one record at rotation 2, is spilled, so
+  // that its fill writes bank 2 alone and the eighth allocation takes bin 0 again. The fill beat
+  // reaches the banks some cycles after the port sees it, so the hits follow it at an offset.
+  task automatic latency_beside_fill(int base, int offset, output int latency);
+    int counts [4] = '{7, 6, 1, 1};
+    int saved;
+    int mark;
+    int beats;
+    core_reset(6);
+    write_spill_base();
+    write_slots(4);
+    push_hits(base, 32);
+    wait_ingress();
+    push_hits(base + 1, 32);
+    wait_ingress();
+    push_hit(0, base + 2, 1);
+    wait_ingress();
+    wait_launch_idle(24);
+    mark = spill_images;
+    write_register(ADDR_WATERMARK, 1);
+    wait_spills(mark + 1);
+    write_register(ADDR_WATERMARK, bin_count - 8);
+    for (int k = 0; k < 4; k++) begin
+      push_hits(base + 3 + k, counts[k]);
+      wait_ingress();
+    end
+    push_hits(base + 7, 31);
+    wait_ingress();
+    tick(20);
+
+    beats = u_memory.beats_delivered;
+    push_hit(1, base + 2, 2);
+    wait_beats(beats + 1);
+    tick(offset);
+    saved = hits.latency_max;
+    hits.latency_max = 0;
+    hits.latency_enable = 1;
+    push_hit(0, base + 3, 1);
+    push_hit(1, base + 4, 2);
+    push_hit(0, base + 7, 3);
+    wait_ingress();
+    wait_group(base + 7);
+    hits.latency_enable = 0;
+    latency = hits.latency_max;
+    if (saved > hits.latency_max)
+      hits.latency_max = saved;
+    flush();
+    wait_launch_idle(24);
+  endtask
+
   task automatic throughput(int rotation_groups, int random_groups, int rounds, int random_cycles, string suffix);
     real cycles;
     real hits_rate;
@@ -1561,6 +1649,24 @@ module rdb_tb;
       fail($sformatf("only %0d waves measured for latency", hits.latency_waves));
     if (hits.latency_max > 9)
       fail($sformatf("a wave's first beat came %0d cycles after its last hit, over nine", hits.latency_max));
+
+    // writes of other bins queued in another bank do not hold a wave back
+    begin
+      int alone;
+      int crowded;
+      latency_beside_queue(260, 0, alone);
+      latency_beside_queue(270, 1, crowded);
+      if (crowded != alone)
+        fail($sformatf("a wave launched %0d cycles after its last hit with writes of other bins queued in bank 7, %0d without them",
+                       crowded, alone));
+      for (int offset = 0; offset < 4; offset++) begin
+        int beside;
+        latency_beside_fill(2700 + 10 * offset, offset, beside);
+        if (beside != alone)
+          fail($sformatf("bin 0's wave launched %0d cycles after its last hit beside a fill write queued in bank 2 (offset %0d), %0d alone",
+                         beside, offset, alone));
+      end
+    end
     finish_checks();
   endtask
 
@@ -1819,6 +1925,31 @@ module rdb_tb;
     wait_fill_reads(fills + 56);
     tick(40);
     flush();
+
+    // A FLUSH is parsed while both ports refill one group a cycle, from the highest slots, so that
+    // the refills in the cycle of the snapshot come from other slots than most of those left.
+    // Every slot still matching joins the snapshot.
+    write_register(ADDR_WATERMARK, 2);
+    mark = spill_images;
+    for (int g = 0; g < 36; g++)
+      push_pair(2600 + g);
+    wait_ingress();
+    wait_spills(mark + 32);
+    tick(60);
+    write_register(ADDR_WATERMARK, bin_count - 8);
+    begin
+      rdb_packet packet;
+      int refills;
+      packet = make_flush();
+      refills = 0;
+      for (int s = 63; s >= 0 && refills < 8; s--)
+        if (slot_state[s] == 1) begin
+          push_hit(refills % 2, slot_owner[s], 1);
+          refills++;
+        end
+      send(packet);
+      wait_packet(packet, 30000);
+    end
     finish_checks();
   endtask
 
@@ -2069,7 +2200,76 @@ module rdb_tb;
       flush();
     end
     note($sformatf("%0d flushes under traffic, the slowest answered in %0d cycles", flushes_answered, flush_worst));
+    gen_mode = '{GEN_IDLE, GEN_IDLE};
+    raster_percent = 0;
+    wait_ingress();
+    write_register(ADDR_WATERMARK, bin_count - 8);
+    flush();
+    wait_launch_idle();
+    flush_after_victim();
     finish_checks();
+  endtask
+
+  // A victim taken after a FLUSH is parsed is outside its snapshot, so the response must not wait
+  // for that victim's spill, which here waits for request credits for about 600 fabric cycles. The
+  // snapshot holds three misses alone, which launch once unit 0 returns its one slot. At 32 bins the
+  // seven groups before leave bins 0 to 4 and the two top bins open with empty second halves, and
+  // the watermark of one gives these up, so the victim is bin 5.
+  task automatic flush_after_victim();
+    rdb_packet packet;
+    int words;
+    int mark;
+    u_memory.initial_credits = 3;
+    u_memory.credit_delay_low = 600;
+    u_memory.credit_delay_high = 700;
+    fab_reset(8);
+    core_reset(6);
+    write_spill_base();
+    write_register(ADDR_SLOTS, 1);
+    for (int g = 0; g < 7; g++)
+      push_hits(1160 + g, 32);
+    wait_ingress();
+    wait_launch_idle();
+
+    // unit 0 keeps its slot for a raster wave
+    u_units.hold[0] = 1;
+    raster_queue.push_back({random.word(), random.word()});
+    wait_launch_idle();
+    for (int k = 0; k < 3; k++)
+      push_hit(k % 2, random.below(4096), 0);
+    wait_ingress();
+    write_register(ADDR_WATERMARK, 1);
+    tick(80);
+
+    packet = make_flush();
+    send(packet);
+    for (int waited = 0; packet.last_cycle < 0 && waited < 100; waited++)
+      tick();
+    tick(8);
+    words = u_memory.writes_accepted;
+    mark = spill_images;
+    push_hits(1170, 5);
+    wait_ingress();
+    for (int waited = 0; u_memory.writes_accepted < words + 3 && waited < 400; waited++)
+      tick();
+    if (u_memory.writes_accepted < words + 3)
+      fail("no victim spilled after the FLUSH with a watermark of one");
+    tick(20);
+    u_units.release_count[0] = 1;
+    for (int waited = 0; !packet.done && waited < 300; waited++)
+      tick();
+    if (!packet.done)
+      fail("FLUSH not answered 300 cycles after its three misses could launch, while a victim taken after it waits to spill");
+    wait_packet(packet, 5000);
+
+    // the spill ends before the final FLUSH, whose bound has no term for slow request credits
+    u_memory.initial_credits = 8;
+    u_memory.credit_delay_low = 2;
+    u_memory.credit_delay_high = 12;
+    write_register(ADDR_WATERMARK, bin_count - 8);
+    release_all();
+    wait_spills(mark + 1);
+    tick(60);
   endtask
 
   task automatic test_reset_edge();
