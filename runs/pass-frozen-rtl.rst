@@ -57,6 +57,12 @@ register far from the rest of their cluster:
    90.53 dispatch.launch_valid$_SDFF_PP0_/CLK at (8.748, 81.810) net clknet_5_10_0_core_clk_regs fanout 14, driver BUFx12 at (65.664, 74.790)
    60.75 raster_in.port_desc[9]$_DFF_P_/CLK at (6.048, 11.070) net clknet_5_0_0_core_clk_regs fanout 19, driver BUFx12 at (43.578, 9.180)
 
-The launch-valid register sits at the west edge beside its port, 57 um from the leaf buffer that the
-clustering gave it. The flow's clock-net repair does not split a leaf net, so the fix is in the
-tree's clustering of the port registers, which has not been made in this pass.
+Both nets are branch nets of the tree's fifth level, whose other loads are leaf buffers, and the
+builder attached one register straight to each. A search of the database after the trees finds three
+registers on branch nets (``dispatch.launch_valid``, ``raster_in.port_desc[9]`` and
+``fab_bridge.fab_reset_seen``) and none in the pass before. The launch-valid register sits at the
+west edge beside its port, 57 um from the branch buffer, and its clock arrives one buffer level
+early, 414.8 ps at SS against the registers' mean of 452.2 ps. The flow's clock-net repair does not
+split a branch net, so the fix belongs in the clock-tree stage: each register left on a branch net is
+given a leaf buffer of its own beside it. That change needs the clock-tree stage and everything
+after it run again, and it has not been made in this pass.

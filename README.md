@@ -52,8 +52,8 @@ run and commit that made them. "The frozen-RTL pass" is that pass.
 | Hit waves per 1,000 cycles | at least 62 | 63.2 | the same |
 | Last hit to first beat | at most 9 cycles | 8 | bench +test=latency at 32 bins |
 | Spill beats per 1,000 cycles, 40 groups on 32 bins | reported | 285.8 to 294.7 | `make bench-bins32`, test=many_groups seeds 1 to 6 |
-| Line and branch coverage | at least 90% each | 99.74% lines, 98.94% branches | function sign-off of the merged RTL before its last spill case (runs/whole-waves.rst) |
-| Mutants caught | at least 85% of all, 70% in control | 90% (27 of 30), 85% (17 of 20) | the same |
+| Line and branch coverage | at least 90% each | 99.74% lines, 98.94% branches | function sign-off of commit a06e726 (runs/mutant-tests.rst) |
+| Mutants caught | at least 85% of all, 70% in control | 100% (30 of 30), 95% (19 of 20) | the same |
 | Synthesized cells | at most 1.5 x 100,000 | 86,432 with 9 macros | synthesis of the frozen-RTL pass |
 | Placed cells | about 50,000 | 87,301 at placement, 99,612 logic instances after the clock trees | the frozen-RTL pass |
 | Cells outside the approved list | 0 | 0 at synthesis, placement and clock tree | scripts/check_cells.tcl, frozen-RTL pass |
@@ -83,12 +83,13 @@ Closed:
 - The RTL at 32 bins with the allocation fix of commit 2f8b704 (runs/deadlock-32-bins.rst) and the
   release of empty open halves as victims of merge commit 5a4b657 (runs/whole-waves.rst). Every bench
   run passes at 32 bins (`make bench-bins32`, `make bench-whole-waves`) and at 64 bins (`make
-  bench-bins64`), and CI runs coverage and mutants with the bench.
+  bench-bins64`), and CI runs coverage and mutants with the bench. The RTL is frozen again at merge
+  commit 5a4b657.
 - The flow from synthesis to global route at 32 bins: the scan enable buffered at placement with the
   case analysis lifted, clock trees on split clock gates with the builder's own insertion delay and
   the SRAM clock pins on leaves of their own (runs/clock-tree-split.rst), the chains stitched again
-  by clock leaf after the tree (116 hold buffers in shift against 974), and the global-route estimate
-  calibrated against extraction (runs/rc-correlation.rst).
+  by clock leaf after the tree (112 hold buffers in shift in the frozen-RTL pass, against 974 in the
+  64-bin pass), and the global-route estimate calibrated against extraction (runs/rc-correlation.rst).
 - The hand-off view scripts (`make views`): GDS, LEF abstract, netlist, SPEF, SDC of both modes, and
   Liberty models at SS, TT and FF, each corner in a session of its own, with the Liberty check
   (`make check-liberty`, seen to fail on a bad input) and the cell-list and SLVT reports. They were
@@ -116,15 +117,19 @@ Open (each sign-off miss stands in signoff/pending with its figure):
   command. Its detailed route was stopped in
   the second pass and has to be run again from the globally routed database. The timing, electrical and clock rows of signoff/pending still hold the
   64-bin database's sign-off figures, with what the 32-bin flow changes for each.
+- Three registers hang straight on branch nets of the core clock tree in the frozen-RTL pass, beside
+  the leaf buffers. Two of their clock pins are over the 60 ps slew bound at TT (90.5 ps worst at
+  `dispatch.launch_valid`, placement parasitics), and they arrive a buffer level early. The fix, a
+  leaf buffer of their own, belongs in the clock-tree stage and has not been made
+  (runs/pass-frozen-rtl.rst).
 - The ECO stage (flow/eco_extract.tcl and flow/eco.tcl, `make eco`) was rebuilt after its cause was
   found on the flow's small example design (runs/eco-route.rst): extraction in the ECO session had
   rewritten the stored wires. It has not run on this block's routed database, and it is not in the
   chain to the GDS.
-- Mutant survivors of the function sign-off of the merged RTL before its last spill case: 9
-  (bank scheduler entry bin, bit 11), 22 (the new passed-over condition, bin 20), 28 (flush
-  membership), 91 (the binner's last pick), 98 (a bank entry's fill flag) and 101 (the spill
-  directory's slot match). The spill case added for 22 catches it in CI's function sign-off of commit
-  c6806c9; the others have no better test yet.
+- Mutant 91 survives the function sign-off of commit a06e726 (the binner's round-robin pointer moved
+  without a grant). It changes only the order in which waves of different bins are granted, which
+  the interface specification leaves free, so no bench check derived from it catches the mutant
+  (runs/mutant-tests.rst). The cases that catch mutants 9, 28 and 98 aim at them only at 32 bins.
 - The DRC deck ran on 99 of the die's 494 windows in the last sign-off run; the other windows were
   not checked.
 - Antennas are not judged: the kit has no antenna rules and no diode cell.
