@@ -185,6 +185,53 @@ foreach entry $macro_clock_pins {
 }
 global_connect
 
+# registers on branch nets
+# The builder can leave a lone register straight on a branch net whose other loads are mostly buffers,
+# far from the branch buffer and a buffer level early. Each such register gets a leaf buffer of its
+# own beside it.
+set register_leaf_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set register_leaf 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+    continue
+  }
+  set registers {}
+  set buffers 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[regexp {^(SDFH|DFF)} $master]} {
+      lappend registers $iterm
+    } elseif {[regexp {^BUF} $master]} {
+      incr buffers
+    }
+  }
+  if {[llength $registers] >= $buffers} {
+    continue
+  }
+  foreach iterm $registers {
+    set buffer [odb::dbInst_create $block $register_leaf_master clkbuf_register_$register_leaf]
+    set leaf_net [odb::dbNet_create $block clknet_register_$register_leaf]
+    $leaf_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $leaf_net
+    $iterm disconnect
+    $iterm connect $leaf_net
+    $buffer setLocation {*}[[$iterm getInst] getLocation]
+    $buffer setPlacementStatus PLACED
+    incr register_leaf
+    puts "[[$iterm getInst] getName] taken off branch net [$net getName] onto [$buffer getName]"
+  }
+}
+puts "registers given a leaf of their own: $register_leaf"
+global_connect
+
 # scan chains again, by clock leaf
 # Neighbours in a chain then share a leaf, so that shift paths see little skew and need few hold
 # buffers. The chain plan and its limits are those of placement.

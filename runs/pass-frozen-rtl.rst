@@ -63,6 +63,26 @@ registers on branch nets (``dispatch.launch_valid``, ``raster_in.port_desc[9]`` 
 ``fab_bridge.fab_reset_seen``) and none in the pass before. The launch-valid register sits at the
 west edge beside its port, 57 um from the branch buffer, and its clock arrives one buffer level
 early, 414.8 ps at SS against the registers' mean of 452.2 ps. The flow's clock-net repair does not
-split a branch net, so the fix belongs in the clock-tree stage: each register left on a branch net is
-given a leaf buffer of its own beside it. That change needs the clock-tree stage and everything
-after it run again, and it has not been made in this pass.
+split a branch net, so the fix belongs in the clock-tree stage.
+
+Leaf buffers for stranded registers
+-----------------------------------
+
+flow/cts.tcl now gives each register on a net whose loads are mostly buffers a BUFx4 leaf of its
+own, placed at the register, before the chains are stitched again. The stage was run up to its tree
+(``TREE_ONLY=1``, the database before repair) from this pass's placed database, with and without the
+change, and scripts/clock_report.tcl read both on placement parasitics:
+
+=====================================  ==============  ==============
+After the tree, before repair          Without         With
+=====================================  ==============  ==============
+Registers on branch nets               3               0
+Core skew at SS / TT / FF              74.6 / 62.8 /   72.3 / 51.6 /
+                                       55.7 ps         40.4 ps
+SRAM clock-pin spread at SS            34.9 ps         22.0 ps
+Worst register clock-pin slew at TT    86.9 ps         26.8 ps
+Pins over 60 ps at TT                  1               0
+=====================================  ==============  ==============
+
+The step took exactly the three registers above. The routed database of this pass was built before
+the change, so its clock trees, and everything after them, have to be built again to carry it.
