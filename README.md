@@ -119,9 +119,11 @@ Open (each sign-off miss stands in signoff/pending with its figure):
   64-bin database's sign-off figures, with what the 32-bin flow changes for each.
 - Three registers hang straight on branch nets of the core clock tree in the frozen-RTL pass, beside
   the leaf buffers. Two of their clock pins are over the 60 ps slew bound at TT (90.5 ps worst at
-  `dispatch.launch_valid`, placement parasitics), and they arrive a buffer level early. The fix, a
-  leaf buffer of their own, belongs in the clock-tree stage and has not been made
-  (runs/pass-frozen-rtl.rst).
+  `dispatch.launch_valid`, placement parasitics), and they arrive a buffer level early. Commit
+  a3f270d gives each such register a leaf buffer of its own in flow/cts.tcl, which brings the worst
+  clock-pin slew at TT to 26.8 ps and the core skew at TT from 62.8 to 51.6 ps on the tree before
+  repair (runs/pass-frozen-rtl.rst). The frozen-RTL pass was built before it, so the clock trees and
+  every later stage have to be run again.
 - The ECO stage (flow/eco_extract.tcl and flow/eco.tcl, `make eco`) was rebuilt after its cause was
   found on the flow's small example design (runs/eco-route.rst): extraction in the ECO session had
   rewritten the stored wires. It has not run on this block's routed database, and it is not in the
