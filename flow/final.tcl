@@ -1,4 +1,4 @@
-set input_db build/rdb/5_2_route.odb
+set input_db build/rdb/5_3_eco.odb
 source flow/corners.tcl
 set ::clock_tree_built 1
 read_sdc constraints/rdb.sdc

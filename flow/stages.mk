@@ -53,7 +53,7 @@ $(RDB_BUILD)/5_3_eco.odb: $(RDB_BUILD)/5_2_route.odb flow/corners.tcl flow/eco_e
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(STAGE_LOGS)/5_3_eco.log
 	$(call check_cells,$@) | tee $(STAGE_LOGS)/5_3_eco_cells.log
 
-$(RDB_BUILD)/6_final.odb: $(RDB_BUILD)/5_2_route.odb flow/final.tcl
+$(RDB_BUILD)/6_final.odb: $(RDB_BUILD)/5_3_eco.odb flow/final.tcl
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(STAGE_LOGS)/6_final.log
 
 # GDS stream

@@ -126,8 +126,8 @@ Open (each sign-off miss stands in signoff/pending with its figure):
   every later stage have to be run again.
 - The ECO stage (flow/eco_extract.tcl and flow/eco.tcl, `make eco`) was rebuilt after its cause was
   found on the flow's small example design (runs/eco-route.rst): extraction in the ECO session had
-  rewritten the stored wires. It has not run on this block's routed database, and it is not in the
-  chain to the GDS.
+  rewritten the stored wires. It has not run on this block's routed database. Fill, the GDS and the
+  views are now built from its output, so a failing ECO stage stops `make final`.
 - Mutant 91 survives the function sign-off of commit a06e726 (the binner's round-robin pointer moved
   without a grant). It changes only the order in which waves of different bins are granted, which
   the interface specification leaves free, so no bench check derived from it catches the mutant
@@ -150,7 +150,7 @@ time. Every stage is pinned to its thread count, so a run repeats exactly.
 | `make synth` | ORFS synthesis, timing estimate and counts by unit |
 | `make place` | floorplan, power grid, scan swap, global placement, stitching, placement and repair |
 | `make cts`, `make global-route`, `make route`, `make final` | clock trees, global and detailed routing, fill, GDS |
-| `make eco` | the ECO stage on the routed database (not in the chain) |
+| `make eco` | the ECO stage on the routed database, whose output fill and the GDS are built from |
 | `make layout-image` | doc/rdb_layout.png from the final DEF |
 | `make views` | hand-off views in build/views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, cell reports |
 | `make check-liberty`, `make pin-table` | the Liberty models against the block's timing, the pin table from the abstract |
