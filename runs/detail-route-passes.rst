@@ -150,3 +150,38 @@ reports folder after the first pass, so the violations were again not located.
 
 The route was stopped at 50% of the second pass, with 26,022 violations counted there, because it
 could not finish within the session; the database was not written. The next route starts again from the globally routed database.
+
+The frozen-RTL pass
+-------------------
+
+The globally routed database of the pass on the RTL of merge commit 5a4b657 (flow of commit
+dcfa84f) was routed with the same settings. Its first pass ended with 31,845 violations after
+77 min, on a machine shared with a CI rehearsal, bench runs and clock-tree runs, at a peak of
+33.2 GB:
+
+.. code-block:: text
+
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0      0    403      0    342      0     47      0      8      0
+   EOL                  0      0   1484      0    317      0    195      0     21      0      4      0      1
+   Metal Spacing      109      0    769      0   2705      0    819      0    258      0     14      0      3
+   Recheck             19      0   4804      0   2945      0    779      0    185      0     41      0      6
+   Short                0      1   2131     81    864     39    563     46    211      9    100      5      2
+   eolKeepOut           0      0   9276      0   1122      0    976      0    126      0     12      0      3
+
+==================================  ===============  ==============
+First pass                          2f8b704 netlist  Frozen RTL
+==================================  ===============  ==============
+Violations                          33,964           31,845
+On M2                               19,667 (57.9%)   18,464 (58.0%)
+On M3                               8,458 (24.9%)    7,953 (25.0%)
+End-of-line keep-out on M2          10,179           9,276
+Wire after the pass                 837,850 um       826,113 um
+Vias after the pass                 1,164,726        1,158,917
+==================================  ===============  ==============
+
+The distribution by layer and kind is that of the pass before, so the netlist change moved nothing
+in the router's picture. Again no per-pass violation report appeared in the reports folder, so the
+violations were not located. The route was stopped at the start of the second pass, because it
+could not end within the session and the clock-tree change of commit a3f270d means the stages from
+the clock tree on must be run again in any case. The database was not written.

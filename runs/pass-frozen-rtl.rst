@@ -33,6 +33,12 @@ the clock tree inserted 5,651 buffers in ``func`` and 112 in ``shift`` (5,213 an
 78 more at global route (125 before). The worst ``func`` hold after the clock trees, -0.7 ps at the
 write data of bank 1's SRAM, is repaired at global route.
 
+Detailed routing started from the global route at 18:06. Its first pass ended at 19:23 with 31,845
+violations, distributed by layer and kind as in the pass before (run record Passes of the detailed
+route, section "The frozen-RTL pass"), and the route was stopped at the start of the second pass,
+since it could not end within the session. Neither the ECO stage, fill, the GDS nor the sign-off
+command has run on this pass.
+
 Clock trees
 -----------
 

@@ -22,7 +22,9 @@ and doc/integration.rst (the integration manual). Run records are in runs/.
 pass and ended SIGNOFF OPEN (runs/signoff-first-full.rst, runs/signoff.csv). The block is now built
 at 32 bins from the RTL frozen at merge commit 5a4b657. Its physical pass (the flow of commit
 dcfa84f, runs/pass-frozen-rtl.rst) has been synthesized, placed, given its clock trees and globally
-routed, and its detailed route was running when these figures were written. Figures below name the
+routed. Its detailed route left 31,845 violations after the first pass and was stopped in the second,
+because it could not end within the session and the clock-tree fix of commit a3f270d means that the
+stages from the clock tree on must be run again. Figures below name the
 run and commit that made them. "The frozen-RTL pass" is that pass.
 
 ## Targets and measured results
@@ -39,7 +41,7 @@ run and commit that made them. "The frozen-RTL pass" is that pass.
 | Core skew at SS (own target) | at most 100 ps | 74.6 ps (62.8 at TT, 55.8 at FF), placement parasitics | scripts/clock_report.tcl, clock tree of the frozen-RTL pass |
 | fab_clk skew at SS (own target) | at most 60 ps | 19.4 ps | the same |
 | Register clock-pin slew at TT | at most 60 ps | 90.5 ps worst, 2 of 14,880 pins over (open), placement parasitics | the same |
-| Detailed route | no violation | not finished: 33,964 violations after the first pass (57.9% on M2), stopped in the second | route of the 32-bin pass |
+| Detailed route | no violation | not finished: 31,845 violations after the first pass (58.0% on M2), stopped in the second | route of the frozen-RTL pass |
 | Setup at SS, routed, sign-off | met | -38.95 ps in func (open) | signoff run of the 64-bin pass (commit 3aeb1b8) |
 | Hold, routed, sign-off | met | -9.37 ps at FF at one input port register (open) | signoff run of the 64-bin pass |
 | Clock-pin slew at TT, sign-off | at most 60 ps | 242.77 ps (open) | signoff run of the 64-bin pass |
@@ -113,10 +115,13 @@ signoff` runs them all on the final database before the command:
 The block is one flat level, so there is no flat-timing script.
 
 Open (each sign-off miss stands in signoff/pending with its figure):
-- The 32-bin database has not been routed in detail to the end, streamed or judged by the sign-off
-  command. Its detailed route was stopped in
-  the second pass and has to be run again from the globally routed database. The timing, electrical and clock rows of signoff/pending still hold the
-  64-bin database's sign-off figures, with what the 32-bin flow changes for each.
+- No 32-bin database has been routed in detail to the end, streamed or judged by the sign-off
+  command. The detailed route of the frozen-RTL pass was stopped in its second pass. The timing,
+  electrical and clock rows of signoff/pending still hold the 64-bin database's sign-off figures,
+  with the frozen-RTL pass's figure for each.
+- The router's first pass leaves about 32,000 violations, 58% of them on M2, in both 32-bin passes.
+  No per-pass report was written, so they have not been located, and the cause in the floorplan or
+  placement has not been found (runs/detail-route-passes.rst).
 - Three registers hang straight on branch nets of the core clock tree in the frozen-RTL pass, beside
   the leaf buffers. Two of their clock pins are over the 60 ps slew bound at TT (90.5 ps worst at
   `dispatch.launch_valid`, placement parasitics), and they arrive a buffer level early. Commit
