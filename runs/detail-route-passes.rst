@@ -149,7 +149,7 @@ so the counts are not a measure of the change alone. No per-pass violation repor
 reports folder after the first pass, so the violations were again not located.
 
 The route was stopped at 50% of the second pass, with 26,022 violations counted there, because it
-could not finish within the session; the database was not written. The next route starts again from the globally routed database.
+could not finish in the time available; the database was not written. The next route starts again from the globally routed database.
 
 The frozen-RTL pass
 -------------------
@@ -183,5 +183,5 @@ Vias after the pass                 1,164,726        1,158,917
 The distribution by layer and kind is that of the pass before, so the netlist change moved nothing
 in the router's picture. Again no per-pass violation report appeared in the reports folder, so the
 violations were not located. The route was stopped at the start of the second pass, because it
-could not end within the session and the clock-tree change of commit a3f270d means the stages from
+could not end in the time available and the clock-tree change of commit a3f270d means the stages from
 the clock tree on must be run again in any case. The database was not written.

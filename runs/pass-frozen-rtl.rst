@@ -36,7 +36,7 @@ write data of bank 1's SRAM, is repaired at global route.
 Detailed routing started from the global route at 18:06. Its first pass ended at 19:23 with 31,845
 violations, distributed by layer and kind as in the pass before (run record Passes of the detailed
 route, section "The frozen-RTL pass"), and the route was stopped at the start of the second pass,
-since it could not end within the session. Neither the ECO stage, fill, the GDS nor the sign-off
+since it could not end in the time available. Neither the ECO stage, fill, the GDS nor the sign-off
 command has run on this pass.
 
 Clock trees

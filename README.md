@@ -23,7 +23,7 @@ pass and ended SIGNOFF OPEN (runs/signoff-first-full.rst, runs/signoff.csv). The
 at 32 bins from the RTL frozen at merge commit 5a4b657. Its physical pass (the flow of commit
 dcfa84f, runs/pass-frozen-rtl.rst) has been synthesized, placed, given its clock trees and globally
 routed. Its detailed route left 31,845 violations after the first pass and was stopped in the second,
-because it could not end within the session and the clock-tree fix of commit a3f270d means that the
+because it could not end in the time available and the clock-tree fix of commit a3f270d means that the
 stages from the clock tree on must be run again. Figures below name the
 run and commit that made them. "The frozen-RTL pass" is that pass.
 
