@@ -55,7 +55,7 @@ run and commit that made them. "The frozen-RTL pass" is that pass.
 | Last hit to first beat | at most 9 cycles | 8 | bench +test=latency at 32 bins |
 | Spill beats per 1,000 cycles, 40 groups on 32 bins | reported | 285.8 to 294.7 | `make bench-bins32`, test=many_groups seeds 1 to 6 |
 | Line and branch coverage | at least 90% each | 99.74% lines, 98.94% branches | function sign-off of commit a06e726 (runs/mutant-tests.rst) |
-| Mutants caught | at least 85% of all, 70% in control | 100% (30 of 30), 95% (19 of 20) | the same |
+| Mutants caught | at least 85% of all, 70% in control | 100% (30 of 30), 95% (19 of 20) | the same, and CI's function lane on a clean clone of commit e6741e6 |
 | Synthesized cells | at most 1.5 x 100,000 | 86,432 with 9 macros | synthesis of the frozen-RTL pass |
 | Placed cells | about 50,000 | 87,301 at placement, 99,612 logic instances after the clock trees | the frozen-RTL pass |
 | Cells outside the approved list | 0 | 0 at synthesis, placement and clock tree | scripts/check_cells.tcl, frozen-RTL pass |
@@ -175,4 +175,6 @@ four-state check and the further bench runs at 32 and at 64 bins; and synthesis,
 global placement with its floorplan and scan check, the scan flush, `signoff run --early` on the
 placed database, and each own check on its bad input. `THREADS` defaults to the machine's core
 count: half of it goes to the function lane, two to the bench lane, whose 32-bin and 64-bin builds
-run side by side, and the rest to the physical lane.
+run side by side, and the rest to the physical lane. A clean clone of commit e6741e6 ran it in
+1,406 s with 13 steps passed, on 15 cores shared with a clock-tree run of eight threads; the function
+lane is the longest.
