@@ -90,5 +90,22 @@ Worst register clock-pin slew at TT    86.9 ps         26.8 ps
 Pins over 60 ps at TT                  1               0
 =====================================  ==============  ==============
 
-The step took exactly the three registers above. The routed database of this pass was built before
-the change, so its clock trees, and everything after them, have to be built again to carry it.
+The step took exactly the three registers above. The whole clock-tree stage (``flow/cts.tcl`` and
+``flow/cts_shift.tcl`` on eight threads) was then run with the change from the same placed database:
+
+=====================================  ==============  ==============
+After the clock trees and repair       Without         With
+=====================================  ==============  ==============
+Setup at SS, core / fab                +0.5 / +371.8   +0.5 / +371.8
+Hold at FF in func, core / fab         -0.7 / +5.0     +0.9 / +5.0
+Hold at FF in shift, core / fab        +10.0 / +13.1   +9.8 / +13.1
+Hold buffers in func / shift           5,651 / 112     5,449 / 257
+Core skew at SS / TT / FF              74.6 / 62.8 /   73.5 / 51.1 /
+                                       55.8 ps         39.2 ps
+Worst register clock-pin slew at TT    90.5 ps         25.1 ps
+Pins over 60 ps at TT                  2               0
+=====================================  ==============  ==============
+
+The clock report passes on the database with the change. The core skew at SS is still set by
+registers other than the three, 417.5 to 491.0 ps. The routed database of this pass was built before
+the change, so global and detailed routing have to be run again from the new clock-tree database.

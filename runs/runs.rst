@@ -29,6 +29,7 @@ Placement, frozen RTL             dcfa84f   placement       +2.9 / +376.0 ps  0 
 Clock trees, frozen RTL           dcfa84f   clock tree      +0.5 / +371.8 ps  0             -0.7    n/a       n/a     99,612
 Global route, frozen RTL          dcfa84f   global route    +19.2 / +343 ps   0             +3.8    0         n/a     not read
 Detailed route, frozen RTL        dcfa84f   route, pass 1   not timed         not timed     n/a     0         31,845  not read
+Clock trees, stranded registers   a3f270d   clock tree      +0.5 / +371.8 ps  0             +0.9    n/a       n/a     not read
 ================================  ========  ==============  ================  ============  ======  ========  ======  ===========
 
 The first placement used a netlist of the working tree between 7b8967f and dd4a3b0. Synthesis

@@ -126,9 +126,10 @@ Open (each sign-off miss stands in signoff/pending with its figure):
   the leaf buffers. Two of their clock pins are over the 60 ps slew bound at TT (90.5 ps worst at
   `dispatch.launch_valid`, placement parasitics), and they arrive a buffer level early. Commit
   a3f270d gives each such register a leaf buffer of its own in flow/cts.tcl, which brings the worst
-  clock-pin slew at TT to 26.8 ps and the core skew at TT from 62.8 to 51.6 ps on the tree before
-  repair (runs/pass-frozen-rtl.rst). The frozen-RTL pass was built before it, so the clock trees and
-  every later stage have to be run again.
+  clock-pin slew at TT to 25.1 ps and the core skew at TT from 62.8 to 51.1 ps after the whole
+  clock-tree stage, run again from the frozen-RTL pass's placement, with the clock report passing
+  and hold at FF +0.9 ps (runs/pass-frozen-rtl.rst). Global and detailed routing have not been run
+  from that database.
 - The ECO stage (flow/eco_extract.tcl and flow/eco.tcl, `make eco`) was rebuilt after its cause was
   found on the flow's small example design (runs/eco-route.rst): extraction in the ECO session had
   rewritten the stored wires. It has not run on this block's routed database. Fill, the GDS and the
