@@ -167,3 +167,12 @@ signoff: $(RDB_BUILD)/6_final.gds
 	status=0; $(MAKE) -k own-checks || status=1; \
 	signoff run signoff/rdb.toml -j $(THREADS) || status=1; \
 	exit $$status
+
+# where the router's markers of one pass lie, by layer, rule, net kind, master and tile
+.PHONY: route-markers
+MARKER_PASS ?= 0
+MARKER_DB ?= $(RDB_BUILD)/5_1_grt.odb
+
+route-markers:
+	MARKER_DB=$(MARKER_DB) MARKER_REPORT=$(RDB_BUILD)/reports/route_drc.rpt-$(MARKER_PASS).rpt \
+	    $(OPENROAD) scripts/route_markers.tcl 2>&1 | tee $(STAGE_LOGS)/route_markers_$(MARKER_PASS).log
