@@ -107,6 +107,11 @@ A new bin's rotation r comes from a 3-bit counter that advances at every allocat
 and is 0 after a core reset. Two allocations in one cycle take r and r + 1, port 0's first. A
 refilled bin takes the rotation that its group had when it was spilled.
 
+The allocation stage takes its bins from four prefetched free bins. Each cycle the prefetch is
+refilled with the lowest free bin, and also with the highest when two of its entries are empty.
+Bins allocated one at a time after a core reset are therefore 0, the top bin, 1, the next to top,
+and then 2, 3, 4 and on.
+
 Bin storage
 ~~~~~~~~~~~
 
@@ -148,6 +153,17 @@ full, and the group's next hit allocates a new bin. A bin whose first wave has b
 second half is still empty may instead be given up as a victim (see "Spill and fill"). The group's
 next hit then allocates a new bin, and the group's next wave is the first half of that bin, with the
 new bin's own rotation. Built at 64 bins, a bin holds one wave and closes when it is full.
+
+The ready list offers one full wave at a time to the arbiter and holds it until it is granted. Waves
+of a flush snapshot are offered first, lowest bin first. Otherwise the ready list offers the first
+waiting bin after its pointer, in index order and wrapping from the top bin to bin 0. The pointer is
+the top bin after a core reset and moves to the granted bin at the edge after each grant. The choice
+is made from the bins waiting and the pointer two cycles before the wave is offered, so the wave
+offered after a grant is chosen from the bin granted before that grant. A choice is dropped, and
+made again in the next cycle, when its bin has just been granted, has stopped waiting or still has a
+write queued. For example, after a core reset and before any slot count is written, bin 2 fills and
+is offered alone, and bins 0, 30, 3, 1 and 31 fill behind it. The waves then leave from bins 2, 0,
+3, 1, 30 and 31.
 
 The wave former reads the four rows of a hit wave on four consecutive cycles, straight into the
 launch register of the dispatch unit. Ray-generation descriptors from the command stream expand into

@@ -14,7 +14,7 @@ Mutant  Place                        Change                                     
                                      2 forced to 0 when port 1 writes bank 7
 28      rtl/rdb_binner.sv:677        bin 5 becomes a FLUSH member whenever it   ``+test=flush``
                                      closes
-91      rtl/rdb_binner.sv:819        the ready list's round-robin pointer       survives
+91      rtl/rdb_binner.sv:819        the ready list's round-robin pointer       ``+test=arbiter``
                                      moves in every cycle without a grant
 98      rtl/rdb_bank_sched.sv:289    fill flag of bank 2's queue entry 2 stuck  ``+test=latency``
                                      at 0
@@ -72,13 +72,32 @@ crosses the asynchronous FIFO, so the hits follow the beat seen at the port by 0
 Order of the ready list
 -----------------------
 
-Mutant 91 moves the round-robin pointer to the held pick in every cycle without a grant, instead of
-to the bin granted. It changes only which of several waiting waves of different bins is granted
-first. The one-cycle bubble that it removes after a grant is never used, because the next hit grant
-waits four cycles without bank reads. The Interface specification leaves the order of waves of
-different bins free, so no check derived from it can catch the mutant. It is not redundant, since
-the order is visible at the launch port, and it stays a survivor. ``+test=latency``, ``+test=spill``
-and ``+test=workload`` pass with it applied by hand.
+Mutant 91 moves the round-robin pointer of the ready list to the held pick in every cycle without a
+grant, instead of to the bin granted. It changes only which of several waiting waves of different
+bins is granted next. The one-cycle bubble that it removes after a grant is never used, because the
+next hit grant waits four cycles without bank reads. The Interface specification leaves the order of
+waves of different bins free, so no check derived from it could catch the mutant. The order that
+the RTL gives is now stated in the design specification, section "Waves", and the free-list order
+that names the bins in section "Binning".
+
+The wave offered after a grant is chosen two cycles before it is offered, while the pointer still
+names the bin granted before that grant. The order is therefore not simply the first waiting bin
+after the bin granted last. That simpler rule gives exactly the mutant's order in the case below,
+so a check built on it would have failed on the RTL and passed on the mutant.
+
+``+test=arbiter`` now allocates six groups in turn after a core reset, which take bins 0, the top
+bin, 1, the next to top, 2 and 3. With no slot count written, bin 2 fills first and is offered
+alone, and bins 0, next to top, 3, 1 and top fill behind it. Once ``SLOTS_0`` is written the waves
+must leave from bins 2, 0, 3, 1, 30 and 31 (62 and 63 at 64 bins), which the bench reads from
+``launch_group``. With the mutant the pointer names bin 2 while bin 2 is held, and the waves follow
+the plain rotation from bin 2. By hand, at 32 and 64 bins::
+
+    ERROR cycle 10674: hit waves left from bins 2 3 30 31 0 1 after a slot count was written, the ready list's order is 2 0 3 1 30 31
+    ERROR cycle 10674: hit waves left from bins 2 3 62 63 0 1 after a slot count was written, the ready list's order is 2 0 3 1 62 63
+
+The check is made at the launch port. A check that reads the binner's pointer through the
+hierarchy was not used, because the sign-off bench may not reach inside ``dut`` and also runs on
+the netlists.
 
 Results
 -------
@@ -110,3 +129,15 @@ Bench runs, ``make`` build           11.2 s                    12.1 s
 the case of mutant 28 depend on the order in which bins leave the free list after a core reset and
 catch their mutants at 32 bins only. At 64 bins they still run and pass. The commits before the last
 were not built alone, since each adds one case to the bench of the last.
+
+With the case of mutant 91, ``signoff run signoff/rdb.toml --only lock,design,bench -j 2`` gives::
+
+    N/A   lock         there is no ../shared/lock, so nothing was compared
+    PASS  design       14 of 14 items passed, 6 s
+    PASS  bench        16 of 16 items passed, 437 s
+
+``make bench-bins32`` (12 runs), ``make bench-whole-waves`` and ``make bench-bins64`` (19 runs) pass,
+and so do the twelve sign-off runs on the 32-bin ``make`` build. Of those twelve runs on the
+mutated copy at 32 bins, only ``+test=arbiter`` fails, and it fails at 64 bins too. The mutants item has not been run again by the sign-off
+command, so the figures in the table above still count mutant 91 as a survivor. ``+test=arbiter``
+now takes 15,978 cycles, against 15,496 before.

@@ -280,6 +280,7 @@ module rdb_tb;
   rdb_grant deferred_grants [$];
   int class_waves [4];
   int partial_hit_waves;
+  int hit_wave_groups [$];
 
   // flush bookkeeping
   bit flush_active;
@@ -805,6 +806,7 @@ module rdb_tb;
     if (launch_class == 0) begin
       last_hit_beat = cycle;
       hits.first_beat(launch_group);
+      hit_wave_groups.push_back(launch_group);
       if (window_active)
         window_hit_waves++;
     end
@@ -2384,6 +2386,43 @@ module rdb_tb;
     finish_checks();
   endtask
 
+  // Six groups are allocated in turn after a core reset, so they take bins 0, the top bin, 1, the
+  // next to top, 2 and 3. With no slot count written, bin 2 fills first and is offered alone, then
+  // the other five fill behind it. The ready list chooses the wave after each grant from the
+  // pointer of the grant before, so the waves leave from bins 2, 0, 3, 1, next to top, top.
+  task automatic ready_order(int base);
+    int bin_of [6];
+    int fill_order [6] = '{4, 0, 3, 5, 2, 1};
+    int leave_order [6] = '{4, 0, 5, 2, 3, 1};
+    string expected;
+    string seen;
+    bin_of = '{0, bin_count - 1, 1, bin_count - 2, 2, 3};
+    core_reset(6);
+    write_spill_base();
+    for (int k = 0; k < 6; k++) begin
+      push_hit(0, base + k, 1);
+      wait_ingress();
+      tick(8);
+    end
+    foreach (fill_order[i]) begin
+      push_hits(base + fill_order[i], 31);
+      wait_ingress();
+      tick(30);
+    end
+    hit_wave_groups.delete();
+    write_register(ADDR_SLOTS, 8);
+    for (int waited = 0; hit_wave_groups.size() < 6 && waited < 400; waited++)
+      tick();
+    wait_launch_idle(60);
+    foreach (leave_order[i])
+      expected = {expected, $sformatf(" %0d", bin_of[leave_order[i]])};
+    foreach (hit_wave_groups[i])
+      seen = {seen, hit_wave_groups[i] >= base && hit_wave_groups[i] < base + 6
+                    ? $sformatf(" %0d", bin_of[hit_wave_groups[i] - base]) : $sformatf(" (group %0d)", hit_wave_groups[i])};
+    if (seen != expected)
+      fail($sformatf("hit waves left from bins%s after a slot count was written, the ready list's order is%s", seen, expected));
+  endtask
+
   task automatic test_arbiter();
     int pattern [10] = '{3, 1, 4, 1, 5, 9, 2, 6, 5, 3};
     int raygen_counts [6] = '{1, 31, 33, 0, 64, 95};
@@ -2469,6 +2508,9 @@ module rdb_tb;
       end
       u_units.hold[unit] = 0;
     end
+
+    // order of the ready list behind a wave held for a slot
+    ready_order(1290);
 
     // weighted round robin, one credit at a time so that every class is waiting
     core_reset(6);

@@ -136,8 +136,10 @@ Open (each sign-off miss stands in signoff/pending with its figure):
   views are now built from its output, so a failing ECO stage stops `make final`.
 - Mutant 91 survives the function sign-off of commit a06e726 (the binner's round-robin pointer moved
   without a grant). It changes only the order in which waves of different bins are granted, which
-  the interface specification leaves free, so no bench check derived from it catches the mutant
-  (runs/mutant-tests.rst). The cases that catch mutants 9, 28 and 98 aim at them only at 32 bins.
+  the interface specification leaves free. The design specification now states the ready list's
+  order, and `+test=arbiter` checks it at the launch port and catches the mutant when it is applied
+  by hand, at 32 and 64 bins (runs/mutant-tests.rst). The mutants item of the sign-off has not been
+  run again since. The cases that catch mutants 9, 28 and 98 aim at them only at 32 bins.
 - The DRC deck ran on 99 of the die's 494 windows in the last sign-off run; the other windows were
   not checked.
 - Antennas are not judged: the kit has no antenna rules and no diode cell.
