@@ -130,14 +130,20 @@ the case of mutant 28 depend on the order in which bins leave the free list afte
 catch their mutants at 32 bins only. At 64 bins they still run and pass. The commits before the last
 were not built alone, since each adds one case to the bench of the last.
 
-With the case of mutant 91, ``signoff run signoff/rdb.toml --only lock,design,bench -j 2`` gives::
+With the case of mutant 91, ``make bench-bins32`` (12 runs), ``make bench-whole-waves`` and ``make
+bench-bins64`` (19 runs) pass, and so do the twelve sign-off runs on the 32-bin ``make`` build. Of
+those twelve runs on the mutated copy at 32 bins, only ``+test=arbiter`` fails, and it fails at 64
+bins too. ``+test=arbiter`` now takes 15,978 cycles, against 15,496 before.
 
-    N/A   lock         there is no ../shared/lock, so nothing was compared
-    PASS  design       14 of 14 items passed, 6 s
-    PASS  bench        16 of 16 items passed, 437 s
+CI's function lane then ran the sign-off command on a clean clone of merge commit bf19fed
+(``--only lock,design,bench,coverage,mutants -j 5``)::
 
-``make bench-bins32`` (12 runs), ``make bench-whole-waves`` and ``make bench-bins64`` (19 runs) pass,
-and so do the twelve sign-off runs on the 32-bin ``make`` build. Of those twelve runs on the
-mutated copy at 32 bins, only ``+test=arbiter`` fails, and it fails at 64 bins too. The mutants item has not been run again by the sign-off
-command, so the figures in the table above still count mutant 91 as a survivor. ``+test=arbiter``
-now takes 15,978 cycles, against 15,496 before.
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 5 s
+    PASS  bench        16 of 16 items passed, 499 s
+    PASS  coverage     3 of 3 items passed, 532 s
+    PASS  mutants      2 of 2 items passed, 1044 s
+
+Its mutants item reads "100 % (at least 85), 30 of 30 caught" over all modules and "100 % (at least
+70), 20 of 20 caught (0 others proved equivalent, 1 set aside)" in control logic, with mutant 91
+caught by ``+test=arbiter``. No mutant survives.

@@ -54,8 +54,8 @@ run and commit that made them. "The frozen-RTL pass" is that pass.
 | Hit waves per 1,000 cycles | at least 62 | 63.2 | the same |
 | Last hit to first beat | at most 9 cycles | 8 | bench +test=latency at 32 bins |
 | Spill beats per 1,000 cycles, 40 groups on 32 bins | reported | 285.8 to 294.7 | `make bench-bins32`, test=many_groups seeds 1 to 6 |
-| Line and branch coverage | at least 90% each | 99.74% lines, 98.94% branches | function sign-off of commit a06e726 (runs/mutant-tests.rst) |
-| Mutants caught | at least 85% of all, 70% in control | 100% (30 of 30), 95% (19 of 20) | the same, and CI's function lane on a clean clone of commit e6741e6 |
+| Line and branch coverage | at least 90% each | 99.74% lines, 98.94% branches | CI's function lane on a clean clone of merge commit bf19fed |
+| Mutants caught | at least 85% of all, 70% in control | 100% (30 of 30), 100% (20 of 20, one set aside) | CI's function lane on a clean clone of merge commit bf19fed (runs/mutant-tests.rst) |
 | Synthesized cells | at most 1.5 x 100,000 | 86,432 with 9 macros | synthesis of the frozen-RTL pass |
 | Placed cells | about 50,000 | 87,301 at placement, 99,612 logic instances after the clock trees | the frozen-RTL pass |
 | Cells outside the approved list | 0 | 0 at synthesis, placement and clock tree | scripts/check_cells.tcl, frozen-RTL pass |
@@ -134,12 +134,8 @@ Open (each sign-off miss stands in signoff/pending with its figure):
   found on the flow's small example design (runs/eco-route.rst): extraction in the ECO session had
   rewritten the stored wires. It has not run on this block's routed database. Fill, the GDS and the
   views are now built from its output, so a failing ECO stage stops `make final`.
-- Mutant 91 survives the function sign-off of commit a06e726 (the binner's round-robin pointer moved
-  without a grant). It changes only the order in which waves of different bins are granted, which
-  the interface specification leaves free. The design specification now states the ready list's
-  order, and `+test=arbiter` checks it at the launch port and catches the mutant when it is applied
-  by hand, at 32 and 64 bins (runs/mutant-tests.rst). The mutants item of the sign-off has not been
-  run again since. The cases that catch mutants 9, 28 and 98 aim at them only at 32 bins.
+- The cases that catch mutants 9, 28 and 98 aim at them only at 32 bins, since they rely on the
+  order in which bins leave the free list (runs/mutant-tests.rst).
 - The DRC deck ran on 99 of the die's 494 windows in the last sign-off run; the other windows were
   not checked.
 - Antennas are not judged: the kit has no antenna rules and no diode cell.
@@ -178,6 +174,6 @@ four-state check and the further bench runs at 32 and at 64 bins; and synthesis,
 global placement with its floorplan and scan check, the scan flush, `signoff run --early` on the
 placed database, and each own check on its bad input. `THREADS` defaults to the machine's core
 count: half of it goes to the function lane, two to the bench lane, whose 32-bin and 64-bin builds
-run side by side, and the rest to the physical lane. A clean clone of commit e6741e6 ran it in
-1,406 s with 13 steps passed, on 15 cores shared with a clock-tree run of eight threads; the function
-lane is the longest.
+run side by side, and the rest to the physical lane. A clean clone of merge commit bf19fed ran it in
+1,046 s with 13 steps passed, with `THREADS=10` on 15 cores shared with a global route of eight
+threads; the function lane is the longest.
