@@ -185,3 +185,64 @@ in the router's picture. Again no per-pass violation report appeared in the repo
 violations were not located. The route was stopped at the start of the second pass, because it
 could not end in the time available and the clock-tree change of commit a3f270d means the stages from
 the clock tree on must be run again in any case. The database was not written.
+
+Where the first pass's violations lie
+-------------------------------------
+
+The router writes its markers after a pass only from the second pass on
+(``-drc_report_iter_step``), which is why no report followed the first pass in the routes above.
+flow/detail_route.tcl now also sets the router's ``report`` debug switch, which writes
+``route_drc.rpt-0.rpt`` after the first pass. The route of the frozen-RTL pass with leaf buffers for
+stranded registers (clock tree of commit a3f270d, global route of commit 9247d05, detailed route of
+commit 8d99a5b, on an otherwise idle machine) left 31,785 violations after a first pass of 33.7 min,
+by layer and kind as before.
+
+``make route-markers`` (scripts/route_markers.tcl) reads that report against the globally routed
+database. It counts 30,348 markers, which is 1,437 fewer than the router's own total for the pass:
+
+.. code-block:: text
+
+   layer  M2                         17549   57.8%
+   layer  M3                          7851   25.9%
+   type   Lef58EolKeepOut            10000   33.0%
+   type   Recheck                     8743   28.8%
+   within 2 um of a macro: 143 (0.5%)
+   net kind clock           1878
+   net kind power           2404
+   net kind signal         26066
+
+   pins in a tile    tiles   markers per tile
+       0 to 600        66       33.4
+     600 to 900        47       66.1
+     900 to 1200       23       97.6
+    1200 to 1500      183      114.2
+    1500 to 1800       11      171.4
+
+The macros are not the cause (0.5% of the markers lie within 2 um of one), nor the scan enable
+(none). The markers follow the pin density of the 10 um tiles, about five times as many per tile
+at 1,500 pins as below 600. The five worst tiles lie together in the east arm, in the area x = 200 to 240 um,
+y = 60 to 80 um, and hold 1,668 markers (5.5%) on 1.5% of the core:
+
+.. code-block:: text
+
+   tile (x, y um)       markers   pins   cell area
+      210     70           540   1583    71.8%
+      220     70           368   1489    72.3%
+      200     70           297   1476    62.4%
+      210     60           241   1391    68.3%
+      230     70           222   1424    58.5%
+
+The area's cells are mostly the spill directory's (541 of them named in ``spill``), with 486 scan
+flip-flops (SDFHx1), 85 clock gates (ICGx4) and 284 of the die's 4,105 clock buffers, 263 of them
+BUFx12. Each of the directory slots' split clock gates (``spill.slot[n].gate.gclk_split_m``) has a
+subtree of two or three BUFx12 of its own, and 22 leaf buffers of the core tree sit among them.
+Local cell area reaches 72% there, against 53% over the core.
+
+Cause and proposed fix
+~~~~~~~~~~~~~~~~~~~~~~
+
+The first pass's work is set by pin density, and its worst cluster by the clock buffers that the
+tree builder gives each small gated net of the spill directory, placed at BUFx12 among the slots'
+registers. Two changes follow for the next pass, both judged at placement and clock tree before a
+route: a smaller buffer list for gated nets of few sinks (BUFx4 and BUFx8), and a placement density
+limit or padding where the pin count of a tile passes about 1,200. Neither has been run.
