@@ -238,6 +238,23 @@ BUFx12. Each of the directory slots' split clock gates (``spill.slot[n].gate.gcl
 subtree of two or three BUFx12 of its own, and 22 leaf buffers of the core tree sit among them.
 Local cell area reaches 72% there, against 53% over the core.
 
+After the second pass (53.5 min, 4,878 violations, ``make route-markers MARKER_PASS=1``) the same
+five tiles hold 696 markers, 14.3% of those left, and the tile at x = 210 um, y = 70 um alone 291:
+
+.. code-block:: text
+
+   tile (x, y um)       markers   pins   cell area
+      210     70           291   1583    71.8%
+      220     70           150   1489    72.3%
+      200     70           116   1476    62.4%
+      230     70            76   1424    58.5%
+      210     60            63   1391    68.3%
+
+   pins in a tile    tiles   markers per tile
+       0 to 600        66        4.8
+    1200 to 1500      183       17.7
+    1500 to 1800       11       51.1
+
 Cause and proposed fix
 ~~~~~~~~~~~~~~~~~~~~~~
 

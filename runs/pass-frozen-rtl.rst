@@ -109,3 +109,29 @@ Pins over 60 ps at TT                  2               0
 The clock report passes on the database with the change. The core skew at SS is still set by
 registers other than the three, 417.5 to 491.0 ps. The routed database of this pass was built before
 the change, so global and detailed routing have to be run again from the new clock-tree database.
+
+The pass with leaf buffers
+--------------------------
+
+The same RTL was then taken through the flow again from synthesis on a fresh build folder, with
+``make THREADS=8 global-route`` at commit 9247d05 (whose flow/cts.tcl gives stranded registers
+their leaf buffers) and ``make THREADS=8 final`` from commit 8d99a5b on, on an otherwise idle
+machine except for a CI rehearsal during the global route. Synthesis gave the same netlist (sha1
+ec1497cc), and placement and the clock trees repeated the figures above exactly.
+
+=========================  ==========  ===================  =================  =========  ==========
+Stage                      Ended       Setup core / fab     Hold core / fab    Instances  SLVT
+=========================  ==========  ===================  =================  =========  ==========
+Synthesis                  21:15       not timed            not timed          86,432     0%
+Placement and repair       21:23       +2.9 / +376.0 ps     n/a                87,301     0.03%
+Clock trees, func          21:58       +0.5 / +371.8 ps     +0.9 / +5.0 ps     n/a        n/a
+Clock trees, shift hold    22:00       n/a                  +9.8 / +13.1 ps    99,558     0.20%
+Global route and repair    22:39       +25.1 / +341.6 ps    -1.6 / +5.2 ps     n/a        n/a
+=========================  ==========  ===================  =================  =========  ==========
+
+Unloaded, the clock-tree stage took 37 min and the global route 39 min, against 64 and 76 min on
+the shared machine of the first pass. Global routing left no overflow (1,010,822 um, M2 at 59.7% of
+its resource). Its repair added 27 slew buffers, 13 setup buffers and 146 hold buffers, and left
+the write data of bank 5's SRAM 1.6 ps short of hold at FF
+(``bank_sched.bank[5].entry[0].data[56]`` to ``wd_in[56]``), which the ECO stage repairs on
+extracted wires.
