@@ -263,3 +263,26 @@ tree builder gives each small gated net of the spill directory, placed at BUFx12
 registers. Two changes follow for the next pass, both judged at placement and clock tree before a
 route: a smaller buffer list for gated nets of few sinks (BUFx4 and BUFx8), and a placement density
 limit or padding where the pin count of a tile passes about 1,200. Neither has been run.
+
+The route to the end
+--------------------
+
+The route of the pass with leaf buffers ran to its end on twelve threads. Pin access took 2.7 min:
+
+=====  ================  ==========  =======  ==========  =========  ==========
+Pass   Kind              Violations  Minutes  Peak (GB)   Wire (um)  Vias
+=====  ================  ==========  =======  ==========  =========  ==========
+0      initial           31,785      33.7     32.7        827,055    1,159,021
+1      optimization      4,878       53.5     36.4        824,462    1,139,408
+2      optimization      3,415       37.6     36.4        824,171    1,137,555
+3      optimization      208         22.3     36.4        824,284    1,138,094
+4      optimization      36          8.4      36.4        824,292    1,138,201
+5      guide tiles       6           6.2      36.4        824,293    1,138,205
+6      guide tiles       6           4.9      36.4        824,293    1,138,205
+7      stubborn tiles    0           16.9     36.4        824,295    1,138,205
+=====  ================  ==========  =======  ==========  =========  ==========
+
+The router reached no violation at its eighth pass, after 3 h 4 min (against 2 h 10 min for the
+64-bin route, whose passes 1 and 2 took 36 and 25 min). The second and third passes took most of
+the time, as they did there, and the spill directory's tiles held the largest share of what they
+left.

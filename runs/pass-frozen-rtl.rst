@@ -135,3 +135,58 @@ its resource). Its repair added 27 slew buffers, 13 setup buffers and 146 hold b
 the write data of bank 5's SRAM 1.6 ps short of hold at FF
 (``bank_sched.bank[5].entry[0].data[56]`` to ``wd_in[56]``), which the ECO stage repairs on
 extracted wires.
+
+Detailed route
+~~~~~~~~~~~~~~
+
+Detailed routing started at 22:48 and reached no violation at its eighth pass at 01:55, after
+3 h 4 min on twelve threads, with 824,295 um of wire (run record Passes of the detailed route,
+section "The route to the end", which also locates the first passes' violations). The flow's own
+timing of the routed database on extracted wires, at the start of the ECO stage:
+
+.. code-block:: text
+
+   before: worst setup slack core_clk at slow: 23.1 ps (spill.flush_select[0]$_SDFF_PP1_/QN to binner.count[79]$_DFFE_PN_/D)
+   before: worst setup slack fab_clk at slow: 357.5 ps (fab_bridge.request_fifo.rd_binary[1]$_SDFF_PP0_/QN to fab_bridge.fab_req_data[3]$_DFF_P_/D)
+   before: worst hold slack core_clk at fast: -7.7 ps (bank_sched.bank[5].entry[0].data[37]$_DFF_P_/QN to bank[5].ram.ram/wd_in[37])
+   before: worst hold slack fab_clk at fast: 4.8 ps (fab_bridge.fill_fifo.word[2].value[215]$_DFF_P_/QN to fab_bridge.fill_fifo.word[3].value[214]$_DFF_P_/SI)
+
+Setup on extracted wires is 2 ps below the global-route estimate (+23.1 against +25.1 ps), where
+the 64-bin pass lost 40 ps, so the calibration of runs/rc-correlation.rst holds at this size.
+
+ECO stage
+~~~~~~~~~
+
+``make final`` went on into the ECO stage (flow/eco_extract.tcl, then flow/eco.tcl) on the routed
+database, its first run on this block. Its repair found 2 slew violations (1 buffer), no setup
+violation and 142 hold endpoints (141 hold buffers), and reported
+``eco: 142 cells new or resized, 0 removed, 282 nets rerouted``. Its detailed route had passed 10%
+of its first pass with no violation 5 min in, at 02:12, and was still running when this record was
+written. It would not end before the session's end, so fill, the GDS and the sign-off command have
+not run on the ECO stage's output, and whether its route ends clean at this size is not known.
+
+Sign-off of the routed database before ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+To judge the route meanwhile, the routed database was given fill and streamed with flow/final.tcl
+in a separate working tree, as if it were the ECO stage's output (``make -o
+build/rdb/5_3_eco.odb``), and the sign-off command ran the timing items alone on it
+(``signoff run signoff/rdb.toml --only slack,clocks,electrical -j 5``). The layout picture
+doc/rdb_layout.png is that database. The command's lines:
+
+.. code-block:: text
+
+   FAIL  slack        32 of 37 items passed, 320 s
+           fail pending/setup/func/SS: nothing fails under the pending row rdb:slack:setup/func/SS: remove the row
+           fail hold/func/TT: -0.001261 ns (at least 0), scan_in[12] to dispatch.launch_data[108]$_DFF_P_/SI; 1 of 31533 endpoints miss
+           fail hold/func/FF: -0.00773 ns (at least 0), bank_sched.bank[5].entry[0].data[37]$_DFF_P_/QN to bank[5].ram.ram/wd_in[37]; 18 of 31533 endpoints miss, by 0.04448 ns in all
+   OPEN  electrical   7 of 13 items passed, 320 s
+           fail slew/func/SS: 3 pins over; worst dispatch.data_gate.gate_split_31/SE 0.3214 ns (at most 0.32)
+           fail slew/func/FF: 7 pins over; worst dispatch.data_gate.gate_split_31/SE 0.332 ns (at most 0.32)
+
+The shift mode reads the same hold and slew figures. Setup is met at every corner in both modes
+(worst +23.1 ps at SS, in ``func``), so the pending row of setup was taken out. Hold misses at FF
+by 7.7 ps at most, at 18 endpoints on the write data of bank 5's SRAM, and at TT by 1.3 ps at one
+scan input, which is what the ECO stage's 141 hold buffers are for. The slew misses are the scan
+enables of split clock gates in the dispatch unit, 12 ps over at most, against 16,406 pins over
+in the 64-bin database. The clocks item had not ended when this record was written.

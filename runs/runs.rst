@@ -30,6 +30,9 @@ Clock trees, frozen RTL           dcfa84f   clock tree      +0.5 / +371.8 ps  0 
 Global route, frozen RTL          dcfa84f   global route    +19.2 / +343 ps   0             +3.8    0         n/a     not read
 Detailed route, frozen RTL        dcfa84f   route, pass 1   not timed         not timed     n/a     0         31,845  not read
 Clock trees, stranded registers   a3f270d   clock tree      +0.5 / +371.8 ps  0             +0.9    n/a       n/a     not read
+Global route, leaf buffers        9247d05   global route    +25.1 / +342 ps   0             -1.6    0         n/a     not read
+Detailed route, leaf buffers      8d99a5b   route           +23.1 / +358 ps   0             -7.7    0         0       not read
+Sign-off before ECO, timing       14a8f75   sign-off, part  +23.1 ps (worst)  0             -7.7    0         n/a     not read
 ================================  ========  ==============  ================  ============  ======  ========  ======  ===========
 
 The first placement used a netlist of the working tree between 7b8967f and dd4a3b0. Synthesis
@@ -47,7 +50,10 @@ each stage started from the one before. Setup at global route is the estimate af
 flow with the same figures at placement, clock tree and global route. Its detailed route was
 stopped in the router's second pass, and its DRC column gives the violations left by the first
 pass; the cell count of that row is the logic instances after global-route repair. The frozen-RTL
-rows are the same flow on the RTL of merge commit 5a4b657, synthesized again.
+rows are the same flow on the RTL of merge commit 5a4b657, synthesized again. The leaf-buffer rows
+are that RTL from a fresh synthesis through the clock-tree stage of commit a3f270d and the later
+stages of the commits named. The last row is the sign-off command's slack, clocks and electrical
+items alone, on the routed database given fill and streamed without the ECO stage.
 
 Records: synth-first.rst, bins-parameter.rst, placement-first.rst, placement-pipelined.rst,
 global-route-first.rst, bank-write-stalls.rst, clock-tree-first.rst, routed-first.rst,

@@ -9,23 +9,25 @@ yield-approved cell list at 800 MHz, as one flat level with nine SRAM macros, at
 
 ![routed rdb](doc/rdb_layout.png)
 
-The picture is the routed and filled layout of the earlier 64-bin pass (commit 63f0171's netlist
-with the flow of commit 3aeb1b8, `make layout-image`): the bank SRAMs on the west side, the miss
-queue's register file in the east arm, the M9 supply straps, and the signal wires of M4 to M7. No
-32-bin database has reached the GDS yet.
+The picture is the routed and filled layout of the 32-bin block before its ECO stage (the RTL of
+merge commit 5a4b657 with the clock-tree stage of commit a3f270d and the detailed route of commit
+8d99a5b, `make layout-image`): the eight bank SRAMs in the west, the miss queue's register file in
+the east arm, the M9 supply straps, and the signal wires of M2 to M7.
 
 The design is documented in doc/specification.rst (architecture, floorplan, clocking, budgets),
 doc/interface.rst (ports, packets, registers, reset rules), doc/design_review.rst (the review table)
 and doc/integration.rst (the integration manual). Run records are in runs/.
 
-**Status: not signed off.** The last whole `signoff run` was made on the routed GDS of the 64-bin
-pass and ended SIGNOFF OPEN (runs/signoff-first-full.rst, runs/signoff.csv). The block is now built
-at 32 bins from the RTL frozen at merge commit 5a4b657. Its physical pass (the flow of commit
-dcfa84f, runs/pass-frozen-rtl.rst) has been synthesized, placed, given its clock trees and globally
-routed. Its detailed route left 31,845 violations after the first pass and was stopped in the second,
-because it could not end in the time available and the clock-tree fix of commit a3f270d means that the
-stages from the clock tree on must be run again. Figures below name the
-run and commit that made them. "The frozen-RTL pass" is that pass.
+**Status: not signed off.** The block is built at 32 bins from the RTL frozen at merge commit
+5a4b657. "The leaf-buffer pass" (runs/pass-frozen-rtl.rst, section "The pass with leaf buffers") took
+that RTL from synthesis through a detailed route that ended with no violation after eight passes
+and 3 h 4 min. The sign-off command's slack, clocks and electrical items were run on that routed
+database, given fill and streamed without the ECO stage: setup is met at every corner (+23.1 ps at
+SS), and hold misses by 7.7 ps at FF at 18 endpoints, which the ECO stage is there to repair. The ECO
+stage ran on the routed database for the first time, but its route had not ended when this README
+was written, so no whole `signoff run` has judged a 32-bin database. The last whole run was made on
+the 64-bin pass and ended SIGNOFF OPEN (runs/signoff-first-full.rst, runs/signoff.csv). Figures below
+name the run and commit that made them.
 
 ## Targets and measured results
 
@@ -33,20 +35,20 @@ run and commit that made them. "The frozen-RTL pass" is that pass.
 |---|---|---|---|
 | core_clk setup at SS, placed, ideal clocks | 1.25 ns, no worse than -62 ps (5%) | +2.9 ps | placement of the frozen-RTL pass |
 | fab_clk setup at SS, placed, ideal clocks | 1.499 ns, no worse than -75 ps (5%) | +376.0 ps | placement of the frozen-RTL pass |
-| Setup at SS after the clock trees, core / fab | met | +0.5 / +371.8 ps (placement parasitics) | clock tree of the frozen-RTL pass |
-| Hold at FF after the clock trees, func / shift | met | -0.7 / +10.0 ps (core), +5.0 / +13.1 ps (fab); the core miss is repaired at global route | clock tree of the frozen-RTL pass |
-| Setup at SS on global-route parasitics | met | +19.2 ps (core), +343.0 ps (fab), after repair with a 25 ps margin | global route of the frozen-RTL pass |
-| Hold at FF on global-route parasitics | met | +3.8 ps (core), +1.0 ps (fab) | global route of the frozen-RTL pass |
-| Global route overflow | none | 0 on every layer | global route of the frozen-RTL pass |
-| Core skew at SS (own target) | at most 100 ps | 74.6 ps (62.8 at TT, 55.8 at FF), placement parasitics | scripts/clock_report.tcl, clock tree of the frozen-RTL pass |
-| fab_clk skew at SS (own target) | at most 60 ps | 19.4 ps | the same |
-| Register clock-pin slew at TT | at most 60 ps | 90.5 ps worst, 2 of 14,880 pins over (open), placement parasitics | the same |
-| Detailed route | no violation | not finished: 31,845 violations after the first pass (58.0% on M2), stopped in the second | route of the frozen-RTL pass |
-| Setup at SS, routed, sign-off | met | -38.95 ps in func (open) | signoff run of the 64-bin pass (commit 3aeb1b8) |
-| Hold, routed, sign-off | met | -9.37 ps at FF at one input port register (open) | signoff run of the 64-bin pass |
+| Setup at SS after the clock trees, core / fab | met | +0.5 / +371.8 ps (placement parasitics) | clock tree of the leaf-buffer pass |
+| Hold at FF after the clock trees, func / shift | met | +0.9 / +9.8 ps (core), +5.0 / +13.1 ps (fab) | clock tree of the leaf-buffer pass |
+| Setup at SS on global-route parasitics | met | +25.1 ps (core), +341.6 ps (fab), after repair with a 25 ps margin | global route of the leaf-buffer pass |
+| Hold at FF on global-route parasitics | met | -1.6 ps (core, bank 5's SRAM write data), +5.2 ps (fab) | global route of the leaf-buffer pass |
+| Global route overflow | none | 0 on every layer | global route of the leaf-buffer pass |
+| Core skew at SS (own target) | at most 100 ps | 73.5 ps (51.1 at TT, 39.2 at FF), placement parasitics | scripts/clock_report.tcl, clock tree of commit a3f270d from the frozen-RTL placement (the same database as the leaf-buffer pass's) |
+| fab_clk skew at SS (own target) | at most 60 ps | 19.4 ps | scripts/clock_report.tcl, clock tree of the frozen-RTL pass |
+| Register clock-pin slew at TT | at most 60 ps | 25.1 ps worst, none over, placement parasitics | the same |
+| Detailed route | no violation | 0 after eight passes, 3 h 4 min on twelve threads (31,785 after the first) | route of the leaf-buffer pass (runs/detail-route-passes.rst) |
+| Setup at SS, routed, sign-off | met | +23.1 ps in func, met at every corner in both modes | signoff run, slack item, on the leaf-buffer pass's routed database before ECO |
+| Hold, routed, sign-off | met | -7.7 ps at FF at 18 endpoints on bank 5's SRAM write data, -1.3 ps at TT at scan_in[12] (open, the ECO stage's target) | the same |
 | Clock-pin slew at TT, sign-off | at most 60 ps | 242.77 ps (open) | signoff run of the 64-bin pass |
 | Port-register skew, core_clk, sign-off | within 62.5 ps of the mean | 76.5 ps at SS (open) | signoff run of the 64-bin pass |
-| Slew at every pin, sign-off | at most 0.32 ns | 16,406 pins over, nearly all on the unbuffered scan enable (open) | signoff run of the 64-bin pass |
+| Slew at every pin, sign-off | at most 0.32 ns | 3 pins over at SS, 7 at FF, worst 0.332 ns at the scan enable of a split clock gate in the dispatch unit (open) | signoff run, electrical item, on the same database |
 | Static IR drop | 3% per rail | 1.25% (8.7 mV) | signoff run of the 64-bin pass |
 | Power on the workload | reported | 78.7 mW, 57.6 mW of it in the SRAM macros (estimate: typical-only SRAM models) | signoff run of the 64-bin pass |
 | DRC | clean | 0 in the judged rules on 99 of 494 windows | signoff run of the 64-bin pass |
@@ -96,6 +98,10 @@ Closed:
   Liberty models at SS, TT and FF, each corner in a session of its own, with the Liberty check
   (`make check-liberty`, seen to fail on a bad input) and the cell-list and SLVT reports. They were
   last run on the 64-bin database.
+- The leaf buffers for registers left on branch nets of the clock tree (commit a3f270d): worst
+  register clock-pin slew at TT 25.1 ps, none over 60 ps, clock report passing.
+- The first run of the ECO stage on this block (runs/pass-frozen-rtl.rst): its extraction and repair
+  ran, with no setup violation to repair on extracted wires.
 - The 23,520 excepted endpoints of the last sign-off run, accounted by exception in the
   specification's section "Timing exceptions".
 
@@ -115,25 +121,22 @@ signoff` runs them all on the final database before the command:
 The block is one flat level, so there is no flat-timing script.
 
 Open (each sign-off miss stands in signoff/pending with its figure):
-- No 32-bin database has been routed in detail to the end, streamed or judged by the sign-off
-  command. The detailed route of the frozen-RTL pass was stopped in its second pass. The timing,
-  electrical and clock rows of signoff/pending still hold the 64-bin database's sign-off figures,
-  with the frozen-RTL pass's figure for each.
-- The router's first pass leaves about 32,000 violations, 58% of them on M2, in both 32-bin passes.
-  No per-pass report was written, so they have not been located, and the cause in the floorplan or
-  placement has not been found (runs/detail-route-passes.rst).
-- Three registers hang straight on branch nets of the core clock tree in the frozen-RTL pass, beside
-  the leaf buffers. Two of their clock pins are over the 60 ps slew bound at TT (90.5 ps worst at
-  `dispatch.launch_valid`, placement parasitics), and they arrive a buffer level early. Commit
-  a3f270d gives each such register a leaf buffer of its own in flow/cts.tcl, which brings the worst
-  clock-pin slew at TT to 25.1 ps and the core skew at TT from 62.8 to 51.1 ps after the whole
-  clock-tree stage, run again from the frozen-RTL pass's placement, with the clock report passing
-  and hold at FF +0.9 ps (runs/pass-frozen-rtl.rst). Global and detailed routing have not been run
-  from that database.
-- The ECO stage (flow/eco_extract.tcl and flow/eco.tcl, `make eco`) was rebuilt after its cause was
-  found on the flow's small example design (runs/eco-route.rst): extraction in the ECO session had
-  rewritten the stored wires. It has not run on this block's routed database. Fill, the GDS and the
-  views are now built from its output, so a failing ECO stage stops `make final`.
+- No whole `signoff run` has judged a 32-bin database. The leaf-buffer pass was routed in detail to
+  no violation, but its ECO stage's route had not ended when this README was written, so neither
+  fill, the GDS, the views, the own checks on the final database nor the sign-off command have run
+  on the ECO stage's output. Whether the ECO route ends clean at this size is not known.
+- Hold on the routed database before ECO: -7.7 ps at FF at 18 endpoints on the write data of bank
+  5's SRAM, and -1.3 ps at TT at one scan input (signoff/pending). The ECO stage's repair inserted
+  141 hold buffers for them on extracted wires; no sign-off run has read the result.
+- Pin slew on the routed database before ECO: 3 to 7 pins over 0.32 ns by up to 12 ps, the scan
+  enables of split clock gates in the dispatch unit (signoff/pending).
+- The clock rows of signoff/pending (clock-pin slew and port-register skew) still hold the 64-bin
+  database's sign-off figures. The sign-off command's clocks item on the 32-bin routed database had
+  not ended when this README was written.
+- Detailed routing takes 3 h 4 min. The router's violations follow pin density, and the worst
+  cluster is the spill directory's, where each split clock gate of a directory slot has its own
+  BUFx12 subtree and local cell area reaches 72% (runs/detail-route-passes.rst). A smaller buffer
+  list for small gated nets and a density limit there are proposed and have not been run.
 - The cases that catch mutants 9, 28 and 98 aim at them only at 32 bins, since they rely on the
   order in which bins leave the free list (runs/mutant-tests.rst).
 - The DRC deck ran on 99 of the die's 494 windows in the last sign-off run; the other windows were
