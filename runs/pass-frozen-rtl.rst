@@ -160,9 +160,11 @@ ECO stage
 ``make final`` went on into the ECO stage (flow/eco_extract.tcl, then flow/eco.tcl) on the routed
 database, its first run on this block. Its repair found 2 slew violations (1 buffer), no setup
 violation and 142 hold endpoints (141 hold buffers), and reported
-``eco: 142 cells new or resized, 0 removed, 282 nets rerouted``. Its detailed route had passed 10%
-of its first pass with no violation 5 min in, at 02:12, and was still running when this record was
-written. It would not end before the session's end, so fill, the GDS and the sign-off command have
+``eco: 142 cells new or resized, 0 removed, 282 nets rerouted``. Its detailed route found no violation
+in the first 20% of its first pass, then 2,235 at 30% (02:23), and was at 40% of that pass with the
+same count at 02:27, when this record was written. The first pass of the ECO route works through the
+whole die at about 4 min for each 10%, as the full route's first pass did, rather than around the
+282 rerouted nets alone, and the violations it finds are not yet located. It would not end before the session's end, so fill, the GDS and the sign-off command have
 not run on the ECO stage's output, and whether its route ends clean at this size is not known.
 
 Sign-off of the routed database before ECO

@@ -124,7 +124,8 @@ Open (each sign-off miss stands in signoff/pending with its figure):
 - No whole `signoff run` has judged a 32-bin database. The leaf-buffer pass was routed in detail to
   no violation, but its ECO stage's route had not ended when this README was written, so neither
   fill, the GDS, the views, the own checks on the final database nor the sign-off command have run
-  on the ECO stage's output. Whether the ECO route ends clean at this size is not known.
+  on the ECO stage's output. Its first pass had counted 2,235 violations at 40% of the die, so
+  whether the ECO route ends clean at this size is not known (runs/pass-frozen-rtl.rst).
 - Hold on the routed database before ECO: -7.7 ps at FF at 18 endpoints on the write data of bank
   5's SRAM, and -1.3 ps at TT at one scan input (signoff/pending). The ECO stage's repair inserted
   141 hold buffers for them on extracted wires; no sign-off run has read the result.
