@@ -191,4 +191,14 @@ The shift mode reads the same hold and slew figures. Setup is met at every corne
 by 7.7 ps at most, at 18 endpoints on the write data of bank 5's SRAM, and at TT by 1.3 ps at one
 scan input, which is what the ECO stage's 141 hold buffers are for. The slew misses are the scan
 enables of split clock gates in the dispatch unit, 12 ps over at most, against 16,406 pins over
-in the 64-bin database. The clocks item had not ended when this record was written.
+in the 64-bin database. The clocks item ended after 1,837 s:
+
+.. code-block:: text
+
+   FAIL  clocks       16 of 18 items passed, 1837 s
+           fail pending/slew/*: nothing fails under the pending row rdb:clocks:slew/*: remove the row
+           fail pending/port_skew/func/*/core_clk: nothing fails under the pending row rdb:clocks:port_skew/func/*/core_clk: remove the row
+
+Clock-pin slew and port-register skew are met at every corner, so both pending rows were taken
+out. The leaf buffers of commit a3f270d and the split clock gates close the clock rows that the
+64-bin database missed by 182.8 ps of slew and 14 ps of skew.

@@ -22,8 +22,8 @@ and doc/integration.rst (the integration manual). Run records are in runs/.
 5a4b657. "The leaf-buffer pass" (runs/pass-frozen-rtl.rst, section "The pass with leaf buffers") took
 that RTL from synthesis through a detailed route that ended with no violation after eight passes
 and 3 h 4 min. The sign-off command's slack, clocks and electrical items were run on that routed
-database, given fill and streamed without the ECO stage: setup is met at every corner (+23.1 ps at
-SS), and hold misses by 7.7 ps at FF at 18 endpoints, which the ECO stage is there to repair. The ECO
+database, given fill and streamed without the ECO stage: setup, clock-pin slew and port-register
+skew are met at every corner (setup +23.1 ps at SS), and hold misses by 7.7 ps at FF at 18 endpoints, which the ECO stage is there to repair. The ECO
 stage ran on the routed database for the first time, but its route had not ended when this README
 was written, so no whole `signoff run` has judged a 32-bin database. The last whole run was made on
 the 64-bin pass and ended SIGNOFF OPEN (runs/signoff-first-full.rst, runs/signoff.csv). Figures below
@@ -46,8 +46,8 @@ name the run and commit that made them.
 | Detailed route | no violation | 0 after eight passes, 3 h 4 min on twelve threads (31,785 after the first) | route of the leaf-buffer pass (runs/detail-route-passes.rst) |
 | Setup at SS, routed, sign-off | met | +23.1 ps in func, met at every corner in both modes | signoff run, slack item, on the leaf-buffer pass's routed database before ECO |
 | Hold, routed, sign-off | met | -7.7 ps at FF at 18 endpoints on bank 5's SRAM write data, -1.3 ps at TT at scan_in[12] (open, the ECO stage's target) | the same |
-| Clock-pin slew at TT, sign-off | at most 60 ps | 242.77 ps (open) | signoff run of the 64-bin pass |
-| Port-register skew, core_clk, sign-off | within 62.5 ps of the mean | 76.5 ps at SS (open) | signoff run of the 64-bin pass |
+| Clock-pin slew at TT, sign-off | at most 60 ps | met at every register and SRAM clock pin | signoff run, clocks item, on the leaf-buffer pass's routed database before ECO |
+| Port-register skew, core_clk and fab_clk, sign-off | within 62.5 ps of the mean | met at SS, TT and FF in both modes | the same |
 | Slew at every pin, sign-off | at most 0.32 ns | 3 pins over at SS, 7 at FF, worst 0.332 ns at the scan enable of a split clock gate in the dispatch unit (open) | signoff run, electrical item, on the same database |
 | Static IR drop | 3% per rail | 1.25% (8.7 mV) | signoff run of the 64-bin pass |
 | Power on the workload | reported | 78.7 mW, 57.6 mW of it in the SRAM macros (estimate: typical-only SRAM models) | signoff run of the 64-bin pass |
@@ -98,8 +98,10 @@ Closed:
   Liberty models at SS, TT and FF, each corner in a session of its own, with the Liberty check
   (`make check-liberty`, seen to fail on a bad input) and the cell-list and SLVT reports. They were
   last run on the 64-bin database.
-- The leaf buffers for registers left on branch nets of the clock tree (commit a3f270d): worst
-  register clock-pin slew at TT 25.1 ps, none over 60 ps, clock report passing.
+- The clock structure: the sign-off command's clocks item passes its clock-pin slew and port-register
+  skew checks on the routed 32-bin database before ECO (16 of 18 items, the other two being the
+  stale pending rows, since taken out), with the leaf buffers for registers left on branch nets of
+  the tree (commit a3f270d).
 - The first run of the ECO stage on this block (runs/pass-frozen-rtl.rst): its extraction and repair
   ran, with no setup violation to repair on extracted wires.
 - The 23,520 excepted endpoints of the last sign-off run, accounted by exception in the
@@ -131,9 +133,6 @@ Open (each sign-off miss stands in signoff/pending with its figure):
   141 hold buffers for them on extracted wires; no sign-off run has read the result.
 - Pin slew on the routed database before ECO: 3 to 7 pins over 0.32 ns by up to 12 ps, the scan
   enables of split clock gates in the dispatch unit (signoff/pending).
-- The clock rows of signoff/pending (clock-pin slew and port-register skew) still hold the 64-bin
-  database's sign-off figures. The sign-off command's clocks item on the 32-bin routed database had
-  not ended when this README was written.
 - Detailed routing takes 3 h 4 min. The router's violations follow pin density, and the worst
   cluster is the spill directory's, where each split clock gate of a directory slot has its own
   BUFx12 subtree and local cell area reaches 72% (runs/detail-route-passes.rst). A smaller buffer
