@@ -9,9 +9,19 @@ set eco_dir $build_dir/eco
 foreach corner {slow typ fast} {
   read_spef -corner $corner $eco_dir/5_2_route.spef
 }
+# The port budgets count from the clock's mean arrival, which the SDC measures as it is read, so it
+# is read again once the extracted wires are in.
+read_sdc constraints/rdb.sdc
 
 # The router runs on eight threads, pinned, since its result depends on the count.
 set_thread_count 8
+
+# edits that need the router
+# ECO_INSERT=1 lets the stage add cells: the electrical repair's buffers, the slew splits and hold
+# buffers, whose nets are then routed. On this block the router's ECO passes each work through the
+# whole die for about an hour (the stage's second run), so by default the stage only swaps
+# threshold flavours, which keep every cell's place and wires, and the router is not run.
+set insert [expr {[info exists ::env(ECO_INSERT)] && $::env(ECO_INSERT) eq "1"}]
 
 proc report_worst {label} {
   foreach {corner delay} {slow max fast min} {
@@ -25,14 +35,179 @@ proc report_worst {label} {
   report_tns
 }
 
+# long nets over the slew limit
+# repair_design sizes and buffers from its own wire estimate, of which there is none on a routed
+# database, and so it passes over a long net whose extracted slew is over the limit (the test enable
+# of 31 clock gates in a 120 um column reached 0.332 ns at the fast corner). Each net with a pin over
+# the given slew (ps, the SDC's unit, at any loaded corner) gets a buffer at the centroid of the
+# farther half of its loads, which move to the buffer's output; a net with one load gets it halfway.
+proc split_slow_nets {limit} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set_max_transition $limit [current_design]
+  tee -variable text "report_check_types -max_slew -violators"
+  set_max_transition 320 [current_design]
+  set nets [dict create]
+  foreach line [split $text "\n"] {
+    if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+      if {[llength [get_ports -quiet $name]] == 1} {
+        puts "eco: port $name over [expr {$limit}] ps is left to the electrical repair"
+        continue
+      }
+      error "eco: slew violator $name is neither one instance pin nor a port"
+    }
+    dict set nets [get_full_name [get_nets -of_objects $pin]] 1
+  }
+  set count 0
+  foreach name [dict keys $nets] {
+    set net [get_nets $name]
+    set driver ""
+    set loads {}
+    foreach pin [get_pins -of_objects $net] {
+      set iterm [sta::sta_to_db_pin $pin]
+      lassign [$iterm getAvgXY] ok x y
+      if {[get_property $pin direction] eq "output"} {
+        set driver [list $x $y]
+      } else {
+        lappend loads [list $pin $x $y]
+      }
+    }
+    if {$driver eq "" || [llength $loads] == 0} {
+      error "eco: net $name over the slew limit has no instance driver or no load"
+    }
+    lassign $driver dx dy
+    set ranked {}
+    foreach load $loads {
+      lassign $load pin x y
+      lappend ranked [list [expr {abs($x - $dx) + abs($y - $dy)}] $pin $x $y]
+    }
+    set ranked [lsort -real -decreasing -index 0 $ranked]
+    set far [lrange $ranked 0 [expr {([llength $ranked] + 1) / 2 - 1}]]
+    set sx 0
+    set sy 0
+    set pins {}
+    foreach load $far {
+      lassign $load distance pin x y
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+      lappend pins $pin
+    }
+    set cx [expr {double($sx) / [llength $far] / $dbu}]
+    set cy [expr {double($sy) / [llength $far] / $dbu}]
+    if {[llength $loads] == 1} {
+      set cx [expr {($cx + double($dx) / $dbu) / 2}]
+      set cy [expr {($cy + double($dy) / $dbu) / 2}]
+    }
+    incr count
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_R -net $net -load_pins $pins -location [list $cx $cy] \
+      -buffer_name eco_slew_buffer_$count -net_name eco_slew_net_$count
+    puts [format "eco: net %s split, %d of %d loads to a buffer at (%.1f, %.1f) um" \
+            $name [llength $far] [llength $loads] $cx $cy]
+  }
+  puts "eco: $count nets split for slew"
+}
+
+# hold by threshold voltage
+# The standard cells' three flavours share one layout but for their implant layers, so a cell swapped
+# to a slower flavour keeps its place and its wires. Before any hold buffer is inserted, each path
+# under the hold margin (ps) at any corner has its cells, the endpoint's aside, swapped from SLVT to
+# LVT or from LVT to RVT, a cell at a time from the start of the path, where the setup slack at the
+# cell's output stays above the floor (ps) and a register's own inputs keep the hold margin. On the routed 32-bin database such swaps took the launch
+# flops of bank 5's write data from -7.7 to -1.2 ps of hold at the fast corner.
+proc footprint {master} {
+  regsub {_75t_(L|R|SL)$} $master {} base
+  return $base
+}
+
+# worst hold slack (ps) at the given pins, at any corner
+proc input_hold {pins} {
+  set worst 1e9
+  foreach pin $pins {
+    set path [lindex [find_timing_paths -to $pin -path_delay min] 0]
+    if {$path ne ""} {
+      set worst [expr {min($worst, [get_property $path slack])}]
+    }
+  }
+  return $worst
+}
+
+proc swap_for_hold {margin floor} {
+  set swapped 0
+  set refused 0
+  for {set round 1} {$round <= 5} {incr round} {
+    # Paths are read to names first: a path found before a swap is stale after it.
+    set candidates {}
+    foreach corner {fast typ slow} {
+      foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 1000 \
+                      -endpoint_path_count 1 -slack_max $margin] {
+        set cells {}
+        foreach point [lrange [get_property $path points] 0 end-1] {
+          set pin [get_property $point pin]
+          set name [get_full_name $pin]
+          if {[string first / $name] >= 0 && [get_property $pin direction] eq "output"} {
+            set inst [get_cells -of_objects $pin]
+            lappend cells $name [get_full_name $inst] [get_property $inst ref_name]
+          }
+        }
+        lappend candidates $cells
+      }
+    }
+    set count 0
+    set done [dict create]
+    foreach cells $candidates {
+      foreach {pin inst master} $cells {
+        if {[dict exists $done $inst]} {
+          break
+        }
+        if {[regexp {^(.*)_75t_L$} $master -> base]} {
+          set slower ${base}_75t_R
+        } elseif {[regexp {^(.*)_75t_SL$} $master -> base]} {
+          set slower ${base}_75t_L
+        } else {
+          continue
+        }
+        set setup [lindex [find_timing_paths -through [get_pins $pin] -path_delay max] 0]
+        if {$setup ne "" && [get_property $setup slack] < $floor} {
+          incr refused
+          continue
+        }
+        # A register swapped for the path it launches must not take its own inputs under the margin.
+        set inputs [get_pins -quiet [list $inst/D $inst/SI]]
+        set held_before [input_hold $inputs]
+        replace_cell [get_cells $inst] $slower
+        set held_after [input_hold $inputs]
+        if {$held_after < $margin && $held_after < $held_before} {
+          replace_cell [get_cells $inst] $master
+          incr refused
+          continue
+        }
+        dict set done $inst 1
+        incr count
+        break
+      }
+    }
+    incr swapped $count
+    if {$count == 0} {
+      break
+    }
+  }
+  puts "eco: $swapped cells swapped to a slower flavour for hold, $refused refused for setup or for their own inputs"
+}
+
 report_worst before
 report_check_types -max_slew -max_capacitance -violators > $eco_dir/violators_before.rpt
 
 # hold every placed cell
 set block [ord::get_db_block]
 set before [dict create]
+set masters [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  dict set before [$inst getName] [list [footprint [[$inst getMaster] getName]] {*}[$inst getLocation] [$inst getOrient]]
+  dict set masters [$inst getName] [[$inst getMaster] getName]
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
   }
@@ -40,27 +215,51 @@ foreach inst [$block getInsts] {
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 set_global_routing_layer_adjustment M2 0.5
-global_route -start_incremental
+if {$insert} {
+  global_route -start_incremental
+}
 
 # repair on extracted wires
 # Unchanged nets keep their extracted parasitics and new ones are estimated. As in the earlier
 # stages, the electrical repair sees the test controls free and input hold is repaired with a margin.
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -slew_margin 10 -cap_margin 10
+if {$insert} {
+  repair_design -slew_margin 10 -cap_margin 10
+  split_slow_nets 300
+}
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_timing -setup -repair_tns 100 -setup_margin 5
+if {$insert} {
+  repair_timing -setup -repair_tns 100 -setup_margin 5
+}
 tighten_input_hold 10
-repair_timing -hold -hold_margin 5 -allow_setup_violations
+swap_for_hold 5 50
+report_worst swapped
+if {$insert} {
+  repair_timing -hold -hold_margin 5 -allow_setup_violations
+}
 read_sdc constraints/rdb.sdc
+report_worst after
+unset_case_analysis [get_ports {scan_en test_mode}]
+report_check_types -max_slew -max_capacitance -violators > $eco_dir/violators_after.rpt
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # legalise new and resized cells only
+# Each keeps a site free on either side, so that its pins do not take the access points of an
+# unchanged neighbour's pins, whose wires stay. In the first run of this stage on the block an
+# unchanged flop's scan-enable pin was left with no access point (DRT-1231); whether a new
+# neighbour caused it was not established.
 set changed 0
+set moved {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [footprint [[$inst getMaster] getName]]} {
     $inst setPlacementStatus PLACED
+    lappend moved $name
     incr changed
   }
+}
+if {[llength $moved] > 0} {
+  set_placement_padding -instances [get_cells $moved] -left 1 -right 1
 }
 detailed_placement
 check_placement
@@ -74,7 +273,7 @@ foreach inst [$block getInsts] {
 set touched [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  set now [list [footprint [[$inst getMaster] getName]] {*}[$inst getLocation] [$inst getOrient]]
   if {[dict exists $before $name] && [dict get $before $name] eq $now} {
     continue
   }
@@ -96,18 +295,50 @@ foreach net [dict values $touched] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts [format "eco: %d cells new or resized, %d removed, %d nets rerouted" $changed $removed [dict size $touched]]
+set flavours 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName]
+      && [dict get $before $name] eq [list [footprint [[$inst getMaster] getName]] {*}[$inst getLocation] [$inst getOrient]]} {
+    incr flavours
+  }
+}
+puts [format "eco: %d cells new or resized, %d swapped in flavour alone, %d removed, %d nets rerouted" \
+        $changed $flavours $removed [dict size $touched]]
 
+if {[dict size $touched] == 0} {
+  puts "eco: no net was touched, so the router does not run"
+  write_db $build_dir/5_3_eco.odb
+  exit
+}
 global_connect
 global_route -end_incremental -congestion_report_file $eco_dir/congestion_eco.rpt
 
+# clock nets' non-default rule
+# The tree's nets carry a double-spacing rule. Read back from the database, their wires at the cells'
+# pins break it against the supply rails: in the second run of this stage on the block, 6,561 of the
+# 8,232 markers of the router's first pass were clock-to-supply spacing on M1 and M2, on nets that no
+# edit had touched, and the router went on to rip up clock nets. The rule is taken off for the ECO
+# route: the clock wires stay as the full route drew them under it, and new wires keep the kit's
+# own spacing.
+set rules 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr rules
+  }
+}
+puts "eco: non-default rule taken off $rules nets"
+
 # detailed route
+# The router writes its markers after every pass, the first included (eco_drc.rpt-N.rpt).
+set_debug_level DRT report 1
 # Held nets keep their guides, since the router mends a held net only along them. A pin left with
 # no access point (DRT-1231) has its net's wire destroyed, and the route runs again.
 set route_start [clock seconds]
 for {set round 1} {$round <= 3} {incr round} {
   set failed [catch {
-    tee -variable route_log "detailed_route -output_drc $eco_dir/eco_drc.rpt -verbose 1"
+    tee -variable route_log "detailed_route -output_drc $eco_dir/eco_drc.rpt -drc_report_iter_step 1 -verbose 1"
   } message]
   if {!$failed} {
     break

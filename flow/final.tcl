@@ -30,6 +30,9 @@ write_spef $build_dir/6_final.spef
 foreach corner {slow typ fast} {
   read_spef -corner $corner $build_dir/6_final.spef
 }
+# The port budgets count from the clock's mean arrival, which the SDC measures as it is read, so it
+# is read again once the extracted wires are in.
+read_sdc constraints/rdb.sdc
 foreach {corner delay} {slow max fast min} {
   foreach clock {core_clk fab_clk} {
     set path [lindex [find_timing_paths -to [get_clocks $clock] -path_delay $delay -corner $corner -sort_by_slack] 0]

@@ -46,11 +46,14 @@ $(RDB_BUILD)/5_2_route.odb: $(RDB_BUILD)/5_1_grt.odb flow/detail_route.tcl
 	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(STAGE_LOGS)/5_2_route.log
 	$(call check_cells,$@) | tee $(STAGE_LOGS)/5_2_route_cells.log
 
+# ECO_INSERT=1 lets the ECO stage add buffers and route their nets (flow/eco.tcl).
+ECO_INSERT ?= 0
+
 # ECO on the routed database for the last slew, setup and hold misses on extracted wires. The
 # extraction runs in a session of its own, since it rewrites the stored wires.
 $(RDB_BUILD)/5_3_eco.odb: $(RDB_BUILD)/5_2_route.odb flow/corners.tcl flow/eco_extract.tcl flow/eco.tcl constraints/rdb.sdc
 	$(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(STAGE_LOGS)/5_3_eco_extract.log
-	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(STAGE_LOGS)/5_3_eco.log
+	ECO_INSERT=$(ECO_INSERT) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(STAGE_LOGS)/5_3_eco.log
 	$(call check_cells,$@) | tee $(STAGE_LOGS)/5_3_eco_cells.log
 
 $(RDB_BUILD)/6_final.odb: $(RDB_BUILD)/5_3_eco.odb flow/final.tcl
