@@ -164,8 +164,7 @@ own-checks: $(RDB_BUILD)/6_final.gds
 clock-report-final: $(RDB_BUILD)/6_final.gds
 	$(MAKE) clock-report CLOCK_DB=$(RDB_BUILD)/6_final.odb CLOCK_SPEF=$(RDB_BUILD)/6_final.spef
 
-# A failing own check (the 32-bin bench is a listed miss) does not stop the sign-off run; the
-# target fails afterwards if either did.
+# A failing own check does not stop the sign-off run; the target fails afterwards if either did.
 signoff: $(RDB_BUILD)/6_final.gds
 	status=0; $(MAKE) -k own-checks || status=1; \
 	signoff run signoff/rdb.toml -j $(THREADS) || status=1; \

@@ -54,9 +54,18 @@ wires of every net on a new, resized or moved cell, ends the incremental global 
 pin left with no access point (DRT-1231) has its net's wire destroyed, and the route runs again; this
 branch did not fire on the example design. The stage fails if the router ends with any violation.
 
-Not run yet
------------
+On the block
+------------
 
-The rebuilt stage has not run on this block's routed database, so its edits, the router's passes
-and the timing after it are not known at this size. It stays outside the chain to the GDS until it
-has. The example design's trial scripts were kept outside the repository.
+The stage ran on the 32-bin routed database four times (run record Physical pass on the frozen RTL,
+section "ECO stage"). With the SPEF from a session of its own, the router's first pass ended with
+8,232 markers, not the 64-bin pass's 1.8 million, but 6,561 of them were spacing between the tree's
+clock nets, which carry a double-spacing rule, and the supply rails on M1 and M2, and every
+pass of the router worked through the whole die in about an hour, so that a route of the block's
+141 hold buffers could not end in a session. A scan-enable pin of an unchanged flop lost its access
+point (DRT-1231) in both runs that routed. The stage was therefore split: by default it swaps
+threshold flavours alone, which keep every cell's place and wires, and the router does not run;
+with ``ECO_INSERT=1`` it also inserts buffers and routes their nets, with the double-spacing rule
+taken off every net for that route. That path has not run in its present form on the block, and
+whether its route ends clean there is not known. The example design's trial scripts were kept
+outside the repository.

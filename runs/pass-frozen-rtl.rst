@@ -157,15 +157,89 @@ the 64-bin pass lost 40 ps, so the calibration of runs/rc-correlation.rst holds 
 ECO stage
 ~~~~~~~~~
 
-``make final`` went on into the ECO stage (flow/eco_extract.tcl, then flow/eco.tcl) on the routed
-database, its first run on this block. Its repair found 2 slew violations (1 buffer), no setup
-violation and 142 hold endpoints (141 hold buffers), and reported
-``eco: 142 cells new or resized, 0 removed, 282 nets rerouted``. Its detailed route found no violation
-in the first 20% of its first pass, then 2,235 at 30% (02:23), and was at 40% of that pass with the
-same count at 02:27, when this record was written. The first pass of the ECO route works through the
-whole die at about 4 min for each 10%, as the full route's first pass did, rather than around the
-282 rerouted nets alone, and the violations it finds are not yet located. It would not end before the session's end, so fill, the GDS and the sign-off command have
-not run on the ECO stage's output, and whether its route ends clean at this size is not known.
+The ECO stage ran four times on the routed database, each from its own SPEF (flow/eco_extract.tcl).
+All four read the same figures before their edits (above).
+
+=====  ===============  ==============================================  ===========================
+Run    Flow             Edits                                           End
+=====  ===============  ==============================================  ===========================
+1      8d99a5b          2 slew nets (1 buffer), 141 hold buffers,       stopped at the session's
+                        282 nets rerouted                               end, in the router's first
+                                                                        pass
+2      working tree     the same hold buffers, the test-enable net of   stopped in the router's
+       of 07c9fb8       31 clock gates split by a buffer, a free site   second pass
+                        beside each new cell; 284 nets rerouted
+3      working tree     131 launch flops swapped from LVT to RVT, no    written; the SDC was read
+       of 07c9fb8       cell added, no net rerouted                     before the SPEF
+4      07c9fb8          the same 131 swaps, with the SDC read again     written, 6 min; the stage's
+                        after the SPEF                                  output since
+=====  ===============  ==============================================  ===========================
+
+The first run's repair found 2 slew violations (1 buffer), no setup violation and 142 hold
+endpoints (141 hold buffers), and reported ``eco: 142 cells new or resized, 0 removed, 282 nets
+rerouted``. Its detailed route found no violation in the first 20% of its first pass and 2,235 at
+30%, and was at 40% of that pass when the session ended.
+
+The second run added what the first run and the sign-off run before ECO (below) had shown: its
+electrical repair passes over the scan enables of the split clock gates, because it has no wire
+estimate of its own on a routed database, so a net with a pin over 300 ps on the extracted wires
+is split by a buffer at the centroid of its farther half of loads (``eco: net net18950 split, 16 of
+31 loads to a buffer at (3.3, 118.6) um``); new cells keep a free site on either side; and the
+router writes its markers after its first pass. The router's lines:
+
+.. code-block:: text
+
+   Completing 30% with 2256 violations.
+   [ERROR DRT-1231] Pin counters.counter\[6\].count\[23\]$_SDFF_PP0_/SE does not have access point
+   eco: DRT-1231 on counters.counter\[6\].count\[23\]$_SDFF_PP0_/SE, net net18813 rerouted
+   Completing 100% with 8196 violations.
+   [INFO DRT-0199]   Number of violations = 8232.
+   [INFO DRT-0267] cpu time = 07:22:54, elapsed time = 00:57:33, memory = 35558.77 (MB), peak = 38030.19 (MB)
+   [INFO DRT-0195] Start 1st optimization iteration.
+       Completing 10% with 8232 violations.
+       elapsed time = 00:06:00, memory = 37183.14 (MB).
+
+The same unchanged flop's scan-enable pin lost its access point in both runs, with or without free
+sites beside the new cells, and the second round of the route, with that net's wire destroyed,
+started from the first round's markers. Of the 8,232 markers after the first pass (read from the
+router's report of that pass), 6,561 are spacing between a clock net and a supply rail on M1 and
+M2 (7,758 spacing markers on those two layers in all), 698 between a clock net and a cell, 419
+between a clock net and a signal net, and 310 between two signal nets. The clock nets are the
+tree's, which carry a double-spacing rule: read back from the database, their wires at the cells'
+pins break that rule, on nets that no edit touched, as the example design's clock root did in the
+record ECO route on the routed database. Each pass of the router worked through the whole die at
+about 6 min for each 10%, the second pass as well, so at the full route's eight passes the ECO
+route would have taken about 8 h. The run was stopped at 05:06.
+
+The third and fourth runs leave the router out. The standard cells' three threshold flavours share
+one layout but for their implant layers (the kit's LEF macros of a cell differ only in those two
+layers), so a cell swapped to a slower flavour keeps its place and its wires. The stage now swaps,
+before any buffer, the cells of each path under the 5 ps hold margin from SLVT to LVT or from LVT
+to RVT, where the setup slack at the cell stays above 50 ps and a register's own inputs keep the
+margin; buffers, slew splits and their route run only with ``ECO_INSERT=1``. Every path under the
+margin had one cell of a faster flavour on it, its launch flop. The fourth run's lines:
+
+.. code-block:: text
+
+   before: worst setup slack core_clk at slow: 23.1 ps (spill.flush_select[0]$_SDFF_PP1_/QN to binner.count[79]$_DFFE_PN_/D)
+   before: worst hold slack core_clk at fast: -7.7 ps (bank_sched.bank[5].entry[0].data[37]$_DFF_P_/QN to bank[5].ram.ram/wd_in[37])
+   eco: 131 cells swapped to a slower flavour for hold, 0 refused for setup or for their own inputs
+   swapped: worst setup slack core_clk at slow: 23.1 ps (spill.flush_select[0]$_SDFF_PP1_/QN to binner.count[79]$_DFFE_PN_/D)
+   swapped: worst hold slack core_clk at fast: -3.5 ps (scan_in[12] to dispatch.launch_data[108]$_DFF_P_/SI)
+   after: worst hold slack fab_clk at fast: 5.4 ps (fab_bridge.fill_fifo.word[1].value[189]$_DFF_P_/QN to fab_bridge.fill_fifo.word[1].value[239]$_DFF_P_/SI)
+   eco: 0 cells new or resized, 131 swapped in flavour alone, 0 removed, 0 nets rerouted
+   eco: no net was touched, so the router does not run
+
+The swaps took bank 5's write data from -7.7 to -1.2 ps at FF (third run) and left setup where it
+was. The worst hold path left, from ``scan_in[12]``, runs through two RVT buffers into the scan
+input of an LVT flop that no swap touched; it has no slower flavour to take, and only a buffer,
+with the router, would mend it. The third run had read the SDC before the SPEF, so that the port
+budgets counted from a clock arrival without wires and this path read -1.1 ps; the flow reads the
+SDC again after the SPEF since (the ECO and final stages). The slew of the test-enable net is not
+mended without the split's buffer. The fourth run's database, 5_3_eco.odb, is the one that fill
+and the GDS are built from, and the whole sign-off run of the run record Sign-off of the 32-bin
+block read it. The cell check on it: 0 instances
+outside the approved list, 486 SLVT (0.49%).
 
 Sign-off of the routed database before ECO
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

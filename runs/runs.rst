@@ -33,6 +33,9 @@ Clock trees, stranded registers   a3f270d   clock tree      +0.5 / +371.8 ps  0 
 Global route, leaf buffers        9247d05   global route    +25.1 / +342 ps   0             -1.6    0         n/a     not read
 Detailed route, leaf buffers      8d99a5b   route           +23.1 / +358 ps   0             -7.7    0         0       not read
 Sign-off before ECO, timing       14a8f75   sign-off, part  +23.1 ps (worst)  0             -7.7    0         n/a     not read
+ECO with hold buffers, 2nd run    (tree)    ECO, pass 2     not timed         not timed     n/a     n/a       8,232   not read
+ECO, flavour swaps                07c9fb8   ECO             +23.1 / +358 ps   0             -3.5    n/a       n/a     99,744
+Sign-off, 32 bins, whole run      59aee92   sign-off        +23.1 ps (worst)  0             -3.6    0         0       99,744
 ================================  ========  ==============  ================  ============  ======  ========  ======  ===========
 
 The first placement used a netlist of the working tree between 7b8967f and dd4a3b0. Synthesis
@@ -53,9 +56,13 @@ pass; the cell count of that row is the logic instances after global-route repai
 rows are the same flow on the RTL of merge commit 5a4b657, synthesized again. The leaf-buffer rows
 are that RTL from a fresh synthesis through the clock-tree stage of commit a3f270d and the later
 stages of the commits named. The last row is the sign-off command's slack, clocks and electrical
-items alone, on the routed database given fill and streamed without the ECO stage.
+items alone, on the routed database given fill and streamed without the ECO stage. The ECO rows
+are that routed database: the second run of the ECO stage with 141 hold buffers was stopped in
+its route's second pass, and its DRC column gives the markers after the first pass; the flavour-swap
+row is the stage's output since, timed by the flow on extracted wires. The whole-run row is the
+sign-off command on the final database built from it (run record Sign-off of the 32-bin block).
 
 Records: synth-first.rst, bins-parameter.rst, placement-first.rst, placement-pipelined.rst,
 global-route-first.rst, bank-write-stalls.rst, clock-tree-first.rst, routed-first.rst,
 signoff-first-full.rst, deadlock-32-bins.rst, clock-tree-split.rst, rc-correlation.rst,
-detail-route-passes.rst, eco-route.rst, whole-waves.rst, pass-frozen-rtl.rst.
+detail-route-passes.rst, eco-route.rst, whole-waves.rst, pass-frozen-rtl.rst, signoff-32-bins.rst.

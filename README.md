@@ -9,25 +9,28 @@ yield-approved cell list at 800 MHz, as one flat level with nine SRAM macros, at
 
 ![routed rdb](doc/rdb_layout.png)
 
-The picture is the routed and filled layout of the 32-bin block before its ECO stage (the RTL of
-merge commit 5a4b657 with the clock-tree stage of commit a3f270d and the detailed route of commit
-8d99a5b, `make layout-image`): the eight bank SRAMs in the west, the miss queue's register file in
-the east arm, the M9 supply straps, and the signal wires of M2 to M7.
+The picture is the final layout of the 32-bin block (the RTL of merge commit 5a4b657 with the
+clock-tree stage of commit a3f270d, the detailed route of commit 8d99a5b and the ECO stage of commit
+07c9fb8, `make layout-image`): the eight bank SRAMs in the west, the miss queue's register file in
+the east arm, the M9 supply straps, and the signal wires of M2 to M7. The ECO stage swapped
+threshold flavours alone, which the picture does not show.
 
 The design is documented in doc/specification.rst (architecture, floorplan, clocking, budgets),
 doc/interface.rst (ports, packets, registers, reset rules), doc/design_review.rst (the review table)
 and doc/integration.rst (the integration manual). Run records are in runs/.
 
-**Status: not signed off.** The block is built at 32 bins from the RTL frozen at merge commit
-5a4b657. "The leaf-buffer pass" (runs/pass-frozen-rtl.rst, section "The pass with leaf buffers") took
-that RTL from synthesis through a detailed route that ended with no violation after eight passes
-and 3 h 4 min. The sign-off command's slack, clocks and electrical items were run on that routed
-database, given fill and streamed without the ECO stage: setup, clock-pin slew and port-register
-skew are met at every corner (setup +23.1 ps at SS), and hold misses by 7.7 ps at FF at 18 endpoints, which the ECO stage is there to repair. The ECO
-stage ran on the routed database for the first time, but its route had not ended when this README
-was written, so no whole `signoff run` has judged a 32-bin database. The last whole run was made on
-the 64-bin pass and ended SIGNOFF OPEN (runs/signoff-first-full.rst, runs/signoff.csv). Figures below
-name the run and commit that made them.
+**Status: not signed off (SIGNOFF OPEN).** The block is built at 32 bins from the RTL frozen at merge
+commit 5a4b657. Its final database went through the whole sign-off run for the first time
+(runs/signoff-32-bins.rst, runs/signoff.csv; the sign-off configuration of commit 59aee92 on the
+database of the flow of commit 07c9fb8): 26 checks pass, and two are open, each with its row in
+signoff/pending. Hold misses by 3.6 ps at FF at three endpoints and by 1.3 ps at TT at one, worst
+`scan_in[12]` into a scan input; seven pins are up to 12 ps over the 0.32 ns slew limit, on the
+test enable of 31 split clock gates. Both need a buffer each, and the ECO stage's route of new
+buffers did not end at this size (each router pass about an hour over the whole die), so the stage
+now swaps threshold flavours alone by default, which took hold from 18 endpoints and -7.7 ps to
+these. Every own script passes on the final database (`make own-checks`). `make signoff` from a
+clean checkout has not been run end to end (its detailed route alone takes 3 h 4 min). Figures
+below name the run and commit that made them.
 
 ## Targets and measured results
 
@@ -40,28 +43,28 @@ name the run and commit that made them.
 | Setup at SS on global-route parasitics | met | +25.1 ps (core), +341.6 ps (fab), after repair with a 25 ps margin | global route of the leaf-buffer pass |
 | Hold at FF on global-route parasitics | met | -1.6 ps (core, bank 5's SRAM write data), +5.2 ps (fab) | global route of the leaf-buffer pass |
 | Global route overflow | none | 0 on every layer | global route of the leaf-buffer pass |
-| Core skew at SS (own target) | at most 100 ps | 73.5 ps (51.1 at TT, 39.2 at FF), placement parasitics | scripts/clock_report.tcl, clock tree of commit a3f270d from the frozen-RTL placement (the same database as the leaf-buffer pass's) |
-| fab_clk skew at SS (own target) | at most 60 ps | 19.4 ps | scripts/clock_report.tcl, clock tree of the frozen-RTL pass |
-| Register clock-pin slew at TT | at most 60 ps | 25.1 ps worst, none over, placement parasitics | the same |
+| Core skew at SS (own target) | at most 100 ps | 77.0 ps (56.6 at TT, 46.5 at FF) on extracted wires | scripts/clock_report.tcl on the final database (`make own-checks`) |
+| fab_clk skew at SS (own target) | at most 60 ps | 17.9 ps on extracted wires | the same |
+| Register clock-pin slew at TT | at most 60 ps | 28.4 ps worst, none over, extracted wires | the same |
 | Detailed route | no violation | 0 after eight passes, 3 h 4 min on twelve threads (31,785 after the first) | route of the leaf-buffer pass (runs/detail-route-passes.rst) |
-| Setup at SS, routed, sign-off | met | +23.1 ps in func, met at every corner in both modes | signoff run, slack item, on the leaf-buffer pass's routed database before ECO |
-| Hold, routed, sign-off | met | -7.7 ps at FF at 18 endpoints on bank 5's SRAM write data, -1.3 ps at TT at scan_in[12] (open, the ECO stage's target) | the same |
-| Clock-pin slew at TT, sign-off | at most 60 ps | met at every register and SRAM clock pin | signoff run, clocks item, on the leaf-buffer pass's routed database before ECO |
-| Port-register skew, core_clk and fab_clk, sign-off | within 62.5 ps of the mean | met at SS, TT and FF in both modes | the same |
-| Slew at every pin, sign-off | at most 0.32 ns | 3 pins over at SS, 7 at FF, worst 0.332 ns at the scan enable of a split clock gate in the dispatch unit (open) | signoff run, electrical item, on the same database |
-| Static IR drop | 3% per rail | 1.25% (8.7 mV) | signoff run of the 64-bin pass |
-| Power on the workload | reported | 78.7 mW, 57.6 mW of it in the SRAM macros (estimate: typical-only SRAM models) | signoff run of the 64-bin pass |
-| DRC | clean | 0 in the judged rules on 99 of 494 windows | signoff run of the 64-bin pass |
+| Setup at SS, routed, sign-off | met | +23.1 ps in func, met at every corner in both modes | whole signoff run of the final 32-bin database (runs/signoff-32-bins.rst) |
+| Hold, routed, sign-off | met | -3.6 ps at FF at 3 endpoints (-5.4 ps in all), -1.3 ps at TT at 1, worst scan_in[12] into a scan input (open; -7.7 ps at 18 endpoints before the ECO stage's swaps) | the same |
+| Clock-pin slew at TT, sign-off | at most 60 ps | 28.4 ps worst, none of 14,880 pins over | the same |
+| Port-register skew, core_clk and fab_clk, sign-off | within 62.5 ps (core) and 74.95 ps (fab) of the mean | core 36.6 / 26.0 / 21.7 ps at SS / TT / FF, fab 10.8 ps at SS | the same |
+| Slew at every pin, sign-off | at most 0.32 ns | 3 pins over at SS, 4 at TT, 7 at FF, worst 0.332 ns at the test enable of a split clock gate in the dispatch unit (open) | the same |
+| Static IR drop | 3% per rail | 1.46% (10.2 mV) VDD, 1.48% (10.4 mV) VSS, estimate (stated SRAM power) | whole signoff run at 32 bins |
+| Power on the workload | reported | 76.6 mW at TT, 57.5 mW of it in the SRAM macros (estimate: typical-only SRAM models and stated macro power) | whole signoff run at 32 bins |
+| DRC | clean | 0 in the judged rules on 90 of 450 windows | whole signoff run at 32 bins |
 | Hits per 1,000 cycles | at least 1,990 | 2,000.0 | bench +test=workload at 32 bins, commit 5a4b657's RTL |
 | Hit waves per 1,000 cycles | at least 62 | 63.2 | the same |
 | Last hit to first beat | at most 9 cycles | 8 | bench +test=latency at 32 bins |
 | Spill beats per 1,000 cycles, 40 groups on 32 bins | reported | 285.8 to 294.7 | `make bench-bins32`, test=many_groups seeds 1 to 6 |
-| Line and branch coverage | at least 90% each | 99.74% lines, 98.94% branches | CI's function lane on a clean clone of merge commit bf19fed |
-| Mutants caught | at least 85% of all, 70% in control | 100% (30 of 30), 100% (20 of 20, one set aside) | CI's function lane on a clean clone of merge commit bf19fed (runs/mutant-tests.rst) |
+| Line and branch coverage | at least 90% each | 99.74% lines, 98.94% branches | whole signoff run at 32 bins (and CI's function lane on merge commit bf19fed) |
+| Mutants caught | at least 85% of all, 70% in control | 100% (30 of 30), 100% (20 of 20, one set aside) | whole signoff run at 32 bins (runs/mutant-tests.rst) |
 | Synthesized cells | at most 1.5 x 100,000 | 86,432 with 9 macros | synthesis of the frozen-RTL pass |
-| Placed cells | about 50,000 | 87,301 at placement, 99,612 logic instances after the clock trees | the frozen-RTL pass |
-| Cells outside the approved list | 0 | 0 at synthesis, placement and clock tree | scripts/check_cells.tcl, frozen-RTL pass |
-| SLVT share of instances | at most 28% | 0% (synthesis), 0.03% (placement), 0.20% (clock tree) | the same |
+| Placed cells | about 50,000 | 87,301 at placement, 99,744 logic instances in the final database | the frozen-RTL and leaf-buffer passes |
+| Cells outside the approved list | 0 | 0 at synthesis, placement, clock tree, routing and ECO | scripts/check_cells.tcl, frozen-RTL and leaf-buffer passes |
+| SLVT share of instances | at most 28% | 0% (synthesis), 0.03% (placement), 0.20% (clock tree), 0.49% (ECO, 486 of 99,744) | the same |
 | Utilization at floorplan | 53% | 53.01% of a 34,348.4 um2 L-shaped core | scripts/check_utilization.tcl, floorplan of the frozen-RTL pass |
 | Scan chains | 40, at most 400 flip-flops each, no chain mixing clocks | 40, longest 379 (core) and 326 (fab) | clock tree of the frozen-RTL pass |
 | Die area (goal) | at most 47,193 um2 | 42,987.8 um2 | floorplan of the frozen-RTL pass |
@@ -94,18 +97,23 @@ Closed:
   the SRAM clock pins on leaves of their own (runs/clock-tree-split.rst), the chains stitched again
   by clock leaf after the tree (112 hold buffers in shift in the frozen-RTL pass, against 974 in the
   64-bin pass), and the global-route estimate calibrated against extraction (runs/rc-correlation.rst).
-- The hand-off view scripts (`make views`): GDS, LEF abstract, netlist, SPEF, SDC of both modes, and
+- The hand-off views (`make views`): GDS, LEF abstract, netlist, SPEF, SDC of both modes, and
   Liberty models at SS, TT and FF, each corner in a session of its own, with the Liberty check
-  (`make check-liberty`, seen to fail on a bad input) and the cell-list and SLVT reports. They were
-  last run on the 64-bin database.
-- The clock structure: the sign-off command's clocks item passes its clock-pin slew and port-register
-  skew checks on the routed 32-bin database before ECO (16 of 18 items, the other two being the
-  stale pending rows, since taken out), with the leaf buffers for registers left on branch nets of
-  the tree (commit a3f270d).
-- The first run of the ECO stage on this block (runs/pass-frozen-rtl.rst): its extraction and repair
-  ran, with no setup violation to repair on extracted wires.
-- The 23,520 excepted endpoints of the last sign-off run, accounted by exception in the
-  specification's section "Timing exceptions".
+  (`make check-liberty`, seen to fail on a bad input) and the cell-list and SLVT reports, built from
+  the final 32-bin database. The models agree with the block within 4.2 ps at SS, 2.9 at TT and 2.3
+  at FF on 106 sampled figures (runs/signoff-32-bins.rst).
+- The clock structure: the sign-off command's clocks item passes (16 of 16) on the final 32-bin
+  database, with the leaf buffers for registers left on branch nets of the tree (commit a3f270d).
+- The whole sign-off run of the final 32-bin database (runs/signoff-32-bins.rst): every check but
+  slack and electrical passes, among them setup at every corner, crossings, equivalence, gate-level
+  simulation, routing, LVS, DRC on the sampled windows, IR drop and power.
+- The ECO stage on the routed block (runs/pass-frozen-rtl.rst, section "ECO stage"): it reads a
+  SPEF written in a session of its own and the SDC again after it, swaps the cells of each hold
+  path under its margin to a slower threshold flavour (131 launch flops, no new wire), and runs the
+  router only when a net was touched. Its cell check passes on its netlist.
+- The 23,520 excepted endpoints of the 64-bin sign-off run, accounted by exception in the
+  specification's section "Timing exceptions". The 32-bin run excepts 22,150 of 64,968 timed
+  endpoints under the same 18 exceptions; the section's table still gives the 64-bin counts.
 
 Own scripts, each seen to fail on a bad input, for what the sign-off command does not measure; `make
 signoff` runs them all on the final database before the command:
@@ -123,24 +131,29 @@ signoff` runs them all on the final database before the command:
 The block is one flat level, so there is no flat-timing script.
 
 Open (each sign-off miss stands in signoff/pending with its figure):
-- No whole `signoff run` has judged a 32-bin database. The leaf-buffer pass was routed in detail to
-  no violation, but its ECO stage's route had not ended when this README was written, so neither
-  fill, the GDS, the views, the own checks on the final database nor the sign-off command have run
-  on the ECO stage's output. Its first pass had counted 2,235 violations at 40% of the die, so
-  whether the ECO route ends clean at this size is not known (runs/pass-frozen-rtl.rst).
-- Hold on the routed database before ECO: -7.7 ps at FF at 18 endpoints on the write data of bank
-  5's SRAM, and -1.3 ps at TT at one scan input (signoff/pending). The ECO stage's repair inserted
-  141 hold buffers for them on extracted wires; no sign-off run has read the result.
-- Pin slew on the routed database before ECO: 3 to 7 pins over 0.32 ns by up to 12 ps, the scan
-  enables of split clock gates in the dispatch unit (signoff/pending).
+- Hold: -3.6 ps at FF at three endpoints and -1.3 ps at TT at one, in both modes: `scan_in[12]` into
+  the scan input of `dispatch.launch_data[108]`, bank 5's write data (-1.2 ps) and `scan_in[2]`
+  (-0.6 ps). Every cell on these paths is RVT already, so each needs a hold buffer, and a new buffer
+  needs the ECO route. A faster flavour of the worst port register's clock leaf buffer, which has
+  26 ps of port-skew room at SS, has not been tried.
+- Pin slew: 3 pins over 0.32 ns at SS, 4 at TT and 7 at FF, up to 0.332 ns, on the test enable of 31
+  split clock gates in the dispatch unit, a 120 um column from one BUFx24.
+- The ECO stage's route of new cells (`ECO_INSERT=1`): with 141 hold buffers it ran twice on the
+  block and did not end. Each router pass worked through the whole die in about an hour, and 6,561
+  of the 8,232 markers after the first pass were the clock nets' double-spacing rule read back
+  against the supply rails, on nets that no edit touched; a scan-enable pin of an unchanged flop
+  lost its access point (DRT-1231) in both runs. The stage now takes that rule off for its route;
+  that form has not run on the block.
+- `make signoff` from a clean checkout has not been run end to end; the final database was built
+  stage by stage from the committed scripts (runs/signoff-32-bins.rst, section "Not run").
 - Detailed routing takes 3 h 4 min. The router's violations follow pin density, and the worst
   cluster is the spill directory's, where each split clock gate of a directory slot has its own
   BUFx12 subtree and local cell area reaches 72% (runs/detail-route-passes.rst). A smaller buffer
   list for small gated nets and a density limit there are proposed and have not been run.
 - The cases that catch mutants 9, 28 and 98 aim at them only at 32 bins, since they rely on the
   order in which bins leave the free list (runs/mutant-tests.rst).
-- The DRC deck ran on 99 of the die's 494 windows in the last sign-off run; the other windows were
-  not checked.
+- The DRC deck ran on 90 of the die's 450 windows in the 32-bin sign-off run; the other windows
+  were not checked.
 - Antennas are not judged: the kit has no antenna rules and no diode cell.
 - A hit waits behind an older miss at the other port, which costs a cycle in mixed traffic.
 
@@ -157,7 +170,7 @@ time. Every stage is pinned to its thread count, so a run repeats exactly.
 | `make synth` | ORFS synthesis, timing estimate and counts by unit |
 | `make place` | floorplan, power grid, scan swap, global placement, stitching, placement and repair |
 | `make cts`, `make global-route`, `make route`, `make final` | clock trees, global and detailed routing, fill, GDS |
-| `make eco` | the ECO stage on the routed database, whose output fill and the GDS are built from |
+| `make eco` | the ECO stage on the routed database, whose output fill and the GDS are built from: threshold-flavour swaps for hold; `ECO_INSERT=1` also inserts buffers and routes their nets |
 | `make layout-image` | doc/rdb_layout.png from the final DEF |
 | `make views` | hand-off views in build/views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, cell reports |
 | `make check-liberty`, `make pin-table` | the Liberty models against the block's timing, the pin table from the abstract |
