@@ -113,6 +113,16 @@ ports of the SS, TT and FF models agreed with the block's timing within 4.2, 2.9
 (tolerance 10 ps), and the SS model with the setup arc of trv0_valid moved by 50 ps failed (+52.2
 ps).
 
+Views
+-----
+
+``make views`` (THREADS=4) then built every hand-off view from the final database: the GDS, the LEF
+abstract, the netlist, the SPEF, the SDC of both modes, the Liberty models at SS, TT and FF (each
+corner in a session of its own, checked above), the pin table (the same as doc/integration_pins.rst)
+and the cell-list and SLVT reports of the synthesized, clock-tree, routed, ECO and final netlists:
+0 instances outside the approved list at each, and at most 486 SLVT instances, 0.49% of the logic
+instances (excerpts/cells-32-bins.txt).
+
 Not run
 -------
 
