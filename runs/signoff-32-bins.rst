@@ -89,8 +89,18 @@ list, so only a hold buffer mends them, and a new buffer needs the ECO route. Th
 routed misses are recorded: hold repair at global route with its margin (the leaf-buffer pass, -1.6
 ps left at global route), the ECO stage with hold buffers (its route ran twice and did not end; each
 pass took about an hour over the whole die), and the flavour swaps. The port register of the worst
-path clocks 36.6 ps after the mean arrival at SS, within the port-skew bound, so a faster flavour of
-its clock leaf buffer, which would clock it earlier, is a further step that has not been tried.
+path clocks 36.6 ps after the mean arrival at SS, within the port-skew bound.
+
+A trial after the run, in the flow's own timing of the final database on its extracted wires (not
+a stage, and not read by the sign-off command), found two further swaps that keep every cell's
+place and wires. Swapping the three leaf buffers that clock the missing endpoints (two BUFx12 and
+bank 5's BUFx8) from LVT to SLVT clocks them earlier: the endpoints read -2.6, +0.2 and +3.9 ps at
+FF, every hold path at TT was met, setup stayed at +23.1 ps, and the paths launched from those
+leaves stood at +7.3 ps or more. The RVT scan flip-flop has a smaller hold time at its scan input
+than the LVT one: with ``dispatch.launch_data[108]`` swapped to RVT as well, its scan input went
+from -2.6 to +1.5 ps at FF (+4.7 ps at TT, setup through it +387 ps). One more scan input then stood
+under 1 ps (``dispatch.launch_data[64]`` at +0.1 ps), whose register the same swap would suit. The ECO stage does not make these swaps yet: it leaves the endpoint's
+register and the clock tree alone.
 
 Pin slew. The test enable of 31 split clock gates in the dispatch unit runs in one column of 120 um
 at the west edge from one BUFx24. Its far pins see up to 0.332 ns at FF on the extracted wire. The

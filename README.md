@@ -134,8 +134,11 @@ Open (each sign-off miss stands in signoff/pending with its figure):
 - Hold: -3.6 ps at FF at three endpoints and -1.3 ps at TT at one, in both modes: `scan_in[12]` into
   the scan input of `dispatch.launch_data[108]`, bank 5's write data (-1.2 ps) and `scan_in[2]`
   (-0.6 ps). Every cell on these paths is RVT already, so each needs a hold buffer, and a new buffer
-  needs the ECO route. A faster flavour of the worst port register's clock leaf buffer, which has
-  26 ps of port-skew room at SS, has not been tried.
+  needs the ECO route, or swaps that the ECO stage does not make yet: in a trial on the final
+  database in the flow's own timing, the capture register of the worst path swapped to RVT (a
+  smaller scan-input hold time) and the three endpoints' clock leaf buffers swapped to SLVT met all
+  three at FF with setup unchanged (runs/signoff-32-bins.rst, section "What stays open"); no stage
+  or sign-off run has made or read them.
 - Pin slew: 3 pins over 0.32 ns at SS, 4 at TT and 7 at FF, up to 0.332 ns, on the test enable of 31
   split clock gates in the dispatch unit, a 120 um column from one BUFx24.
 - The ECO stage's route of new cells (`ECO_INSERT=1`): with 141 hold buffers it ran twice on the
