@@ -57,7 +57,7 @@ branch did not fire on the example design. The stage fails if the router ends wi
 On the block
 ------------
 
-The stage ran on the 32-bin routed database four times (run record Physical pass on the frozen RTL,
+The stage ran on the 32-bin routed database five times (run record Physical pass on the frozen RTL,
 section "ECO stage"). With the SPEF from a session of its own, the router's first pass ended with
 8,232 markers, not the 64-bin pass's 1.8 million, but 6,561 of them were spacing between the tree's
 clock nets, which carry a double-spacing rule, and the supply rails on M1 and M2, and every

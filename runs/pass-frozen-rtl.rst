@@ -157,8 +157,8 @@ the 64-bin pass lost 40 ps, so the calibration of runs/rc-correlation.rst holds 
 ECO stage
 ~~~~~~~~~
 
-The ECO stage ran four times on the routed database, each from its own SPEF (flow/eco_extract.tcl).
-All four read the same figures before their edits (above).
+The ECO stage ran five times on the routed database, each from its own SPEF (flow/eco_extract.tcl).
+All five read the same figures before their edits (above).
 
 =====  ===============  ==============================================  ===========================
 Run    Flow             Edits                                           End
@@ -171,8 +171,11 @@ Run    Flow             Edits                                           End
                         beside each new cell; 284 nets rerouted
 3      working tree     131 launch flops swapped from LVT to RVT, no    written; the SDC was read
        of 07c9fb8       cell added, no net rerouted                     before the SPEF
-4      07c9fb8          the same 131 swaps, with the SDC read again     written, 6 min; the stage's
-                        after the SPEF                                  output since
+4      07c9fb8          the same 131 swaps, with the SDC read again     written, 6 min; read by the
+                        after the SPEF                                  first whole sign-off run
+5      1db5c77          the same 131 swaps, then 10 capture-side        written, 7 min; the stage's
+                        swaps: 5 capturing flops to RVT, 5 clock leaf   output since
+                        buffers to SLVT
 =====  ===============  ==============================================  ===========================
 
 The first run's repair found 2 slew violations (1 buffer), no setup violation and 142 hold
@@ -236,9 +239,31 @@ input of an LVT flop that no swap touched; it has no slower flavour to take, and
 with the router, would mend it. The third run had read the SDC before the SPEF, so that the port
 budgets counted from a clock arrival without wires and this path read -1.1 ps; the flow reads the
 SDC again after the SPEF since (the ECO and final stages). The slew of the test-enable net is not
-mended without the split's buffer. The fourth run's database, 5_3_eco.odb, is the one that fill
-and the GDS are built from, and the whole sign-off run of the run record Sign-off of the 32-bin
-block read it. The cell check on it: 0 instances
+mended without the split's buffer. The fourth run's database was filled, streamed and read by the first whole sign-off run of the
+run record Sign-off of the 32-bin block, which left hold 3.6 ps short at FF at three endpoints.
+
+The fifth run adds swaps at the capture side of the paths left, which the first whole run and a
+trial after it pointed to: the capturing scan flip-flop to RVT, whose hold time at the scan input is
+a few ps smaller, and the leaf buffer that clocks the endpoint to a faster flavour, so that it
+clocks earlier. A swap stands only where no endpoint newly falls under the 5 ps margin, the sum of
+the shortfalls under it falls, and setup stays. Its lines:
+
+.. code-block:: text
+
+   eco: dispatch.launch_data[108]$_DFF_P_ from SDFHx1_ASAP7_75t_L to SDFHx1_ASAP7_75t_R, 10 to 10 endpoints and 54.8 to 41.8 ps under the hold margin, setup 23.1 ps
+   eco: clkbuf_macro_5_core_clk from BUFx8_ASAP7_75t_L to BUFx8_ASAP7_75t_SL, 9 to 5 endpoints and 28.9 to 11.3 ps under the hold margin, setup 23.1 ps
+   eco: 10 capture-side cells swapped for hold
+   after: worst setup slack core_clk at slow: 23.1 ps (spill.flush_select[0]$_SDFF_PP1_/QN to binner.count[79]$_DFFE_PN_/D)
+   after: worst hold slack core_clk at fast: 1.5 ps (scan_in[12] to dispatch.launch_data[108]$_DFF_P_/SI)
+   after: worst hold slack fab_clk at fast: 5.4 ps (fab_bridge.fill_fifo.word[1].value[189]$_DFF_P_/QN to fab_bridge.fill_fifo.word[1].value[239]$_DFF_P_/SI)
+   eco: 0 cells new or resized, 141 swapped in flavour alone, 0 removed, 0 nets rerouted
+
+The five flops swapped are ``dispatch.launch_data[108]``, ``[64]`` and ``[83]``,
+``raster_in.slot[0].value[8]`` and ``fab_bridge.fill_in_valid``; the leaf buffers clock bank 5's
+SRAM, two leaves of the dispatch unit's split data clock, one of the raster slot's and one of the
+fabric registers. The fifth run's database is the one that fill and the GDS are built from since,
+and the second whole sign-off run read it. Its cell check: 0 instances outside the approved list,
+491 SLVT (0.49%). The cell check on it: 0 instances
 outside the approved list, 486 SLVT (0.49%).
 
 Sign-off of the routed database before ECO

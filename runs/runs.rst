@@ -36,6 +36,8 @@ Sign-off before ECO, timing       14a8f75   sign-off, part  +23.1 ps (worst)  0 
 ECO with hold buffers, 2nd run    (tree)    ECO, pass 2     not timed         not timed     n/a     n/a       8,232   not read
 ECO, flavour swaps                07c9fb8   ECO             +23.1 / +358 ps   0             -3.5    n/a       n/a     99,744
 Sign-off, 32 bins, whole run      59aee92   sign-off        +23.1 ps (worst)  0             -3.6    0         0       99,744
+ECO, capture-side swaps           1db5c77   ECO             +23.1 / +358 ps   0             +1.5    n/a       n/a     99,744
+Sign-off, 32 bins, second run     1db5c77   sign-off        +23.1 ps (worst)  0             +1.1    0         0       99,744
 ================================  ========  ==============  ================  ============  ======  ========  ======  ===========
 
 The first placement used a netlist of the working tree between 7b8967f and dd4a3b0. Synthesis
@@ -59,8 +61,9 @@ stages of the commits named. The last row is the sign-off command's slack, clock
 items alone, on the routed database given fill and streamed without the ECO stage. The ECO rows
 are that routed database: the second run of the ECO stage with 141 hold buffers was stopped in
 its route's second pass, and its DRC column gives the markers after the first pass; the flavour-swap
-row is the stage's output since, timed by the flow on extracted wires. The whole-run row is the
-sign-off command on the final database built from it (run record Sign-off of the 32-bin block).
+rows are the stage's output, timed by the flow on extracted wires, and each whole-run row is the
+sign-off command on the final database built from the ECO row above it (run record Sign-off of
+the 32-bin block).
 
 Records: synth-first.rst, bins-parameter.rst, placement-first.rst, placement-pipelined.rst,
 global-route-first.rst, bank-write-stalls.rst, clock-tree-first.rst, routed-first.rst,

@@ -1,26 +1,34 @@
 Sign-off of the 32-bin block
 ============================
 
-The final database of the 32-bin block went through the whole sign-off run for the first time:
-``signoff run signoff/rdb.toml -j 10 --record`` on the sign-off configuration of commit 59aee92, in
-2,935 s, with ``make own-checks`` beside it on four threads. The database is the RTL frozen at merge
-commit 5a4b657, synthesized, placed and given its clock trees and global route in the leaf-buffer
-pass (run record Physical pass on the frozen RTL), routed in detail with the flow of commit 8d99a5b,
-given the ECO stage of commit 07c9fb8 (131 threshold-flavour swaps, no new cell, no new wire; same
-record, section "ECO stage"), and filled and streamed with flow/final.tcl of that commit.
+The final database of the 32-bin block went through the whole sign-off run twice, each time as
+``signoff run signoff/rdb.toml --record`` on the sign-off configuration of commit 59aee92, with
+``make own-checks`` beside it on four threads. The database is the RTL frozen at merge commit
+5a4b657, synthesized, placed and given its clock trees and global route in the leaf-buffer pass
+(run record Physical pass on the frozen RTL), routed in detail with the flow of commit 8d99a5b, and
+given the ECO stage: in the first run that of commit 07c9fb8 (131 data-side flavour swaps), in the
+second that of commit 1db5c77 (10 capture-side swaps added; same record, section "ECO stage"). Fill
+and the GDS come from flow/final.tcl of the same commit. No ECO run added a cell or a wire.
 
-Verdict: ``SIGNOFF OPEN rdb (not signed off): 26 passed; open: slack, electrical``. The command's
-verdict lines are in excerpts/signoff-32-bins.txt, and the worst hold paths at FF in
-excerpts/signoff-32-bins-hold-ff.txt. The figures are in runs/signoff.csv.
+Second run (ECO stage of commit 1db5c77, -j 11): ``SIGNOFF OPEN rdb (not signed off)``, with
+electrical alone open. Its verdict lines are in excerpts/signoff-32-bins-second.txt and its figures
+in runs/signoff.csv. First run (ECO stage of commit 07c9fb8, -j 10, 2,935 s): ``SIGNOFF OPEN rdb (not
+signed off): 26 passed; open: slack, electrical``; its verdict lines are in
+excerpts/signoff-32-bins.txt and its worst hold paths at FF in excerpts/signoff-32-bins-hold-ff.txt.
 
-A first whole run of the same database was stopped after 23 minutes, when its crossings item had
-failed (7 of 8): the synchroniser entry of the FIFO pointers did not list
+A whole run before these two, on the database of commit 07c9fb8, was stopped after 23 minutes, when
+its crossings item had failed (7 of 8): the synchroniser entry of the FIFO pointers did not list
 ``fab_bridge.request_fifo.wr_binary[2]``, the name under which this netlist keeps the merged top bit
 of the request FIFO's write pointer (the 64-bin netlist kept the Gray name there). Commit 59aee92
-lists it, and the run was started again.
+lists it.
 
 Results by check
 ----------------
+
+The table gives the first run. The second run (2,560 s) gave the same figures in every row but
+slack, which passed 36 of 36 items (hold +1.1 ps at FF, +4.7 at TT, +10.2 at SS; setup +23.1 ps),
+and clocks, where the core port-register skew read 36.6 ps at SS at ``dispatch.launch_data[124]``;
+its verdict was 27 passed, electrical open.
 
 ==============  ======  ==========================================================================
 Check           Result  Figure
@@ -76,31 +84,31 @@ configuration states (4.0 mW a bank, 2.5 mW for the miss queue), and are estimat
 the instances' own figures sum to 42.1 mW, 23.0 mW of it in the SRAMs, and the stated macro power
 adds 34.5 mW (read from the command's power/instances.tsv).
 
+Hold, from the first run to the second
+--------------------------------------
+
+In the first run three endpoints at FF and one at TT missed by 0.6 to 3.6 ps: ``scan_in[12]`` into
+the scan input of ``dispatch.launch_data[108]`` (-3.6 ps at FF, -1.3 ps at TT), the write data of
+bank 5's SRAM from ``bank_sched.bank[5].entry[0].data[37]`` (-1.2 ps) and ``scan_in[2]`` into
+``raster_in.slot[0].value[8]`` (-0.6 ps). Before the ECO stage the routed database missed at 18
+endpoints by up to 7.7 ps. On the paths left every data cell was already RVT, the slowest flavour
+of the approved list.
+
+A trial after the run, in the flow's own timing of the final database on its extracted wires,
+found two further swaps that keep every cell's place and wires. Swapping the three leaf buffers
+that clock the missing endpoints (two BUFx12 and bank 5's BUFx8) from LVT to SLVT clocks them
+earlier: the endpoints read -2.6, +0.2 and +3.9 ps at FF, every hold path at TT was met, setup
+stayed at +23.1 ps, and the paths launched from those leaves stood at +7.3 ps or more. The RVT scan
+flip-flop has a smaller hold time at its scan input than the LVT one: with
+``dispatch.launch_data[108]`` swapped to RVT as well, its scan input went from -2.6 to +1.5 ps at
+FF (+4.7 ps at TT, setup through it +387 ps). The ECO stage of commit 1db5c77 makes such swaps
+itself, each kept only where the shortfall under its 5 ps margin falls and setup holds: 5 flops and
+5 leaf buffers, after which the flow read +1.5 ps at FF. In the second run the slack item passed
+36 of 36 items: hold +1.1 ps at FF (``scan_in[12]`` into ``dispatch.launch_data[108]``), +4.7 ps at
+TT and +10.2 ps at SS in both modes, and setup +23.1 ps.
+
 What stays open
 ---------------
-
-Hold. Three endpoints at FF and one at TT miss by 0.6 to 3.6 ps: ``scan_in[12]`` into the scan input
-of ``dispatch.launch_data[108]`` (-3.6 ps at FF, -1.3 ps at TT), the write data of bank 5's SRAM
-from ``bank_sched.bank[5].entry[0].data[37]`` (-1.2 ps) and ``scan_in[2]`` into
-``raster_in.slot[0].value[8]`` (-0.6 ps). Before the ECO stage the routed database missed at 18
-endpoints by up to 7.7 ps. The ECO stage's flavour swaps took the launch flops of the write-data
-paths to RVT; on the paths left, every cell is already RVT, the slowest flavour of the approved
-list, so only a hold buffer mends them, and a new buffer needs the ECO route. Three attempts at the
-routed misses are recorded: hold repair at global route with its margin (the leaf-buffer pass, -1.6
-ps left at global route), the ECO stage with hold buffers (its route ran twice and did not end; each
-pass took about an hour over the whole die), and the flavour swaps. The port register of the worst
-path clocks 36.6 ps after the mean arrival at SS, within the port-skew bound.
-
-A trial after the run, in the flow's own timing of the final database on its extracted wires (not
-a stage, and not read by the sign-off command), found two further swaps that keep every cell's
-place and wires. Swapping the three leaf buffers that clock the missing endpoints (two BUFx12 and
-bank 5's BUFx8) from LVT to SLVT clocks them earlier: the endpoints read -2.6, +0.2 and +3.9 ps at
-FF, every hold path at TT was met, setup stayed at +23.1 ps, and the paths launched from those
-leaves stood at +7.3 ps or more. The RVT scan flip-flop has a smaller hold time at its scan input
-than the LVT one: with ``dispatch.launch_data[108]`` swapped to RVT as well, its scan input went
-from -2.6 to +1.5 ps at FF (+4.7 ps at TT, setup through it +387 ps). One more scan input then stood
-under 1 ps (``dispatch.launch_data[64]`` at +0.1 ps), whose register the same swap would suit. The ECO stage does not make these swaps yet: it leaves the endpoint's
-register and the clock tree alone.
 
 Pin slew. The test enable of 31 split clock gates in the dispatch unit runs in one column of 120 um
 at the west edge from one BUFx24. Its far pins see up to 0.332 ns at FF on the extracted wire. The
@@ -110,7 +118,7 @@ is given; that edit ran in the stage's second run, whose route did not end.
 Own checks
 ----------
 
-``make own-checks`` passed on the same final database (THREADS=4): the cell list's cases the
+``make own-checks`` passed on both final databases (THREADS=4): the cell list's cases the
 synthesis estimate and the counts by unit (the ECO stage's own cell check: 0 instances outside the
 approved list, 486 SLVT, 0.49% of 99,744 logic instances), the floorplan and scan targets and their
 bad input, utilization (53.01%, limit 53.5%) and its bad input, the clock report on the final
@@ -130,8 +138,9 @@ Views
 abstract, the netlist, the SPEF, the SDC of both modes, the Liberty models at SS, TT and FF (each
 corner in a session of its own, checked above), the pin table (the same as doc/integration_pins.rst)
 and the cell-list and SLVT reports of the synthesized, clock-tree, routed, ECO and final netlists:
-0 instances outside the approved list at each, and at most 486 SLVT instances, 0.49% of the logic
-instances (excerpts/cells-32-bins.txt).
+0 instances outside the approved list at each, and at most 491 SLVT instances, 0.49% of the logic
+instances (excerpts/cells-32-bins.txt, built again for the second run's database; the own checks
+and the views gave the same figures on both databases).
 
 Not run
 -------

@@ -12,10 +12,10 @@ rdb,core_area_um2,42084
 rdb,die_area_um2,42987.8
 rdb,excepted_endpoints,22150
 rdb,exceptions,18
-rdb,hold_slack_ns,-0.003558
+rdb,hold_slack_ns,0.001141
 rdb,max_delays_ns,18.749
 rdb,period_ns,1.25
-rdb,power_mw,76.5767
+rdb,power_mw,76.5803
 rdb,setup_slack_ns,0.023072
 rdb,synth_cells,86423
 rdb,timed_endpoints,64968

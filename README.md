@@ -11,7 +11,7 @@ yield-approved cell list at 800 MHz, as one flat level with nine SRAM macros, at
 
 The picture is the final layout of the 32-bin block (the RTL of merge commit 5a4b657 with the
 clock-tree stage of commit a3f270d, the detailed route of commit 8d99a5b and the ECO stage of commit
-07c9fb8, `make layout-image`): the eight bank SRAMs in the west, the miss queue's register file in
+1db5c77, `make layout-image`): the eight bank SRAMs in the west, the miss queue's register file in
 the east arm, the M9 supply straps, and the signal wires of M2 to M7. The ECO stage swapped
 threshold flavours alone, which the picture does not show.
 
@@ -19,18 +19,17 @@ The design is documented in doc/specification.rst (architecture, floorplan, cloc
 doc/interface.rst (ports, packets, registers, reset rules), doc/design_review.rst (the review table)
 and doc/integration.rst (the integration manual). Run records are in runs/.
 
-**Status: not signed off (SIGNOFF OPEN).** The block is built at 32 bins from the RTL frozen at merge
-commit 5a4b657. Its final database went through the whole sign-off run for the first time
-(runs/signoff-32-bins.rst, runs/signoff.csv; the sign-off configuration of commit 59aee92 on the
-database of the flow of commit 07c9fb8): 26 checks pass, and two are open, each with its row in
-signoff/pending. Hold misses by 3.6 ps at FF at three endpoints and by 1.3 ps at TT at one, worst
-`scan_in[12]` into a scan input; seven pins are up to 12 ps over the 0.32 ns slew limit, on the
-test enable of 31 split clock gates. Both need a buffer each, and the ECO stage's route of new
-buffers did not end at this size (each router pass about an hour over the whole die), so the stage
-now swaps threshold flavours alone by default, which took hold from 18 endpoints and -7.7 ps to
-these. Every own script passes on the final database (`make own-checks`). `make signoff` from a
-clean checkout has not been run end to end (its detailed route alone takes 3 h 4 min). Figures
-below name the run and commit that made them.
+**Status: not signed off (SIGNOFF OPEN), one check open.** The block is built at 32 bins from the
+RTL frozen at merge commit 5a4b657. Its final database, with the ECO stage of commit 1db5c77, went
+through the whole sign-off run (runs/signoff-32-bins.rst, runs/signoff.csv, sign-off configuration
+of commit 59aee92): every check passes but electrical, among them slack (setup +23.1 ps, hold
++1.1 ps at FF, in both modes at every corner) and clocks. Electrical is open in signoff/pending:
+seven pins are up to 12 ps over the 0.32 ns slew limit, on the test enable of 31 split clock gates.
+That needs a buffer, and the ECO stage's route of new buffers did not end at this size (each router
+pass about an hour over the whole die), so the stage swaps threshold flavours alone by default; its
+swaps took hold from 18 endpoints and -7.7 ps to met. Every own script passes on the final database
+(`make own-checks`). `make signoff` from a clean checkout has not been run end to end (its detailed
+route alone takes 3 h 4 min). Figures below name the run and commit that made them.
 
 ## Targets and measured results
 
@@ -47,8 +46,8 @@ below name the run and commit that made them.
 | fab_clk skew at SS (own target) | at most 60 ps | 17.9 ps on extracted wires | the same |
 | Register clock-pin slew at TT | at most 60 ps | 28.4 ps worst, none over, extracted wires | the same |
 | Detailed route | no violation | 0 after eight passes, 3 h 4 min on twelve threads (31,785 after the first) | route of the leaf-buffer pass (runs/detail-route-passes.rst) |
-| Setup at SS, routed, sign-off | met | +23.1 ps in func, met at every corner in both modes | whole signoff run of the final 32-bin database (runs/signoff-32-bins.rst) |
-| Hold, routed, sign-off | met | -3.6 ps at FF at 3 endpoints (-5.4 ps in all), -1.3 ps at TT at 1, worst scan_in[12] into a scan input (open; -7.7 ps at 18 endpoints before the ECO stage's swaps) | the same |
+| Setup at SS, routed, sign-off | met | +23.1 ps in func, met at every corner in both modes | second whole signoff run of the final 32-bin database (runs/signoff-32-bins.rst) |
+| Hold, routed, sign-off | met | +1.1 ps at FF, +4.7 at TT, +10.2 at SS, both modes (-7.7 ps at 18 endpoints before the ECO stage's swaps, -3.6 ps at 3 after its data-side swaps alone) | the same |
 | Clock-pin slew at TT, sign-off | at most 60 ps | 28.4 ps worst, none of 14,880 pins over | the same |
 | Port-register skew, core_clk and fab_clk, sign-off | within 62.5 ps (core) and 74.95 ps (fab) of the mean | core 36.6 / 26.0 / 21.7 ps at SS / TT / FF, fab 10.8 ps at SS | the same |
 | Slew at every pin, sign-off | at most 0.32 ns | 3 pins over at SS, 4 at TT, 7 at FF, worst 0.332 ns at the test enable of a split clock gate in the dispatch unit (open) | the same |
@@ -64,7 +63,7 @@ below name the run and commit that made them.
 | Synthesized cells | at most 1.5 x 100,000 | 86,432 with 9 macros | synthesis of the frozen-RTL pass |
 | Placed cells | about 50,000 | 87,301 at placement, 99,744 logic instances in the final database | the frozen-RTL and leaf-buffer passes |
 | Cells outside the approved list | 0 | 0 at synthesis, placement, clock tree, routing and ECO | scripts/check_cells.tcl, frozen-RTL and leaf-buffer passes |
-| SLVT share of instances | at most 28% | 0% (synthesis), 0.03% (placement), 0.20% (clock tree), 0.49% (ECO, 486 of 99,744) | the same |
+| SLVT share of instances | at most 28% | 0% (synthesis), 0.03% (placement), 0.20% (clock tree), 0.49% (ECO, 491 of 99,744) | the same |
 | Utilization at floorplan | 53% | 53.01% of a 34,348.4 um2 L-shaped core | scripts/check_utilization.tcl, floorplan of the frozen-RTL pass |
 | Scan chains | 40, at most 400 flip-flops each, no chain mixing clocks | 40, longest 379 (core) and 326 (fab) | clock tree of the frozen-RTL pass |
 | Die area (goal) | at most 47,193 um2 | 42,987.8 um2 | floorplan of the frozen-RTL pass |
@@ -105,12 +104,14 @@ Closed:
 - The clock structure: the sign-off command's clocks item passes (16 of 16) on the final 32-bin
   database, with the leaf buffers for registers left on branch nets of the tree (commit a3f270d).
 - The whole sign-off run of the final 32-bin database (runs/signoff-32-bins.rst): every check but
-  slack and electrical passes, among them setup at every corner, crossings, equivalence, gate-level
+  electrical passes, among them slack at every corner, clocks, crossings, equivalence, gate-level
   simulation, routing, LVS, DRC on the sampled windows, IR drop and power.
-- The ECO stage on the routed block (runs/pass-frozen-rtl.rst, section "ECO stage"): it reads a
-  SPEF written in a session of its own and the SDC again after it, swaps the cells of each hold
-  path under its margin to a slower threshold flavour (131 launch flops, no new wire), and runs the
-  router only when a net was touched. Its cell check passes on its netlist.
+- Hold at every corner in both modes, by the ECO stage on the routed block (runs/pass-frozen-rtl.rst,
+  section "ECO stage"): it reads a SPEF written in a session of its own and the SDC again after it,
+  swaps the cells of each hold path under its margin to a slower threshold flavour (131 launch
+  flops), then the capture side of the paths left (5 capturing flops to RVT, 5 clock leaf buffers to
+  SLVT), with no new cell or wire, and runs the router only when a net was touched. Its cell check
+  passes on its netlist.
 - The 23,520 excepted endpoints of the 64-bin sign-off run, accounted by exception in the
   specification's section "Timing exceptions". The 32-bin run excepts 22,150 of 64,968 timed
   endpoints under the same 18 exceptions; the section's table still gives the 64-bin counts.
@@ -131,14 +132,6 @@ signoff` runs them all on the final database before the command:
 The block is one flat level, so there is no flat-timing script.
 
 Open (each sign-off miss stands in signoff/pending with its figure):
-- Hold: -3.6 ps at FF at three endpoints and -1.3 ps at TT at one, in both modes: `scan_in[12]` into
-  the scan input of `dispatch.launch_data[108]`, bank 5's write data (-1.2 ps) and `scan_in[2]`
-  (-0.6 ps). Every cell on these paths is RVT already, so each needs a hold buffer, and a new buffer
-  needs the ECO route, or swaps that the ECO stage does not make yet: in a trial on the final
-  database in the flow's own timing, the capture register of the worst path swapped to RVT (a
-  smaller scan-input hold time) and the three endpoints' clock leaf buffers swapped to SLVT met all
-  three at FF with setup unchanged (runs/signoff-32-bins.rst, section "What stays open"); no stage
-  or sign-off run has made or read them.
 - Pin slew: 3 pins over 0.32 ns at SS, 4 at TT and 7 at FF, up to 0.332 ns, on the test enable of 31
   split clock gates in the dispatch unit, a 120 um column from one BUFx24.
 - The ECO stage's route of new cells (`ECO_INSERT=1`): with 141 hold buffers it ran twice on the
