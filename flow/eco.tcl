@@ -17,11 +17,24 @@ read_sdc constraints/rdb.sdc
 set_thread_count 8
 
 # edits that need the router
-# ECO_INSERT=1 lets the stage add cells: the electrical repair's buffers, the slew splits and hold
-# buffers, whose nets are then routed. On this block the router's ECO passes each work through the
-# whole die for about an hour (the stage's second run), so by default the stage only swaps
-# threshold flavours, which keep every cell's place and wires, and the router is not run.
-set insert [expr {[info exists ::env(ECO_INSERT)] && $::env(ECO_INSERT) eq "1"}]
+# ECO_INSERT chooses the edits that add cells, whose nets are then routed:
+#   0     none: only threshold-flavour swaps, which keep every cell's place and wires, and the
+#         router is not run;
+#   slew  the slew splits alone (split_slow_nets), a buffer on each net whose extracted slew is
+#         over the limit, besides the flavour swaps;
+#   1     as slew, and the electrical repair's buffers and the setup and hold repair.
+# On this block the router's ECO passes each worked through the whole die for about an hour (the
+# stage's second run, with ECO_INSERT=1), so the added cells are kept to what a miss needs.
+set eco_mode 0
+if {[info exists ::env(ECO_INSERT)] && $::env(ECO_INSERT) ne ""} {
+  set eco_mode $::env(ECO_INSERT)
+}
+if {[lsearch -exact {0 slew 1} $eco_mode] < 0} {
+  error "eco: ECO_INSERT is '$eco_mode'; it must be 0, slew or 1"
+}
+set insert [expr {$eco_mode ne "0"}]
+set repair [expr {$eco_mode eq "1"}]
+puts "eco: ECO_INSERT=$eco_mode"
 
 proc report_worst {label} {
   foreach {corner delay} {slow max fast min} {
@@ -324,12 +337,14 @@ if {$insert} {
 # Unchanged nets keep their extracted parasitics and new ones are estimated. As in the earlier
 # stages, the electrical repair sees the test controls free and input hold is repaired with a margin.
 unset_case_analysis [get_ports {scan_en test_mode}]
-if {$insert} {
+if {$repair} {
   repair_design -slew_margin 10 -cap_margin 10
+}
+if {$insert} {
   split_slow_nets 300
 }
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-if {$insert} {
+if {$repair} {
   repair_timing -setup -repair_tns 100 -setup_margin 5
 }
 tighten_input_hold 10
@@ -337,7 +352,7 @@ swap_for_hold 5 50
 report_worst swapped
 swap_capture_side 5 50
 report_worst capture
-if {$insert} {
+if {$repair} {
   repair_timing -hold -hold_margin 5 -allow_setup_violations
 }
 read_sdc constraints/rdb.sdc

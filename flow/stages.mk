@@ -46,8 +46,8 @@ $(RDB_BUILD)/5_2_route.odb: $(RDB_BUILD)/5_1_grt.odb flow/detail_route.tcl
 	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(STAGE_LOGS)/5_2_route.log
 	$(call check_cells,$@) | tee $(STAGE_LOGS)/5_2_route_cells.log
 
-# ECO_INSERT=1 lets the ECO stage add buffers and route their nets (flow/eco.tcl).
-ECO_INSERT ?= 0
+# ECO_INSERT chooses the cells that the ECO stage may add and route (0, slew or 1; flow/eco.tcl).
+ECO_INSERT ?= slew
 
 # ECO on the routed database for the last slew, setup and hold misses on extracted wires. The
 # extraction runs in a session of its own, since it rewrites the stored wires.
