@@ -519,16 +519,17 @@ and ends on one clock, so none needs a proof. The bounds between the clocks and 
 are maximum delays, timed like any other path, and only their hold checks are removed. Case analysis
 removes some paths inside one clock from one mode, and every such path is timed in the other mode.
 
-The endpoints in the table are those that each exception covers in sign-off's second whole run
-(configuration of commit 573e07d) on the routed database of commit 63f0171's netlist. Sign-off
-counts 34,118 timed endpoints in ``func`` and 34,116 in ``shift`` (68,234 in all), and its 23,520
-excepted endpoints are the sum of the column below over both modes. An endpoint is counted once for every exception that covers it, so
+The endpoints in the table are those that each exception covers in sign-off's second whole run on
+the 32-bin block (the ECO stage of commit 1db5c77 on the routed database of the frozen RTL, recorded
+in the run records under "Sign-off of the 32-bin block"). Sign-off counts 32,485 timed endpoints in
+``func`` and 32,483 in ``shift`` (64,968 in all), and its 22,150 excepted endpoints are the sum of
+the column below over both modes. An endpoint is counted once for every exception that covers it, so
 each bound and its hold removal count the same endpoints twice.
 
 =====  ============================================================  =========  ==============================
 Mode   Exception                                                     Endpoints  Paths
 =====  ============================================================  =========  ==============================
-func   ``set_case_analysis 0`` on ``scan_en``                        (16,354)   scan enable, held off
+func   ``set_case_analysis 0`` on ``scan_en``                        (16,001)   scan enable, held off
 func   ``set_case_analysis 0`` on ``test_mode``                      (2)        test-mode reset select
 func   ``set_max_delay 1250`` from ``core_rst_n``                    2          reset port to its synchronizer
 func   ``set_false_path -hold`` from ``core_rst_n``                  2          the same
@@ -540,33 +541,34 @@ func   ``set_false_path -hold`` from ``core_clk`` to ``fab_clk``     308        
 func   ``set_false_path -hold`` from ``fab_clk`` to ``core_clk``     2,056      the same
 shift  ``set_case_analysis 1`` on ``scan_en``                        not        functional data inputs
 shift  ``set_case_analysis 1`` on ``test_mode``                      counted    reset synchronizers
-shift  ``set_max_delay 6000`` from both reset ports                  7,030      reset ports to the registers
-shift  ``set_false_path -hold`` from both reset ports                7,030      the same
+shift  ``set_max_delay 6000`` from both reset ports                  6,345      reset ports to the registers
+shift  ``set_false_path -hold`` from both reset ports                6,345      the same
 shift  ``set_max_delay 10000`` from ``core_clk`` to ``fab_clk``      307        crossings
 shift  ``set_max_delay 10000`` from ``fab_clk`` to ``core_clk``      2,055      crossings
 shift  ``set_false_path -hold`` from ``core_clk`` to ``fab_clk``     307        the same
 shift  ``set_false_path -hold`` from ``fab_clk`` to ``core_clk``     2,055      the same
 =====  ============================================================  =========  ==============================
 
-Sign-off counts no endpoints for case analysis. The figures in parentheses are from an analysis of
-the same database with the functional constraints, with and without the two constants. Holding
-``scan_en`` at 0 leaves its 16,354 loads untimed (the SE pins of 16,158 flip-flops and 196 clock
-gates), and ``scan_en`` is a port with no clock in ``func``. Holding ``test_mode`` at 0 blocks the
-test-mode reset select, one gate input for each reset port. In ``shift``, ``scan_en`` at 1 selects
-the scan input at every scan flip-flop, so the functional data inputs are timed in ``func`` alone,
-at the functional periods. ``test_mode`` at 1 takes each reset port straight to the registers, so
-the paths from the reset synchronizers to the registers are likewise timed in ``func`` alone.
+Sign-off counts no endpoints for case analysis. The figures in parentheses are counted in the final
+netlist of the same run (``6_final.v``), by tracing each port through its input buffers:
+``scan_en`` reaches the SE pins of the 14,880 scan flip-flops and of the 1,121 clock gates through
+434 buffers, and ``test_mode`` reaches one gate input for each reset port. Holding ``scan_en`` at 0
+leaves those 16,001 pins untimed, and ``scan_en`` is a port with no clock in ``func``. Holding
+``test_mode`` at 0 blocks the test-mode reset select. In ``shift``, ``scan_en`` at 1 selects the
+scan input at every scan flip-flop, so the functional data inputs are timed in ``func`` alone, at
+the functional periods. ``test_mode`` at 1 takes each reset port straight to the registers, so the
+paths from the reset synchronizers to the registers are likewise timed in ``func`` alone.
 
 In ``func`` each reset port reaches two endpoints: the first register of its synchronizer and the
-test-mode reset select, which ``test_mode`` holds off. In ``shift`` the reset ports reach 6,984
-registers on ``core_clk`` and 46 on ``fab_clk``, from a port with no clock. The crossings from
-``core_clk`` to ``fab_clk`` end at 300 registers that take spill request words (``fab_req_data``,
-``fab_req_addr``, the request write and discard flags and the outstanding-beat count) and at 8
-synchronizers (two Gray pointers of three bits, and two reset-state flags). Those from ``fab_clk``
-to ``core_clk`` end at 2,048 registers of the bank scheduler's write queues that take fill words, and
-at 8 synchronizers. Every word is read under a synchronized pointer, and sign-off's crossing check
-passed in the same run. In ``shift`` one reset-state flag each way is driven from its reset port, so
-the crossings end at one endpoint fewer in each direction.
+test-mode reset select, which ``test_mode`` holds off. In ``shift`` the reset ports reach 6,345
+register inputs on both clocks, from a port with no clock. The crossings from ``core_clk`` to
+``fab_clk`` end at 300 registers that take spill request words (``fab_req_data``, ``fab_req_addr``,
+the request write and discard flags and the outstanding-beat count) and at 8 synchronizers (two Gray
+pointers of three bits, and two reset-state flags). Those from ``fab_clk`` to ``core_clk`` end at
+2,048 registers of the bank scheduler's write queues that take fill words, and at 8 synchronizers.
+Every word is read under a synchronized pointer, and sign-off's crossing check passed in the same
+run. In ``shift`` one reset-state flag each way is driven from its reset port, so the crossings end
+at one endpoint fewer in each direction. The crossing counts equal those of the 64-bin block's run.
 
 Clock trees
 ~~~~~~~~~~~
