@@ -112,9 +112,9 @@ Closed:
   flops), then the capture side of the paths left (5 capturing flops to RVT, 5 clock leaf buffers to
   SLVT), with no new cell or wire, and runs the router only when a net was touched. Its cell check
   passes on its netlist.
-- The 23,520 excepted endpoints of the 64-bin sign-off run, accounted by exception in the
-  specification's section "Timing exceptions". The 32-bin run excepts 22,150 of 64,968 timed
-  endpoints under the same 18 exceptions; the section's table still gives the 64-bin counts.
+- The 22,150 excepted endpoints (of 64,968 timed) of the second 32-bin sign-off run, accounted by
+  exception in the specification's section "Timing exceptions" (18 exceptions, none on a path that
+  starts and ends on one clock).
 
 Own scripts, each seen to fail on a bad input, for what the sign-off command does not measure; `make
 signoff` runs them all on the final database before the command:
