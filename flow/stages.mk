@@ -47,7 +47,7 @@ $(RDB_BUILD)/5_2_route.odb: $(RDB_BUILD)/5_1_grt.odb flow/detail_route.tcl
 	$(call check_cells,$@) | tee $(STAGE_LOGS)/5_2_route_cells.log
 
 # ECO_INSERT chooses the cells that the ECO stage may add and route (0, slew or 1; flow/eco.tcl).
-ECO_INSERT ?= slew
+ECO_INSERT ?= 0
 
 # ECO on the routed database for the last slew, setup and hold misses on extracted wires. The
 # extraction runs in a session of its own, since it rewrites the stored wires.
