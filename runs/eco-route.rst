@@ -66,6 +66,70 @@ pass of the router worked through the whole die in about an hour, so that a rout
 point (DRT-1231) in both runs that routed. The stage was therefore split: by default it swaps
 threshold flavours alone, which keep every cell's place and wires, and the router does not run;
 with ``ECO_INSERT=1`` it also inserts buffers and routes their nets, with the double-spacing rule
-taken off every net for that route. That path has not run in its present form on the block, and
-whether its route ends clean there is not known. The example design's trial scripts were kept
-outside the repository.
+taken off every net for that route. The example design's trial scripts were kept outside the
+repository.
+
+The slew split alone
+--------------------
+
+The last sign-off miss is pin slew on one net (run record Sign-off of the 32-bin block). Commit
+b5350d8 added ``ECO_INSERT=slew``: the flavour swaps as before, and ``split_slow_nets 300`` alone,
+with no electrical, setup or hold repair, so that the router sees as few new wires as possible. It
+ran once on the routed database of commit 8d99a5b, on eight threads, with the double-spacing rule
+taken off the 2,226 nets that held it (every one a clock net).
+
+The edits, in the flow's timing on the extracted wires and an estimate for the new ones:
+
+- ``net18950``, the test enable of the west column's 31 split clock gates: 16 of its 31 loads to a
+  BUFx12 at (3.3, 118.6) um.
+- ``_018418_``, the data input of ``counters.read_value[7]``, between 300 and 320 ps: a BUFx12
+  halfway along it, at (170.9, 5.8) um. This split cost that path 10.6 ps of setup: the worst setup
+  slack fell from +23.1 to +12.5 ps (``command.counter_queue[2]`` to ``counters.read_value[7]``),
+  since the margin of 20 ps under the limit also takes nets that sign-off passes.
+- The same 141 flavour swaps as the stage of commit 1db5c77, and hold at FF +1.5 ps (core) and
+  +5.4 ps (fab).
+- No pin over 0.32 ns with the test controls free (the report of violators after the edits was
+  empty).
+
+The route:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin counters.counter\[6\].count\[23\]$_SDFF_PP0_/SE does not have access point
+   eco: DRT-1231 on counters.counter\[6\].count\[23\]$_SDFF_PP0_/SE, net net18813 rerouted
+   [INFO DRT-0184] Done with 484892 vertical wires in 9 frboxes and 354748 horizontal wires in 7 frboxes.
+   [INFO DRT-0199]   Number of violations = 2708.
+   [INFO DRT-0199]   Number of violations = 697.
+   [INFO DRT-0199]   Number of violations = 578.
+   [INFO DRT-0199]   Number of violations = 549.
+   ...
+   eco: detailed route 2393 s, 549 violations
+
+The first attempt stopped at 40% of the first pass on the same scan-enable pin as both earlier runs
+of the stage, on a flop that no edit touched; its net's wire was destroyed and the route ran again.
+Track assignment then worked through every guide of the design, not the four touched nets, and the
+first pass took 23 minutes (peak 37.6 GB). The count fell to 549 by the fourth pass and stayed
+there to the 64th, when the router stopped. With the rule off, the clock-to-supply spacing markers
+of the stage's second run were gone. The 549 left:
+
+=====================================  ======
+Kind and layer                         Count
+=====================================  ======
+Short on M3 / M2 / M4 / M5             155 / 90 / 54 / 14
+End-of-line keep-out on M2 / M3 / M4   75 / 63 / 22
+Metal spacing on M3 / M2 / M4          25 / 12 / 5
+Other (cut spacing, cut short, EOL)    34
+=====================================  ======
+
+They are spread over the die (no 20 um tile holds more than 38). Only 17 touch a net that an edit
+touched. A comparison of the wires of the 470 nets in the markers with the routed database showed
+161 with a different number of wire entries, that is, rerouted by the router, and 447 markers lie
+between such a net and one whose wire kept its entries. The router thus reworked nets that no edit
+had touched, across the whole die, and left shorts against unchanged wires that 60 further passes
+did not clear. Why it reroutes them on a database that it had itself left clean was not found.
+
+The run failed as the stage requires, and its database was kept outside the build for inspection.
+The default went back to ``ECO_INSERT=0`` in commit a98b55b, and the stage's output is again the
+flavour swaps alone. A bound on the length of the scan enable's nets at the placement stage, where
+it is buffered, would split this net ahead of the full route; that change and its full route (about
+4 h 30 min from synthesis) have not been run.

@@ -38,6 +38,7 @@ ECO, flavour swaps                07c9fb8   ECO             +23.1 / +358 ps   0 
 Sign-off, 32 bins, whole run      59aee92   sign-off        +23.1 ps (worst)  0             -3.6    0         0       99,744
 ECO, capture-side swaps           1db5c77   ECO             +23.1 / +358 ps   0             +1.5    n/a       n/a     99,744
 Sign-off, 32 bins, second run     1db5c77   sign-off        +23.1 ps (worst)  0             +1.1    0         0       99,744
+ECO, slew split alone             b5350d8   ECO, pass 64    +12.5 / +358 ps   0             +1.5    n/a       549     not read
 ================================  ========  ==============  ================  ============  ======  ========  ======  ===========
 
 The first placement used a netlist of the working tree between 7b8967f and dd4a3b0. Synthesis
@@ -63,7 +64,9 @@ are that routed database: the second run of the ECO stage with 141 hold buffers 
 its route's second pass, and its DRC column gives the markers after the first pass; the flavour-swap
 rows are the stage's output, timed by the flow on extracted wires, and each whole-run row is the
 sign-off command on the final database built from the ECO row above it (run record Sign-off of
-the 32-bin block).
+the 32-bin block). The slew-split row is the stage with ``ECO_INSERT=slew``, timed by the flow
+before its route, whose DRC column gives the router's violations after its last pass (run record
+ECO route on the routed database, section "The slew split alone"); it built no final database.
 
 Records: synth-first.rst, bins-parameter.rst, placement-first.rst, placement-pipelined.rst,
 global-route-first.rst, bank-write-stalls.rst, clock-tree-first.rst, routed-first.rst,

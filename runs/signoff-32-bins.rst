@@ -113,7 +113,11 @@ What stays open
 Pin slew. The test enable of 31 split clock gates in the dispatch unit runs in one column of 120 um
 at the west edge from one BUFx24. Its far pins see up to 0.332 ns at FF on the extracted wire. The
 ECO stage splits such a net with a buffer at the centroid of its farther loads when ``ECO_INSERT=1``
-is given; that edit ran in the stage's second run, whose route did not end.
+or ``ECO_INSERT=slew`` is given. The first ran in the stage's second run, whose route did not end;
+the second met the limit in the flow's timing, but its route left 549 violations after 64 passes
+(run record ECO route on the routed database, section "The slew split alone"). With a faster
+flavour of the driver (a trial) the pins gained 1.5 ps. The miss stays open after these three
+attempts.
 
 Own checks
 ----------

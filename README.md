@@ -25,9 +25,10 @@ through the whole sign-off run (runs/signoff-32-bins.rst, runs/signoff.csv, sign
 of commit 59aee92): every check passes but electrical, among them slack (setup +23.1 ps, hold
 +1.1 ps at FF, in both modes at every corner) and clocks. Electrical is open in signoff/pending:
 seven pins are up to 12 ps over the 0.32 ns slew limit, on the test enable of 31 split clock gates.
-That needs a buffer, and the ECO stage's route of new buffers did not end at this size (each router
-pass about an hour over the whole die), so the stage swaps threshold flavours alone by default; its
-swaps took hold from 18 endpoints and -7.7 ps to met. Every own script passes on the final database
+That needs a buffer, and the ECO stage's route of new buffers did not end clean at this size: with
+the split alone (`ECO_INSERT=slew`, runs/eco-route.rst) the router reworked nets across the die and
+left 549 violations after 64 passes. The stage therefore swaps threshold flavours alone by default;
+its swaps took hold from 18 endpoints and -7.7 ps to met. Every own script passes on the final database
 (`make own-checks`). `make signoff` from a clean checkout has not been run end to end (its detailed
 route alone takes 3 h 4 min). Figures below name the run and commit that made them.
 
@@ -133,13 +134,16 @@ The block is one flat level, so there is no flat-timing script.
 
 Open (each sign-off miss stands in signoff/pending with its figure):
 - Pin slew: 3 pins over 0.32 ns at SS, 4 at TT and 7 at FF, up to 0.332 ns, on the test enable of 31
-  split clock gates in the dispatch unit, a 120 um column from one BUFx24.
-- The ECO stage's route of new cells (`ECO_INSERT=1`): with 141 hold buffers it ran twice on the
-  block and did not end. Each router pass worked through the whole die in about an hour, and 6,561
-  of the 8,232 markers after the first pass were the clock nets' double-spacing rule read back
-  against the supply rails, on nets that no edit touched; a scan-enable pin of an unchanged flop
-  lost its access point (DRT-1231) in both runs. The stage now takes that rule off for its route;
-  that form has not run on the block.
+  split clock gates in the dispatch unit, a 120 um column from one BUFx24. Three attempts failed: a
+  faster driver flavour (1.5 ps, a trial) and the ECO stage's two routes below. A bound on the scan
+  enable's net length at placement, where it is buffered, and a full route have not been run.
+- The ECO stage's route of new cells: with 141 hold buffers (`ECO_INSERT=1`) it ran twice on the
+  block and did not end; 6,561 of the 8,232 markers after its first pass were the clock nets'
+  double-spacing rule read back against the supply rails. With that rule taken off and the slew
+  split alone (`ECO_INSERT=slew`, two buffers, four nets), the first pass took 23 minutes and the
+  router stopped after 64 passes with 549 violations, nearly all between nets that no edit touched
+  and that it had rerouted. A scan-enable pin of an unchanged flop lost its access point (DRT-1231)
+  in all three runs. Why the router reworks untouched nets on its own clean database was not found.
 - `make signoff` from a clean checkout has not been run end to end; the final database was built
   stage by stage from the committed scripts (runs/signoff-32-bins.rst, section "Not run").
 - Detailed routing takes 3 h 4 min. The router's violations follow pin density, and the worst
