@@ -133,3 +133,22 @@ The default went back to ``ECO_INSERT=0`` in commit a98b55b, and the stage's out
 flavour swaps alone. A bound on the length of the scan enable's nets at the placement stage, where
 it is buffered, would split this net ahead of the full route; that change and its full route (about
 4 h 30 min from synthesis) have not been run.
+
+Why the net was not split before routing
+----------------------------------------
+
+The global-route estimate of the routed database's wires (``global_route -start_incremental`` and
+``estimate_parasitics -global_routing`` with the flow's layer values, in a session of its own) puts
+the far pin of this net, ``dispatch.data_gate.gate_split_31/SE``, at 253.4 ps, and
+``counters.read_value[7]/D`` at 252.5 ps. The electrical repair at global route works to the limit
+less its 20% margin, 256 ps, so it passed both. Extraction gives 332 ps for the first. The net runs
+124 um on M3, 23 um on M4 and 12 um on M2 in the route (its guides 146 um on M3): the estimate reads
+such a long run on a lower layer up to 24% fast. A margin of 30% at global route would split it
+ahead of the full route; that change was started in a separate working tree and stopped before its
+global route ended, so it is not judged.
+
+After the run above, the ECO stage with the default ``ECO_INSERT=0`` ran again on the same routed
+database (commit a98b55b): its output was byte for byte the database of the stage of commit
+1db5c77, and the final stage gave the same database, DEF, netlist and SPEF; the GDS differed only
+in its date records. The sign-off record of the second 32-bin run therefore stands for the
+committed flow.
