@@ -135,8 +135,10 @@ The block is one flat level, so there is no flat-timing script.
 Open (each sign-off miss stands in signoff/pending with its figure):
 - Pin slew: 3 pins over 0.32 ns at SS, 4 at TT and 7 at FF, up to 0.332 ns, on the test enable of 31
   split clock gates in the dispatch unit, a 120 um column from one BUFx24. Three attempts failed: a
-  faster driver flavour (1.5 ps, a trial) and the ECO stage's two routes below. A bound on the scan
-  enable's net length at placement, where it is buffered, and a full route have not been run.
+  faster driver flavour (1.5 ps, a trial) and the ECO stage's two routes below. The global-route
+  estimate reads that net at 253 ps, under the electrical repair's target of 256 ps (a 20% margin),
+  against 332 ps extracted (runs/eco-route.rst); a 30% margin at global route and a full route have
+  not been run.
 - The ECO stage's route of new cells: with 141 hold buffers (`ECO_INSERT=1`) it ran twice on the
   block and did not end; 6,561 of the 8,232 markers after its first pass were the clock nets'
   double-spacing rule read back against the supply rails. With that rule taken off and the slew
