@@ -24,7 +24,10 @@ global_route -congestion_iterations 30 -congestion_report_file $build_dir/report
 # repaired with a margin.
 estimate_parasitics -global_routing
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -slew_margin 20 -cap_margin 10
+# The estimate read long lower-layer nets up to 24% fast on the last routed database (the scan
+# enable's buffer net at 253 ps estimated against 332 ps extracted), so pin slew is repaired with a
+# 30% margin.
+repair_design -slew_margin 30 -cap_margin 10
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 # Extracted slack scattered by up to 27 ps either way of this estimate on the last routed database,
 # so setup is repaired with that margin.
