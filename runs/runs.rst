@@ -39,6 +39,7 @@ Sign-off, 32 bins, whole run      59aee92   sign-off        +23.1 ps (worst)  0 
 ECO, capture-side swaps           1db5c77   ECO             +23.1 / +358 ps   0             +1.5    n/a       n/a     99,744
 Sign-off, 32 bins, second run     1db5c77   sign-off        +23.1 ps (worst)  0             +1.1    0         0       99,744
 ECO, slew split alone             b5350d8   ECO, pass 64    +12.5 / +358 ps   0             +1.5    n/a       549     not read
+Global route, slew margin 30%     26b12cc   global route    +24.2 / +342 ps   0             -1.1    0         n/a     99,844
 ================================  ========  ==============  ================  ============  ======  ========  ======  ===========
 
 The first placement used a netlist of the working tree between 7b8967f and dd4a3b0. Synthesis
@@ -66,9 +67,12 @@ rows are the stage's output, timed by the flow on extracted wires, and each whol
 sign-off command on the final database built from the ECO row above it (run record Sign-off of
 the 32-bin block). The slew-split row is the stage with ``ECO_INSERT=slew``, timed by the flow
 before its route, whose DRC column gives the router's violations after its last pass (run record
-ECO route on the routed database, section "The slew split alone"); it built no final database.
+ECO route on the routed database, section "The slew split alone"); it built no final database. The slew-margin rows start from the clock-tree database of the leaf-buffer
+pass with the global-route stage of commit 26b12cc (run record Pin slew repaired with margin at
+global route); the cell count of its global-route row is the detailed placement's after repair.
 
 Records: synth-first.rst, bins-parameter.rst, placement-first.rst, placement-pipelined.rst,
 global-route-first.rst, bank-write-stalls.rst, clock-tree-first.rst, routed-first.rst,
 signoff-first-full.rst, deadlock-32-bins.rst, clock-tree-split.rst, rc-correlation.rst,
-detail-route-passes.rst, eco-route.rst, whole-waves.rst, pass-frozen-rtl.rst, signoff-32-bins.rst.
+detail-route-passes.rst, eco-route.rst, whole-waves.rst, pass-frozen-rtl.rst, signoff-32-bins.rst,
+slew-margin.rst.
