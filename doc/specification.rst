@@ -530,7 +530,7 @@ each bound and its hold removal count the same endpoints twice.
 Mode   Exception                                                     Endpoints  Paths
 =====  ============================================================  =========  ==============================
 func   ``set_case_analysis 0`` on ``scan_en``                        (16,001)   scan enable, held off
-func   ``set_case_analysis 0`` on ``test_mode``                      (2)        test-mode reset select
+func   ``set_case_analysis 0`` on ``test_mode``                      (4)        test-mode reset select
 func   ``set_max_delay 1250`` from ``core_rst_n``                    2          reset port to its synchronizer
 func   ``set_false_path -hold`` from ``core_rst_n``                  2          the same
 func   ``set_max_delay 1499`` from ``fab_rst_n``                     2          reset port to its synchronizer
@@ -550,9 +550,10 @@ shift  ``set_false_path -hold`` from ``fab_clk`` to ``core_clk``     2,055      
 =====  ============================================================  =========  ==============================
 
 Sign-off counts no endpoints for case analysis. The figures in parentheses are counted in the final
-netlist of the same run (``6_final.v``), by tracing each port through its input buffers:
-``scan_en`` reaches the SE pins of the 14,880 scan flip-flops and of the 1,121 clock gates through
-434 buffers, and ``test_mode`` reaches one gate input for each reset port. Holding ``scan_en`` at 0
+netlist of the same run (``6_final.v``) by scripts/trace_port.py, which traces each port through
+its buffers and inverters: ``scan_en`` reaches the SE pins of the 14,880 scan flip-flops and of the
+1,121 clock gates through 434 buffers, and ``test_mode`` reaches four gate inputs in the reset
+selects of the two reset ports, through three buffers and an inverter. Holding ``scan_en`` at 0
 leaves those 16,001 pins untimed, and ``scan_en`` is a port with no clock in ``func``. Holding
 ``test_mode`` at 0 blocks the test-mode reset select. In ``shift``, ``scan_en`` at 1 selects the
 scan input at every scan flip-flop, so the functional data inputs are timed in ``func`` alone, at
