@@ -164,9 +164,10 @@ own-checks: $(RDB_BUILD)/6_final.gds
 clock-report-final: $(RDB_BUILD)/6_final.gds
 	$(MAKE) clock-report CLOCK_DB=$(RDB_BUILD)/6_final.odb CLOCK_SPEF=$(RDB_BUILD)/6_final.spef
 
-# A failing own check does not stop the sign-off run; the target fails afterwards if either did.
+# A failing own check does not stop the sign-off run; the target fails afterwards if either did. The
+# views are built first, since the run compares the committed copies in views/ with them.
 signoff: $(RDB_BUILD)/6_final.gds
-	status=0; $(MAKE) -k own-checks || status=1; \
+	status=0; $(MAKE) -k own-checks views || status=1; \
 	signoff run signoff/rdb.toml -j $(THREADS) || status=1; \
 	exit $$status
 

@@ -84,3 +84,21 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after floorplan and the 40 chains are stitched after global placement"
+
+# hand-off views: the copies in views/ (make release-views) equal the ones that make views builds
+# from the final database
+[[rebuilt]]
+committed = "views/rdb.lef"
+built = "build/views/rdb.lef"
+
+[[rebuilt]]
+committed = "views/rdb_*.lib"
+built = "build/views/rdb_*.lib"
+
+[[rebuilt]]
+committed = "views/rdb_*.sdc"
+built = "build/views/rdb_*.sdc"
+
+[[rebuilt]]
+committed = "views/rdb_pins.rst"
+built = "build/views/rdb_pins.rst"
