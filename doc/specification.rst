@@ -519,9 +519,9 @@ and ends on one clock, so none needs a proof. The bounds between the clocks and 
 are maximum delays, timed like any other path, and only their hold checks are removed. Case analysis
 removes some paths inside one clock from one mode, and every such path is timed in the other mode.
 
-The endpoints in the table are those that each exception covers in sign-off's second whole run on
-the 32-bin block (the ECO stage of commit 1db5c77 on the routed database of the frozen RTL, recorded
-in the run records under "Sign-off of the 32-bin block"). Sign-off counts 32,485 timed endpoints in
+The endpoints in the table are those that each exception covers in sign-off's whole run on the
+final 32-bin database of commit 26b12cc's flow (run record Pin slew repaired with margin at global
+route); the second run, on the database of commit 1db5c77's ECO stage, gave the same counts. Sign-off counts 32,485 timed endpoints in
 ``func`` and 32,483 in ``shift`` (64,968 in all), and its 22,150 excepted endpoints are the sum of
 the column below over both modes. An endpoint is counted once for every exception that covers it, so
 each bound and its hold removal count the same endpoints twice.
@@ -552,7 +552,7 @@ shift  ``set_false_path -hold`` from ``fab_clk`` to ``core_clk``     2,055      
 Sign-off counts no endpoints for case analysis. The figures in parentheses are counted in the final
 netlist of the same run (``6_final.v``) by scripts/trace_port.py, which traces each port through
 its buffers and inverters: ``scan_en`` reaches the SE pins of the 14,880 scan flip-flops and of the
-1,121 clock gates through 434 buffers, and ``test_mode`` reaches four gate inputs in the reset
+1,121 clock gates through 440 buffers (434 in the second run's netlist), and ``test_mode`` reaches four gate inputs in the reset
 selects of the two reset ports, through three buffers and an inverter. Holding ``scan_en`` at 0
 leaves those 16,001 pins untimed, and ``scan_en`` is a port with no clock in ``func``. Holding
 ``test_mode`` at 0 blocks the test-mode reset select. In ``shift``, ``scan_en`` at 1 selects the

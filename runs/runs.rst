@@ -40,6 +40,9 @@ ECO, capture-side swaps           1db5c77   ECO             +23.1 / +358 ps   0 
 Sign-off, 32 bins, second run     1db5c77   sign-off        +23.1 ps (worst)  0             +1.1    0         0       99,744
 ECO, slew split alone             b5350d8   ECO, pass 64    +12.5 / +358 ps   0             +1.5    n/a       549     not read
 Global route, slew margin 30%     26b12cc   global route    +24.2 / +342 ps   0             -1.1    0         n/a     99,844
+Detailed route, slew margin       26b12cc   route           not timed         not timed     n/a     0         0       99,844
+ECO, slew margin                  26b12cc   ECO             +19.8 / +345 ps   0             +5.0    n/a       n/a     99,844
+Sign-off, slew margin             26b12cc   sign-off        +19.8 ps (worst)  0             +5.0    0         0       99,844
 ================================  ========  ==============  ================  ============  ======  ========  ======  ===========
 
 The first placement used a netlist of the working tree between 7b8967f and dd4a3b0. Synthesis

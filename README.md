@@ -9,28 +9,26 @@ yield-approved cell list at 800 MHz, as one flat level with nine SRAM macros, at
 
 ![routed rdb](doc/rdb_layout.png)
 
-The picture is the final layout of the 32-bin block (the RTL of merge commit 5a4b657 with the
-clock-tree stage of commit a3f270d, the detailed route of commit 8d99a5b and the ECO stage of commit
-1db5c77, `make layout-image`): the eight bank SRAMs in the west, the miss queue's register file in
-the east arm, the M9 supply straps, and the signal wires of M2 to M7. The ECO stage swapped
-threshold flavours alone, which the picture does not show.
+The picture is the final layout of the 32-bin block (the RTL of merge commit 5a4b657 through the
+flow of commit 26b12cc, `make layout-image`): the eight bank SRAMs in the west, the miss queue's
+register file in the east arm, the M9 supply straps, and the signal wires of M2 to M7.
 
 The design is documented in doc/specification.rst (architecture, floorplan, clocking, budgets),
 doc/interface.rst (ports, packets, registers, reset rules), doc/design_review.rst (the review table)
 and doc/integration.rst (the integration manual). Run records are in runs/.
 
-**Status: not signed off (SIGNOFF OPEN), one check open.** The block is built at 32 bins from the
-RTL frozen at merge commit 5a4b657. Its final database, with the ECO stage of commit 1db5c77, went
-through the whole sign-off run (runs/signoff-32-bins.rst, runs/signoff.csv, sign-off configuration
-of commit 59aee92): every check passes but electrical, among them slack (setup +23.1 ps, hold
-+1.1 ps at FF, in both modes at every corner) and clocks. Electrical is open in signoff/pending:
-seven pins are up to 12 ps over the 0.32 ns slew limit, on the test enable of 31 split clock gates.
-That needs a buffer, and the ECO stage's route of new buffers did not end clean at this size: with
-the split alone (`ECO_INSERT=slew`, runs/eco-route.rst) the router reworked nets across the die and
-left 549 violations after 64 passes. The stage therefore swaps threshold flavours alone by default;
-its swaps took hold from 18 endpoints and -7.7 ps to met. Every own script passes on the final database
-(`make own-checks`). `make signoff` from a clean checkout has not been run end to end (its detailed
-route alone takes 3 h 4 min). Figures below name the run and commit that made them.
+**Status: signed off (SIGNOFF PASS) at commit 26b12cc's flow, not yet released.** The block is built
+at 32 bins from the RTL frozen at merge commit 5a4b657. Its final database went through the whole
+sign-off run (`signoff run signoff/rdb.toml --record`, runs/slew-margin.rst, runs/signoff.csv):
+SIGNOFF PASS, 28 checks passed and six not applicable (antennas among them: the kit has no antenna
+rules), among them slack (setup +19.8 ps at SS, hold +5.0 ps at FF, +7.1 at TT and +11.1 at SS, in both
+modes at every corner), electrical (pin slew 0.312 ns at worst against 0.32) and clocks. Every own
+script passes on the same database (`make own-checks`), and the committed views equal the ones built
+from it (`signoff run --only rebuilt`, 10 of 10). The database was built stage by stage with the
+committed scripts: the stages to the clock tree in an earlier pass, whose clock-tree database a
+clean clone of commit e06ed2a rebuilt byte for byte, and global route to GDS at commit 26b12cc. One
+`make signoff` of a clean checkout has not been run end to end, and release 1.0 (`signoff run --release`) has not been
+run. Figures below name the run and commit that made them.
 
 ## Targets and measured results
 
@@ -40,31 +38,31 @@ route alone takes 3 h 4 min). Figures below name the run and commit that made th
 | fab_clk setup at SS, placed, ideal clocks | 1.499 ns, no worse than -75 ps (5%) | +376.0 ps | placement of the frozen-RTL pass |
 | Setup at SS after the clock trees, core / fab | met | +0.5 / +371.8 ps (placement parasitics) | clock tree of the leaf-buffer pass |
 | Hold at FF after the clock trees, func / shift | met | +0.9 / +9.8 ps (core), +5.0 / +13.1 ps (fab) | clock tree of the leaf-buffer pass |
-| Setup at SS on global-route parasitics | met | +25.1 ps (core), +341.6 ps (fab), after repair with a 25 ps margin | global route of the leaf-buffer pass |
-| Hold at FF on global-route parasitics | met | -1.6 ps (core, bank 5's SRAM write data), +5.2 ps (fab) | global route of the leaf-buffer pass |
-| Global route overflow | none | 0 on every layer | global route of the leaf-buffer pass |
-| Core skew at SS (own target) | at most 100 ps | 77.0 ps (56.6 at TT, 46.5 at FF) on extracted wires | scripts/clock_report.tcl on the final database (`make own-checks`) |
-| fab_clk skew at SS (own target) | at most 60 ps | 17.9 ps on extracted wires | the same |
-| Register clock-pin slew at TT | at most 60 ps | 28.4 ps worst, none over, extracted wires | the same |
-| Detailed route | no violation | 0 after eight passes, 3 h 4 min on twelve threads (31,785 after the first) | route of the leaf-buffer pass (runs/detail-route-passes.rst) |
-| Setup at SS, routed, sign-off | met | +23.1 ps in func, met at every corner in both modes | second whole signoff run of the final 32-bin database (runs/signoff-32-bins.rst) |
-| Hold, routed, sign-off | met | +1.1 ps at FF, +4.7 at TT, +10.2 at SS, both modes (-7.7 ps at 18 endpoints before the ECO stage's swaps, -3.6 ps at 3 after its data-side swaps alone) | the same |
-| Clock-pin slew at TT, sign-off | at most 60 ps | 28.4 ps worst, none of 14,880 pins over | the same |
-| Port-register skew, core_clk and fab_clk, sign-off | within 62.5 ps (core) and 74.95 ps (fab) of the mean | core 36.6 / 26.0 / 21.7 ps at SS / TT / FF, fab 10.8 ps at SS | the same |
-| Slew at every pin, sign-off | at most 0.32 ns | 3 pins over at SS, 4 at TT, 7 at FF, worst 0.332 ns at the test enable of a split clock gate in the dispatch unit (open) | the same |
-| Static IR drop | 3% per rail | 1.46% (10.2 mV) VDD, 1.48% (10.4 mV) VSS, estimate (stated SRAM power) | whole signoff run at 32 bins |
-| Power on the workload | reported | 76.6 mW at TT, 57.5 mW of it in the SRAM macros (estimate: typical-only SRAM models and stated macro power) | whole signoff run at 32 bins |
-| DRC | clean | 0 in the judged rules on 90 of 450 windows | whole signoff run at 32 bins |
+| Setup at SS on global-route parasitics | met | +24.2 ps (core), +341.6 ps (fab), after repair with a 25 ps margin | global route of commit 26b12cc (runs/slew-margin.rst) |
+| Hold at FF on global-route parasitics | met | -1.1 ps (core, bank 5's SRAM write data), +5.2 ps (fab) | the same |
+| Global route overflow | none | 0 on every layer | the same |
+| Core skew at SS (own target) | at most 100 ps | 76.2 ps (56.7 at TT, 46.6 at FF) on extracted wires | scripts/clock_report.tcl on the final database of commit 26b12cc's flow (`make own-checks`) |
+| fab_clk skew at SS (own target) | at most 60 ps | 18.2 ps on extracted wires | the same |
+| Register clock-pin slew at TT | at most 60 ps | 27.7 ps worst, none over, extracted wires | the same |
+| Detailed route | no violation | 0 after six passes, 2 h 49 min on twelve threads (31,488 after the first) | route of commit 26b12cc's flow (runs/slew-margin.rst) |
+| Setup at SS, routed, sign-off | met | +19.8 ps in func, met at every corner in both modes | whole signoff run of the final database of commit 26b12cc's flow (runs/slew-margin.rst) |
+| Hold, routed, sign-off | met | +5.0 ps at FF, +7.1 at TT, +11.1 at SS, both modes (-5.6 ps in the flow's timing before the ECO stage's 160 flavour swaps) | the same |
+| Clock-pin slew at TT, sign-off | at most 60 ps | 27.7 ps worst, none of 14,880 pins over | the same |
+| Port-register skew, core_clk and fab_clk, sign-off | within 62.5 ps (core) and 74.95 ps (fab) of the mean | core 36.3 / 26.3 / 22.2 ps at SS / TT / FF, fab 11.0 ps at SS | the same |
+| Slew at every pin, sign-off | at most 0.32 ns | 0.312 ns worst (FF), 0.305 at SS and TT, at the test enable of a split clock gate in the dispatch unit; none over | the same |
+| Static IR drop | 3% per rail | 1.46% (10.2 mV) VDD, 1.48% (10.4 mV) VSS, estimate (stated SRAM power) | the same |
+| Power on the workload | reported | 76.6 mW at TT (estimate: typical-only SRAM models and stated macro power) | the same |
+| DRC | clean | 0 in the judged rules on 90 of 450 windows | the same |
 | Hits per 1,000 cycles | at least 1,990 | 2,000.0 | bench +test=workload at 32 bins, commit 5a4b657's RTL |
 | Hit waves per 1,000 cycles | at least 62 | 63.2 | the same |
 | Last hit to first beat | at most 9 cycles | 8 | bench +test=latency at 32 bins |
 | Spill beats per 1,000 cycles, 40 groups on 32 bins | reported | 285.8 to 294.7 | `make bench-bins32`, test=many_groups seeds 1 to 6 |
-| Line and branch coverage | at least 90% each | 99.74% lines, 98.94% branches | whole signoff run at 32 bins (and CI's function lane on merge commit bf19fed) |
-| Mutants caught | at least 85% of all, 70% in control | 100% (30 of 30), 100% (20 of 20, one set aside) | whole signoff run at 32 bins (runs/mutant-tests.rst) |
+| Line and branch coverage | at least 90% each | 99.74% lines, 98.94% branches | whole signoff run of commit 26b12cc's flow (and CI's function lane) |
+| Mutants caught | at least 85% of all, 70% in control | 100% (30 of 30), 100% (20 of 20, one set aside) | whole signoff run of commit 26b12cc's flow (runs/mutant-tests.rst) |
 | Synthesized cells | at most 1.5 x 100,000 | 86,432 with 9 macros | synthesis of the frozen-RTL pass |
-| Placed cells | about 50,000 | 87,301 at placement, 99,744 logic instances in the final database | the frozen-RTL and leaf-buffer passes |
-| Cells outside the approved list | 0 | 0 at synthesis, placement, clock tree, routing and ECO | scripts/check_cells.tcl, frozen-RTL and leaf-buffer passes |
-| SLVT share of instances | at most 28% | 0% (synthesis), 0.03% (placement), 0.20% (clock tree), 0.49% (ECO, 491 of 99,744) | the same |
+| Placed cells | about 50,000 | 87,301 at placement, 99,844 logic instances in the final database | the frozen-RTL and leaf-buffer passes |
+| Cells outside the approved list | 0 | 0 at synthesis, clock tree, routing, ECO and final | scripts/check_cells.tcl through `make views`, commit 26b12cc's flow (runs/excerpts/cells-slew-margin.txt) |
+| SLVT share of instances | at most 28% | 0% (synthesis), 0.20% (clock tree), 0.50% (routing), 0.50% (ECO, 503 of 99,844) | the same |
 | Utilization at floorplan | 53% | 53.01% of a 34,348.4 um2 L-shaped core | scripts/check_utilization.tcl, floorplan of the frozen-RTL pass |
 | Scan chains | 40, at most 400 flip-flops each, no chain mixing clocks | 40, longest 379 (core) and 326 (fab) | clock tree of the frozen-RTL pass |
 | Die area (goal) | at most 47,193 um2 | 42,987.8 um2 | floorplan of the frozen-RTL pass |
@@ -104,16 +102,20 @@ Closed:
   at FF on 106 sampled figures (runs/signoff-32-bins.rst).
 - The clock structure: the sign-off command's clocks item passes (16 of 16) on the final 32-bin
   database, with the leaf buffers for registers left on branch nets of the tree (commit a3f270d).
-- The whole sign-off run of the final 32-bin database (runs/signoff-32-bins.rst): every check but
-  electrical passes, among them slack at every corner, clocks, crossings, equivalence, gate-level
-  simulation, routing, LVS, DRC on the sampled windows, IR drop and power.
+- The whole sign-off run of the final 32-bin database of commit 26b12cc's flow (runs/slew-margin.rst):
+  SIGNOFF PASS, every check passing or not applicable, among them slack at every corner, electrical,
+  clocks, crossings, equivalence, gate-level simulation, routing, LVS, DRC on the sampled windows, IR
+  drop and power. Pin slew was closed at global route, where the electrical repair now works with a
+  30% margin (the estimate read the scan enable's longest net 24% fast); the worst pin reads 0.312 ns.
+- The hand-off views of that database, committed in views/ with their SHA-256 manifest (`make
+  release-views`) and compared with a fresh build by the sign-off configuration's [[rebuilt]] entries.
 - Hold at every corner in both modes, by the ECO stage on the routed block (runs/pass-frozen-rtl.rst,
   section "ECO stage"): it reads a SPEF written in a session of its own and the SDC again after it,
   swaps the cells of each hold path under its margin to a slower threshold flavour (131 launch
   flops), then the capture side of the paths left (5 capturing flops to RVT, 5 clock leaf buffers to
   SLVT), with no new cell or wire, and runs the router only when a net was touched. Its cell check
   passes on its netlist.
-- The 22,150 excepted endpoints (of 64,968 timed) of the second 32-bin sign-off run, accounted by
+- The 22,150 excepted endpoints (of 64,968 timed) of the second and third 32-bin sign-off runs, accounted by
   exception in the specification's section "Timing exceptions" (18 exceptions, none on a path that
   starts and ends on one clock).
 
@@ -132,29 +134,21 @@ signoff` runs them all on the final database before the command:
 
 The block is one flat level, so there is no flat-timing script.
 
-Open (each sign-off miss stands in signoff/pending with its figure):
-- Pin slew: 3 pins over 0.32 ns at SS, 4 at TT and 7 at FF, up to 0.332 ns, on the test enable of 31
-  split clock gates in the dispatch unit, a 120 um column from one BUFx24. Three attempts failed: a
-  faster driver flavour (1.5 ps, a trial) and the ECO stage's two routes below. The global-route
-  estimate reads that net at 253 ps, under the electrical repair's target of 256 ps (a 20% margin),
-  against 332 ps extracted (runs/eco-route.rst); a 30% margin at global route and a full route have
-  not been run.
-- The ECO stage's route of new cells: with 141 hold buffers (`ECO_INSERT=1`) it ran twice on the
-  block and did not end; 6,561 of the 8,232 markers after its first pass were the clock nets'
-  double-spacing rule read back against the supply rails. With that rule taken off and the slew
-  split alone (`ECO_INSERT=slew`, two buffers, four nets), the first pass took 23 minutes and the
-  router stopped after 64 passes with 549 violations, nearly all between nets that no edit touched
-  and that it had rerouted. A scan-enable pin of an unchanged flop lost its access point (DRT-1231)
-  in all three runs. Why the router reworks untouched nets on its own clean database was not found.
-- `make signoff` from a clean checkout has not been run end to end; the final database was built
-  stage by stage from the committed scripts (runs/signoff-32-bins.rst, section "Not run").
-- Detailed routing takes 3 h 4 min. The router's violations follow pin density, and the worst
+Open (signoff/pending is empty: no sign-off check is open):
+- The ECO stage's route of new cells (`ECO_INSERT=1` or `slew`) does not end clean at this size: the
+  router reworks nets that no edit touched (runs/eco-route.rst). The signed-off database needed none,
+  since its ECO stage swapped threshold flavours alone.
+- `make signoff` from a clean checkout has not been run end to end (about five and a half hours), and
+  release 1.0 (`signoff run signoff/rdb.toml --release`) has not been run, so 1.0 is not released. A
+  clean clone rebuilt the clock-tree database byte for byte; its global-route database had the same
+  log line for line but differed in its bytes, for a cause not found (runs/slew-margin.rst).
+- Detailed routing takes 2 h 49 min to 3 h 4 min. The router's violations follow pin density, and the worst
   cluster is the spill directory's, where each split clock gate of a directory slot has its own
   BUFx12 subtree and local cell area reaches 72% (runs/detail-route-passes.rst). A smaller buffer
   list for small gated nets and a density limit there are proposed and have not been run.
 - The cases that catch mutants 9, 28 and 98 aim at them only at 32 bins, since they rely on the
   order in which bins leave the free list (runs/mutant-tests.rst).
-- The DRC deck ran on 90 of the die's 450 windows in the 32-bin sign-off run; the other windows
+- The DRC deck ran on 90 of the die's 450 windows in each 32-bin sign-off run; the other windows
   were not checked.
 - Antennas are not judged: the kit has no antenna rules and no diode cell.
 - A hit waits behind an older miss at the other port, which costs a cycle in mixed traffic.
