@@ -165,10 +165,20 @@ clock-report-final: $(RDB_BUILD)/6_final.gds
 	$(MAKE) clock-report CLOCK_DB=$(RDB_BUILD)/6_final.odb CLOCK_SPEF=$(RDB_BUILD)/6_final.spef
 
 # A failing own check does not stop the sign-off run; the target fails afterwards if either did. The
-# views are built first, since the run compares the committed copies in views/ with them.
+# views are built first, since the run compares the committed copies in views/ with them; the own
+# checks then run beside the sign-off run, which reads none of their results, and their log is
+# printed when both have ended. SIGNOFF_FLAGS passes options to the run, for example
+# SIGNOFF_FLAGS='--release --record' for the release run, which applies the release bars.
+SIGNOFF_FLAGS ?=
+
 signoff: $(RDB_BUILD)/6_final.gds
-	status=0; $(MAKE) -k own-checks views || status=1; \
-	signoff run signoff/rdb.toml -j $(THREADS) || status=1; \
+	mkdir -p $(STAGE_LOGS)
+	status=0; $(MAKE) -k views || status=1; \
+	$(MAKE) -k own-checks > $(STAGE_LOGS)/own_checks.log 2>&1 & own=$$!; \
+	signoff run signoff/rdb.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	if wait $$own; then echo "own checks: all passed ($(STAGE_LOGS)/own_checks.log)"; \
+	else status=1; grep -n 'FAIL\|Error' $(STAGE_LOGS)/own_checks.log; \
+	    echo "own checks: failed, see $(STAGE_LOGS)/own_checks.log"; fi; \
 	exit $$status
 
 # where the router's markers of one pass lie, by layer, rule, net kind, master and tile
