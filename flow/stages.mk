@@ -167,8 +167,9 @@ clock-report-final: $(RDB_BUILD)/6_final.gds
 # A failing own check does not stop the sign-off run; the target fails afterwards if either did. The
 # views are built first, since the run compares the committed copies in views/ with them; the own
 # checks then run beside the sign-off run, which reads none of their results, and their log is
-# printed when both have ended. SIGNOFF_FLAGS passes options to the run, for example
-# SIGNOFF_FLAGS='--release --record' for the release run, which applies the release bars.
+# printed when both have ended. SIGNOFF_FLAGS passes options to the run: --record writes its figures
+# to runs/signoff.csv, and --release applies the release bars and compares the figures with that
+# record, so the command refuses the two together.
 SIGNOFF_FLAGS ?=
 
 signoff: $(RDB_BUILD)/6_final.gds

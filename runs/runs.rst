@@ -43,6 +43,7 @@ Global route, slew margin 30%     26b12cc   global route    +24.2 / +342 ps   0 
 Detailed route, slew margin       26b12cc   route           not timed         not timed     n/a     0         0       99,844
 ECO, slew margin                  26b12cc   ECO             +19.8 / +345 ps   0             +5.0    n/a       n/a     99,844
 Sign-off, slew margin             26b12cc   sign-off        +19.8 ps (worst)  0             +5.0    0         0       99,844
+Release 1.0, clean clone          61e1388   sign-off        +19.8 ps (worst)  0             +5.0    0         0       99,844
 ================================  ========  ==============  ================  ============  ======  ========  ======  ===========
 
 The first placement used a netlist of the working tree between 7b8967f and dd4a3b0. Synthesis
@@ -72,10 +73,12 @@ the 32-bin block). The slew-split row is the stage with ``ECO_INSERT=slew``, tim
 before its route, whose DRC column gives the router's violations after its last pass (run record
 ECO route on the routed database, section "The slew split alone"); it built no final database. The slew-margin rows start from the clock-tree database of the leaf-buffer
 pass with the global-route stage of commit 26b12cc (run record Pin slew repaired with margin at
-global route); the cell count of its global-route row is the detailed placement's after repair.
+global route); the cell count of its global-route row is the detailed placement's after repair. The
+release row is the release run (``--release``) on a clean clone's build of the same flow, whose
+routed, ECO and final databases equal the slew-margin rows' byte for byte (run record Release 1.0).
 
 Records: synth-first.rst, bins-parameter.rst, placement-first.rst, placement-pipelined.rst,
 global-route-first.rst, bank-write-stalls.rst, clock-tree-first.rst, routed-first.rst,
 signoff-first-full.rst, deadlock-32-bins.rst, clock-tree-split.rst, rc-correlation.rst,
 detail-route-passes.rst, eco-route.rst, whole-waves.rst, pass-frozen-rtl.rst, signoff-32-bins.rst,
-slew-margin.rst.
+slew-margin.rst, release-1.0.rst.

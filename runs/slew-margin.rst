@@ -130,5 +130,6 @@ coverage       pass    99.74% lines, 98.94% branches
 mutants        pass    30 of 30, 20 of 20 in control (one set aside)
 =============  ======  ==========================================================================
 
-Every other check passed as listed in the excerpt. Not run: one ``make signoff`` of a clean
-checkout end to end, and the release run (``--release``).
+Every other check passed as listed in the excerpt. The release run followed on a clean clone's
+build of the same flow, whose routed and final databases equal this run's (run record Release
+1.0).

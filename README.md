@@ -17,18 +17,22 @@ The design is documented in doc/specification.rst (architecture, floorplan, cloc
 doc/interface.rst (ports, packets, registers, reset rules), doc/design_review.rst (the review table)
 and doc/integration.rst (the integration manual). Run records are in runs/.
 
-**Status: signed off (SIGNOFF PASS) at commit 26b12cc's flow, not yet released.** The block is built
-at 32 bins from the RTL frozen at merge commit 5a4b657. Its final database went through the whole
-sign-off run (`signoff run signoff/rdb.toml --record`, runs/slew-margin.rst, runs/signoff.csv):
-SIGNOFF PASS, 28 checks passed and six not applicable (antennas among them: the kit has no antenna
-rules), among them slack (setup +19.8 ps at SS, hold +5.0 ps at FF, +7.1 at TT and +11.1 at SS, in both
-modes at every corner), electrical (pin slew 0.312 ns at worst against 0.32) and clocks. Every own
-script passes on the same database (`make own-checks`), and the committed views equal the ones built
-from it (`signoff run --only rebuilt`, 10 of 10). The database was built stage by stage with the
-committed scripts: the stages to the clock tree in an earlier pass, whose clock-tree database a
-clean clone of commit e06ed2a rebuilt byte for byte, and global route to GDS at commit 26b12cc. One
-`make signoff` of a clean checkout has not been run end to end, and release 1.0 (`signoff run --release`) has not been
-run. Figures below name the run and commit that made them.
+**Status: released as 1.0 (SIGNOFF PASS with the release bars) at commit 61e1388, tag `1.0`.** The
+block is built at 32 bins from the RTL frozen at merge commit 5a4b657, through the flow of commit
+26b12cc. The release run, `signoff run signoff/rdb.toml -j 12 --release` on a clean clone's build at
+commit 61e1388 (runs/release-1.0.rst, 2,921 s), gave `SIGNOFF PASS rdb: 30 passed; not applicable:
+frozen, antenna, levels, faults` (antennas: the kit has no antenna rules). Among the passed checks:
+slack (setup +19.8 ps at SS, hold +5.0 ps at FF, +7.1 at TT and +11.1 at SS, in both modes at every
+corner), electrical (pin slew 0.312 ns at worst against 0.32), clocks, rebuilt (the committed views
+equal the build, 10 of 10) and record (23 figures equal to runs/signoff.csv). Every own script passed
+on the same build (`make -k own-checks` inside `make signoff`). Its routed, ECO and final databases
+equal byte for byte those of the signed-off run that wrote runs/signoff.csv (`signoff run --record`,
+runs/slew-margin.rst); its SPEF and GDS differ only in their time stamps. The clone was not built by
+one command from an empty folder: `make cts` and `make global-route` built it at commit e06ed2a,
+whose stage inputs equal 61e1388's, and `make signoff` at 61e1388 built the rest, the views and the
+own checks; that target failed only because the command refuses `--release` beside `--record`, and
+the release run then ran on its own (runs/release-1.0.rst). The figures below are those of the
+release run unless a row names another run.
 
 ## Targets and measured results
 
@@ -41,11 +45,11 @@ run. Figures below name the run and commit that made them.
 | Setup at SS on global-route parasitics | met | +24.2 ps (core), +341.6 ps (fab), after repair with a 25 ps margin | global route of commit 26b12cc (runs/slew-margin.rst) |
 | Hold at FF on global-route parasitics | met | -1.1 ps (core, bank 5's SRAM write data), +5.2 ps (fab) | the same |
 | Global route overflow | none | 0 on every layer | the same |
-| Core skew at SS (own target) | at most 100 ps | 76.2 ps (56.7 at TT, 46.6 at FF) on extracted wires | scripts/clock_report.tcl on the final database of commit 26b12cc's flow (`make own-checks`) |
+| Core skew at SS (own target) | at most 100 ps | 76.2 ps (56.7 at TT, 46.6 at FF) on extracted wires | scripts/clock_report.tcl on the release build at commit 61e1388 (`make own-checks` inside `make signoff`), as on the signed-off build |
 | fab_clk skew at SS (own target) | at most 60 ps | 18.2 ps on extracted wires | the same |
 | Register clock-pin slew at TT | at most 60 ps | 27.7 ps worst, none over, extracted wires | the same |
-| Detailed route | no violation | 0 after six passes, 2 h 49 min on twelve threads (31,488 after the first) | route of commit 26b12cc's flow (runs/slew-margin.rst) |
-| Setup at SS, routed, sign-off | met | +19.8 ps in func, met at every corner in both modes | whole signoff run of the final database of commit 26b12cc's flow (runs/slew-margin.rst) |
+| Detailed route | no violation | 0 after six passes, 2 h 49 min on twelve threads (31,488 after the first) | route of commit 26b12cc's flow (runs/slew-margin.rst), repeated pass for pass in the release build (runs/release-1.0.rst) |
+| Setup at SS, routed, sign-off | met | +19.8 ps in func, met at every corner in both modes | release run at commit 61e1388 (runs/release-1.0.rst), as in the signed-off run (runs/slew-margin.rst) |
 | Hold, routed, sign-off | met | +5.0 ps at FF, +7.1 at TT, +11.1 at SS, both modes (-5.6 ps in the flow's timing before the ECO stage's 160 flavour swaps) | the same |
 | Clock-pin slew at TT, sign-off | at most 60 ps | 27.7 ps worst, none of 14,880 pins over | the same |
 | Port-register skew, core_clk and fab_clk, sign-off | within 62.5 ps (core) and 74.95 ps (fab) of the mean | core 36.3 / 26.3 / 22.2 ps at SS / TT / FF, fab 11.0 ps at SS | the same |
@@ -57,11 +61,11 @@ run. Figures below name the run and commit that made them.
 | Hit waves per 1,000 cycles | at least 62 | 63.2 | the same |
 | Last hit to first beat | at most 9 cycles | 8 | bench +test=latency at 32 bins |
 | Spill beats per 1,000 cycles, 40 groups on 32 bins | reported | 285.8 to 294.7 | `make bench-bins32`, test=many_groups seeds 1 to 6 |
-| Line and branch coverage | at least 90% each | 99.74% lines, 98.94% branches | whole signoff run of commit 26b12cc's flow (and CI's function lane) |
-| Mutants caught | at least 85% of all, 70% in control | 100% (30 of 30), 100% (20 of 20, one set aside) | whole signoff run of commit 26b12cc's flow (runs/mutant-tests.rst) |
+| Line and branch coverage | at least 90% each | 99.74% lines, 98.94% branches | release run at commit 61e1388 (and CI's function lane) |
+| Mutants caught | at least 85% of all, 70% in control | 100% (30 of 30), 100% (20 of 20, one set aside) | release run at commit 61e1388 (runs/mutant-tests.rst) |
 | Synthesized cells | at most 1.5 x 100,000 | 86,432 with 9 macros | synthesis of the frozen-RTL pass |
 | Placed cells | about 50,000 | 87,301 at placement, 99,844 logic instances in the final database | the frozen-RTL and leaf-buffer passes |
-| Cells outside the approved list | 0 | 0 at synthesis, clock tree, routing, ECO and final | scripts/check_cells.tcl through `make views`, commit 26b12cc's flow (runs/excerpts/cells-slew-margin.txt) |
+| Cells outside the approved list | 0 | 0 at synthesis, clock tree, routing, ECO and final | scripts/check_cells.tcl through `make views` in the release build at commit 61e1388 (runs/excerpts/make-signoff-release-1.0.txt) |
 | SLVT share of instances | at most 28% | 0% (synthesis), 0.20% (clock tree), 0.50% (routing), 0.50% (ECO, 503 of 99,844) | the same |
 | Utilization at floorplan | 53% | 53.01% of a 34,348.4 um2 L-shaped core | scripts/check_utilization.tcl, floorplan of the frozen-RTL pass |
 | Scan chains | 40, at most 400 flip-flops each, no chain mixing clocks | 40, longest 379 (core) and 326 (fab) | clock tree of the frozen-RTL pass |
@@ -109,6 +113,10 @@ Closed:
   30% margin (the estimate read the scan enable's longest net 24% fast); the worst pin reads 0.312 ns.
 - The hand-off views of that database, committed in views/ with their SHA-256 manifest (`make
   release-views`) and compared with a fresh build by the sign-off configuration's [[rebuilt]] entries.
+- Release 1.0 (runs/release-1.0.rst): the release run at commit 61e1388 on a clean clone's build,
+  SIGNOFF PASS with 30 checks passed, rebuilt and record among them; tag `1.0`. The manifest in
+  views/ is that build's (`make release-views`), and `make release-package` packed
+  build/release/rdb-1.0.tar.gz against it.
 - Hold at every corner in both modes, by the ECO stage on the routed block (runs/pass-frozen-rtl.rst,
   section "ECO stage"): it reads a SPEF written in a session of its own and the SDC again after it,
   swaps the cells of each hold path under its margin to a slower threshold flavour (131 launch
@@ -120,7 +128,7 @@ Closed:
   starts and ends on one clock).
 
 Own scripts, each seen to fail on a bad input, for what the sign-off command does not measure; `make
-signoff` runs them all on the final database before the command:
+signoff` runs them all on the final database beside the command, after the views:
 - cells outside the approved list and the SLVT share at each stage (scripts/check_cells.tcl, `make
   check-cells-cases`);
 - the floorplan and scan targets (scripts/check_floorplan.tcl, `make check-floorplan-bad`);
@@ -138,10 +146,14 @@ Open (signoff/pending is empty: no sign-off check is open):
 - The ECO stage's route of new cells (`ECO_INSERT=1` or `slew`) does not end clean at this size: the
   router reworks nets that no edit touched (runs/eco-route.rst). The signed-off database needed none,
   since its ECO stage swapped threshold flavours alone.
-- `make signoff` from a clean checkout has not been run end to end (about five and a half hours), and
-  release 1.0 (`signoff run signoff/rdb.toml --release`) has not been run, so 1.0 is not released. A
-  clean clone rebuilt the clock-tree database byte for byte; its global-route database had the same
-  log line for line but differed in its bytes, for a cause not found (runs/slew-margin.rst).
+- `make signoff` has not been run as one command from an empty build folder (about five and a half
+  hours, with the sign-off run). The release build ran it from a clean clone's global-route
+  database, built there by `make cts` and `make global-route` at commit e06ed2a, whose stage inputs
+  equal 61e1388's; the target itself failed because the command refuses `--release` beside
+  `--record`, after the own checks had passed, and the release run followed on its own
+  (runs/release-1.0.rst). That clone's global-route database was 40 bytes shorter than the
+  signed-off build's, for a cause not found, while its routed and final databases were the same
+  byte for byte.
 - Detailed routing takes 2 h 49 min to 3 h 4 min. The router's violations follow pin density, and the worst
   cluster is the spill directory's, where each split clock gate of a directory slot has its own
   BUFx12 subtree and local cell area reaches 72% (runs/detail-route-passes.rst). A smaller buffer
@@ -170,7 +182,7 @@ time. Every stage is pinned to its thread count, so a run repeats exactly.
 | `make layout-image` | doc/rdb_layout.png from the final DEF |
 | `make views` | hand-off views in build/views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, cell reports |
 | `make check-liberty`, `make pin-table` | the Liberty models against the block's timing, the pin table from the abstract |
-| `make signoff` | every stage to GDS, the own checks and the whole sign-off run; fails if either does, after both have run |
+| `make signoff` | every stage to GDS, the views, then the own checks beside the whole sign-off run; fails if either does, after both have run; `SIGNOFF_FLAGS=--release` makes the run the release run, `SIGNOFF_FLAGS=--record` renews runs/signoff.csv (the command refuses both at once) |
 | `make congestion-map` | doc/rdb_congestion.png from a global route of the placed design |
 | `make check-floorplan`, `make clock-report` | the placed design against the floorplan and scan targets, the clock report |
 | `make xcheck`, `make scan-flush` | four-state check after reset, scan shift through every chain |
