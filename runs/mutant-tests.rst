@@ -125,10 +125,11 @@ Bench runs, ``make`` build           11.2 s                    12.1 s
 ===================================  ========================  ========================
 
 ``make bench-bins32`` (12 runs), ``make bench-bins64`` (19 runs), ``make bench-whole-waves`` and
-``make xcheck`` pass. The watchdog stays at 90,000 cycles. The two cases of mutants 9 and 98 and
-the case of mutant 28 depend on the order in which bins leave the free list after a core reset and
-catch their mutants at 32 bins only. At 64 bins they still run and pass. The commits before the last
-were not built alone, since each adds one case to the bench of the last.
+``make xcheck`` pass. The watchdog stays at 90,000 cycles. The cases of mutants 9, 28 and 98 depend
+on the order in which bins leave the free list after a core reset. They now take their bins from
+that order at either bin count and catch their mutants at 32 and at 64 bins (section "The same bins
+at 64 bins" below). The commits before the last were not built alone, since each adds one case to
+the bench of the last.
 
 With the case of mutant 91, ``make bench-bins32`` (12 runs), ``make bench-whole-waves`` and ``make
 bench-bins64`` (19 runs) pass, and so do the twelve sign-off runs on the 32-bin ``make`` build. Of
@@ -147,3 +148,91 @@ CI's function lane then ran the sign-off command on a clean clone of merge commi
 Its mutants item reads "100 % (at least 85), 30 of 30 caught" over all modules and "100 % (at least
 70), 20 of 20 caught (0 others proved equivalent, 1 set aside)" in control logic, with mutant 91
 caught by ``+test=arbiter``. No mutant survives.
+
+The same bins at 64 bins
+------------------------
+
+At 64 bins a full bin closes and returns to the free list once its wave has been read, while at 32
+bins it stays open with an empty second half. The cases of mutants 28 and 98 wrote their slot counts
+before binning, so at 64 bins the first waves launched while later groups were still being
+allocated, and their bins were taken again early. In the case of mutant 98 the eight groups took
+bins 0, 63, 1, 62, 2, 3, 0 and 1, so the wave that had to be bin 0's was bin 1's. In the case of
+mutant 28 the seven groups took bins 0, 63, 1, 62, 2, 3 and 0, and the victim after the FLUSH was
+bin 4 instead of bin 5. Both cases passed on their mutated copies at 64 bins.
+
+The case of mutant 9 was not affected. Its six groups stay below a full wave, so no bin returns,
+and the third and sixth groups take bins 1 and 3 at either bin count. The unchanged bench already
+failed on the mutated 64-bin copy with the line of the 32-bin copy, so the statement above that it
+caught its mutant at 32 bins only was wrong for mutant 9.
+
+The bench now models the free list as the design specification states it in section "Binning":
+four prefetched bins taken in order, refilled with the lowest free bin and also with the highest
+when two entries are empty. The three cases take the bins that they aim at from this model, which
+uses ``BINS`` for the top bins, and name them in their error lines. The cases of mutants 28 and 98
+now write their slot counts only after the bins that they depend on are allocated, and wait until
+those waves have launched (a wave that never launches is an error). Every bin then returns while
+the prefetch is full, so the next allocations take the lowest bins returned. The wave of mutant
+98's case is again bin 0's, and the victim of mutant 28's case is bin 5, at both bin counts. A first
+version did not wait for the seven waves of mutant 28's case, and the clean RTL failed at both bin
+counts, because unit 0's one slot was taken before those waves had started. At 64 bins::
+
+    ERROR cycle 8469: FLUSH not answered 300 cycles after its three misses could launch, while a victim taken after it (bin 5) waits to spill
+
+Each mutant was applied by hand to a copy of rtl/ under build/ and built with the bench at 32 and
+at 64 bins.
+
+======  =======================================================================================
+Mutant  Change in the copy
+======  =======================================================================================
+9       when port 1 writes bank 7, bit 1 of the bin loaded into that bank's queue entry 2 is 0
+28      ``flush_member[b]`` is set whenever bin 5 closes, not only at a FLUSH
+98      the fill flag of bank 2's queue entry 2 reads 0
+======  =======================================================================================
+
+By hand, at 32 bins and then at 64 bins::
+
+    mutant 9, +test=latency
+    ERROR cycle 2071: bin 1's wave launched 9 cycles after its last hit with writes of bins 0, 31 and 3 queued in bank 7, 8 without them
+    ERROR cycle 2071: bin 1's wave launched 9 cycles after its last hit with writes of bins 0, 63 and 3 queued in bank 7, 8 without them
+
+    mutant 28, +test=flush
+    ERROR cycle 8538: FLUSH not answered 300 cycles after its three misses could launch, while a victim taken after it (bin 5) waits to spill
+    ERROR cycle 8650: FLUSH not answered 300 cycles after its three misses could launch, while a victim taken after it (bin 5) waits to spill
+
+    mutant 98, +test=latency
+    ERROR cycle 2472: bin 0's wave launched 9 cycles after its last hit beside a fill write queued in bank 2 (offset 0), 8 alone
+    ERROR cycle 2884: bin 0's wave launched 9 cycles after its last hit beside a fill write queued in bank 2 (offset 1), 8 alone
+    ERROR cycle 2461: bin 0's wave launched 9 cycles after its last hit beside a fill write queued in bank 2 (offset 0), 8 alone
+    ERROR cycle 2863: bin 0's wave launched 9 cycles after its last hit beside a fill write queued in bank 2 (offset 1), 8 alone
+
+On the clean RTL, ``make bench-bins32`` (12 runs), ``make bench-bins64`` (19 runs), ``make
+bench-whole-waves`` and the twelve sign-off runs on the 32-bin ``make`` build pass. The function
+sign-off was run in the worktree of this change with ``-j 3``::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 5 s
+    PASS  bench        16 of 16 items passed, 1504 s
+    PASS  coverage     3 of 3 items passed, 1507 s
+    PASS  mutants      2 of 2 items passed, 1701 s
+            note: control: set aside by rule, without proof, and redrawn: 90. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+    SIGNOFF PARTIAL rdb (not signed off): 5 passed; not run: gatesim, size, equiv, ...
+
+Its mutants item reads "100 % (at least 85), 30 of 30 caught (0 others proved equivalent)" over all
+modules and "100 % (at least 70), 20 of 20 caught (0 others proved equivalent, 1 set aside)" in
+control logic. Mutants 9 and 98 are caught by ``+test=latency`` and mutant 28 by ``+test=flush``.
+
+====================================  ========================  ========================
+Figure                                Release 1.0               Bins from the free list
+====================================  ========================  ========================
+Mutants, all                          30 of 30                  30 of 30
+Mutants, control                      20 of 20 (90 set aside)   20 of 20 (90 set aside)
+Lines, branches                       99.74%, 98.94%            99.74%, 98.94%
+Mutants 9, 28, 98 caught at 64 bins   9                         9, 28 and 98
+``+test=latency`` cycles, 32 bins     4,154                     4,055
+``+test=latency`` cycles, 64 bins     4,114                     4,016
+``+test=flush`` cycles, 32 bins       9,423                     9,519
+``+test=flush`` cycles, 64 bins       9,514                     9,611
+====================================  ========================  ========================
+
+The hand runs on the mutated copies cover only the test that each case belongs to. The gate-level
+runs of the changed bench (the sign-off's gatesim check) and ``make xcheck`` were not run.

@@ -1267,6 +1267,18 @@ module rdb_tb;
     end
   endtask
 
+  task automatic wait_hit_waves(int count, int limit = 20000);
+    int waited;
+    while (class_waves[0] < count) begin
+      tick();
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("hit wave %0d never launched", count));
+        return;
+      end
+    end
+  endtask
+
   task automatic wait_fill_reads(int count, int limit = 20000);
     int waited;
     while (fill_reads < count) begin
@@ -1411,6 +1423,55 @@ module rdb_tb;
     $finish;
   endtask
 
+  // free list by the design specification, section "Binning"
+  // The cases that aim at one bin leave many cycles between allocations and returns, so the
+  // prefetch is refilled completely before the next of them.
+  int prefetch_bins [$];
+  bit free_bins [64];
+
+  function automatic int free_end(bit top);
+    int found;
+    found = -1;
+    for (int b = 0; b < bin_count; b++)
+      if (free_bins[b] && (found < 0 || top))
+        found = b;
+    return found;
+  endfunction
+
+  function automatic void prefetch_refill();
+    while (prefetch_bins.size() < 4 && free_end(0) >= 0) begin
+      int low;
+      int high;
+      low = free_end(0);
+      high = free_end(1);
+      prefetch_bins.push_back(low);
+      free_bins[low] = 0;
+      if (prefetch_bins.size() <= 3 && high != low) begin
+        prefetch_bins.push_back(high);
+        free_bins[high] = 0;
+      end
+    end
+  endfunction
+
+  function automatic void free_list_reset();
+    prefetch_bins.delete();
+    for (int b = 0; b < 64; b++)
+      free_bins[b] = b < bin_count;
+    prefetch_refill();
+  endfunction
+
+  function automatic int free_list_take();
+    int bin;
+    bin = prefetch_bins.pop_front();
+    prefetch_refill();
+    return bin;
+  endfunction
+
+  function automatic void free_list_return(int bin);
+    free_bins[bin] = 1;
+    prefetch_refill();
+  endfunction
+
   // shared pieces of the tests
   task automatic spill_start(int group, int count, int fillers);
     write_register(ADDR_WATERMARK, 4);
@@ -1545,33 +1606,51 @@ module rdb_tb;
   endtask
 
   // Bin 0 closes its first wave while the one fill write of a refill waits third in the queue of
-  // bank 2, behind writes of two other groups. The first two groups fill a wave each and are given
-  // up empty at a watermark of one, and the third, with one record at rotation 2, is spilled, so
-  // that its fill writes bank 2 alone and the eighth allocation takes bin 0 again. The fill beat
-  // reaches the banks some cycles after the port sees it, so the hits follow it at an offset.
-  task automatic latency_beside_fill(int base, int offset, output int latency);
+  // bank 2, behind writes of two other groups. The first two groups fill a wave each, and the third,
+  // with one record at rotation 2, is spilled at a watermark of one, so that its fill writes bank 2
+  // alone. The fill beat reaches the banks some cycles after the port sees it, so the hits follow it
+  // at an offset.
+  // No slot count is written until the first three bins are allocated. Otherwise a full bin of the
+  // 64-bin build returns to the free list before the third allocation and is taken again too early.
+  task automatic latency_beside_fill(int base, int offset, output int latency, output int wave_bin);
     int counts [4] = '{7, 6, 1, 1};
+    int first_bins [3];
     int saved;
     int mark;
     int beats;
+    int waves;
     core_reset(6);
     write_spill_base();
-    write_slots(4);
+    free_list_reset();
     push_hits(base, 32);
     wait_ingress();
     push_hits(base + 1, 32);
     wait_ingress();
     push_hit(0, base + 2, 1);
     wait_ingress();
+    foreach (first_bins[k])
+      first_bins[k] = free_list_take();
+    tick(8);
+
+    // the first two bins launch and, at 32 bins, are given up empty before the spill
+    waves = class_waves[0];
+    write_slots(4);
+    wait_hit_waves(waves + 2);
     wait_launch_idle(24);
     mark = spill_images;
     write_register(ADDR_WATERMARK, 1);
     wait_spills(mark + 1);
     write_register(ADDR_WATERMARK, bin_count - 8);
+    foreach (first_bins[k])
+      free_list_return(first_bins[k]);
+
+    // the eighth allocation takes the lowest of the three bins returned
     for (int k = 0; k < 4; k++) begin
       push_hits(base + 3 + k, counts[k]);
       wait_ingress();
+      void'(free_list_take());
     end
+    wave_bin = free_list_take();
     push_hits(base + 7, 31);
     wait_ingress();
     tick(20);
@@ -1656,17 +1735,22 @@ module rdb_tb;
     begin
       int alone;
       int crowded;
+      int queue_bins [6];
       latency_beside_queue(260, 0, alone);
       latency_beside_queue(270, 1, crowded);
+      free_list_reset();
+      foreach (queue_bins[k])
+        queue_bins[k] = free_list_take();
       if (crowded != alone)
-        fail($sformatf("a wave launched %0d cycles after its last hit with writes of other bins queued in bank 7, %0d without them",
-                       crowded, alone));
+        fail($sformatf("bin %0d's wave launched %0d cycles after its last hit with writes of bins %0d, %0d and %0d queued in bank 7, %0d without them",
+                       queue_bins[2], crowded, queue_bins[0], queue_bins[1], queue_bins[5], alone));
       for (int offset = 0; offset < 4; offset++) begin
         int beside;
-        latency_beside_fill(2700 + 10 * offset, offset, beside);
+        int wave_bin;
+        latency_beside_fill(2700 + 10 * offset, offset, beside, wave_bin);
         if (beside != alone)
-          fail($sformatf("bin 0's wave launched %0d cycles after its last hit beside a fill write queued in bank 2 (offset %0d), %0d alone",
-                         beside, offset, alone));
+          fail($sformatf("bin %0d's wave launched %0d cycles after its last hit beside a fill write queued in bank 2 (offset %0d), %0d alone",
+                         wave_bin, beside, offset, alone));
       end
     end
     finish_checks();
@@ -2214,23 +2298,35 @@ module rdb_tb;
 
   // A victim taken after a FLUSH is parsed is outside its snapshot, so the response must not wait
   // for that victim's spill, which here waits for request credits for about 600 fabric cycles. The
-  // snapshot holds three misses alone, which launch once unit 0 returns its one slot. At 32 bins the
-  // seven groups before leave bins 0 to 4 and the two top bins open with empty second halves, and
-  // the watermark of one gives these up, so the victim is bin 5.
+  // snapshot holds three misses alone, which launch once unit 0 returns its one slot. The seven
+  // groups before fill a wave each and leave the prefetch with the next four bins of the free list,
+  // so the victim is the eighth bin out of it (bin 5). At 32 bins their bins stay open with empty
+  // second halves, which the watermark of one gives up.
+  // The slot count is written only after the seven allocations, because a full bin of the 64-bin
+  // build returns to the free list after its wave and would otherwise be taken again.
   task automatic flush_after_victim();
     rdb_packet packet;
     int words;
     int mark;
+    int waves;
+    int victim_bin;
     u_memory.initial_credits = 3;
     u_memory.credit_delay_low = 600;
     u_memory.credit_delay_high = 700;
     fab_reset(8);
     core_reset(6);
     write_spill_base();
-    write_register(ADDR_SLOTS, 1);
-    for (int g = 0; g < 7; g++)
+    free_list_reset();
+    for (int g = 0; g < 7; g++) begin
       push_hits(1160 + g, 32);
+      void'(free_list_take());
+    end
+    victim_bin = free_list_take();
     wait_ingress();
+    tick(8);
+    waves = class_waves[0];
+    write_register(ADDR_SLOTS, 1);
+    wait_hit_waves(waves + 7);
     wait_launch_idle();
 
     // unit 0 keeps its slot for a raster wave
@@ -2261,7 +2357,8 @@ module rdb_tb;
     for (int waited = 0; !packet.done && waited < 300; waited++)
       tick();
     if (!packet.done)
-      fail("FLUSH not answered 300 cycles after its three misses could launch, while a victim taken after it waits to spill");
+      fail($sformatf("FLUSH not answered 300 cycles after its three misses could launch, while a victim taken after it (bin %0d) waits to spill",
+                     victim_bin));
     wait_packet(packet, 5000);
 
     // the spill ends before the final FLUSH, whose bound has no term for slow request credits

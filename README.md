@@ -92,8 +92,9 @@ Closed:
 - The RTL at 32 bins with the allocation fix of commit 2f8b704 (runs/deadlock-32-bins.rst) and the
   release of empty open halves as victims of merge commit 5a4b657 (runs/whole-waves.rst). Every bench
   run passes at 32 bins (`make bench-bins32`, `make bench-whole-waves`) and at 64 bins (`make
-  bench-bins64`), and CI runs coverage and mutants with the bench. The RTL is frozen again at merge
-  commit 5a4b657.
+  bench-bins64`), and CI runs coverage and mutants with the bench. The cases that catch mutants 9,
+  28 and 98 take their bins from the free-list order and catch them at 32 and at 64 bins
+  (runs/mutant-tests.rst). The RTL is frozen again at merge commit 5a4b657.
 - The flow from synthesis to global route at 32 bins: the scan enable buffered at placement with the
   case analysis lifted, clock trees on split clock gates with the builder's own insertion delay and
   the SRAM clock pins on leaves of their own (runs/clock-tree-split.rst), the chains stitched again
@@ -158,8 +159,6 @@ Open (signoff/pending is empty: no sign-off check is open):
   cluster is the spill directory's, where each split clock gate of a directory slot has its own
   BUFx12 subtree and local cell area reaches 72% (runs/detail-route-passes.rst). A smaller buffer
   list for small gated nets and a density limit there are proposed and have not been run.
-- The cases that catch mutants 9, 28 and 98 aim at them only at 32 bins, since they rely on the
-  order in which bins leave the free list (runs/mutant-tests.rst).
 - The DRC deck ran on 90 of the die's 450 windows in each 32-bin sign-off run; the other windows
   were not checked.
 - Antennas are not judged: the kit has no antenna rules and no diode cell.
