@@ -2141,7 +2141,7 @@ module rdb_tb;
     wait_ingress();
     tick(300);
     if (class_waves[0] != 0)
-      fail($sformatf("%0d waves launched mark any SLOTS_n was written", class_waves[0]));
+      fail($sformatf("%0d waves launched before any SLOTS_n was written", class_waves[0]));
     u_units.hold[3] = 1;
     write_register(ADDR_SLOTS + 24, 2);
     tick(200);
