@@ -234,5 +234,10 @@ Mutants 9, 28, 98 caught at 64 bins   9                         9, 28 and 98
 ``+test=flush`` cycles, 64 bins       9,514                     9,611
 ====================================  ========================  ========================
 
-The hand runs on the mutated copies cover only the test that each case belongs to. The gate-level
-runs of the changed bench (the sign-off's gatesim check) and ``make xcheck`` were not run.
+The hand runs on the mutated copies cover only the test that each case belongs to. ``make xcheck``,
+whose testbench is its own and unchanged, passes on this commit. The gate-level runs of the changed
+bench were made on the synthesized and final netlists of the signed-off build, whose final DEF and
+netlist equal those of the empty-folder build of the run record Make signoff from an empty build
+(``signoff run signoff/rdb.toml --only gatesim -j 3``, 1,136 s)::
+
+    PASS  gatesim      24 of 24 items passed, 1136 s
