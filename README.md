@@ -31,8 +31,12 @@ runs/slew-margin.rst); its SPEF and GDS differ only in their time stamps. The cl
 one command from an empty folder: `make cts` and `make global-route` built it at commit e06ed2a,
 whose stage inputs equal 61e1388's, and `make signoff` at 61e1388 built the rest, the views and the
 own checks; that target failed only because the command refuses `--release` beside `--record`, and
-the release run then ran on its own (runs/release-1.0.rst). The figures below are those of the
-release run unless a row names another run.
+the release run then ran on its own (runs/release-1.0.rst). One `make THREADS=12 signoff` then ran
+as a single command from an empty build folder in a fresh clone of commit 978e029, whose stage
+inputs equal 61e1388's: `SIGNOFF PASS rdb: 30 passed` with record and rebuilt among them, every own
+check passed, 5 h 12 min in all, on a final DEF, netlist and views equal to the release build's
+(runs/make-signoff-empty.rst). The figures below are those of the release run unless a row names
+another run.
 
 ## Targets and measured results
 
@@ -48,7 +52,7 @@ release run unless a row names another run.
 | Core skew at SS (own target) | at most 100 ps | 76.2 ps (56.7 at TT, 46.6 at FF) on extracted wires | scripts/clock_report.tcl on the release build at commit 61e1388 (`make own-checks` inside `make signoff`), as on the signed-off build |
 | fab_clk skew at SS (own target) | at most 60 ps | 18.2 ps on extracted wires | the same |
 | Register clock-pin slew at TT | at most 60 ps | 27.7 ps worst, none over, extracted wires | the same |
-| Detailed route | no violation | 0 after six passes, 2 h 49 min on twelve threads (31,488 after the first) | route of commit 26b12cc's flow (runs/slew-margin.rst), repeated pass for pass in the release build (runs/release-1.0.rst) |
+| Detailed route | no violation | 0 after six passes, 2 h 32 min to 2 h 50 min on twelve threads (31,488 after the first) | route of commit 26b12cc's flow (runs/slew-margin.rst), repeated pass for pass in the release build (runs/release-1.0.rst) and the empty-folder build (runs/make-signoff-empty.rst) |
 | Setup at SS, routed, sign-off | met | +19.8 ps in func, met at every corner in both modes | release run at commit 61e1388 (runs/release-1.0.rst), as in the signed-off run (runs/slew-margin.rst) |
 | Hold, routed, sign-off | met | +5.0 ps at FF, +7.1 at TT, +11.1 at SS, both modes (-5.6 ps in the flow's timing before the ECO stage's 160 flavour swaps) | the same |
 | Clock-pin slew at TT, sign-off | at most 60 ps | 27.7 ps worst, none of 14,880 pins over | the same |
@@ -118,6 +122,10 @@ Closed:
   SIGNOFF PASS with 30 checks passed, rebuilt and record among them; tag `1.0`. The manifest in
   views/ is that build's (`make release-views`), and `make release-package` packed
   build/release/rdb-1.0.tar.gz against it.
+- `make signoff` as one command from an empty build folder (runs/make-signoff-empty.rst): a fresh
+  clone of commit 978e029 built every stage to the GDS, the ECO stage and the views, and gave
+  SIGNOFF PASS with 30 checks passed and every own script passing, in 5 h 12 min on twelve
+  threads.
 - Hold at every corner in both modes, by the ECO stage on the routed block (runs/pass-frozen-rtl.rst,
   section "ECO stage"): it reads a SPEF written in a session of its own and the SDC again after it,
   swaps the cells of each hold path under its margin to a slower threshold flavour (131 launch
@@ -147,14 +155,14 @@ Open (signoff/pending is empty: no sign-off check is open):
 - The ECO stage's route of new cells (`ECO_INSERT=1` or `slew`) does not end clean at this size: the
   router reworks nets that no edit touched (runs/eco-route.rst). The signed-off database needed none,
   since its ECO stage swapped threshold flavours alone.
-- `make signoff` has not been run as one command from an empty build folder (about five and a half
-  hours, with the sign-off run). The release build ran it from a clean clone's global-route
-  database, built there by `make cts` and `make global-route` at commit e06ed2a, whose stage inputs
-  equal 61e1388's; the target itself failed because the command refuses `--release` beside
-  `--record`, after the own checks had passed, and the release run followed on its own
-  (runs/release-1.0.rst). That clone's global-route database was 40 bytes shorter than the
-  signed-off build's, for a cause not found, while its routed and final databases were the same
-  byte for byte.
+- Builds from the same inputs do not give byte-identical OpenROAD databases. The global-route
+  databases of three builds differ in length by up to 40 bytes, and the routed, ECO and final
+  databases of the empty-folder build differ from the signed-off ones in 369 bytes where lists of
+  the same numbers are stored in another order (runs/make-signoff-empty.rst). The DEF, netlist,
+  SPEF and views written from them are equal, apart from time stamps. The cause was not found.
+- The bench change that makes the cases of mutants 9, 28 and 98 catch at 64 bins (commit 072a4f2)
+  came after the empty-folder build. The function sign-off and the gate-level runs were run with
+  it (runs/mutant-tests.rst), the rest of `make signoff` was not.
 - Detailed routing takes 2 h 49 min to 3 h 4 min. The router's violations follow pin density, and the worst
   cluster is the spill directory's, where each split clock gate of a directory slot has its own
   BUFx12 subtree and local cell area reaches 72% (runs/detail-route-passes.rst). A smaller buffer
