@@ -13,9 +13,9 @@ Stages
 ------
 
 The times are those of the stage logs in the clone's build folder. Bench simulations of the change
-in the run record Tests for five surviving mutants, on at most three threads, shared the machine with the stages up to
-the first pass of the detailed route, and the gate-level runs of that change shared it with the ECO
-stage, the views and the first 19 minutes of the sign-off run.
+in the run record Tests for five surviving mutants, on at most three threads, shared the machine
+with the stages up to the first pass of the detailed route, and the gate-level runs of that change
+shared it with the ECO stage, the views and the first 19 minutes of the sign-off run.
 
 =====================================  ==========  ===============================================
 Stage                                  Ended       Time
