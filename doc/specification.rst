@@ -718,6 +718,48 @@ By domain the same synthesis has 13,272 flip-flops on ``core_clk`` and 1,633 on 
 binner, the bank scheduler and the spill engine exceed the plan most, because their match, queue
 and directory compares synthesize to wide multiplexers.
 
+Measured unit by unit (run record Area and power recovery plan at 32 bins), most of the excess
+comes from three forms of the RTL. A queue entry written through a slot number that advances after
+each source becomes a chain of multiplexers in every bit, which costs the bank scheduler about 7.5
+cells per queue bit. An array of multi-bit fields read by a variable index becomes a shifter rather
+than a select, which costs the binner's and the spill engine's read-outs about twice an AND-OR over
+the decoded index. A register held by an enable or by a reset branch that does not assign it pays a
+multiplexer per bit, because the approved list has no enable or synchronous-reset flip-flop.
+
+Recovery at 32 bins
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 recovers cells and power without changing a port, a register stage or an enable cycle.
+The target is at most 65,000 synthesized standard cells at 32 bins. The savings below are estimates
+from each unit synthesized alone.
+
+==============  =====================================================================  ========
+Unit            Change                                                                 Saving
+==============  =====================================================================  ========
+Bank scheduler  queue entries loaded through a one-hot select of their five sources    9,281
+Binner          pick and info read-outs as AND-OR over the decoded bin number          1,353
+Binner          tag, rotation, age, count and idle out of the reset block, with a      1,829
+                clock gate per bin for tag and rotation and for age
+Spill engine    flush read-out through the decoded flush select                        1,927
+Spill engine    fill table entries loaded through their own clock gates                800
+Spill engine    slots in use counted up and down                                       584
+Spill engine    spill data select from registered word halves                          450
+Counters        a 32-bit base and a 6-bit pending count per counter, folded one a      2,440
+                cycle through a shared adder
+Command         slot count registers on clock gates, decoded read-back                 496
+Command         ray index without its second register                                  104
+Total                                                                                  19,264
+==============  =====================================================================  ========
+
+No change moves a value from one cycle to another at any unit's ports, and none is in the match and
+count loop, the wave path or the path from the last hit to the first beat. Two hits are still
+binned per cycle, a hit wave still leaves every 16 cycles, and the first beat still follows the last
+hit at edge t + 8. The queues, read-outs, fill table and slot count give the same values in every
+cycle. The registers that leave the reset block have no reset value and are loaded at every
+allocation, and no output reads them while no bin is busy. A counter reads as the saturated sum of
+its base and pending count, and since a read takes the shared adder at most every other cycle, the
+sweep folds every counter within 60 cycles, before its pending count can reach 63.
+
 Area and outline
 ~~~~~~~~~~~~~~~~
 
@@ -824,6 +866,21 @@ Power and drop
 The drop limit is 21 mV per rail, derived under "Routing layers and power". The macros' 34.5 mW is
 fixed by the figures for IR analysis. The standard cells' share comes from the workload run's
 activity on the final netlist, which the sign-off power run reports with the drop on each rail.
+
+Release 1.0 draws 76.6 mW at TT on the workload. The nine SRAMs take 57.5 mW of it, the stated 34.5
+mW and 23.0 mW from their models, and the logic 19.1 mW, of which 8.9 mW is in the clock tree
+(``make power-split`` on the sign-off power run). Both SRAM models charge 1.345 pJ on every edge of
+every clock pin whatever the enables, so the ten clock pins draw 21.5 mW on their own.
+
+Release 1.1 therefore gates every SRAM clock pin by its own access. A bank's gate is enabled by the
+bank scheduler's registered chip enable for the coming edge, and the register file's read and write
+clocks by its read and write enables. The enables have the timing of the macros' own enables, and
+the gates' test enable is ``scan_en`` as for every other gate. On the 1.0 workload's enables the ten
+pins would draw 8.0 mW instead of 21.5 mW. The gate's clock-to-output delay lies between the leaf and
+the macro pin, so the SRAM read path of section "SRAM read path" loses it from its 800 ps of slack
+and hold at the macro inputs loses it from its margin. The logic's target is 15.3 mW. The plan for
+it (run record Area and power recovery plan at 32 bins) expects 2.9 mW from the cells removed, the
+binner's per-bin clock gates, the counters' fold and a tree built without dummy loads.
 
 Verification
 ------------

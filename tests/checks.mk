@@ -116,3 +116,17 @@ bench-bins64: $(CHECKS_HOME)/bench64/Vrdb_tb
 
 bench-whole-waves: $(CHECKS_HOME)/bench32/Vrdb_tb
 	$(call bench_runs,$(<D),test=whole_waves)
+
+# power of the workload by kind, and the SRAMs by pin, from the sign-off run's power folder
+POWER_HOME ?= build/signoff/rdb
+.PHONY: power-split power-split-bad
+power-split:
+	mkdir -p $(CHECKS_HOME)
+	python3 scripts/power_split.py $(POWER_HOME)/power $(POWER_HOME)/activity/activity.tcl | tee $(CHECKS_HOME)/power_split.txt
+
+# The chip enables of the banks are left out of the activity.
+power-split-bad:
+	mkdir -p $(CHECKS_HOME)/power_bad
+	grep -v 'ram\.ram\.ce_in' $(POWER_HOME)/activity/activity.tcl > $(CHECKS_HOME)/power_bad/activity.tcl
+	! python3 scripts/power_split.py $(POWER_HOME)/power $(CHECKS_HOME)/power_bad/activity.tcl > $(CHECKS_HOME)/power_bad/power_split.txt
+	grep -q '^power split FAIL: no activity for bank\[0\]\.ram\.ram\.ce_in' $(CHECKS_HOME)/power_bad/power_split.txt

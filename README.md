@@ -38,6 +38,25 @@ check passed, 5 h 12 min in all, on a final DEF, netlist and views equal to the 
 (runs/make-signoff-empty.rst). The figures below are those of the release run unless a row names
 another run.
 
+## Release 1.1 in progress
+
+Release 1.0 stays the released block until release 1.1 passes its own release run. Release 1.1
+recovers area and power at 32 bins, with the testbench and the reference model locked as they are
+at commit 1a80273: at most 65,000 synthesized standard cells (1.0: 86,432) and at most 15.3 mW of
+logic power on the workload at TT (1.0: 19.1 mW), with every 1.0 target held and a smaller outline
+around the same traversal-unit notch. It has reached the following.
+
+- The cells and the power of 1.0 are located, and the changes are planned with their expected
+  savings (runs/recovery-plan.rst, and the specification's sections "Recovery at 32 bins" and
+  "Power and drop"). The plan expects about 19,300 cells from the binner, the bank scheduler, the
+  spill engine and the command and counters, 13.5 mW from gating the SRAM clocks by their accesses
+  and 2.9 mW of logic power.
+- The locked bench's mutant figures on the 1.0 RTL are recorded for the default draw and seeds 1
+  to 3 (30, 27, 21 and 23 of 30 overall). Seeds 2 and 3 fall below the 85% bar on the 1.0 RTL
+  itself, with 32 survivors over the three seeds that the locked bench does not catch. The release
+  is judged on the default draw.
+- No RTL change has landed yet.
+
 ## Targets and measured results
 
 | Target | Specification | Measured | Run |
@@ -174,6 +193,14 @@ Open (signoff/pending is empty: no sign-off check is open):
 
 ## Building
 
+Release 1.0 is tag `1.0` (commit 61e1388). `git checkout 1.0` and `make THREADS=12 signoff` build it
+from an empty build folder as they did for its release; its hand-off views are those listed in the
+manifest of views/ at that tag. Its testbench is older than the locked one (commits 072a4f2 and
+a84c8c5 changed the mutant cases after the tag), so a sign-off run at tag `1.0` now fails the lock
+check on tb/rdb_tb.sv, and with it the sign-off verdict (`signoff run signoff/rdb.toml --only lock`
+at the tag, run on 25 December 2026).
+
+
 Tools this project needs, as installed on the build machine: the `signoff` command (the project's
 sign-off), OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME` and its ASAP7 platform, Yosys with
 `read_slang`, Verilator 5, Icarus Verilog, KLayout, tclsh and Python 3. Nothing is fetched at build
@@ -191,6 +218,7 @@ time. Every stage is pinned to its thread count, so a run repeats exactly.
 | `make check-liberty`, `make pin-table` | the Liberty models against the block's timing, the pin table from the abstract |
 | `make signoff` | every stage to GDS, the views, then the own checks beside the whole sign-off run; fails if either does, after both have run; `SIGNOFF_FLAGS=--release` makes the run the release run, `SIGNOFF_FLAGS=--record` renews runs/signoff.csv (the command refuses both at once) |
 | `make congestion-map` | doc/rdb_congestion.png from a global route of the placed design |
+| `make power-split` | the sign-off power run's figures by kind of instance and the SRAMs' by pin (`make power-split-bad` on a bad input) |
 | `make check-floorplan`, `make clock-report` | the placed design against the floorplan and scan targets, the clock report |
 | `make xcheck`, `make scan-flush` | four-state check after reset, scan shift through every chain |
 | `make bench-bins32`, `make bench-whole-waves`, `make bench-bins64` | the bench's further runs at 32 bins and the 64-bin build |
