@@ -212,54 +212,49 @@ module rdb_bank_sched #(
     end
   end
 
-  // queue update
-  logic [7:0][DEPTH-1:0]             entry_load;
-  logic [7:0][DEPTH-1:0][7:0]        entry_row;
-  logic [7:0][DEPTH-1:0][63:0]       entry_data;
-  logic [7:0][DEPTH-1:0][BIN_W-1:0]  entry_bin;
-  logic [7:0][DEPTH-1:0]             entry_fill;
-  logic [7:0][2:0]                   count_next;
+  // writes entering each queue, in order: spare, port 0, port 1, fill
+  logic [7:0]      spare_in;
+  logic [7:0][1:0] port_in;
+  logic [7:0]      fill_in;
 
   always_comb begin
     for (int q = 0; q < 8; q++) begin
-      logic [2:0] slot;
-
-      for (int i = 0; i < DEPTH; i++) begin
-        entry_load[q][i] = pop[q] && i < DEPTH - 1 && 3'(i + 1) < queue_count[q];
-        entry_row[q][i] = i < DEPTH - 1 ? queue_row[q][(i + 1) % DEPTH] : queue_row[q][i];
-        entry_data[q][i] = i < DEPTH - 1 ? queue_data[q][(i + 1) % DEPTH] : queue_data[q][i];
-        entry_bin[q][i] = i < DEPTH - 1 ? queue_bin[q][(i + 1) % DEPTH] : queue_bin[q][i];
-        entry_fill[q][i] = i < DEPTH - 1 ? queue_fill[q][(i + 1) % DEPTH] : queue_fill[q][i];
-      end
-
-      slot = queue_count[q] - 3'(pop[q]);
-      if (spare_drain && spare_here[q]) begin
-        entry_load[q][slot[1:0]] = 1'b1;
-        entry_row[q][slot[1:0]] = spare_row;
-        entry_data[q][slot[1:0]] = spare_data;
-        entry_bin[q][slot[1:0]] = spare_bin;
-        entry_fill[q][slot[1:0]] = 1'b0;
-        slot = slot + 3'd1;
-      end
+      spare_in[q] = spare_drain && spare_here[q];
       for (int p = 0; p < 2; p++) begin
-        if (write_push && write_fit[p] && write_valid[p] && write_bank[3*p +: 3] == 3'(q)) begin
-          entry_load[q][slot[1:0]] = 1'b1;
-          entry_row[q][slot[1:0]] = write_row[8*p +: 8];
-          entry_data[q][slot[1:0]] = write_data[64*p +: 64];
-          entry_bin[q][slot[1:0]] = write_bin[BIN_W*p +: BIN_W];
-          entry_fill[q][slot[1:0]] = 1'b0;
-          slot = slot + 3'd1;
-        end
+        port_in[q][p] = write_push && write_fit[p] && write_valid[p] && write_bank[3*p +: 3] == 3'(q);
       end
-      if (fill_accept && fill_upper == q[2] && fill_enable[q % 4]) begin
-        entry_load[q][slot[1:0]] = 1'b1;
-        entry_row[q][slot[1:0]] = fill_row;
-        entry_data[q][slot[1:0]] = fill_data[64*(q % 4) +: 64];
-        entry_bin[q][slot[1:0]] = '0;
-        entry_fill[q][slot[1:0]] = 1'b1;
-        slot = slot + 3'd1;
+      fill_in[q] = fill_accept && fill_upper == q[2] && fill_enable[q % 4];
+    end
+  end
+
+  // source of each entry, one-hot: the entry above on a pop, or one incoming write
+  logic [7:0][DEPTH-1:0] take_next;
+  logic [7:0][DEPTH-1:0] take_spare;
+  logic [7:0][DEPTH-1:0] take_port0;
+  logic [7:0][DEPTH-1:0] take_port1;
+  logic [7:0][DEPTH-1:0] take_fill;
+  logic [7:0][2:0]       count_next;
+
+  always_comb begin
+    for (int q = 0; q < 8; q++) begin
+      logic [1:0] spare_slot;
+      logic [1:0] port0_slot;
+      logic [1:0] port1_slot;
+      logic [1:0] fill_slot;
+
+      spare_slot = queue_count[q][1:0] - 2'(pop[q]);
+      port0_slot = spare_slot + 2'(spare_in[q]);
+      port1_slot = port0_slot + 2'(port_in[q][0]);
+      fill_slot = port1_slot + 2'(port_in[q][1]);
+      for (int i = 0; i < DEPTH; i++) begin
+        take_next[q][i] = pop[q] && i < DEPTH - 1 && 3'(i + 1) < queue_count[q];
+        take_spare[q][i] = spare_in[q] && spare_slot == 2'(i);
+        take_port0[q][i] = port_in[q][0] && port0_slot == 2'(i);
+        take_port1[q][i] = port_in[q][1] && port1_slot == 2'(i);
+        take_fill[q][i] = fill_in[q] && fill_slot == 2'(i);
       end
-      count_next[q] = slot;
+      count_next[q] = queue_count[q] - 3'(pop[q]) + 3'(spare_in[q]) + 3'(port_in[q][0])
+                      + 3'(port_in[q][1]) + 3'(fill_in[q]);
     end
   end
 
@@ -273,6 +268,8 @@ module rdb_bank_sched #(
 
   for (genvar q = 0; q < 8; q++) begin : bank
     for (genvar i = 0; i < DEPTH; i++) begin : entry
+      localparam int NEXT = i < DEPTH - 1 ? i + 1 : i;
+
       logic             entry_gclk;
       logic [7:0]       row;
       logic [63:0]      data;
@@ -281,16 +278,29 @@ module rdb_bank_sched #(
 
       rdb_clock_gate gate (
         .clk(clk),
-        .enable(entry_load[q][i]),
+        .enable(take_next[q][i] || take_spare[q][i] || take_port0[q][i] || take_port1[q][i] || take_fill[q][i]),
         .test_en(scan_en),
         .gclk(entry_gclk)
       );
 
+      // The selects are one-hot, so the sources are merged by an and-or. A priority chain of the
+      // same sources cost about twice the cells.
       always_ff @(posedge entry_gclk) begin
-        row <= entry_row[q][i];
-        data <= entry_data[q][i];
-        bin <= entry_bin[q][i];
-        fill <= entry_fill[q][i];
+        row <= {8{take_next[q][i]}} & queue_row[q][NEXT]
+               | {8{take_spare[q][i]}} & spare_row
+               | {8{take_port0[q][i]}} & write_row[7:0]
+               | {8{take_port1[q][i]}} & write_row[15:8]
+               | {8{take_fill[q][i]}} & fill_row;
+        data <= {64{take_next[q][i]}} & queue_data[q][NEXT]
+                | {64{take_spare[q][i]}} & spare_data
+                | {64{take_port0[q][i]}} & write_data[63:0]
+                | {64{take_port1[q][i]}} & write_data[127:64]
+                | {64{take_fill[q][i]}} & fill_data[64*(q % 4) +: 64];
+        bin <= {BIN_W{take_next[q][i]}} & queue_bin[q][NEXT]
+               | {BIN_W{take_spare[q][i]}} & spare_bin
+               | {BIN_W{take_port0[q][i]}} & write_bin[BIN_W-1:0]
+               | {BIN_W{take_port1[q][i]}} & write_bin[2*BIN_W-1:BIN_W];
+        fill <= take_next[q][i] && queue_fill[q][NEXT] || take_fill[q][i];
       end
 
       assign queue_row[q][i] = row;
