@@ -827,12 +827,23 @@ module rdb_binner #(
     end
   end
 
+  // Tag, count and rotation are read as an AND-OR over the decoded bin number. An index into
+  // these arrays synthesizes to a shifter by a multiple of the field width, at twice the cells.
   always_comb begin
+    logic [COUNT_W-1:0] bin_count;
     logic [COUNT_W-1:0] wave_count;
+    pick_group = '0;
+    pick_rot = '0;
+    bin_count = '0;
+    for (int b = 0; b < BINS; b++) begin
+      if (pick_bin == BIN_W'(b)) begin
+        pick_group |= tag[b];
+        pick_rot |= rot[b];
+        bin_count |= count[b];
+      end
+    end
     pick_half = half[pick_bin];
-    pick_rot = rot[pick_bin];
-    pick_group = tag[pick_bin];
-    wave_count = count[pick_bin] - (half[pick_bin] ? COUNT_W'(32) : COUNT_W'(0));
+    wave_count = bin_count - (pick_half ? COUNT_W'(32) : COUNT_W'(0));
     pick_count = wave_count > COUNT_W'(32) ? 6'd32 : 6'(wave_count);
   end
 
@@ -841,10 +852,19 @@ module rdb_binner #(
   assign probe_half[1] = half[info_bin];
 
   always_comb begin
-    info_count = count[info_bin] - (half[info_bin] ? COUNT_W'(32) : COUNT_W'(0));
-    info_rot = rot[info_bin];
-    info_group = tag[info_bin];
+    logic [COUNT_W-1:0] bin_count;
+    info_group = '0;
+    info_rot = '0;
+    bin_count = '0;
+    for (int b = 0; b < BINS; b++) begin
+      if (info_bin == BIN_W'(b)) begin
+        info_group |= tag[b];
+        info_rot |= rot[b];
+        bin_count |= count[b];
+      end
+    end
     info_half = half[info_bin];
+    info_count = bin_count - (info_half ? COUNT_W'(32) : COUNT_W'(0));
   end
 
   // A victim has left the match, so once its writes are drained they stay drained and the
