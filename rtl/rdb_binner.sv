@@ -625,13 +625,73 @@ module rdb_binner #(
     end
   end
 
+  // allocation into each bin
+  logic [BINS-1:0] load_any;
+  logic [BINS-1:0] load_second;
+
+  always_comb begin
+    for (int b = 0; b < BINS; b++) begin
+      load_second[b] = load_valid[1] && load_bin[1] == BIN_W'(b);
+      load_any[b] = load_second[b] || (load_valid[0] && load_bin[0] == BIN_W'(b));
+    end
+  end
+
+  // tag and rotation, clocked only at an allocation
+  for (genvar b = 0; b < BINS; b++) begin : bin_tag
+    logic tag_gclk;
+
+    rdb_clock_gate tag_gate (
+      .clk(clk),
+      .enable(load_any[b]),
+      .test_en(scan_en),
+      .gclk(tag_gclk)
+    );
+
+    always_ff @(posedge tag_gclk) begin
+      tag[b] <= load_second[b] ? load_group[1] : load_group[0];
+      rot[b] <= load_second[b] ? load_rot[1] : load_rot[0];
+    end
+  end
+
+  // age, clocked only at an allocation
+  for (genvar b = 0; b < BINS; b++) begin : bin_age
+    logic age_gclk;
+
+    rdb_clock_gate age_gate (
+      .clk(clk),
+      .enable(load_any[b] || (any_alloc && age[b] != 6'd63)),
+      .test_en(scan_en),
+      .gclk(age_gclk)
+    );
+
+    always_ff @(posedge age_gclk) begin
+      age[b] <= load_any[b] ? 6'd0 : age[b] + 6'd1;
+    end
+  end
+
+  // Count and idle time have no reset, since every allocation loads them. Keeping the core reset
+  // out of their next state keeps it off the count loop.
   always_ff @(posedge clk) begin
     for (int b = 0; b < BINS; b++) begin
-      logic [1:0] load_here;
-      logic       k;
-      load_here[0] = load_valid[0] && load_bin[0] == BIN_W'(b);
-      load_here[1] = load_valid[1] && load_bin[1] == BIN_W'(b);
-      k = load_here[1];
+      if (load_any[b]) begin
+        count[b] <= load_second[b] ? load_count[1] : load_count[0];
+        idle[b] <= 3'd0;
+      end else begin
+        count[b] <= count_next[b];
+        if (advance_match && (take0[b] || take1[b])) begin
+          idle[b] <= 3'd0;
+        end else if (idle_tick && idle[b] != 3'd5) begin
+          idle[b] <= idle[b] + 3'd1;
+        end
+      end
+    end
+  end
+
+  // bin flags
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < BINS; b++) begin
+      logic k;
+      k = load_second[b];
 
       if (rst) begin
         busy[b] <= 1'b0;
@@ -641,10 +701,7 @@ module rdb_binner #(
         in_launch[b] <= 1'b0;
         half[b] <= 1'b0;
         flush_member[b] <= 1'b0;
-      end else if (load_here != 2'b00) begin
-        tag[b] <= load_group[k];
-        count[b] <= load_count[k];
-        rot[b] <= load_rot[k];
+      end else if (load_any[b]) begin
         busy[b] <= 1'b1;
         open[b] <= load_open[k];
         wave_wait[b] <= load_wave[k];
@@ -652,21 +709,7 @@ module rdb_binner #(
         in_launch[b] <= 1'b0;
         half[b] <= 1'b0;
         flush_member[b] <= load_flush[k];
-        age[b] <= 6'd0;
-        idle[b] <= 3'd0;
       end else begin
-        count[b] <= count_next[b];
-
-        if (advance_match && (take0[b] || take1[b])) begin
-          idle[b] <= 3'd0;
-        end else if (idle_tick && idle[b] != 3'd5) begin
-          idle[b] <= idle[b] + 3'd1;
-        end
-
-        if (any_alloc && age[b] != 6'd63) begin
-          age[b] <= age[b] + 6'd1;
-        end
-
         if (flush_start && busy[b] && wave_wait[b]) begin
           flush_member[b] <= 1'b1;
         end
