@@ -336,6 +336,10 @@ module rdb_spill #(
   logic [SLOTS-1:0][2:0]  load_rot;
   logic                   flush_select_valid;
   logic [5:0]             flush_select;
+  logic [SLOTS-1:0]       flush_onehot;
+  logic [11:0]            flush_group;
+  logic [5:0]             flush_count;
+  logic [2:0]             flush_rot;
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
@@ -372,7 +376,7 @@ module rdb_spill #(
           slot_match[s] <= 1'b0;
           flush_pending[s] <= 1'b1;
         end
-        if (flush_alloc_ack && flush_select == 6'(s)) begin
+        if (flush_alloc_ack && flush_onehot[s]) begin
           flush_pending[s] <= 1'b0;
         end
         if (push_fill_read && table_slot[send_pointer[2:0]] == 6'(s)) begin
@@ -414,7 +418,7 @@ module rdb_spill #(
     logic [SLOTS-1:0] remaining;
     remaining = flush_pending;
     if (flush_alloc_ack) begin
-      remaining[flush_select] = 1'b0;
+      remaining = remaining & ~flush_onehot;
     end
     if (rst || fab_reset_seen) begin
       flush_select_valid <= 1'b0;
@@ -424,10 +428,25 @@ module rdb_spill #(
     flush_select <= encode(lowest_one(remaining));
   end
 
-  assign flush_alloc_req = flush_select_valid && flush_pending[flush_select] && fill_free != 4'd0 && !fab_reset_seen;
-  assign flush_alloc_group = slot_group[flush_select];
-  assign flush_alloc_count = COUNT_W'(slot_count[flush_select]);
-  assign flush_alloc_rot = slot_rot[flush_select];
+  // the selected slot is read through a decoded select, which costs far less than a 64-way multiplexer
+  always_comb begin
+    flush_group = '0;
+    flush_count = '0;
+    flush_rot = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      flush_onehot[s] = flush_select == 6'(s);
+      if (flush_onehot[s]) begin
+        flush_group |= slot_group[s];
+        flush_count |= slot_count[s];
+        flush_rot |= slot_rot[s];
+      end
+    end
+  end
+
+  assign flush_alloc_req = flush_select_valid && (flush_pending & flush_onehot) != '0 && fill_free != 4'd0 && !fab_reset_seen;
+  assign flush_alloc_group = flush_group;
+  assign flush_alloc_count = COUNT_W'(flush_count);
+  assign flush_alloc_rot = flush_rot;
 
   // fill table in request order
   logic [3:0] table_used;
@@ -468,8 +487,8 @@ module rdb_spill #(
         table_lost[tail[2:0]] <= 1'b0;
         table_bin[tail[2:0]] <= flush_alloc_bin;
         table_slot[tail[2:0]] <= flush_select;
-        table_count[tail[2:0]] <= slot_count[flush_select];
-        table_rot[tail[2:0]] <= slot_rot[flush_select];
+        table_count[tail[2:0]] <= flush_count;
+        table_rot[tail[2:0]] <= flush_rot;
         tail = tail + 4'd1;
         used = used + 4'd1;
       end
