@@ -455,6 +455,63 @@ module rdb_spill #(
 
   assign fill_free = 4'(TABLE) - table_used;
 
+  // a flush allocation never shares a cycle with a refill, so at most two entries are written
+  logic             table_first;
+  logic             table_second;
+  logic [BIN_W-1:0] first_bin;
+  logic [5:0]       first_slot;
+  logic [5:0]       first_count;
+  logic [2:0]       first_rot;
+  logic [TABLE-1:0] load_first;
+  logic [TABLE-1:0] load_second;
+
+  assign table_first = refill_alloc != 2'b00 || flush_alloc_ack;
+  assign table_second = refill_alloc == 2'b11;
+
+  always_comb begin
+    if (refill_alloc[0]) begin
+      first_bin = refill_bin[BIN_W-1:0];
+      first_slot = refill_slot[5:0];
+      first_count = 6'(refill_count[COUNT_W-1:0]);
+      first_rot = refill_rot[2:0];
+    end else if (refill_alloc[1]) begin
+      first_bin = refill_bin[2*BIN_W-1:BIN_W];
+      first_slot = refill_slot[11:6];
+      first_count = 6'(refill_count[2*COUNT_W-1:COUNT_W]);
+      first_rot = refill_rot[5:3];
+    end else begin
+      first_bin = flush_alloc_bin;
+      first_slot = flush_select;
+      first_count = flush_count;
+      first_rot = flush_rot;
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < TABLE; i++) begin
+      load_first[i] = table_first && tail_pointer[2:0] == 3'(i);
+      load_second[i] = table_second && tail_pointer[2:0] + 3'd1 == 3'(i);
+    end
+  end
+
+  for (genvar i = 0; i < TABLE; i++) begin : entry
+    logic entry_gclk;
+
+    rdb_clock_gate gate (
+      .clk(clk),
+      .enable(!rst && (load_first[i] || load_second[i])),
+      .test_en(scan_en),
+      .gclk(entry_gclk)
+    );
+
+    always_ff @(posedge entry_gclk) begin
+      table_bin[i] <= ({BIN_W{load_first[i]}} & first_bin) | ({BIN_W{load_second[i]}} & refill_bin[2*BIN_W-1:BIN_W]);
+      table_slot[i] <= ({6{load_first[i]}} & first_slot) | ({6{load_second[i]}} & refill_slot[11:6]);
+      table_count[i] <= ({6{load_first[i]}} & first_count) | ({6{load_second[i]}} & 6'(refill_count[2*COUNT_W-1:COUNT_W]));
+      table_rot[i] <= ({3{load_first[i]}} & first_rot) | ({3{load_second[i]}} & refill_rot[5:3]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     logic [3:0] tail;
     logic [3:0] used;
@@ -468,29 +525,13 @@ module rdb_spill #(
       receive_pointer <= 4'd0;
       tail_pointer <= 4'd0;
     end else begin
-      tail = tail_pointer;
-      used = table_used;
-      for (int p = 0; p < 2; p++) begin
-        if (refill_alloc[p]) begin
-          table_valid[tail[2:0]] <= 1'b1;
-          table_lost[tail[2:0]] <= 1'b0;
-          table_bin[tail[2:0]] <= refill_bin[BIN_W*p +: BIN_W];
-          table_slot[tail[2:0]] <= refill_slot[6*p +: 6];
-          table_count[tail[2:0]] <= 6'(refill_count[COUNT_W*p +: COUNT_W]);
-          table_rot[tail[2:0]] <= refill_rot[3*p +: 3];
-          tail = tail + 4'd1;
-          used = used + 4'd1;
+      tail = tail_pointer + 4'(table_first) + 4'(table_second);
+      used = table_used + 4'(table_first) + 4'(table_second);
+      for (int i = 0; i < TABLE; i++) begin
+        if (load_first[i] || load_second[i]) begin
+          table_valid[i] <= 1'b1;
+          table_lost[i] <= 1'b0;
         end
-      end
-      if (flush_alloc_ack) begin
-        table_valid[tail[2:0]] <= 1'b1;
-        table_lost[tail[2:0]] <= 1'b0;
-        table_bin[tail[2:0]] <= flush_alloc_bin;
-        table_slot[tail[2:0]] <= flush_select;
-        table_count[tail[2:0]] <= flush_count;
-        table_rot[tail[2:0]] <= flush_rot;
-        tail = tail + 4'd1;
-        used = used + 4'd1;
       end
       tail_pointer <= tail;
 
