@@ -123,9 +123,10 @@ module rdb_spill #(
   endfunction
 
   // directory lookup
+  logic [1:0][SLOTS-1:0] found;
+
   always_comb begin
     for (int p = 0; p < 2; p++) begin
-      logic [SLOTS-1:0] found;
       logic [5:0]       count;
       logic [2:0]       rotation;
       count = '0;
@@ -133,14 +134,14 @@ module rdb_spill #(
       for (int s = 0; s < SLOTS; s++) begin
         logic [11:0] group;
         group = p == 0 ? hit0_group[12*(s/16) +: 12] : hit1_group[12*(s/16) +: 12];
-        found[s] = slot_match[s] && slot_group[s] == group;
-        if (found[s]) begin
+        found[p][s] = slot_match[s] && slot_group[s] == group;
+        if (found[p][s]) begin
           count |= slot_count[s];
           rotation |= slot_rot[s];
         end
       end
-      dir_hit[p] = |found;
-      dir_slot[6*p +: 6] = encode(found);
+      dir_hit[p] = |found[p];
+      dir_slot[6*p +: 6] = encode(found[p]);
       dir_count[COUNT_W*p +: COUNT_W] = COUNT_W'(count);
       dir_rot[3*p +: 3] = rotation;
     end
@@ -205,6 +206,8 @@ module rdb_spill #(
   logic [TABLE-1:0][2:0]         table_rot;
   logic             send_waiting;
   logic             send_blocked;
+  logic             push_upper;
+  logic             push_lower;
 
   // The bank read is issued from registered state alone, so that the request FIFO's ready does not
   // reach the bank macros. A word that then finds the FIFO full is read again.
@@ -236,11 +239,18 @@ module rdb_spill #(
     req_write = push_spill;
     if (push_spill) begin
       req_addr = base + {26'd0, spill_slot, spill_word, 5'd0};
-      req_data = spill_word[0] ? rd_data[511:256] : rd_data[255:0];
     end else begin
       req_addr = base + {26'd0, table_slot[send_pointer[2:0]], 8'd0};
-      req_data = '0;
     end
+    req_data = ({256{push_upper}} & rd_data[511:256]) | ({256{push_lower}} & rd_data[255:0]);
+  end
+
+  // The word half of a push is registered in the wait state, which always precedes the push and holds
+  // the word number, so that the spill data select is one and-or per bit. After a reset or an abort in
+  // the wait state the data may be nonzero for a cycle without a request, where it is never used.
+  always_ff @(posedge clk) begin
+    push_upper <= state == SPILL_WAIT && spill_word[0];
+    push_lower <= state == SPILL_WAIT && !spill_word[0];
   end
 
   always_ff @(posedge clk) begin
@@ -367,12 +377,12 @@ module rdb_spill #(
             slot_match[s] <= 1'b1;
           end
         end
-        if ((refill_take[0] && dir_slot[5:0] == 6'(s)) || (refill_take[1] && dir_slot[11:6] == 6'(s))) begin
+        if ((refill_take[0] && found[0][s]) || (refill_take[1] && found[1][s])) begin
           slot_match[s] <= 1'b0;
         end
         // a slot refilled in the cycle of the snapshot goes with its refill bin
         if (flush_start && slot_match[s]
-            && !(refill_take[0] && dir_slot[5:0] == 6'(s)) && !(refill_take[1] && dir_slot[11:6] == 6'(s))) begin
+            && !(refill_take[0] && found[0][s]) && !(refill_take[1] && found[1][s])) begin
           slot_match[s] <= 1'b0;
           flush_pending[s] <= 1'b1;
         end
