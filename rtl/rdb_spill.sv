@@ -377,12 +377,10 @@ module rdb_spill #(
             slot_match[s] <= 1'b1;
           end
         end
+        // a slot refilled in the cycle of the snapshot goes with its refill bin
         if ((refill_take[0] && found[0][s]) || (refill_take[1] && found[1][s])) begin
           slot_match[s] <= 1'b0;
-        end
-        // a slot refilled in the cycle of the snapshot goes with its refill bin
-        if (flush_start && slot_match[s]
-            && !(refill_take[0] && found[0][s]) && !(refill_take[1] && found[1][s])) begin
+        end else if (flush_start && slot_match[s]) begin
           slot_match[s] <= 1'b0;
           flush_pending[s] <= 1'b1;
         end
