@@ -123,9 +123,10 @@ module rdb_spill #(
   endfunction
 
   // directory lookup
+  logic [1:0][SLOTS-1:0] found;
+
   always_comb begin
     for (int p = 0; p < 2; p++) begin
-      logic [SLOTS-1:0] found;
       logic [5:0]       count;
       logic [2:0]       rotation;
       count = '0;
@@ -133,14 +134,14 @@ module rdb_spill #(
       for (int s = 0; s < SLOTS; s++) begin
         logic [11:0] group;
         group = p == 0 ? hit0_group[12*(s/16) +: 12] : hit1_group[12*(s/16) +: 12];
-        found[s] = slot_match[s] && slot_group[s] == group;
-        if (found[s]) begin
+        found[p][s] = slot_match[s] && slot_group[s] == group;
+        if (found[p][s]) begin
           count |= slot_count[s];
           rotation |= slot_rot[s];
         end
       end
-      dir_hit[p] = |found;
-      dir_slot[6*p +: 6] = encode(found);
+      dir_hit[p] = |found[p];
+      dir_slot[6*p +: 6] = encode(found[p]);
       dir_count[COUNT_W*p +: COUNT_W] = COUNT_W'(count);
       dir_rot[3*p +: 3] = rotation;
     end
@@ -205,6 +206,8 @@ module rdb_spill #(
   logic [TABLE-1:0][2:0]         table_rot;
   logic             send_waiting;
   logic             send_blocked;
+  logic             push_upper;
+  logic             push_lower;
 
   // The bank read is issued from registered state alone, so that the request FIFO's ready does not
   // reach the bank macros. A word that then finds the FIFO full is read again.
@@ -236,11 +239,18 @@ module rdb_spill #(
     req_write = push_spill;
     if (push_spill) begin
       req_addr = base + {26'd0, spill_slot, spill_word, 5'd0};
-      req_data = spill_word[0] ? rd_data[511:256] : rd_data[255:0];
     end else begin
       req_addr = base + {26'd0, table_slot[send_pointer[2:0]], 8'd0};
-      req_data = '0;
     end
+    req_data = ({256{push_upper}} & rd_data[511:256]) | ({256{push_lower}} & rd_data[255:0]);
+  end
+
+  // The word half of a push is registered in the wait state, which always precedes the push and holds
+  // the word number, so that the spill data select is one and-or per bit. After a reset or an abort in
+  // the wait state the data may be nonzero for a cycle without a request, where it is never used.
+  always_ff @(posedge clk) begin
+    push_upper <= state == SPILL_WAIT && spill_word[0];
+    push_lower <= state == SPILL_WAIT && !spill_word[0];
   end
 
   always_ff @(posedge clk) begin
@@ -336,6 +346,10 @@ module rdb_spill #(
   logic [SLOTS-1:0][2:0]  load_rot;
   logic                   flush_select_valid;
   logic [5:0]             flush_select;
+  logic [SLOTS-1:0]       flush_onehot;
+  logic [11:0]            flush_group;
+  logic [5:0]             flush_count;
+  logic [2:0]             flush_rot;
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
@@ -363,16 +377,14 @@ module rdb_spill #(
             slot_match[s] <= 1'b1;
           end
         end
-        if ((refill_take[0] && dir_slot[5:0] == 6'(s)) || (refill_take[1] && dir_slot[11:6] == 6'(s))) begin
-          slot_match[s] <= 1'b0;
-        end
         // a slot refilled in the cycle of the snapshot goes with its refill bin
-        if (flush_start && slot_match[s]
-            && !(refill_take[0] && dir_slot[5:0] == 6'(s)) && !(refill_take[1] && dir_slot[11:6] == 6'(s))) begin
+        if ((refill_take[0] && found[0][s]) || (refill_take[1] && found[1][s])) begin
+          slot_match[s] <= 1'b0;
+        end else if (flush_start && slot_match[s]) begin
           slot_match[s] <= 1'b0;
           flush_pending[s] <= 1'b1;
         end
-        if (flush_alloc_ack && flush_select == 6'(s)) begin
+        if (flush_alloc_ack && flush_onehot[s]) begin
           flush_pending[s] <= 1'b0;
         end
         if (push_fill_read && table_slot[send_pointer[2:0]] == 6'(s)) begin
@@ -414,7 +426,7 @@ module rdb_spill #(
     logic [SLOTS-1:0] remaining;
     remaining = flush_pending;
     if (flush_alloc_ack) begin
-      remaining[flush_select] = 1'b0;
+      remaining = remaining & ~flush_onehot;
     end
     if (rst || fab_reset_seen) begin
       flush_select_valid <= 1'b0;
@@ -424,10 +436,25 @@ module rdb_spill #(
     flush_select <= encode(lowest_one(remaining));
   end
 
-  assign flush_alloc_req = flush_select_valid && flush_pending[flush_select] && fill_free != 4'd0 && !fab_reset_seen;
-  assign flush_alloc_group = slot_group[flush_select];
-  assign flush_alloc_count = COUNT_W'(slot_count[flush_select]);
-  assign flush_alloc_rot = slot_rot[flush_select];
+  // the selected slot is read through a decoded select, which costs far less than a 64-way multiplexer
+  always_comb begin
+    flush_group = '0;
+    flush_count = '0;
+    flush_rot = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      flush_onehot[s] = flush_select == 6'(s);
+      if (flush_onehot[s]) begin
+        flush_group |= slot_group[s];
+        flush_count |= slot_count[s];
+        flush_rot |= slot_rot[s];
+      end
+    end
+  end
+
+  assign flush_alloc_req = flush_select_valid && (flush_pending & flush_onehot) != '0 && fill_free != 4'd0 && !fab_reset_seen;
+  assign flush_alloc_group = flush_group;
+  assign flush_alloc_count = COUNT_W'(flush_count);
+  assign flush_alloc_rot = flush_rot;
 
   // fill table in request order
   logic [3:0] table_used;
@@ -435,6 +462,63 @@ module rdb_spill #(
   logic       fill_settle;
 
   assign fill_free = 4'(TABLE) - table_used;
+
+  // a flush allocation never shares a cycle with a refill, so at most two entries are written
+  logic             table_first;
+  logic             table_second;
+  logic [BIN_W-1:0] first_bin;
+  logic [5:0]       first_slot;
+  logic [5:0]       first_count;
+  logic [2:0]       first_rot;
+  logic [TABLE-1:0] load_first;
+  logic [TABLE-1:0] load_second;
+
+  assign table_first = refill_alloc != 2'b00 || flush_alloc_ack;
+  assign table_second = refill_alloc == 2'b11;
+
+  always_comb begin
+    if (refill_alloc[0]) begin
+      first_bin = refill_bin[BIN_W-1:0];
+      first_slot = refill_slot[5:0];
+      first_count = 6'(refill_count[COUNT_W-1:0]);
+      first_rot = refill_rot[2:0];
+    end else if (refill_alloc[1]) begin
+      first_bin = refill_bin[2*BIN_W-1:BIN_W];
+      first_slot = refill_slot[11:6];
+      first_count = 6'(refill_count[2*COUNT_W-1:COUNT_W]);
+      first_rot = refill_rot[5:3];
+    end else begin
+      first_bin = flush_alloc_bin;
+      first_slot = flush_select;
+      first_count = flush_count;
+      first_rot = flush_rot;
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < TABLE; i++) begin
+      load_first[i] = table_first && tail_pointer[2:0] == 3'(i);
+      load_second[i] = table_second && tail_pointer[2:0] + 3'd1 == 3'(i);
+    end
+  end
+
+  for (genvar i = 0; i < TABLE; i++) begin : entry
+    logic entry_gclk;
+
+    rdb_clock_gate gate (
+      .clk(clk),
+      .enable(!rst && (load_first[i] || load_second[i])),
+      .test_en(scan_en),
+      .gclk(entry_gclk)
+    );
+
+    always_ff @(posedge entry_gclk) begin
+      table_bin[i] <= ({BIN_W{load_first[i]}} & first_bin) | ({BIN_W{load_second[i]}} & refill_bin[2*BIN_W-1:BIN_W]);
+      table_slot[i] <= ({6{load_first[i]}} & first_slot) | ({6{load_second[i]}} & refill_slot[11:6]);
+      table_count[i] <= ({6{load_first[i]}} & first_count) | ({6{load_second[i]}} & 6'(refill_count[2*COUNT_W-1:COUNT_W]));
+      table_rot[i] <= ({3{load_first[i]}} & first_rot) | ({3{load_second[i]}} & refill_rot[5:3]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     logic [3:0] tail;
@@ -449,29 +533,13 @@ module rdb_spill #(
       receive_pointer <= 4'd0;
       tail_pointer <= 4'd0;
     end else begin
-      tail = tail_pointer;
-      used = table_used;
-      for (int p = 0; p < 2; p++) begin
-        if (refill_alloc[p]) begin
-          table_valid[tail[2:0]] <= 1'b1;
-          table_lost[tail[2:0]] <= 1'b0;
-          table_bin[tail[2:0]] <= refill_bin[BIN_W*p +: BIN_W];
-          table_slot[tail[2:0]] <= refill_slot[6*p +: 6];
-          table_count[tail[2:0]] <= 6'(refill_count[COUNT_W*p +: COUNT_W]);
-          table_rot[tail[2:0]] <= refill_rot[3*p +: 3];
-          tail = tail + 4'd1;
-          used = used + 4'd1;
+      tail = tail_pointer + 4'(table_first) + 4'(table_second);
+      used = table_used + 4'(table_first) + 4'(table_second);
+      for (int i = 0; i < TABLE; i++) begin
+        if (load_first[i] || load_second[i]) begin
+          table_valid[i] <= 1'b1;
+          table_lost[i] <= 1'b0;
         end
-      end
-      if (flush_alloc_ack) begin
-        table_valid[tail[2:0]] <= 1'b1;
-        table_lost[tail[2:0]] <= 1'b0;
-        table_bin[tail[2:0]] <= flush_alloc_bin;
-        table_slot[tail[2:0]] <= flush_select;
-        table_count[tail[2:0]] <= slot_count[flush_select];
-        table_rot[tail[2:0]] <= slot_rot[flush_select];
-        tail = tail + 4'd1;
-        used = used + 4'd1;
       end
       tail_pointer <= tail;
 
