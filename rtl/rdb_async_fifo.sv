@@ -37,6 +37,7 @@ module rdb_async_fifo #(
   logic [ABITS:0]   rd_gray;
   logic [ABITS:0]   rd_gray_synced;
   logic [ABITS:0]   rd_binary_synced;
+  logic [DEPTH-1:0] rd_select;
 
   logic [WIDTH-1:0] stored [DEPTH];
 
@@ -64,6 +65,8 @@ module rdb_async_fifo #(
 
   assign wr_level = wr_clear ? '0 : wr_binary - rd_binary_synced;
 
+  // Words are held inverted, so that the read select takes the true value from the QN pins
+  // of the approved flip-flops without an inverter per bit.
   for (genvar i = 0; i < DEPTH; i++) begin : word
     logic             word_clk;
     logic [WIDTH-1:0] value;
@@ -76,9 +79,9 @@ module rdb_async_fifo #(
     );
 
     always_ff @(posedge word_clk)
-      value <= wr_data;
+      value <= ~wr_data;
 
-    assign stored[i] = value;
+    assign stored[i] = ~value;
   end
 
   rdb_sync #(.WIDTH(ABITS + 1)) read_pointer_sync (
@@ -92,7 +95,6 @@ module rdb_async_fifo #(
   assign rd_valid = !rd_clear && rd_gray != wr_gray_synced;
   assign pop = rd_pop && rd_valid;
   assign rd_binary_next = rd_binary + (ABITS + 1)'(pop);
-  assign rd_data = stored[rd_binary[ABITS-1:0]];
 
   always_ff @(posedge rd_clk) begin
     if (rd_clear) begin
@@ -102,6 +104,21 @@ module rdb_async_fifo #(
       rd_binary <= rd_binary_next;
       rd_gray <= rd_binary_next ^ (rd_binary_next >> 1);
     end
+  end
+
+  // The read word is chosen by a one-hot copy of the low pointer bits. A select by the
+  // binary pointer maps to a tree of two-input selects at several cells per bit.
+  always_ff @(posedge rd_clk) begin
+    if (rd_clear)
+      rd_select <= DEPTH'(1);
+    else if (pop)
+      rd_select <= {rd_select[DEPTH-2:0], rd_select[DEPTH-1]};
+  end
+
+  always_comb begin
+    rd_data = '0;
+    for (int i = 0; i < DEPTH; i++)
+      rd_data = rd_data | (stored[i] & {WIDTH{rd_select[i]}});
   end
 
   rdb_sync #(.WIDTH(ABITS + 1)) write_pointer_sync (

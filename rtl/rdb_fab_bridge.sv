@@ -48,6 +48,8 @@ module rdb_fab_bridge (
   logic         request_send;
   logic [7:0]   request_credits;
   logic         output_clk;
+  logic [39:0]  request_addr_n;
+  logic [255:0] request_data_n;
 
   logic         credit_in;
   logic         fill_in_valid;
@@ -204,10 +206,14 @@ module rdb_fab_bridge (
     .gclk(output_clk)
   );
 
+  // held inverted, so that the ports are driven straight from the QN pins
   always_ff @(posedge output_clk) begin
-    fab_req_addr <= request_word[295:256];
-    fab_req_data <= request_word[255:0] & {256{request_word[296]}};
+    request_addr_n <= ~request_word[295:256];
+    request_data_n <= ~(request_word[255:0] & {256{request_word[296]}});
   end
+
+  assign fab_req_addr = ~request_addr_n;
+  assign fab_req_data = ~request_data_n;
 
   // outstanding fill beats, kept through a core reset
   always_comb begin
