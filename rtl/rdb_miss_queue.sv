@@ -38,6 +38,7 @@ module rdb_miss_queue (
   logic [63:0]  staged [32];
 
   logic         head_req;
+  logic [3:0]   send_select;
   logic         sending;
   logic [1:0]   send_beat;
   logic [5:0]   head_count;
@@ -143,7 +144,8 @@ module rdb_miss_queue (
     land_pos <= stage_pos[4:0];
   end
 
-  // staging buffer
+  // Records are held inverted, so that the beat select takes the true value from the QN pins
+  // of the approved flip-flops without an inverter per bit.
   for (genvar i = 0; i < 32; i++) begin : record
     logic record_clk;
     logic [63:0] value;
@@ -156,33 +158,31 @@ module rdb_miss_queue (
     );
 
     always_ff @(posedge record_clk)
-      value <= read_data;
+      value <= ~read_data;
 
-    assign staged[i] = value;
+    assign staged[i] = ~value;
   end
 
-  // head wave
+  // head wave, one select bit per beat
   always_ff @(posedge clk) begin
     if (rst) begin
       head_req <= 1'b0;
-      sending <= 1'b0;
-      send_beat <= 2'd0;
+      send_select <= 4'd0;
     end else begin
       if (promote)
         head_req <= 1'b1;
       else if (wave_grant)
         head_req <= 1'b0;
 
-      if (wave_grant) begin
-        sending <= 1'b1;
-        send_beat <= 2'd0;
-      end else if (sending) begin
-        send_beat <= send_beat + 2'd1;
-        if (send_beat == 2'd3)
-          sending <= 1'b0;
-      end
+      if (wave_grant)
+        send_select <= 4'b0001;
+      else
+        send_select <= {send_select[2:0], 1'b0};
     end
   end
+
+  assign sending = send_select != 4'd0;
+  assign send_beat = {send_select[3] || send_select[2], send_select[3] || send_select[1]};
 
   always_ff @(posedge clk)
     if (promote)
@@ -190,16 +190,22 @@ module rdb_miss_queue (
 
   assign wave_req = head_req;
   assign beat_valid = sending;
-  assign beat_last = send_beat == 2'd3;
+  assign beat_last = send_select[3];
   assign beat_group = 12'd0;
 
+  // lanes of the beat, zero outside a wave
   for (genvar j = 0; j < 8; j++) begin : lane
     assign beat_lanes[j] = {send_beat, 3'(j)} < head_count[4:0] || head_count[5];
-    assign beat_data[64 * j +: 64] = staged[{send_beat, 3'(j)}];
+
+    always_comb begin
+      beat_data[64 * j +: 64] = 64'd0;
+      for (int k = 0; k < 4; k++)
+        beat_data[64 * j +: 64] = beat_data[64 * j +: 64] | (staged[8 * k + j] & {64{send_select[k]}});
+    end
   end
 
   // flush snapshot of every miss taken and not yet launched
-  assign finish = sending && send_beat == 2'd3;
+  assign finish = send_select[3];
   assign held_next = held + 8'(write) - (finish ? {2'b00, head_count} : 8'd0);
 
   always_comb begin
