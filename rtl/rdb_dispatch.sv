@@ -33,6 +33,7 @@ module rdb_dispatch (
   logic [9:0]   credit;
   logic [7:0]   slots [10];
   logic [9:0]   taken;
+  logic [9:0]   ahead [10];
   logic [9:0]   most;
   logic         any_free;
   logic [3:0]   most_index;
@@ -85,17 +86,19 @@ module rdb_dispatch (
     assign free_slots[8 * n +: 8] = slots[n];
   end
 
-  // compute-unit choice, every pair compared in parallel
+  // compute-unit choice, each pair compared once and in parallel
   always_comb begin
     for (int n = 0; n < 10; n++) begin
-      most[n] = 1'b1;
-      for (int m = 0; m < 10; m++) begin
-        if (m < n && slots[m] >= slots[n])
-          most[n] = 1'b0;
-        if (m > n && slots[m] > slots[n])
-          most[n] = 1'b0;
+      ahead[n][n] = 1'b1;
+      for (int m = n + 1; m < 10; m++) begin
+        ahead[n][m] = slots[n] >= slots[m];
+        ahead[m][n] = !ahead[n][m];
       end
     end
+  end
+
+  for (genvar n = 0; n < 10; n++) begin : choice
+    assign most[n] = &ahead[n];
   end
 
   always_comb begin
@@ -182,16 +185,17 @@ module rdb_dispatch (
     if (grant)
       cu <= most_index;
 
-  // beat select
+  // The miss queue drives zero data outside its own wave, so its data needs no class gate.
   always_comb begin
     select_lanes = 8'd0;
     select_group = 12'd0;
-    select_data = 512'd0;
+    select_data = beat_data[1023:512];
     for (int c = 0; c < 4; c++) begin
       if (active_class[c]) begin
         select_lanes = select_lanes | beat_lanes[8 * c +: 8];
         select_group = select_group | beat_group[12 * c +: 12];
-        select_data = select_data | beat_data[512 * c +: 512];
+        if (c != 1)
+          select_data = select_data | beat_data[512 * c +: 512];
       end
     end
   end
@@ -238,7 +242,12 @@ module rdb_dispatch (
     end
   end
 
+  logic [511:0] launch_data_n;
+
+  // held inverted, so that the port is driven straight from the QN pins
   always_ff @(posedge data_clk)
-    launch_data <= select_data;
+    launch_data_n <= ~select_data;
+
+  assign launch_data = ~launch_data_n;
 
 endmodule

@@ -193,7 +193,8 @@ module rdb_miss_queue (
   assign beat_last = send_select[3];
   assign beat_group = 12'd0;
 
-  // lanes of the beat, zero outside a wave
+  // The data is zero outside a wave, because the dispatch unit's class select takes the miss
+  // data without a gate of its own.
   for (genvar j = 0; j < 8; j++) begin : lane
     assign beat_lanes[j] = {send_beat, 3'(j)} < head_count[4:0] || head_count[5];
 

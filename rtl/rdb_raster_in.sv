@@ -70,7 +70,7 @@ module rdb_raster_in (
   assign evt_req = requested;
   assign evt_grant = accepted;
 
-  // descriptor queue
+  // descriptor queue, held inverted for the QN-only flip-flops
   for (genvar i = 0; i < 2; i++) begin : slot
     logic entry_clk;
     logic [127:0] value;
@@ -83,9 +83,9 @@ module rdb_raster_in (
     );
 
     always_ff @(posedge entry_clk)
-      value <= port_desc;
+      value <= ~port_desc;
 
-    assign entry[i] = value;
+    assign entry[i] = ~value;
   end
 
   // one-beat wave source, the head entry leaves in the cycle after its grant
