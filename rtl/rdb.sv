@@ -378,6 +378,7 @@ module rdb #(
   for (genvar q = 0; q < 8; q++) begin : bank
     rdb_bank_ram ram (
       .clk(core_clk),
+      .scan_en(scan_en),
       .ce(ram_ce[q]),
       .we(ram_we[q]),
       .addr(ram_addr[8*q +: 8]),

@@ -1,5 +1,6 @@
 module rdb_bank_ram (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        ce,
   input  logic        we,
   input  logic [7:0]  addr,
@@ -7,8 +8,19 @@ module rdb_bank_ram (
   output logic [63:0] rd
 );
 
-  fakeram_256x64 ram (
+  logic ram_clk;
+
+  // The macro draws its clock energy on every edge whatever its enable, so its clock runs only
+  // in the cycles that access it.
+  rdb_clock_gate gate (
     .clk(clk),
+    .enable(ce),
+    .test_en(scan_en),
+    .gclk(ram_clk)
+  );
+
+  fakeram_256x64 ram (
+    .clk(ram_clk),
     .ce_in(ce),
     .we_in(we),
     .addr_in(addr),

@@ -82,6 +82,7 @@ module rdb_miss_queue (
 
   rdb_miss_ram ram (
     .clk(clk),
+    .scan_en(scan_en),
     .read_en(issue),
     .read_addr(read_addr),
     .read_data(read_data),

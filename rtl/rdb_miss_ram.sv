@@ -1,5 +1,6 @@
 module rdb_miss_ram (
   input  logic        clk,
+  input  logic        scan_en,
 
   input  logic        read_en,
   input  logic [6:0]  read_addr,
@@ -10,9 +11,27 @@ module rdb_miss_ram (
   input  logic [63:0] write_data
 );
 
+  logic read_clk;
+  logic write_clk;
+
+  // each port of the register file is clocked only when it is used
+  rdb_clock_gate read_gate (
+    .clk(clk),
+    .enable(read_en),
+    .test_en(scan_en),
+    .gclk(read_clk)
+  );
+
+  rdb_clock_gate write_gate (
+    .clk(clk),
+    .enable(write_en),
+    .test_en(scan_en),
+    .gclk(write_clk)
+  );
+
   fakeregfile_128x64 regfile (
-    .rclk(clk),
-    .wclk(clk),
+    .rclk(read_clk),
+    .wclk(write_clk),
     .ren_in(read_en),
     .wen_in(write_en),
     .raddr_in(read_addr),
