@@ -38,10 +38,16 @@ foreach gate $gates {
   set net [[$gate findITerm GCLK] getNet]
   set sinks {}
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lassign [[$iterm getInst] getLocation] x y
-      lappend sinks [list $iterm $x $y]
+    if {![$iterm isInputSignal]} {
+      continue
     }
+    # an SRAM's gate goes beside the macro's clock pin, not at the macro's origin
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      lassign [$iterm getAvgXY] found x y
+    } else {
+      lassign [[$iterm getInst] getLocation] x y
+    }
+    lappend sinks [list $iterm $x $y]
   }
   if {[llength $sinks] == 0} {
     continue
@@ -79,6 +85,8 @@ detailed_placement
 # SRAM clock pins off the macro tree
 # The tree builder puts macros on a tree of their own that it balances against the registers only
 # coarsely. The pins are taken off before the tree is built and joined to the register tree after.
+# Each SRAM clock pin is behind a clock gate of its own, so the gate's clock pin is taken off instead
+# and the gate stays on the macro's pin.
 set macro_clock_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -87,6 +95,10 @@ foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     if {[lsearch -exact {clk rclk wclk} [[$iterm getMTerm] getName]] < 0} {
       continue
+    }
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      set iterm [[$driver getInst] findITerm CLK]
     }
     lappend macro_clock_pins [list $iterm [[$iterm getNet] getName]]
     $iterm disconnect
@@ -144,9 +156,9 @@ proc ungated {inst} {
 }
 
 # macro clock pins on leaves of their own
-# Each SRAM clock pin gets a leaf buffer of its own beside the pin, driven from the same net as the
-# nearest ungated leaf of its clock, so that it is clocked at a leaf's depth without loading the
-# registers' leaf with the macro's pin.
+# Each SRAM clock gate is driven from the same net as the nearest ungated leaf of its clock, in the
+# place of a leaf buffer, so that the macro is clocked about a leaf's depth down without loading the
+# registers' leaf. A macro pin without a gate gets a leaf buffer of its own there instead.
 set macro_leaf_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 set macro_leaf 0
 foreach entry $macro_clock_pins {
@@ -170,6 +182,12 @@ foreach entry $macro_clock_pins {
   }
   if {$best eq {}} {
     error "no ungated buffer of $root_name for [[$iterm getInst] getName]"
+  }
+  if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+    $iterm connect [[$best findITerm A] getNet]
+    puts [format "%s/CLK on the net of %s, %.1f um away" [[$iterm getInst] getName] [$best getName] \
+            [expr {$best_distance / 1000.0}]]
+    continue
   }
   set buffer [odb::dbInst_create $block $macro_leaf_master clkbuf_macro_${macro_leaf}_$root_name]
   set net [odb::dbNet_create $block clknet_macro_${macro_leaf}_$root_name]

@@ -14,7 +14,8 @@ module rdb_miss_ram (
   logic read_clk;
   logic write_clk;
 
-  // each port of the register file is clocked only when it is used
+  // Each port of the register file is clocked only when it is used, and the gate alone then
+  // qualifies the access, so the macro's own enables are tied high.
   rdb_clock_gate read_gate (
     .clk(clk),
     .enable(read_en),
@@ -32,8 +33,8 @@ module rdb_miss_ram (
   fakeregfile_128x64 regfile (
     .rclk(read_clk),
     .wclk(write_clk),
-    .ren_in(read_en),
-    .wen_in(write_en),
+    .ren_in(1'b1),
+    .wen_in(1'b1),
     .raddr_in(read_addr),
     .waddr_in(write_addr),
     .wdata_in(write_data),
