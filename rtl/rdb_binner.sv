@@ -871,7 +871,8 @@ module rdb_binner #(
   end
 
   // Tag, count and rotation are read as an AND-OR over the decoded bin number. An index into
-  // these arrays synthesizes to a shifter by a multiple of the field width, at twice the cells.
+  // these arrays synthesizes to a shifter by a multiple of the field width, at twice the cells. The
+  // terms are ANDs rather than ifs, so that an unknown bin number reads as unknown.
   always_comb begin
     logic [COUNT_W-1:0] bin_count;
     logic [COUNT_W-1:0] wave_count;
@@ -879,11 +880,9 @@ module rdb_binner #(
     pick_rot = '0;
     bin_count = '0;
     for (int b = 0; b < BINS; b++) begin
-      if (pick_bin == BIN_W'(b)) begin
-        pick_group |= tag[b];
-        pick_rot |= rot[b];
-        bin_count |= count[b];
-      end
+      pick_group |= {12{pick_bin == BIN_W'(b)}} & tag[b];
+      pick_rot |= {3{pick_bin == BIN_W'(b)}} & rot[b];
+      bin_count |= {COUNT_W{pick_bin == BIN_W'(b)}} & count[b];
     end
     pick_half = half[pick_bin];
     wave_count = bin_count - (pick_half ? COUNT_W'(32) : COUNT_W'(0));
@@ -900,11 +899,9 @@ module rdb_binner #(
     info_rot = '0;
     bin_count = '0;
     for (int b = 0; b < BINS; b++) begin
-      if (info_bin == BIN_W'(b)) begin
-        info_group |= tag[b];
-        info_rot |= rot[b];
-        bin_count |= count[b];
-      end
+      info_group |= {12{info_bin == BIN_W'(b)}} & tag[b];
+      info_rot |= {3{info_bin == BIN_W'(b)}} & rot[b];
+      bin_count |= {COUNT_W{info_bin == BIN_W'(b)}} & count[b];
     end
     info_half = half[info_bin];
     info_count = bin_count - (info_half ? COUNT_W'(32) : COUNT_W'(0));

@@ -436,18 +436,17 @@ module rdb_spill #(
     flush_select <= encode(lowest_one(remaining));
   end
 
-  // the selected slot is read through a decoded select, which costs far less than a 64-way multiplexer
+  // the selected slot is read through a decoded AND-OR select, which costs far less than a 64-way
+  // multiplexer and still reads an unknown slot number as unknown
   always_comb begin
     flush_group = '0;
     flush_count = '0;
     flush_rot = '0;
     for (int s = 0; s < SLOTS; s++) begin
       flush_onehot[s] = flush_select == 6'(s);
-      if (flush_onehot[s]) begin
-        flush_group |= slot_group[s];
-        flush_count |= slot_count[s];
-        flush_rot |= slot_rot[s];
-      end
+      flush_group |= {12{flush_onehot[s]}} & slot_group[s];
+      flush_count |= {6{flush_onehot[s]}} & slot_count[s];
+      flush_rot |= {3{flush_onehot[s]}} & slot_rot[s];
     end
   end
 
