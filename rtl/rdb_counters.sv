@@ -13,42 +13,99 @@ module rdb_counters (
   output logic [31:0] read_value
 );
 
-  logic [29:0] events;
-  logic [31:0] counts [30];
+  logic [2:0]  events [10];
+  logic [31:0] bases [10][3];
+  logic [5:0]  pendings [10][3];
+  logic [29:0] visits;
+  logic [3:0]  sweep_queue;
+  logic [1:0]  sweep_kind;
+  logic [3:0]  fold_queue;
+  logic [1:0]  fold_kind;
+  logic [31:0] fold_base;
+  logic [5:0]  fold_pending;
+  logic [32:0] sum;
+  logic [31:0] total;
+  logic [31:0] base_next;
   logic        read_clk;
 
-  // request, stall and grant of queue q at 3q, 3q+1 and 3q+2
+  // request, stall and grant of each queue
   for (genvar q = 0; q < 10; q++) begin : queue
-    assign events[3 * q] = evt_req[q];
-    assign events[3 * q + 1] = evt_req[q] && !evt_grant[q];
-    assign events[3 * q + 2] = evt_grant[q];
+    assign events[q][0] = evt_req[q];
+    assign events[q][1] = evt_req[q] && !evt_grant[q];
+    assign events[q][2] = evt_grant[q];
   end
 
-  for (genvar i = 0; i < 30; i++) begin : counter
-    logic        clear;
-    logic        load;
-    logic        count_clk;
-    logic [31:0] count;
+  // A counter is a base and a pending count of the events since its last fold. One counter a
+  // cycle is folded through the adder: the one read, else the next of the sweep. Reads come at
+  // most every other cycle, so the sweep reaches each counter within 60 cycles and the pending
+  // count never wraps.
+  assign fold_queue = read_en ? read_queue : sweep_queue;
+  assign fold_kind = read_en ? read_kind : sweep_kind;
 
-    assign clear = clear_en && read_queue == 4'(i / 3) && read_kind == 2'(i % 3);
-    assign load = rst || clear || (events[i] && !(&count));
-
-    rdb_clock_gate gate (
-      .clk(clk),
-      .enable(load),
-      .test_en(scan_en),
-      .gclk(count_clk)
-    );
-
-    // a clear keeps the event of its own cycle
-    always_ff @(posedge count_clk) begin
-      if (rst || clear)
-        count <= {31'd0, events[i] && !rst};
-      else
-        count <= count + 32'd1;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sweep_queue <= 4'd0;
+      sweep_kind <= 2'd0;
+    end else if (!read_en) begin
+      sweep_kind <= sweep_kind == 2'd2 ? 2'd0 : sweep_kind + 2'd1;
+      if (sweep_kind == 2'd2)
+        sweep_queue <= sweep_queue == 4'd9 ? 4'd0 : sweep_queue + 4'd1;
     end
+  end
 
-    assign counts[i] = count;
+  // fold select
+  always_comb begin
+    fold_base = 32'd0;
+    fold_pending = 6'd0;
+    for (int i = 0; i < 30; i++) begin
+      fold_base |= {32{visits[i]}} & bases[i / 3][i % 3];
+      fold_pending |= {6{visits[i]}} & pendings[i / 3][i % 3];
+    end
+  end
+
+  assign sum = {1'b0, fold_base} + 33'(fold_pending);
+  assign total = sum[32] ? 32'hFFFF_FFFF : sum[31:0];
+  assign base_next = rst || clear_en ? 32'd0 : total;
+
+  for (genvar q = 0; q < 10; q++) begin : counter_queue
+    for (genvar k = 0; k < 3; k++) begin : counter_kind
+      logic        visit;
+      logic        base_clk;
+      logic        pending_clk;
+      logic [31:0] base;
+      logic [5:0]  pending;
+
+      assign visit = fold_queue == 4'(q) && fold_kind == 2'(k);
+      assign visits[3 * q + k] = visit;
+
+      rdb_clock_gate base_gate (
+        .clk(clk),
+        .enable(rst || visit),
+        .test_en(scan_en),
+        .gclk(base_clk)
+      );
+
+      always_ff @(posedge base_clk)
+        base <= base_next;
+
+      rdb_clock_gate pending_gate (
+        .clk(clk),
+        .enable(rst || visit || events[q][k]),
+        .test_en(scan_en),
+        .gclk(pending_clk)
+      );
+
+      // a fold keeps the event of its own cycle
+      always_ff @(posedge pending_clk) begin
+        if (rst || visit)
+          pending <= {5'd0, events[q][k] && !rst};
+        else
+          pending <= pending + 6'd1;
+      end
+
+      assign bases[q][k] = base;
+      assign pendings[q][k] = pending;
+    end
   end
 
   // read
@@ -60,6 +117,6 @@ module rdb_counters (
   );
 
   always_ff @(posedge read_clk)
-    read_value <= counts[5'(read_queue) * 5'd3 + 5'(read_kind)];
+    read_value <= total;
 
 endmodule
