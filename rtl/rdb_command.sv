@@ -197,6 +197,7 @@ module rdb_command #(
   logic [39:0]      read_local;
   logic [39:0]      read_select;
   logic             stage1_next;
+  logic [16:0]      slot_select;
 
   logic [RESPONSE_DEPTH-1:0] response_clk;
   response_t        response_queue [RESPONSE_DEPTH];
@@ -231,6 +232,7 @@ module rdb_command #(
   // ray-generation wave source
   generator_state_t generator_state;
   logic             generator_clk;
+  logic             descriptor_clk;
   logic             generator_advance;
   logic [11:0]      generator_group;
   logic [2:0]       generator_low;
@@ -407,17 +409,31 @@ module rdb_command #(
 
   // slot_load is sampled by the dispatch at the same edge as the write
   for (genvar n = 0; n < 10; n++) begin : slots
+    logic       slot_clk;
+    logic [7:0] count;
+    logic       written;
+
     assign slot_load[n] = write_fire && header_target == REG_SLOTS && header_index == 4'(n) && !slot_written[n];
 
-    always_ff @(posedge clk) begin
+    rdb_clock_gate gate (
+      .clk(clk),
+      .enable(rst || slot_load[n]),
+      .test_en(scan_en),
+      .gclk(slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
       if (rst) begin
-        slot_counts[n] <= 8'd0;
-        slot_written[n] <= 1'b0;
-      end else if (slot_load[n]) begin
-        slot_counts[n] <= word[7:0];
-        slot_written[n] <= 1'b1;
+        count <= 8'd0;
+        written <= 1'b0;
+      end else begin
+        count <= word[7:0];
+        written <= 1'b1;
       end
     end
+
+    assign slot_counts[n] = count;
+    assign slot_written[n] = written;
   end
 
   assign slot_count = word[7:0];
@@ -473,6 +489,12 @@ module rdb_command #(
   end
 
   always_comb begin
+    slot_select = 17'd0;
+    for (int n = 0; n < 10; n++)
+      slot_select |= {17{stage1_index == 4'(n)}} & {slot_written[n], free_slots[8 * n +: 8], slot_counts[n]};
+  end
+
+  always_comb begin
     case (stage1_target)
       REG_ID: read_select = {8'd0, 8'(BINS), 8'd1, 16'h5244};
       REG_WEIGHTS: read_select = {24'd0, weights};
@@ -481,7 +503,7 @@ module rdb_command #(
       REG_SPILL_BASE: read_select = {spill_base, 7'd0, spill_base_valid};
       REG_STATUS: read_select = {6'd0, flush_pending, fab_ready, miss_level, 1'b0, slots_used, 1'b0, free_bins, 1'b0, open_bins};
       REG_LOST: read_select = {8'd0, lost_records};
-      REG_SLOTS: read_select = {23'd0, slot_written[stage1_index], free_slots[8 * stage1_index +: 8], slot_counts[stage1_index]};
+      REG_SLOTS: read_select = {23'd0, slot_select};
       default: read_select = 40'd0;
     endcase
   end
@@ -663,16 +685,26 @@ module rdb_command #(
 
   always_ff @(posedge generator_clk) begin
     if (raygen_pop) begin
-      generator_group <= raygen_head[59:48];
       generator_remaining <= raygen_head[47:32];
-      generator_low <= raygen_head[2:0];
       generator_high <= raygen_head[31:3];
-      generator_high_next <= raygen_head[31:3] + 29'd1;
     end else begin
       generator_remaining <= generator_remaining_next;
       generator_high <= generator_high_next;
-      generator_high_next <= generator_high_next + 29'd1;
     end
+  end
+
+  assign generator_high_next = generator_high + 29'd1;
+
+  rdb_clock_gate descriptor_gate (
+    .clk(clk),
+    .enable(raygen_pop),
+    .test_en(scan_en),
+    .gclk(descriptor_clk)
+  );
+
+  always_ff @(posedge descriptor_clk) begin
+    generator_group <= raygen_head[59:48];
+    generator_low <= raygen_head[2:0];
   end
 
   assign wave_req = generator_state == GEN_REQUEST;
