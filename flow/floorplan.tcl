@@ -22,22 +22,35 @@ set utilization 0.53
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
 
 # outline
-# The box is W by H with W = 1.4 H, less a notch of 0.4 W by 0.45 H at the northeast corner. The core
-# is the L inset by four rows all round, so its area is a quadratic in H.
-set aspect 1.4
-set notch_width_share 0.4
-set notch_height_share 0.45
+# The traversal unit fills a notch of 98.118 by 78.840 um at the northeast corner, the same as in
+# release 1.0, so that the block still abuts it. The west and south arms shrink to the core area in
+# 1.0's proportion. The inner corner moves from 1.0's only in whole sites and M5 tracks across and in
+# whole rows and M4 tracks up, which keeps every traversal pin's offset from it.
+set notch_width 98.118
+set notch_height 78.840
+set release_notch_x 147.204
+set release_notch_y 96.390
+set x_step 0.432
+set y_step 2.160
 set site_width 0.054
 set row_height 0.27
 set margin [expr {4 * $row_height}]
-set a2 [expr {$aspect * (1.0 - $notch_width_share * $notch_height_share)}]
-set a1 [expr {-2.0 * $margin * ($aspect + 1.0)}]
-set a0 [expr {4.0 * $margin * $margin - $core_area}]
-set height [expr {(-$a1 + sqrt($a1 * $a1 - 4.0 * $a2 * $a0)) / (2.0 * $a2)}]
-set height [expr {round($height / $row_height) * $row_height}]
-set width [expr {round($aspect * $height / $site_width) * $site_width}]
-set notch_x [expr {round((1.0 - $notch_width_share) * $width / $site_width) * $site_width}]
-set notch_y [expr {round((1.0 - $notch_height_share) * $height / $row_height) * $row_height}]
+set core_notch [expr {$notch_width * $notch_height}]
+
+# The L's core area is (W - 2m)(H - 2m) less the notch, a quadratic in the arms' scale.
+set a2 [expr {$release_notch_x * $release_notch_y}]
+set a1 [expr {$release_notch_x * ($notch_height - 2 * $margin) + $release_notch_y * ($notch_width - 2 * $margin)}]
+set a0 [expr {($notch_width - 2 * $margin) * ($notch_height - 2 * $margin) - $core_notch - $core_area}]
+set scale [expr {(-$a1 + sqrt($a1 * $a1 - 4.0 * $a2 * $a0)) / (2.0 * $a2)}]
+set notch_y [expr {$release_notch_y + round(($scale - 1.0) * $release_notch_y / $y_step) * $y_step}]
+set notch_y [expr {round($notch_y * 1000) / 1000.0}]
+set height [expr {$notch_y + $notch_height}]
+
+# The row step is coarse, so the west arm takes up the rest of the area and is rounded up.
+set notch_x [expr {($core_area + $core_notch) / ($height - 2 * $margin) - $notch_width + 2 * $margin}]
+set notch_x [expr {$release_notch_x + ceil(($notch_x - $release_notch_x) / $x_step - 1e-9) * $x_step}]
+set notch_x [expr {round($notch_x * 1000) / 1000.0}]
+set width [expr {$notch_x + $notch_width}]
 
 set core_left $margin
 set core_bottom $margin

@@ -80,7 +80,8 @@ check-floorplan: $(RDB_BUILD)/3_place.odb
 	FLOORPLAN_DB=$(RDB_BUILD)/2_floorplan.odb PLACED_DB=$(RDB_BUILD)/3_place.odb \
 	    $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(STAGE_LOGS)/check_floorplan.log
 
-# A bank turned to face away from its channel must fail the check.
+# A bank turned to face away from its channel, a notch widened by 20 um and a traversal pin moved by
+# one track must each fail the check.
 CHECK_DB ?= $(RDB_BUILD)/3_place.odb
 
 check-floorplan-bad: $(CHECK_DB)
@@ -89,6 +90,16 @@ check-floorplan-bad: $(CHECK_DB)
 	! FLOORPLAN_DB=$(RDB_BUILD)/2_floorplan.odb PLACED_DB=$(RDB_BUILD)/check_turned_bank.odb \
 	    $(OPENROAD) scripts/check_floorplan.tcl >> $(STAGE_LOGS)/check_turned_bank.log 2>&1
 	grep '^FAIL .* faces ' $(STAGE_LOGS)/check_turned_bank.log
+	FLOORPLAN_DB=$(CHECK_DB) BAD_DB=$(RDB_BUILD)/check_wide_notch_placed.odb \
+	    $(OPENROAD) tests/cases/wide_notch.tcl > $(STAGE_LOGS)/check_wide_notch.log 2>&1
+	! FLOORPLAN_DB=$(RDB_BUILD)/2_floorplan.odb PLACED_DB=$(RDB_BUILD)/check_wide_notch_placed.odb \
+	    $(OPENROAD) scripts/check_floorplan.tcl >> $(STAGE_LOGS)/check_wide_notch.log 2>&1
+	grep '^FAIL  notch ' $(STAGE_LOGS)/check_wide_notch.log
+	PLACED_DB=$(CHECK_DB) BAD_DB=$(RDB_BUILD)/check_moved_pin.odb \
+	    $(OPENROAD) tests/cases/moved_traversal_pin.tcl > $(STAGE_LOGS)/check_moved_pin.log 2>&1
+	! FLOORPLAN_DB=$(RDB_BUILD)/2_floorplan.odb PLACED_DB=$(RDB_BUILD)/check_moved_pin.odb \
+	    $(OPENROAD) scripts/check_floorplan.tcl >> $(STAGE_LOGS)/check_moved_pin.log 2>&1
+	grep '^FAIL  160 traversal pins .*trv0_valid M5 notch_floor' $(STAGE_LOGS)/check_moved_pin.log
 
 # CI runs the flow through global placement and holds that database to the floorplan and scan targets.
 ci-place: $(RDB_BUILD)/3_3_place_gp.odb

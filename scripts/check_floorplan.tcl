@@ -62,10 +62,11 @@ foreach point $outline {
 check {[llength $outline] == 6 && [llength $inner] == 1 && [lsearch -exact $outline [list $width $height]] < 0} \
   "outline is an L with its notch at the northeast corner"
 lassign [lindex $inner 0] notch_x notch_y
-check {abs($width / $height - 1.4) < 0.005} [format "box %.3f x %.3f um, ratio %.4f, target 1.4" $width $height [expr {$width / $height}]]
-check {abs(($width - $notch_x) / $width - 0.4) < 0.005 && abs(($height - $notch_y) / $height - 0.45) < 0.005} \
-  [format "notch %.3f x %.3f um, %.4f W by %.4f H, target 0.4 by 0.45" [expr {$width - $notch_x}] [expr {$height - $notch_y}] \
-     [expr {($width - $notch_x) / $width}] [expr {($height - $notch_y) / $height}]]
+# The notch is the traversal unit's, as in release 1.0, and the arms keep 1.0's proportion.
+check {abs($width - $notch_x - 98.118) < 0.0005 && abs($height - $notch_y - 78.840) < 0.0005} \
+  [format "notch %.3f x %.3f um, target 98.118 x 78.840" [expr {$width - $notch_x}] [expr {$height - $notch_y}]]
+check {abs($notch_x / $notch_y - 147.204 / 96.390) < 0.03} \
+  [format "arms %.3f x %.3f um, ratio %.4f, release 1.0's %.4f" $notch_x $notch_y [expr {$notch_x / $notch_y}] [expr {147.204 / 96.390}]]
 
 # utilization at floorplan
 # The floorplan database is read beside the placed one. Cells and macros fill 53% of the L-shaped core,
@@ -208,6 +209,52 @@ foreach bterm [$block getBTerms] {
   }
 }
 check {[llength $misplaced] == 0} "every port on its edge [lrange $misplaced 0 4]"
+# traversal pins against release 1.0's, as offsets from the notch's inner corner
+set reference [dict create]
+set file [open flow/traversal_pins.txt]
+foreach line [split [read $file] "\n"] {
+  if {[regexp {^#} $line] || [string trim $line] eq ""} {
+    continue
+  }
+  lassign $line port layer edge offset pin_width pin_depth
+  dict set reference $port [list $layer $edge $offset $pin_width $pin_depth]
+}
+close $file
+set moved {}
+set found 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {![regexp {^trv[01]_} $name]} {
+    continue
+  }
+  incr found
+  set boxes {}
+  foreach bpin [$bterm getBPins] {
+    lappend boxes {*}[$bpin getBoxes]
+  }
+  if {![dict exists $reference $name] || [llength $boxes] != 1} {
+    lappend moved "$name not in the table or not one shape"
+    continue
+  }
+  set box [lindex $boxes 0]
+  lassign [list [micron [$box xMin]] [micron [$box yMin]] [micron [$box xMax]] [micron [$box yMax]]] x0 y0 x1 y1
+  set edge [port_edge [list $x0 $y0 $x1 $y1]]
+  if {$edge eq "notch_floor"} {
+    set place [list [expr {($x0 + $x1) / 2 - $notch_x}] [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+  } else {
+    set place [list [expr {($y0 + $y1) / 2 - $notch_y}] [expr {$y1 - $y0}] [expr {$x1 - $x0}]]
+  }
+  lassign [dict get $reference $name] layer want_edge offset pin_width pin_depth
+  set layer_name [[$box getTechLayer] getName]
+  if {$layer_name ne $layer || $edge ne $want_edge
+      || abs([lindex $place 0] - $offset) > 0.0005 || abs([lindex $place 1] - $pin_width) > 0.0005
+      || abs([lindex $place 2] - $pin_depth) > 0.0005} {
+    lappend moved [format "%s %s %s %.3f" $name $layer_name $edge [lindex $place 0]]
+  }
+}
+check {$found == [dict size $reference] && [llength $moved] == 0} \
+  "[dict size $reference] traversal pins on release 1.0's layer, edge and offset from the inner corner ($found found) [lrange $moved 0 3]"
+
 foreach {port edge} {core_clk south fab_clk north} {
   set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
   set x [micron [expr {([$box xMin] + [$box xMax]) / 2}]]
