@@ -7,7 +7,9 @@ area and pin counts against the floorplan, timing budgets across boundaries and 
 and power plans, and the design's own hazards. It also recomputed the budgets. Each finding is a
 fault shown by a failing case. DR-1 to DR-13 come from the first review and DR-14 to DR-18 from a
 second review of the corrected architecture. Every finding was fixed in the architecture except
-DR-13, which stands with its reason.
+DR-13, which stands with its reason. DR-19 to DR-25 come from a review of the area and power recovery
+plan of release 1.1 and of the first changes made from it, read against both specifications and
+the locked testbench. DR-21 stands open until the RTL is frozen again.
 
 Each finding is covered by the testbench run (``+test=NAME``) or the flow run named in its row.
 
@@ -164,3 +166,60 @@ Each finding is covered by the testbench run (``+test=NAME``) or the flow run na
      - A slot stops matching in the cycle in which its refill bin is allocated, and it is reused
        only after its fill read has entered the request channel.
      - test=spill
+   * - DR-19
+     - The SRAM clock gates of release 1.1 were added in the RTL alone. The clock tree script held
+       each macro clock pin off the tree, which left every gate driving nothing, found no ungated
+       leaf for the gate's net and stopped. A gate joined below a leaf buffer would also have made
+       each SRAM pin late by the gate's delay, about 25 to 41 ps at SS.
+     - high
+     - flow/cts.tcl places each SRAM gate beside its macro's clock pin, holds the gate's clock pin off
+       the tree and joins it to the net that feeds the nearest ungated leaf, in the place of a leaf
+       buffer.
+     - clock tree stage of ``make signoff``, the clock report's SRAM pins, hold at FF
+   * - DR-20
+     - With each SRAM clock gated by the same enable that drives the macro's enable pin, the
+       register file's write enable pin no longer mattered. A write enable stuck high at that pin,
+       caught in 1.0, survived the mutant draw of seed 1.
+     - medium
+     - The register file's read and write enables are tied high, so that each port's gate alone
+       qualifies its accesses. The banks keep ``ce_in`` on the chip enable, whose stuck-high fault is
+       set aside by the mutant analysis as a change of an idle RAM's pins.
+     - mutants, default draw and seeds 1 to 3
+   * - DR-21
+     - Counters folded one a cycle through a shared adder, by a sweep that a counter read holds: a
+       constant bit that lengthens the sweep to 36, 40 or 42 cycles still keeps every 6-bit pending
+       count from wrapping, because no locked run reads counters in most cycles. Such faults change
+       no value that a run reads.
+     - medium
+     - Not fixed yet. The fold passes every run and no mutant of the four draws lies in the sweep.
+       A sweep of exactly 30 cycles that reads never hold, with 5-bit pending counts, would make
+       any longer sweep wrap a port counter within 32 cycles of traffic, and is to replace it
+       before the RTL is frozen again.
+     - none yet
+   * - DR-22
+     - The count of spill slots in use, kept up and down instead of as a population count, must fall
+       by two when an empty victim releases its slot in the cycle in which another slot's fill read
+       enters the request channel. A count with one decrement a cycle would then read one slot in use
+       for ever.
+     - medium
+     - The count was not taken. The spill engine keeps the population count of the slot flags.
+     - test=spill and ``make bench-bins32``, whose end-of-run status reads check the slots in use
+   * - DR-23
+     - Partial sums of open and free bins sized to 3 bits wrap at 64 bins, where a group of eight bins
+       sums to 8.
+     - low
+     - The partial sums were not narrowed and keep their width of 4 bits.
+     - ``make bench-bins64``
+   * - DR-24
+     - Read-outs by a decoded bin or slot number written as ``if`` statements read 0 for an unknown
+       number, so the four-state check would miss a lost reset upstream of them.
+     - low
+     - Each term of a decoded read-out is an AND with a replicated compare, which lets an unknown
+       number propagate.
+     - ``make xcheck``
+   * - DR-25
+     - The recovery plans of three units each restated the budget section's totals and reasons from
+       a different base.
+     - low
+     - The budget and test sections are restated once, from one synthesis of the merged RTL.
+     - the specification's section "Flip-flops and cells"

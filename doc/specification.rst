@@ -268,6 +268,13 @@ FIFOs, so every counter runs on ``core_clk`` and none crosses a clock domain. Ad
 cycle at which a read samples a counter are given in the Interface specification, section
 "Counters".
 
+Each counter is held as a 32-bit base and a 6-bit pending count. An event advances the pending
+count alone, and in every cycle one counter is folded through a single 33-bit adder with
+saturation: the counter being read, or else the next of a sweep over all 30. A read returns the
+folded sum, and a clear loads the base with zero in the same fold, so a counter reads as the
+saturated sum of its base and pending count. A read takes the adder at most every other cycle, so
+the sweep reaches every counter within 60 cycles and a pending count never passes 60.
+
 Resets of one domain
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -376,6 +383,16 @@ rounded to whole rows and sites. At 32 bins the synthesized standard cells take 
 1.4 times the estimate of 8,974 um2. With the macros' 5,898.8 um2 this gives a box of 245.322 by
 175.230 um (42,988 um2), a notch of 98.118 by 78.840 um from (147.204, 96.390) and a core of
 34,348.4 um2 at 53.0% (floorplan of the 32-bin pass on the RTL of merge commit 5a4b657).
+
+From release 1.1 the notch is fixed at 1.0's 98.118 by 78.840 um, so that the block keeps abutting
+the same traversal unit, and only the two arms shrink with the synthesized area. The script scales
+1.0's west arm (147.204 um wide) and south arm (96.390 um tall) together to the core area at 53%,
+moving the notch's inner corner only in steps of 2.160 um up and 0.432 um across, whole rows and
+sites that are also whole M4 and M5 tracks. Every traversal pin then keeps its layer, edge and
+offset from the inner corner. The south arm is rounded to the nearest step and the west arm up, so
+the utilization stays at or just under 53%. On the RTL of commit 5ae30be the box is 234.954 by
+168.750 um (39,648.5 um2), with the inner corner at (136.836, 89.910) and a core of 31,045.5 um2 at
+53.0%.
 
 The outline at RTL freeze is the limit. It was 257.040 by 183.600 um (47,192.5 um2) at 64 bins, and
 the bounding box of any later build must stay within 47,193 um2, which sign-off holds as a goal on
@@ -605,9 +622,11 @@ Figure                          Target      Reason
 clock-pin slew at TT            60 ps       sign-off's bound for ASAP7
 ==============================  ==========  ====================================================
 
-Each SRAM clock pin is taken off the builder's macro tree and given a leaf buffer of its own beside
-the pin, driven from the net of the nearest ungated leaf. The SRAMs are therefore meant to be
-clocked with the registers' mean, at most a leaf buffer's load difference after it. An SRAM clocked
+Each SRAM clock pin is behind a clock gate of its own, enabled by the macro's access (section
+"Power and drop"). The gate is placed beside the pin, taken off the builder's tree and driven from
+the net of the nearest ungated leaf, in the place of a leaf buffer. The SRAMs are therefore meant
+to be clocked with the registers' mean, at most the difference between the gate's delay and a leaf
+buffer's after it. An SRAM clocked
 much later would need hold buffers on each of its address and data inputs, where the macro's model
 asks for about 50 ps of hold at every corner. One clocked earlier gains time on its read path and
 loses the same on its address and write inputs, so the mean favours neither side.
@@ -641,6 +660,8 @@ per chain and its 1,700 fabric flip-flops 340 per chain. The limit allows 14,000
 fabric flip-flops, 8% and 18% above the budget. Built at 32 bins the block has 13,252 core and 1,628
 fabric flip-flops, and its longest chains hold 379 and 326 (clock-tree stage of the 32-bin pass on
 the RTL of merge commit 5a4b657). At 64 bins the core domain had 14,552 and overfilled its chains (longest 416).
+The merged RTL of release 1.1 (commit 5ae30be) has 13,416 core and 1,632 fabric flip-flops at the
+clock-tree stage, and its longest chains hold 384 and 327.
 At 100 MHz a chain of 400 loads in 4 us.
 
 Clock gates have their SE pin on ``scan_en``, so every gated clock runs during shift. In ``shift``
@@ -760,6 +781,32 @@ allocation, and no output reads them while no bin is busy. A counter reads as th
 its base and pending count, and since a read takes the shared adder at most every other cycle, the
 sweep folds every counter within 60 cycles, before its pending count can reach 63.
 
+The merged changes (run record RTL recovery at 32 bins, commit 5ae30be) measure as follows. The
+bank scheduler's second planned saving and the spill engine's count of slots in use were not taken,
+and the other units were rewritten as well: their array reads by a binary pointer go through
+registered one-hot selects, and registers whose value would pass through an inverter behind the
+flip-flop's inverted output are held inverted. The RTL is not frozen again yet.
+
+=================================  ==========  ===========  ========  ========  =========
+Unit                               Flip-flops  Clock gates  1.0       Now       Plan
+=================================  ==========  ===========  ========  ========  =========
+Ingress (two)                      674         6            2,276     2,276     1,300
+Binner                             1,708       66           18,346    15,781    9,000
+Bank scheduler and write queues    2,690       33           27,476    14,621    7,000
+Wave former with miss staging      2,179       35           7,069     4,978     5,500
+Dispatch and raster ingress        1,060       4            6,040     5,418     3,600
+Spill engine                       1,872       73           14,735    11,248    5,000
+Fabric bridge                      2,862       9            7,766     5,780     6,500
+Command and counters               2,024       85           10,382    7,208     7,000
+Bin banks (eight macros)           0           8            8         16        n/a
+Reset synchronizers and top level  4           0            51        51        n/a
+Total                              15,073      319          94,149    67,377    44,900
+=================================  ==========  ===========  ========  ========  =========
+
+The flat netlist has 61,995 cells with the nine macros (1.0: 86,432), 15,233.8 um2 of cells
+(1.0: 16,998.1). The eight clock gates of the bin banks are the SRAM clock gates, and the register
+file's two are counted in the wave former's row.
+
 Area and outline
 ~~~~~~~~~~~~~~~~
 
@@ -874,8 +921,9 @@ every clock pin whatever the enables, so the ten clock pins draw 21.5 mW on thei
 
 Release 1.1 therefore gates every SRAM clock pin by its own access. A bank's gate is enabled by the
 bank scheduler's registered chip enable for the coming edge, and the register file's read and write
-clocks by its read and write enables. The enables have the timing of the macros' own enables, and
-the gates' test enable is ``scan_en`` as for every other gate. On the 1.0 workload's enables the ten
+clocks by its read and write enables, with the register file's own enables tied high so that each
+gate alone qualifies its port. The gate samples its enable at its own clock pin, a gate's delay
+before the macro's edge, and its test enable is ``scan_en`` as for every other gate. On the 1.0 workload's enables the ten
 pins would draw 8.0 mW instead of 21.5 mW. The gate's clock-to-output delay lies between the leaf and
 the macro pin, so the SRAM read path of section "SRAM read path" loses it from its 800 ps of slack
 and hold at the macro inputs loses it from its margin. The logic's target is 15.3 mW. The plan for

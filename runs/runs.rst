@@ -46,6 +46,10 @@ Sign-off, slew margin             26b12cc   sign-off        +19.8 ps (worst)  0 
 Release 1.0, clean clone          61e1388   sign-off        +19.8 ps (worst)  0             +5.0    0         0       99,844
 Make signoff, empty build         978e029   sign-off        +19.8 ps (worst)  0             +5.0    0         0       99,844
 Synthesis, ABC area script        1a80273   synthesis       not run           not run       n/a     n/a       n/a     89,747
+Placement, bank scheduler         f2980f5   placement       +4.1 / +355.2 ps  0             n/a     n/a       n/a     78,735
+Synthesis, merged recovery        5ae30be   synthesis       not run           not run       n/a     n/a       n/a     61,995
+Placement, merged recovery        5ae30be   placement       +1.4 / +406.2 ps  0             n/a     n/a       n/a     63,493
+Clock trees, merged recovery      5ae30be   clock tree      +0.4 / +385.3 ps  0             +3.3    n/a       n/a     76,507
 ================================  ========  ==============  ================  ============  ======  ========  ======  ===========
 
 The first placement used a netlist of the working tree between 7b8967f and dd4a3b0. Synthesis
@@ -80,10 +84,12 @@ release row is the release run (``--release``) on a clean clone's build of the s
 routed, ECO and final databases equal the slew-margin rows' byte for byte (run record Release 1.0).
 The empty-build row is one ``make signoff`` from an empty build folder, whose final DEF and netlist equal
 those rows' (run record Make signoff from an empty build). The ABC area script row is ``make
-synth-netlist ABC_AREA=1`` (run record Area and power recovery plan at 32 bins).
+synth-netlist ABC_AREA=1`` (run record Area and power recovery plan at 32 bins). The recovery rows
+are release 1.1's RTL steps (run record RTL recovery at 32 bins), with 1.0's outline rule for the
+bank scheduler's row and the outline around release 1.0's notch for the merged rows.
 
 Records: synth-first.rst, bins-parameter.rst, placement-first.rst, placement-pipelined.rst,
 global-route-first.rst, bank-write-stalls.rst, clock-tree-first.rst, routed-first.rst,
 signoff-first-full.rst, deadlock-32-bins.rst, clock-tree-split.rst, rc-correlation.rst,
 detail-route-passes.rst, eco-route.rst, whole-waves.rst, pass-frozen-rtl.rst, signoff-32-bins.rst,
-slew-margin.rst, release-1.0.rst, make-signoff-empty.rst, recovery-plan.rst.
+slew-margin.rst, release-1.0.rst, make-signoff-empty.rst, recovery-plan.rst, rtl-recovery.rst.

@@ -44,18 +44,55 @@ Release 1.0 stays the released block until release 1.1 passes its own release ru
 recovers area and power at 32 bins, with the testbench and the reference model locked as they are
 at commit 1a80273: at most 65,000 synthesized standard cells (1.0: 86,432) and at most 15.3 mW of
 logic power on the workload at TT (1.0: 19.1 mW), with every 1.0 target held and a smaller outline
-around the same traversal-unit notch. It has reached the following.
+around the same traversal-unit notch. Its RTL changes are merged and judged through the clock tree
+stage. They are not frozen, and nothing of 1.1 has been routed.
 
-- The cells and the power of 1.0 are located, and the changes are planned with their expected
-  savings (runs/recovery-plan.rst, and the specification's sections "Recovery at 32 bins" and
-  "Power and drop"). The plan expects about 19,300 cells from the binner, the bank scheduler, the
-  spill engine and the command and counters, 13.5 mW from gating the SRAM clocks by their accesses
-  and 2.9 mW of logic power.
-- The locked bench's mutant figures on the 1.0 RTL are recorded for the default draw and seeds 1
-  to 3 (30, 27, 21 and 23 of 30 overall). Seeds 2 and 3 fall below the 85% bar on the 1.0 RTL
-  itself, with 32 survivors over the three seeds that the locked bench does not catch. The release
-  is judged on the default draw.
-- No RTL change has landed yet.
+| Figure | 1.0 | 1.1 so far | Run |
+|---|---|---|---|
+| Synthesized standard cells (flat, with 9 macros) | 86,432 | 61,995 (target at most 65,000) | `make synth-netlist` at commit 5ae30be |
+| Cells by unit (`make synth-units`) | 94,149 | 67,377 | the same |
+| Flip-flops, clock gates | 14,905, 196 | 15,073, 319 | the same |
+| Cell area | 16,998.1 um2 | 15,233.8 um2 | the same |
+| Outline box | 245.322 x 175.230 um, 42,987.8 um2 | 234.954 x 168.750 um, 39,648.5 um2 | floorplan at commit 5ae30be |
+| Notch | 98.118 x 78.840 um | 98.118 x 78.840 um, 160 traversal pins on 1.0's offsets | `make check-floorplan` |
+| Placed instances | 87,301 | 63,493 | placement at commit 5ae30be |
+| Setup at placement, core / fab | +2.9 / +376.0 ps | +1.4 / +406.2 ps | the same |
+| Setup / hold at FF after the clock trees (core) | +0.5 / +0.9 ps | +0.4 / +3.3 ps | clock tree stage at commit 5ae30be |
+| Core / fab skew at SS, tree database | 46.9 / 21.9 ps | 72.5 / 26.3 ps (targets 100 / 60) | `make clock-report` on that stage's tree |
+| SRAM clock pins against the registers, SS | +8.1 to +34.0 ps | +15.3 to +35.9 ps, behind their own gates | the same |
+| Hits, waves per 1,000 cycles, latency | 2,000.0, 63.2, 8 | 2,000.0, 63.2, 8 | locked bench |
+| Coverage, lines and branches | 99.74%, 98.94% | 99.75%, 98.77% | `signoff run --only coverage` |
+| Mutants, default draw, all and control | 30 of 30, 20 of 20 | 29 of 30, 18 of 20 | `signoff run --only mutants` |
+| Mutants, seeds 1, 2, 3, all | 27, 21, 23 of 30 | 29, 23, 26 of 30 | `--seed N` |
+| SRAM clock power, estimate | 21.5 mW | 8.0 mW on 1.0's enables | `make power-split` on 1.0's power run |
+
+Reached:
+- The cells and the power of 1.0 are located and the changes planned (runs/recovery-plan.rst, the
+  specification's sections "Recovery at 32 bins" and "Power and drop"). A review of the plans
+  found seven faults (Design review, DR-19 to DR-25); six are fixed or their change dropped.
+- Every unit over its plan was rewritten, each step judged alone on the 1.0 RTL and then merged
+  (runs/rtl-recovery.rst): one-hot selects for the write queues and the registered array reads,
+  AND-OR read-outs by decoded index, registers out of reset blocks and onto clock gates, registers
+  held inverted behind the approved flip-flops' inverted outputs, and the counters folded through
+  one adder. The merged RTL passes the locked bench, the further bench runs at 32 and 64 bins, the
+  four-state check and coverage, and meets the mutant bars on the default draw and seeds 1 and 3.
+- Each SRAM clock pin is gated by its own access, and flow/cts.tcl joins each gate in the place of
+  the macro's leaf buffer.
+- The outline keeps 1.0's notch and traversal pins while the arms shrink (flow/floorplan.tcl), and
+  the floorplan check holds both, failing on a widened notch and on a moved pin.
+
+Open for 1.1:
+- The counters' fold keeps faults that lengthen its sweep out of every locked run's sight
+  (Design review, DR-21), and is to be replaced before the RTL is frozen again.
+- Three survivors of the default draw that 1.0's default draw did not have (two in the bank
+  scheduler's shifting queue entries, one in a binner age bit) can be caught only by a change of
+  the locked bench (runs/rtl-recovery.rst, section "Open").
+- Seed 2 still fails the 85% bar (23 of 30), as it does on the 1.0 RTL (21 of 30).
+- The register skew after the tree is 25.6 ps wider than 1.0's, cause not read.
+- Global route, detailed route, the ECO stage, power and the release run have not been run on 1.1.
+- The run time of `make signoff` has not been measured for 1.1.
+- Found by reading the 1.0 spill engine and not simulated: a refill allocated in the cycle in which
+  a fabric reset is seen may wait for a fill that never comes, or be filled after the reset.
 
 ## Targets and measured results
 
@@ -159,7 +196,8 @@ Own scripts, each seen to fail on a bad input, for what the sign-off command doe
 signoff` runs them all on the final database beside the command, after the views:
 - cells outside the approved list and the SLVT share at each stage (scripts/check_cells.tcl, `make
   check-cells-cases`);
-- the floorplan and scan targets (scripts/check_floorplan.tcl, `make check-floorplan-bad`);
+- the floorplan and scan targets, with the notch's dimensions and the traversal pins against
+  release 1.0's (scripts/check_floorplan.tcl, `make check-floorplan-bad`);
 - utilization of the L-shaped core (scripts/check_utilization.tcl, `make check-utilization-bad`);
 - clock insertion, skew against each domain's target and clock-pin slew, at the registers and at
   the SRAM clock pins (scripts/clock_report.tcl, `make clock-report-bad`, `make clock-report-late`);
