@@ -120,7 +120,7 @@ Merged RTL
 
 The unit branches were merged in the order bank scheduler (its first step alone), binner, spill
 engine, other units, SRAM clock gates, command and counters, with the outline of release 1.0's
-notch (commit 5ae30be). The decoded read-outs of the binner and the spill engine were rewritten
+notch (commit 5ae30be), and the lines of its runs are in excerpts/rtl-recovery.txt. The decoded read-outs of the binner and the spill engine were rewritten
 beside the merge as ANDs with a replicated compare, so that an unknown number reads as unknown
 (Design review, DR-24). The merged RTL was then judged as a whole.
 
