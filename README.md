@@ -271,6 +271,6 @@ four-state check and the further bench runs at 32 and at 64 bins; and synthesis,
 global placement with its floorplan and scan check, the scan flush, `signoff run --early` on the
 placed database, and each own check on its bad input. `THREADS` defaults to the machine's core
 count: half of it goes to the function lane, two to the bench lane, whose 32-bin and 64-bin builds
-run side by side, and the rest to the physical lane. A clean clone of merge commit bf19fed ran it in
-1,046 s with 13 steps passed, with `THREADS=10` on 15 cores shared with a global route of eight
-threads; the function lane is the longest.
+run side by side, and the rest to the physical lane. A clean clone of commit be99be3 ran it in
+1,062 s with 13 steps passed, with `THREADS=12` and an empty HOME on 15 cores; the function lane is
+the longest.
