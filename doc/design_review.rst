@@ -9,7 +9,7 @@ fault shown by a failing case. DR-1 to DR-13 come from the first review and DR-1
 second review of the corrected architecture. Every finding was fixed in the architecture except
 DR-13, which stands with its reason. DR-19 to DR-25 come from a review of the area and power recovery
 plan of release 1.1 and of the first changes made from it, read against both specifications and
-the locked testbench. DR-21 stands open until the RTL is frozen again.
+the locked testbench.
 
 Each finding is covered by the testbench run (``+test=NAME``) or the flow run named in its row.
 
@@ -191,11 +191,12 @@ Each finding is covered by the testbench run (``+test=NAME``) or the flow run na
        count from wrapping, because no locked run reads counters in most cycles. Such faults change
        no value that a run reads.
      - medium
-     - Not fixed yet. The fold passes every run and no mutant of the four draws lies in the sweep.
-       A sweep of exactly 30 cycles that reads never hold, with 5-bit pending counts, would make
-       any longer sweep wrap a port counter within 32 cycles of traffic, and is to replace it
-       before the RTL is frozen again.
-     - none yet
+     - The sweep is a one-hot token that circulates over the 30 counters and has no constant to
+       lengthen it. A lost token stops every fold and a doubled one folds two counters into one,
+       and the command test fails on either, planted by hand. A sweep of 30 cycles that reads never
+       hold, with a second adder for reads, was tried and not taken, because the internal counters
+       are read only when quiet, so its read path went untested (two new survivors).
+     - test=command
    * - DR-22
      - The count of spill slots in use, kept up and down instead of as a population count, must fall
        by two when an empty victim releases its slot in the cycle in which another slot's fill read

@@ -270,10 +270,13 @@ cycle at which a read samples a counter are given in the Interface specification
 
 Each counter is held as a 32-bit base and a 6-bit pending count. An event advances the pending
 count alone, and in every cycle one counter is folded through a single 33-bit adder with
-saturation: the counter being read, or else the next of a sweep over all 30. A read returns the
-folded sum, and a clear loads the base with zero in the same fold, so a counter reads as the
-saturated sum of its base and pending count. A read takes the adder at most every other cycle, so
-the sweep reaches every counter within 60 cycles and a pending count never passes 60.
+saturation: the counter being read, or else the one marked by a one-hot token that circulates over
+all 30. A read returns the folded sum, and a clear loads the base with zero in the same fold, so a
+counter reads as the saturated sum of its base and pending count. The command unit registers the
+counter select one-hot, by queue and kind. A read takes the adder at most every other cycle and
+holds the token, so the token reaches every counter within 60 cycles and a pending count never
+passes 60. A token that is lost or doubled folds the wrong counters, and the command test's reads
+of the port counters then fail.
 
 Resets of one domain
 ~~~~~~~~~~~~~~~~~~~~
@@ -779,7 +782,7 @@ hit at edge t + 8. The queues, read-outs, fill table and slot count give the sam
 cycle. The registers that leave the reset block have no reset value and are loaded at every
 allocation, and no output reads them while no bin is busy. A counter reads as the saturated sum of
 its base and pending count, and since a read takes the shared adder at most every other cycle, the
-sweep folds every counter within 60 cycles, before its pending count can reach 63.
+token folds every counter within 60 cycles, before its pending count can reach 63.
 
 The merged changes (run record RTL recovery at 32 bins, commit 5ae30be) measure as follows. The
 bank scheduler's second planned saving and the spill engine's count of slots in use were not taken,

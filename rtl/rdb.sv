@@ -171,8 +171,7 @@ module rdb #(
   logic         lost_clear;
   logic         counter_read;
   logic         counter_clear;
-  logic [3:0]   counter_queue;
-  logic [1:0]   counter_kind;
+  logic [29:0]  counter_select;
   logic [31:0]  counter_value;
   logic         flush_start;
   logic [2:0]   flush_busy;
@@ -596,8 +595,7 @@ module rdb #(
     .lost_clear(lost_clear),
     .counter_read(counter_read),
     .counter_clear(counter_clear),
-    .counter_queue(counter_queue),
-    .counter_kind(counter_kind),
+    .counter_select(counter_select),
     .counter_value(counter_value),
     .flush_start(flush_start),
     .flush_busy(flush_busy),
@@ -668,8 +666,7 @@ module rdb #(
     .evt_grant(evt_grant),
     .read_en(counter_read),
     .clear_en(counter_clear),
-    .read_queue(counter_queue),
-    .read_kind(counter_kind),
+    .read_select(counter_select),
     .read_value(counter_value)
   );
 

@@ -35,8 +35,7 @@ module rdb_command #(
 
   output logic         counter_read,
   output logic         counter_clear,
-  output logic [3:0]   counter_queue,
-  output logic [1:0]   counter_kind,
+  output logic [29:0]  counter_select,
   input  logic [31:0]  counter_value,
 
   output logic         flush_start,
@@ -453,10 +452,13 @@ module rdb_command #(
 
   always_ff @(posedge clk) begin
     stage1_index <= word_index;
-    counter_kind <= word[4:3];
   end
 
-  assign counter_queue = stage1_index;
+  // counter select, one-hot by queue and kind
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 30; i++)
+      counter_select[i] <= word_index == 4'(i / 3) && word[4:3] == 2'(i % 3);
+  end
 
   // response pipeline, one fixed latency for every packet to keep packet order
   assign stage1_next = respond_now || flush_done;

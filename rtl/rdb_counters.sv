@@ -8,8 +8,7 @@ module rdb_counters (
 
   input  logic        read_en,
   input  logic        clear_en,
-  input  logic [3:0]  read_queue,
-  input  logic [1:0]  read_kind,
+  input  logic [29:0] read_select,
   output logic [31:0] read_value
 );
 
@@ -17,10 +16,7 @@ module rdb_counters (
   logic [31:0] bases [10][3];
   logic [5:0]  pendings [10][3];
   logic [29:0] visits;
-  logic [3:0]  sweep_queue;
-  logic [1:0]  sweep_kind;
-  logic [3:0]  fold_queue;
-  logic [1:0]  fold_kind;
+  logic [29:0] sweep;
   logic [31:0] fold_base;
   logic [5:0]  fold_pending;
   logic [32:0] sum;
@@ -36,21 +32,17 @@ module rdb_counters (
   end
 
   // A counter is a base and a pending count of the events since its last fold. One counter a
-  // cycle is folded through the adder: the one read, else the next of the sweep. Reads come at
-  // most every other cycle, so the sweep reaches each counter within 60 cycles and the pending
-  // count never wraps.
-  assign fold_queue = read_en ? read_queue : sweep_queue;
-  assign fold_kind = read_en ? read_kind : sweep_kind;
+  // cycle is folded through the adder: the one read, else the one that the sweep's token marks.
+  // Reads come at most every other cycle, so the token reaches each counter within 60 cycles and
+  // the pending count never wraps. The token is one-hot, so a lost or doubled token corrupts the
+  // counters instead of only slowing the sweep.
+  assign visits = read_en ? read_select : sweep;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      sweep_queue <= 4'd0;
-      sweep_kind <= 2'd0;
-    end else if (!read_en) begin
-      sweep_kind <= sweep_kind == 2'd2 ? 2'd0 : sweep_kind + 2'd1;
-      if (sweep_kind == 2'd2)
-        sweep_queue <= sweep_queue == 4'd9 ? 4'd0 : sweep_queue + 4'd1;
-    end
+    if (rst)
+      sweep <= 30'd1;
+    else if (!read_en)
+      sweep <= {sweep[28:0], sweep[29]};
   end
 
   // fold select
@@ -75,8 +67,7 @@ module rdb_counters (
       logic [31:0] base;
       logic [5:0]  pending;
 
-      assign visit = fold_queue == 4'(q) && fold_kind == 2'(k);
-      assign visits[3 * q + k] = visit;
+      assign visit = visits[3 * q + k];
 
       rdb_clock_gate base_gate (
         .clk(clk),
