@@ -8,7 +8,7 @@ ray-generation waves and raster waves share the same launch port under a weighte
 spends the wave slots of ten compute units. Bins that cannot stay on chip are spilled to memory over
 a credit-based port on the fabric clock and filled back when their hit group returns. The block is
 built for 800 MHz on ASAP7 with the yield-approved cell list, as one flat level of 32 bins, about
-86,000 synthesized cells and nine SRAM macros.
+63,000 synthesized cells and nine SRAM macros.
 
 Everything that is seen at the ports, the packets of the command and return streams, and the
 registers with their reset values are given in the Interface specification. This document gives the
@@ -25,7 +25,7 @@ Modes                           ``func``, and ``shift`` with both clocks at 10 n
 Sizing parameter                ``BINS``, from 32 to 64, built at 32
 ==============================  ==========================================================
 
-No partition is hardened. At about 86,000 synthesized cells a flat run is practical, while a
+No partition is hardened. At about 63,000 synthesized cells a flat run is practical, while a
 hierarchy would add abstracts, a shared IR-drop budget and a flat timing script. The project's flat-timing script
 therefore has no levels to join.
 
@@ -784,29 +784,31 @@ allocation, and no output reads them while no bin is busy. A counter reads as th
 its base and pending count, and since a read takes the shared adder at most every other cycle, the
 token folds every counter within 60 cycles, before its pending count can reach 63.
 
-The merged changes (run record RTL recovery at 32 bins, commit 5ae30be) measure as follows. The
-bank scheduler's second planned saving and the spill engine's count of slots in use were not taken,
-and the other units were rewritten as well: their array reads by a binary pointer go through
-registered one-hot selects, and registers whose value would pass through an inverter behind the
-flip-flop's inverted output are held inverted. The RTL is not frozen again yet.
+The RTL of release 1.1, frozen at merge commit c21294e (run record RTL recovery at 32 bins),
+measures as follows. The bank scheduler's second planned saving and the spill engine's count of
+slots in use were not taken, and the other units were rewritten as well: their array reads by a
+binary pointer go through registered one-hot selects, and registers whose value would pass through
+an inverter behind the flip-flop's inverted output are held inverted. The counters' sweep is a
+one-hot token, which costs 1,052 cells over the binary sweep that it replaced (Design review, DR-21).
 
 =================================  ==========  ===========  ========  ========  =========
-Unit                               Flip-flops  Clock gates  1.0       Now       Plan
+Unit                               Flip-flops  Clock gates  1.0       1.1       Plan
 =================================  ==========  ===========  ========  ========  =========
 Ingress (two)                      674         6            2,276     2,276     1,300
 Binner                             1,708       66           18,346    15,781    9,000
 Bank scheduler and write queues    2,690       33           27,476    14,621    7,000
-Wave former with miss staging      2,179       35           7,069     4,978     5,500
+Wave former with miss staging      2,179       35           7,069     4,951     5,500
 Dispatch and raster ingress        1,060       4            6,040     5,418     3,600
-Spill engine                       1,872       73           14,735    11,248    5,000
+Spill engine                       1,872       73           14,735    11,131    5,000
 Fabric bridge                      2,862       9            7,766     5,780     6,500
-Command and counters               2,024       85           10,382    7,208     7,000
+Command and counters               2,076       85           10,382    8,260     7,000
 Bin banks (eight macros)           0           8            8         16        n/a
 Reset synchronizers and top level  4           0            51        51        n/a
-Total                              15,073      319          94,149    67,377    44,900
+Total                              15,125      319          94,149    68,285    44,900
 =================================  ==========  ===========  ========  ========  =========
 
-The flat netlist has 61,995 cells with the nine macros (1.0: 86,432), 15,233.8 um2 of cells
+By domain the same synthesis has 13,488 flip-flops on ``core_clk`` and 1,637 on ``fab_clk``. The
+flat netlist has 63,159 cells with the nine macros (1.0: 86,432), 15,325.1 um2 of cells
 (1.0: 16,998.1). The eight clock gates of the bin banks are the SRAM clock gates, and the register
 file's two are counted in the wave former's row.
 
@@ -988,3 +990,8 @@ Empty open halves at 32 bins), after the 32-bin physical pass had been started f
 netlist. The RTL is frozen again at merge commit 5a4b657, and the physical pass was run again from
 its synthesis. Coverage of lines and branches runs in CI from this point. The outline at freeze is given in
 the README with the run that measured it.
+
+Release 1.1 changed the RTL again, to recover area and power at 32 bins with the testbench and the
+reference model locked (section "Recovery at 32 bins" and run record RTL recovery at 32 bins). Its
+RTL is frozen at merge commit c21294e, and the physical pass of release 1.1 starts from that
+commit's synthesis.

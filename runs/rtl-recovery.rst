@@ -149,6 +149,48 @@ two that 1.0 did not have are the bank scheduler's fill flag stuck at 1 in bank 
 fill table's lost flag kept when an entry is written again, which needs a second fabric reset
 after the table has wrapped. The 1.0 spill engine has the same gap.
 
+Counter sweep
+~~~~~~~~~~~~~
+
+Design review finding DR-21 left the counters' fold open: a sweep whose queue and kind counters a
+read holds can be lengthened by a fault of one constant bit to 36, 40 or 42 cycles, and the 6-bit
+pending counts still do not wrap at the locked bench's read rate. Two replacements were built on
+the merged RTL and judged by the same checks.
+
+The first swept the 30 counters in exactly 30 cycles whatever was read, with 5-bit pending counts
+and a second 30-way select and adder for reads. It passed every run, but the default draw and seed 1
+each gained a survivor in its read path (a pending bit of the read select stuck at 0, and a read
+select's queue compare inverted), and seed 3 one in a 5-bit pending count. The bench reads the port
+counters while they count, but the internal counters only once traffic has stopped, when every
+pending count has been folded to zero, so the read path's pending half is seen only for the port
+counters. The change made a test weaker and was not taken.
+
+The second, commit 579fd73, keeps the single fold and replaces the sweep's counters with a one-hot
+token of 30 flip-flops, which a read holds as before. The token has no constant, so a fault can only
+lose it or double it. The command unit registers the counter select one-hot, so the decoder leaves
+the fold's path. Planted by hand in a scratch copy, a token lost at the end of its ring and a token
+doubled at bit 5 each fail the command test (``BENCH FAIL (16 errors)`` and ``BENCH FAIL (33
+errors)``, wrong counter values at the port counters' reads). The merge of this commit, c21294e, is
+the frozen RTL of release 1.1.
+
+==========================================  ====================  ====================  ====================
+Check                                       Merged RTL            30-cycle sweep        Token, c21294e
+==========================================  ====================  ====================  ====================
+Lock, design, bench; further runs; xcheck   pass                  pass                  pass
+Coverage, lines and branches                99.75%, 98.77%        99.75%, 98.75%        99.75%, 98.76%
+Mutants, default draw                       29 and 18             28 and 18             29 and 18
+Mutants, seed 1                             29 and 18             28 and 17             29 and 18
+Mutants, seed 2 (fails the 85% bar)         23 and 16             23 and 16             23 and 16
+Mutants, seed 3                             26 and 17             26 and 16             27 and 17
+Flat cells                                  61,995                not run               63,159
+Cells by unit, command and counters         7,208                 not run               8,260
+==========================================  ====================  ====================  ====================
+
+The token's draws have no survivor that the merged RTL's draws did not have. It costs 1,164 flat
+cells: 52 flip-flops with the inverters behind them, and a fold select that the one-hot visits turn
+into an AND-OR of 30 inputs in each of 38 bits, where the binary sweep let synthesis build a tree of
+two-input selects. The flat count stays 1,841 under the target of 65,000.
+
 Placement
 ~~~~~~~~~
 
@@ -209,8 +251,6 @@ Global and detailed routing have not been run on the merged RTL.
 Open
 ----
 
-* The RTL is not frozen again. The counters' fold is to be replaced by a sweep that reads never
-  hold (Design review, DR-21), and the worst placed path, +1.4 ps, runs through that fold.
 * New survivors on the default draw that only a change of the locked bench can catch: the bank
   scheduler's mutants 5 (bit 0 of a shifting entry's bin stuck at 0) and 93 (a shifting entry's
   fill flag stuck at 0), and the binner's mutant 107 (bit 4 of bin 23's age stuck at 0). Bench
