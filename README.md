@@ -44,26 +44,26 @@ Release 1.0 stays the released block until release 1.1 passes its own release ru
 recovers area and power at 32 bins, with the testbench and the reference model locked as they are
 at commit 1a80273: at most 65,000 synthesized standard cells (1.0: 86,432) and at most 15.3 mW of
 logic power on the workload at TT (1.0: 19.1 mW), with every 1.0 target held and a smaller outline
-around the same traversal-unit notch. Its RTL changes are merged and judged through the clock tree
-stage. They are not frozen, and nothing of 1.1 has been routed.
+around the same traversal-unit notch. Its RTL is frozen at merge commit c21294e (the
+specification's section "RTL freeze"), and its physical pass runs from that commit's synthesis.
 
 | Figure | 1.0 | 1.1 so far | Run |
 |---|---|---|---|
-| Synthesized standard cells (flat, with 9 macros) | 86,432 | 61,995 (target at most 65,000) | `make synth-netlist` at commit 5ae30be |
-| Cells by unit (`make synth-units`) | 94,149 | 67,377 | the same |
-| Flip-flops, clock gates | 14,905, 196 | 15,073, 319 | the same |
-| Cell area | 16,998.1 um2 | 15,233.8 um2 | the same |
-| Outline box | 245.322 x 175.230 um, 42,987.8 um2 | 234.954 x 168.750 um, 39,648.5 um2 | floorplan at commit 5ae30be |
+| Synthesized standard cells (flat, with 9 macros) | 86,432 | 63,159 (target at most 65,000) | synthesis of the frozen RTL, commit c21294e |
+| Cells by unit (`make synth-units`) | 94,149 | 68,285 | `make synth-units` at commit c21294e |
+| Flip-flops, clock gates | 14,905, 196 | 15,125, 319 | the same |
+| Cell area | 16,998.1 um2 | 15,325.1 um2 | synthesis of the frozen RTL |
+| Outline box | 245.322 x 175.230 um, 42,987.8 um2 | 236.250 x 168.750 um, 39,867.2 um2 | floorplan of the frozen RTL, `make signoff` in a clean clone of commit c21294e |
 | Notch | 98.118 x 78.840 um | 98.118 x 78.840 um, 160 traversal pins on 1.0's offsets | `make check-floorplan` |
-| Placed instances | 87,301 | 63,493 | placement at commit 5ae30be |
-| Setup at placement, core / fab | +2.9 / +376.0 ps | +1.4 / +406.2 ps | the same |
+| Placed instances | 87,301 | 64,466 | placement of the same run |
+| Setup at placement, core / fab | +2.9 / +376.0 ps | +4.4 / +405.6 ps | the same |
 | Setup / hold at FF after the clock trees (core) | +0.5 / +0.9 ps | +0.4 / +3.3 ps | clock tree stage at commit 5ae30be |
 | Core / fab skew at SS, tree database | 46.9 / 21.9 ps | 72.5 / 26.3 ps (targets 100 / 60) | `make clock-report` on that stage's tree |
 | SRAM clock pins against the registers, SS | +8.1 to +34.0 ps | +15.3 to +35.9 ps, behind their own gates | the same |
 | Hits, waves per 1,000 cycles, latency | 2,000.0, 63.2, 8 | 2,000.0, 63.2, 8 | locked bench |
-| Coverage, lines and branches | 99.74%, 98.94% | 99.75%, 98.77% | `signoff run --only coverage` |
-| Mutants, default draw, all and control | 30 of 30, 20 of 20 | 29 of 30, 18 of 20 | `signoff run --only mutants` |
-| Mutants, seeds 1, 2, 3, all | 27, 21, 23 of 30 | 29, 23, 26 of 30 | `--seed N` |
+| Coverage, lines and branches | 99.74%, 98.94% | 99.75%, 98.76% | `signoff run --only coverage` at commit 579fd73 |
+| Mutants, default draw, all and control | 30 of 30, 20 of 20 | 29 of 30, 18 of 20 | `signoff run --only mutants` at commit 579fd73 |
+| Mutants, seeds 1, 2, 3, all | 27, 21, 23 of 30 | 29, 23, 27 of 30 | `--seed N` |
 | SRAM clock power, estimate | 21.5 mW | 8.0 mW on 1.0's enables | `make power-split` on 1.0's power run |
 
 Reached:
@@ -76,14 +76,14 @@ Reached:
   held inverted behind the approved flip-flops' inverted outputs, and the counters folded through
   one adder. The merged RTL passes the locked bench, the further bench runs at 32 and 64 bins, the
   four-state check and coverage, and meets the mutant bars on the default draw and seeds 1 and 3.
+- The counters' sweep is a one-hot token, so a fault in it corrupts counters that the command test
+  reads (Design review, DR-21). The RTL is frozen at merge commit c21294e.
 - Each SRAM clock pin is gated by its own access, and flow/cts.tcl joins each gate in the place of
   the macro's leaf buffer.
 - The outline keeps 1.0's notch and traversal pins while the arms shrink (flow/floorplan.tcl), and
   the floorplan check holds both, failing on a widened notch and on a moved pin.
 
 Open for 1.1:
-- The counters' fold keeps faults that lengthen its sweep out of every locked run's sight
-  (Design review, DR-21), and is to be replaced before the RTL is frozen again.
 - Three survivors of the default draw that 1.0's default draw did not have (two in the bank
   scheduler's shifting queue entries, one in a binner age bit) can be caught only by a change of
   the locked bench (runs/rtl-recovery.rst, section "Open").
