@@ -312,6 +312,81 @@ proc swap_capture_side {margin floor} {
   puts "eco: $swapped capture-side cells swapped for hold"
 }
 
+# setup by threshold voltage
+# A cell swapped to a faster flavour keeps its place and its wires as well. Each path under the setup
+# margin (ps) at the slow corner has its cells, the endpoint's aside, swapped from RVT to LVT or from
+# LVT to SLVT, the slowest stage first, where the path gains and the hold slack at the cell's output
+# stays at or above the hold margin at every corner.
+proc output_hold {pin} {
+  set path [lindex [find_timing_paths -through [get_pins $pin] -path_delay min] 0]
+  if {$path eq ""} {
+    return 1e9
+  }
+  return [get_property $path slack]
+}
+
+proc swap_for_setup {margin hold_margin} {
+  set swapped 0
+  set refused 0
+  for {set round 1} {$round <= 8} {incr round} {
+    set candidates {}
+    foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 1000 \
+                    -endpoint_path_count 1 -slack_max $margin] {
+      set end [get_full_name [get_property $path endpoint]]
+      set stages {}
+      set previous 0
+      foreach point [lrange [get_property $path points] 0 end-1] {
+        set pin [get_property $point pin]
+        set name [get_full_name $pin]
+        set arrival [get_property $point arrival]
+        if {[string first / $name] >= 0 && [get_property $pin direction] eq "output"} {
+          set inst [get_cells -of_objects $pin]
+          lappend stages [list [expr {$arrival - $previous}] $name [get_full_name $inst] [get_property $inst ref_name]]
+        }
+        set previous $arrival
+      }
+      lappend candidates [list $end [lsort -real -decreasing -index 0 $stages]]
+    }
+    set count 0
+    set done [dict create]
+    foreach candidate $candidates {
+      lassign $candidate end stages
+      foreach stage $stages {
+        lassign $stage delay pin inst master
+        if {[dict exists $done $inst]} {
+          continue
+        }
+        if {[regexp {^(.*)_75t_R$} $master -> base]} {
+          set faster ${base}_75t_L
+        } elseif {[regexp {^(.*)_75t_L$} $master -> base]} {
+          set faster ${base}_75t_SL
+        } else {
+          continue
+        }
+        set before [get_property [lindex [find_timing_paths -to $end -path_delay max -corner slow] 0] slack]
+        replace_cell [get_cells $inst] $faster
+        set after [get_property [lindex [find_timing_paths -to $end -path_delay max -corner slow] 0] slack]
+        set held [output_hold $pin]
+        if {$after <= $before || ($held < $hold_margin && $held < 1e9)} {
+          replace_cell [get_cells $inst] $master
+          incr refused
+          continue
+        }
+        dict set done $inst 1
+        incr count
+        if {$after >= $margin} {
+          break
+        }
+      }
+    }
+    incr swapped $count
+    if {$count == 0} {
+      break
+    }
+  }
+  puts "eco: $swapped cells swapped to a faster flavour for setup, $refused refused for hold or no gain"
+}
+
 report_worst before
 report_check_types -max_slew -max_capacitance -violators > $eco_dir/violators_before.rpt
 
@@ -347,6 +422,8 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 if {$repair} {
   repair_timing -setup -repair_tns 100 -setup_margin 5
 }
+swap_for_setup 10 5
+report_worst setup
 tighten_input_hold 10
 swap_for_hold 5 50
 report_worst swapped
