@@ -253,11 +253,9 @@ Open
 
 * New survivors on the default draw that only a change of the locked bench can catch: the bank
   scheduler's mutants 5 (bit 0 of a shifting entry's bin stuck at 0) and 93 (a shifting entry's
-  fill flag stuck at 0), and the binner's mutant 107 (bit 4 of bin 23's age stuck at 0). Bench
-  cases that would catch them: traffic that keeps a hit write of a wave's bin and a fill beat queued
-  behind a full bank queue while the wave or the refilled bin is offered, and a bin kept open
-  through 16, 32 and more than 63 allocations, then made the first victim, at several bin numbers.
-  The patches have not been written or run.
+  fill flag stuck at 0), and the binner's mutant 107 (bit 4 of bin 23's age stuck at 0). The
+  testbench change that catches all three, and its runs, are in run record Testbench cases for the
+  recovery survivors. The locked testbench is unchanged.
 * The register skew after the tree is 25.6 ps wider than 1.0's.
 * Power has not been measured on the new RTL. It needs a routed database and the sign-off power run.
 * The fabric-reset corners of the spill engine found by reading were not simulated.
