@@ -50,6 +50,11 @@ Placement, bank scheduler         f2980f5   placement       +4.1 / +355.2 ps  0 
 Synthesis, merged recovery        5ae30be   synthesis       not run           not run       n/a     n/a       n/a     61,995
 Placement, merged recovery        5ae30be   placement       +1.4 / +406.2 ps  0             n/a     n/a       n/a     63,493
 Clock trees, merged recovery      5ae30be   clock tree      +0.4 / +385.3 ps  0             +3.3    n/a       n/a     76,507
+Synthesis, 1.1 frozen RTL         c21294e   synthesis       not run           not run       n/a     n/a       n/a     63,159
+Placement, 1.1 frozen RTL         c21294e   placement       +4.4 / +405.6 ps  0             n/a     n/a       n/a     64,466
+Clock trees, 1.1 frozen RTL       c21294e   clock tree      +0.4 / +394.8 ps  0             -2.8    n/a       n/a     77,729
+Clock trees, no dummy loads       c21294e   clock tree      -0.4 / +397.3 ps  -0.4 ps       -4.8    n/a       n/a     not read
+Global route, 1.1 frozen RTL      c21294e   global route    -16.6 / +385 ps   -0.087 ns     +0.2    0         n/a     not read
 ================================  ========  ==============  ================  ============  ======  ========  ======  ===========
 
 The first placement used a netlist of the working tree between 7b8967f and dd4a3b0. Synthesis
@@ -86,10 +91,14 @@ The empty-build row is one ``make signoff`` from an empty build folder, whose fi
 those rows' (run record Make signoff from an empty build). The ABC area script row is ``make
 synth-netlist ABC_AREA=1`` (run record Area and power recovery plan at 32 bins). The recovery rows
 are release 1.1's RTL steps (run record RTL recovery at 32 bins), with 1.0's outline rule for the
-bank scheduler's row and the outline around release 1.0's notch for the merged rows.
+bank scheduler's row and the outline around release 1.0's notch for the merged rows. The 1.1
+frozen-RTL rows are the stages of one ``make THREADS=12 signoff SIGNOFF_FLAGS=--record`` in a clean
+clone (run record Physical pass of release 1.1), and the row without dummy loads is the clock tree
+stage run again on its placed database with ``-dont_use_dummy_load``.
 
 Records: synth-first.rst, bins-parameter.rst, placement-first.rst, placement-pipelined.rst,
 global-route-first.rst, bank-write-stalls.rst, clock-tree-first.rst, routed-first.rst,
 signoff-first-full.rst, deadlock-32-bins.rst, clock-tree-split.rst, rc-correlation.rst,
 detail-route-passes.rst, eco-route.rst, whole-waves.rst, pass-frozen-rtl.rst, signoff-32-bins.rst,
-slew-margin.rst, release-1.0.rst, make-signoff-empty.rst, recovery-plan.rst, rtl-recovery.rst.
+slew-margin.rst, release-1.0.rst, make-signoff-empty.rst, recovery-plan.rst, rtl-recovery.rst,
+bench-survivors.rst, physical-1.1.rst.
