@@ -75,7 +75,7 @@ commit c21294e (the lock item left out, since a changed testbench fails it by de
 Run                                            be99be3                     c21294e
 =============================================  ==========================  ==========================
 ``signoff run --only design,bench``            pass, 14 and 16 items       pass, 14 and 16 items
-The three further bench targets                0 failed                    not run
+The three further bench targets                0 failed                    0 failed
 ``signoff run --only mutants``, default draw   30 of 30, 20 of 20          30 of 30, 20 of 20
 =============================================  ==========================  ==========================
 

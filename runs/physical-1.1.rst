@@ -20,7 +20,8 @@ Libraries and synthesis                19:33       4 min (4 min)
 Floorplan, placement, scan stitching   19:39       6 min (10 min)
 Clock trees, chains stitched again     20:03       24 min (39 min)
 Global route and repair                20:46       43 min (39 min)
-STAGES_REST
+Detailed route, passes 1 to 3          23:09       2 h 23 min with pass 4 running (1.0: 2 h 36 min, six passes)
+ECO, final database, views, sign-off   not run     the build was left in the detailed route's fourth pass
 =====================================  ==========  =========================================
 
 The global route itself took 2 minutes. Its setup repair with a 25 ps margin took 36 minutes for
@@ -114,4 +115,32 @@ cell's place and wires. Tried on the global-route database with its parasitics (
 two threads), 10 swaps took core setup from -16.6 to +22.9 ps, with hold unchanged at +0.2 ps, in
 17 seconds.
 
-PHYS_REST
+Detailed route
+--------------
+
+The router's first pass left 35,931 violations (1.0: 31,488) in 35 minutes, with a peak of 31 GB in
+its second pass. The second pass left 7,890 (1.0: 5,010) in 57
+minutes and the third 5,922 (1.0: 3,353) in 48 minutes. The fourth pass had begun when this record
+was written, and the route had not ended.
+
+``scripts/route_markers.tcl`` read the first pass's 32,516 markers against the global-route
+database. They lie on M2 (53%), M3 (26%) and M4 (12%), and are end-of-line keep-out (31%), recheck
+(26%), metal spacing (18%) and shorts (14%). 1,874 are on clock nets and 392 within 2 um of a
+macro. The densest tile of 10 um, at (170, 70) um in the east arm, holds 1,208 markers among 1,501
+pins at 94.4% cell area, and its neighbours at (190, 70) and (160, 70) hold 913 and 453. The cells
+there are the spill directory's slot registers (count, rotation and group of the 64 slots), their
+33 split clock gates and the slot match, which the placer packs around the directory's compare. The
+cluster that 1.0 had at the spill directory is thus still there on the recovered spill engine, and
+its cause is not fixed in this pass.
+
+Open
+----
+
+* The detailed route had not ended when this record was written. The ECO stage, the final database,
+  the views, ``make release-views`` and the sign-off run with ``--record`` remain, in the same
+  build. The committed views are release 1.0's until then, so the record run must follow
+  ``make release-views`` for its rebuilt check to pass.
+* Power on the workload needs the sign-off run's power item on the final database, and the logic
+  share is judged against 15.3 mW only then.
+* The run time of the whole command is not known. The stages to global route took 77 minutes
+  (1.0: 92), the global route's setup repair 36 of them.

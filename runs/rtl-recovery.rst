@@ -256,6 +256,7 @@ Open
   fill flag stuck at 0), and the binner's mutant 107 (bit 4 of bin 23's age stuck at 0). The
   testbench change that catches all three, and its runs, are in run record Testbench cases for the
   recovery survivors. The locked testbench is unchanged.
-* The register skew after the tree is 25.6 ps wider than 1.0's.
+* The register skew after the tree is wider than 1.0's, within its target. It was read sink by sink
+  on the frozen RTL's tree (run record Physical pass of release 1.1).
 * Power has not been measured on the new RTL. It needs a routed database and the sign-off power run.
 * The fabric-reset corners of the spill engine found by reading were not simulated.

@@ -55,6 +55,7 @@ Placement, 1.1 frozen RTL         c21294e   placement       +4.4 / +405.6 ps  0 
 Clock trees, 1.1 frozen RTL       c21294e   clock tree      +0.4 / +394.8 ps  0             -2.8    n/a       n/a     77,729
 Clock trees, no dummy loads       c21294e   clock tree      -0.4 / +397.3 ps  -0.4 ps       -4.8    n/a       n/a     not read
 Global route, 1.1 frozen RTL      c21294e   global route    -16.6 / +385 ps   -0.087 ns     +0.2    0         n/a     not read
+Detailed route, 1.1 frozen RTL    c21294e   route, pass 3   not timed         not timed     n/a     0         5,922   not read
 ================================  ========  ==============  ================  ============  ======  ========  ======  ===========
 
 The first placement used a netlist of the working tree between 7b8967f and dd4a3b0. Synthesis

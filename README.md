@@ -57,13 +57,17 @@ specification's section "RTL freeze"), and its physical pass runs from that comm
 | Notch | 98.118 x 78.840 um | 98.118 x 78.840 um, 160 traversal pins on 1.0's offsets | `make check-floorplan` |
 | Placed instances | 87,301 | 64,466 | placement of the same run |
 | Setup at placement, core / fab | +2.9 / +376.0 ps | +4.4 / +405.6 ps | the same |
-| Setup / hold at FF after the clock trees (core) | +0.5 / +0.9 ps | +0.4 / +3.3 ps | clock tree stage at commit 5ae30be |
-| Core / fab skew at SS, tree database | 46.9 / 21.9 ps | 72.5 / 26.3 ps (targets 100 / 60) | `make clock-report` on that stage's tree |
-| SRAM clock pins against the registers, SS | +8.1 to +34.0 ps | +15.3 to +35.9 ps, behind their own gates | the same |
+| Setup / hold at FF after the clock trees (core) | +0.5 / +0.9 ps | +0.4 / -2.8 ps | clock tree stage of the same run |
+| Core / fab skew at SS, tree database | 46.9 / 21.9 ps | 73.7 / 20.0 ps (targets 100 / 60) | `make clock-report` on that stage's tree |
+| SRAM clock pins against the registers, SS | +8.1 to +34.0 ps | +29.0 to +51.5 ps, behind their own gates | the same |
+| Logic instances after the clock trees | 99,612 | 77,729 | the same |
+| Setup / hold at FF on global-route parasitics (core) | +24.2 / -1.1 ps | -16.6 / +0.2 ps, no overflow | global route of the same run |
+| Router's violations after its first pass | 31,488 | 35,931 | detailed route of the same run |
 | Hits, waves per 1,000 cycles, latency | 2,000.0, 63.2, 8 | 2,000.0, 63.2, 8 | locked bench |
 | Coverage, lines and branches | 99.74%, 98.94% | 99.75%, 98.76% | `signoff run --only coverage` at commit 579fd73 |
 | Mutants, default draw, all and control | 30 of 30, 20 of 20 | 29 of 30, 18 of 20 | `signoff run --only mutants` at commit 579fd73 |
 | Mutants, seeds 1, 2, 3, all | 27, 21, 23 of 30 | 29, 23, 27 of 30 | `--seed N` |
+| Mutants, default draw, with the testbench change for the survivors | not run | 30 of 30, 20 of 20 | runs/bench-survivors.rst (not the locked testbench) |
 | SRAM clock power, estimate | 21.5 mW | 8.0 mW on 1.0's enables | `make power-split` on 1.0's power run |
 
 Reached:
@@ -82,15 +86,32 @@ Reached:
   the macro's leaf buffer.
 - The outline keeps 1.0's notch and traversal pins while the arms shrink (flow/floorplan.tcl), and
   the floorplan check holds both, failing on a widened notch and on a moved pin.
+- The testbench change that catches the three new survivors of the default draw is written and
+  run (runs/bench-survivors.rst, runs/excerpts/tb-survivors.diff). It is not applied, because the
+  testbench is locked.
+- The ECO stage mends setup misses on extracted wires by flavour swaps that keep every cell's place
+  and wires (flow/eco.tcl).
+- One `make THREADS=12 signoff SIGNOFF_FLAGS=--record` from an empty build in a clean clone of the
+  frozen RTL reached the detailed route (runs/physical-1.1.rst), with every stage's time so far.
 
 Open for 1.1:
 - Three survivors of the default draw that 1.0's default draw did not have (two in the bank
   scheduler's shifting queue entries, one in a binner age bit) can be caught only by a change of
-  the locked bench (runs/rtl-recovery.rst, section "Open").
+  the locked testbench.
 - Seed 2 still fails the 85% bar (23 of 30), as it does on the 1.0 RTL (21 of 30).
-- The register skew after the tree is 25.6 ps wider than 1.0's, cause not read.
-- Global route, detailed route, the ECO stage, power and the release run have not been run on 1.1.
-- The run time of `make signoff` has not been measured for 1.1.
+- The detailed route of that run had left 35,931, 7,890 and 5,922 violations after its first three
+  passes (1.0: 31,488, 5,010, 3,353) and was in its fourth pass when this status was written. The
+  ECO stage, the final database, the views, power, the sign-off run with `--record` and the
+  release run have not run on 1.1.
+- Power on the workload has not been measured on 1.1, so the logic-power target is not judged. A
+  clock tree without dummy loads read 1.3 mW less clock power at OpenSTA's default activity, with
+  4.3 ps more skew, and is not in the flow.
+- The register skew is 26.8 ps wider than 1.0's at the tree stage, within its target. It lies in
+  the gated subtrees of the write queues and the miss queue's records (runs/physical-1.1.rst).
+- The spill directory's slot registers still crowd one tile to 94% cell area, where the router's
+  first pass left the most markers (1,208 in a 10 um tile).
+- The run time of `make signoff` is not yet known for 1.1. Its stages to global route took 77
+  minutes (1.0: 92).
 - Found by reading the 1.0 spill engine and not simulated: a refill allocated in the cycle in which
   a fabric reset is seen may wait for a fill that never comes, or be filled after the reset.
 
