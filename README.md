@@ -294,4 +294,6 @@ placed database, and each own check on its bad input. `THREADS` defaults to the 
 count: half of it goes to the function lane, two to the bench lane, whose 32-bin and 64-bin builds
 run side by side, and the rest to the physical lane. A clean clone of commit be99be3 ran it in
 1,062 s with 13 steps passed, with `THREADS=12` and an empty HOME on 15 cores; the function lane is
-the longest.
+the longest. A clean clone of commit 86164dd, with the frozen RTL of release 1.1, ran it in 2,339 s
+with 13 steps passed, with `THREADS=3` and an empty HOME beside a detailed route of twelve
+threads.
