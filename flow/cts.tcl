@@ -116,6 +116,42 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable -repair_clock_nets
 
+# buffers below the clock gates
+# The builder roots every gated net's subtree in the root buffer and gives it BUFx12 branches, even
+# where a gate copy clocks a few registers. Under the spill directory's slot gates these subtrees
+# took one 10 um tile from 50.7% cell area at placement to 94.0% after the tree, and that tile held
+# most of the router's later markers (run record Physical pass of release 1.1, section "Detailed
+# route"). Every buffer below a clock gate becomes a BUFx4 in its place. In a trial of this stage on
+# that pass's placed database the tile ended at 85.5%, the core skew at 69.7 ps and the clock network
+# 3.7 mW lower at OpenSTA's default activity (same record, section "Trials on the tree").
+set gated_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set gated_swaps 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set nets [list [[$inst findITerm GCLK] getNet]]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set sink [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match BUF* [[$sink getMaster] getName]]} {
+        continue
+      }
+      if {[[$sink getMaster] getName] eq "BUFx12_ASAP7_75t_L"} {
+        $sink swapMaster $gated_buffer
+        incr gated_swaps
+      }
+      lappend nets [[$sink findITerm Y] getNet]
+    }
+  }
+}
+puts "buffers below clock gates made BUFx4: $gated_swaps"
+
 set ::clock_tree_built 1
 read_sdc constraints/rdb.sdc
 estimate_parasitics -placement

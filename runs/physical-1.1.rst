@@ -1,12 +1,13 @@
 Physical pass of release 1.1
 ============================
 
-The frozen RTL of release 1.1 (merge commit c21294e) was taken from synthesis to sign-off by one
-``make THREADS=12 signoff SIGNOFF_FLAGS=--record`` in a clean clone, with a build folder that was
-empty when it started. While the detailed route ran, the clone was moved to commit f2fe445, whose
-only change to a stage input is the ECO stage's setup swaps (section "Setup swaps" below), so the
-ECO stage and everything after it ran with that script. No other job of more than three threads
-shared the machine, apart from the clock tree trial below on four threads during the global route.
+The frozen RTL of release 1.1 (merge commit c21294e) was taken from synthesis toward sign-off by
+one ``make THREADS=12 signoff SIGNOFF_FLAGS=--record`` in a clean clone, with a build folder that
+was empty when it started. While the detailed route ran, the clone was moved to commit f2fe445,
+whose only change to a stage input is the ECO stage's setup swaps (section "Setup swaps" below). The
+route did not end in that session, and a second route from the same global-route database was
+stopped after 4 h 27 min (section "Detailed route"), so the command did not reach the ECO stage. No
+other job of more than three threads shared the machine, apart from the clock tree trials below.
 
 Stages
 ------
@@ -20,8 +21,9 @@ Libraries and synthesis                19:33       4 min (4 min)
 Floorplan, placement, scan stitching   19:39       6 min (10 min)
 Clock trees, chains stitched again     20:03       24 min (39 min)
 Global route and repair                20:46       43 min (39 min)
-Detailed route, passes 1 to 3          23:09       2 h 23 min with pass 4 running (1.0: 2 h 36 min, six passes)
-ECO, final database, views, sign-off   not run     the build was left in the detailed route's fourth pass
+Detailed route, first attempt          23:25       ended with its session in the fourth pass
+Detailed route, second attempt         04:12       stopped after 4 h 27 min with 29 violations (1.0: 2 h 36 min)
+ECO, final database, views, sign-off   not run     no routed database
 =====================================  ==========  =========================================
 
 The global route itself took 2 minutes. Its setup repair with a 25 ps margin took 36 minutes for
@@ -118,29 +120,148 @@ two threads), 10 swaps took core setup from -16.6 to +22.9 ps, with hold unchang
 Detailed route
 --------------
 
-The router's first pass left 35,931 violations (1.0: 31,488) in 35 minutes, with a peak of 31 GB in
-its second pass. The second pass left 7,890 (1.0: 5,010) in 57
-minutes and the third 5,922 (1.0: 3,353) in 48 minutes. The fourth pass had begun when this record
-was written, and the route had not ended.
+The route of the first attempt ended in its fourth pass with the session that ran it, and no
+routed database was written. ``make THREADS=12 views`` then started the route again in the same
+clone, from the same global-route database, after the clone had moved to commit b137853, whose
+changes from f2fe445 are documents and run records alone. The second route repeated the first pass
+for pass (35,931, 7,890 and 5,922), so the route repeats at twelve threads. It ran alone on the
+machine apart from short scratch reads and the clock tree trials below, and was stopped in its
+ninth pass after 4 h 27 min with 29 violations left (``make route-markers`` and the pass log, kept
+in the scratch folder of this pass). Passes by the router's count, on twelve threads:
+
+=====  ==============  ==========  =======  ==========  =========  ==========  ================
+Pass   Kind            Violations  Minutes  Peak (GB)   Wire (um)  Vias        1.0 (violations)
+=====  ==============  ==========  =======  ==========  =========  ==========  ================
+0      initial         35,931      33.2     29.7        807,523    1,034,504   31,488
+1      optimization    7,890       59.6     32.5        805,740    1,020,511   5,010
+2      optimization    5,922       49.0     32.5        805,390    1,016,865   3,353
+3      optimization    645         40.3     32.5        805,632    1,018,482   105
+4      optimization    217         21.6     32.5        805,691    1,018,767   2
+5      optimization    78          16.6     32.5        805,697    1,018,835   0
+6      guide tiles     47          24.8     32.5        805,707    1,018,907
+7      guide tiles     29          18.7     32.5        805,707    1,018,893
+8      guide tiles     29 at 40%   stopped
+=====  ==============  ==========  =======  ==========  =========  ==========  ================
+
+The first three passes took 2 h 22 min, as 1.0's did, and the wire is 2% shorter than 1.0's
+(824,295 um) although the block has 22% fewer logic instances, since the outline shrank with the
+cells. The passes after the third are what the route lost: 1.0 ended after its sixth pass, while
+this route left 645, 217, 78, 47 and 29 and took 20 to 40 minutes for each.
+
+Where the late markers lie
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``scripts/route_markers.tcl`` read the first pass's 32,516 markers against the global-route
 database. They lie on M2 (53%), M3 (26%) and M4 (12%), and are end-of-line keep-out (31%), recheck
 (26%), metal spacing (18%) and shorts (14%). 1,874 are on clock nets and 392 within 2 um of a
 macro. The densest tile of 10 um, at (170, 70) um in the east arm, holds 1,208 markers among 1,501
-pins at 94.4% cell area, and its neighbours at (190, 70) and (160, 70) hold 913 and 453. The cells
-there are the spill directory's slot registers (count, rotation and group of the 64 slots), their
-33 split clock gates and the slot match, which the placer packs around the directory's compare. The
-cluster that 1.0 had at the spill directory is thus still there on the recovered spill engine, and
-its cause is not fixed in this pass.
+pins at 94.4% cell area, and its neighbours at (190, 70) and (160, 70) hold 913 and 453.
+
+The same script on the markers after the fourth and the seventh pass (``route_drc.rpt-3.rpt`` and
+``-6.rpt``):
+
+===================  ==========================  ==========================
+Tile (x, y um)       After pass 3 (645 in all)   After pass 6 (47 in all)
+===================  ==========================  ==========================
+170, 70 (94.4%)      261                         37
+190, 70 (80.2%)      88                          6
+160, 70 (65.1%)      82                          1
+190, 60 (70.6%)      39                          0
+200, 70 (73.0%)      36                          0
+all other tiles      139                         3
+===================  ==========================  ==========================
+
+So the spill directory's tiles hold 78% of the markers after the fourth pass and 94% after the
+seventh, the one tile at (170, 70) alone 40% and 79%. Tiles of 1,200 to 1,500 pins elsewhere hold
+2.2 markers each after the fourth pass. The late passes, and thus most of the route's excess time
+over 1.0, are spent in that tile.
+
+Cause
+~~~~~
+
+A scratch script summed the cell area in the tile at (170, 70) on the databases of each stage:
+
+=============================  ===========  =================================================
+Database                       Cell area    Largest additions
+=============================  ===========  =================================================
+placed (3_place.odb)           50.7%        28.3 um2 of scan flip-flops of the slot registers
+clock trees (4_cts.odb)        94.0%        33.6 um2 of clock buffers, 15.0 um2 of clock gates
+global route (5_1_grt.odb)     94.0%        unchanged
+=============================  ===========  =================================================
+
+The placer left the tile at half its area. The clock tree stage added 43 um2 to it: the split
+copies of the slot gates, placed at their registers' centroid, and below each of them a subtree of
+its own whose root and branches are all BUFx12, since the builder gives every gated net the root
+buffer and its branch buffer. The tile holds 160 clock buffers and dummy loads, 115 of them BUFx12,
+many of them with a fanout of three or fewer. Across the block, the subtrees below the spill slots' gates
+hold 609 BUFx12 and 177 dummy loads, and the subtrees below all clock gates 3,762 BUFx12 (the count of the stage's new
+swap, below; 3,102 of them carry a gate's net name). Hold
+buffers are not the cause (0.4 um2 in the tile).
+
+Trials on the tree
+~~~~~~~~~~~~~~~~~~
+
+Each trial ran the clock tree stage's script up to its tree database on the same placed database
+(scratch copies of flow/cts.tcl, two or three threads), and was read with the cell-area script and,
+where named, ``scripts/clock_report.tcl``. Cell areas are before the stage's legalization, where the
+tile reads 100.6% on the flow's tree.
+
+==============================================  ============  ============  ==========
+Trial                                           Tile 170, 70  Tile 190, 70  Core skew
+==============================================  ============  ============  ==========
+flow's tree (4_0_tree.odb)                      100.6%        80.6%         73.7 ps
+``-tree_buf BUFx4``                             99.9%         80.6%         not read
+BUFx12 left out of ``-buf_list``                100.5%        80.6%         not read
+that, and ``-root_buf BUFx4``                   85.0%         70.2%         96.2 ps
+BUFx12 named after a gate's net made BUFx4      85.0%         70.7%         74.0 ps
+==============================================  ============  ============  ==========
+
+The first two options leave the subtrees' buffers as they are, which shows that they are the root
+buffer of each gated net. A BUFx4 root serves the gated subtrees but also the root of each clock,
+which widens the core skew to 96.2 ps. Swapping only the buffers below the clock gates to BUFx4 in
+their places, after the tree is built, frees the same area and keeps the core skew (74.0 ps, fab
+24.4 ps against 20.0, worst register clock-pin slew at TT 34.0 ps against 22.6, all within their
+targets). Two further trials padded the cells of the tiles over 70% by one and by three sites on
+each side and legalized again after the flow's tree: the tile fell from 92.9% to 88.2% and to 83.2%
+(corner-based sum, as in the trial of the swap), so padding after the tree moves little.
+
+flow/cts.tcl now makes every BUFx12 below a clock gate a BUFx4 right after the tree is built, before
+the macro pins are joined and the tree is repaired. The whole clock tree stage with that script
+(and the shift-mode stage after it) ran on the same placed database in a scratch folder, on eight
+threads beside the stopped route's last minutes, so its figures are a trial and not yet those of
+the flow at twelve threads. It swapped 3,762 buffers. Read as above, with ``make clock-report``'s
+script on its tree and OpenSTA's ``report_power`` at TT with its default activity:
+
+=====================================  ====================  ====================
+Figure                                 Flow's tree           BUFx4 below the gates
+=====================================  ====================  ====================
+Tile 170, 70, after the stage          94.0%                 85.5%
+Tile 190, 70, after the stage          80.9%                 71.3%
+``core_clk`` / ``fab_clk`` skew at SS  73.7 / 20.0 ps        69.7 / 23.2 ps
+Register clock-pin slew at TT          22.6 ps               32.5 ps
+SRAM clock pins against the registers  +29.0 to +51.5 ps     +21.4 to +43.8 ps
+Setup after repair, core / fab         +0.4 / +394.8 ps      +0.5 / +392.6 ps
+Hold at FF after repair, core          -2.8 ps               -1.8 ps
+Hold buffers, func                     6,291                 6,184
+Clock network power, default activity  15.1 mW               11.4 mW
+=====================================  ====================  ====================
+
+Every figure is within its target, the tile is 8.5 points lower and the clock network at OpenSTA's
+default activity 3.7 mW lower. Whether the route's late passes shrink is judged only by a route;
+global route of this trial had been started when this record was written.
 
 Open
 ----
 
-* The detailed route had not ended when this record was written. The ECO stage, the final database,
-  the views, ``make release-views`` and the sign-off run with ``--record`` remain, in the same
-  build. The committed views are release 1.0's until then, so the record run must follow
-  ``make release-views`` for its rebuilt check to pass.
-* Power on the workload needs the sign-off run's power item on the final database, and the logic
-  share is judged against 15.3 mW only then.
-* The run time of the whole command is not known. The stages to global route took 77 minutes
-  (1.0: 92), the global route's setup repair 36 of them.
+* No routed database of this pass exists. The flow now changes the clock tree stage at the cause of
+  the route's late passes (section "Cause" above), so the stages from the clock tree on are run
+  again, and judged at the clock tree and at global route before a detailed route. The ECO stage,
+  the final database, the views, ``make release-views`` and the sign-off run with ``--record``
+  follow on that build. The committed views stay release 1.0's until then.
+* Power on the workload needs the sign-off run's power item on a final database, so the logic share
+  is not yet judged against 15.3 mW. The smaller gated-subtree buffers also cut clock power, which
+  is not yet measured.
+* Run time: the stages to global route took 77 minutes (1.0: 92), the global route's setup repair
+  36 of them, and the detailed route more than 4 h 27 min. A ``make signoff`` of this flow would
+  thus run past six hours, over the four-hour target and too long for one eight-hour session with
+  its hand-off. The route's late passes are the largest share, and their cause is the tile above.

@@ -55,7 +55,7 @@ Placement, 1.1 frozen RTL         c21294e   placement       +4.4 / +405.6 ps  0 
 Clock trees, 1.1 frozen RTL       c21294e   clock tree      +0.4 / +394.8 ps  0             -2.8    n/a       n/a     77,729
 Clock trees, no dummy loads       c21294e   clock tree      -0.4 / +397.3 ps  -0.4 ps       -4.8    n/a       n/a     not read
 Global route, 1.1 frozen RTL      c21294e   global route    -16.6 / +385 ps   -0.087 ns     +0.2    0         n/a     not read
-Detailed route, 1.1 frozen RTL    c21294e   route, pass 3   not timed         not timed     n/a     0         5,922   not read
+Detailed route, 1.1 frozen RTL    c21294e   route, pass 8   not timed         not timed     n/a     0         29      not read
 ================================  ========  ==============  ================  ============  ======  ========  ======  ===========
 
 The first placement used a netlist of the working tree between 7b8967f and dd4a3b0. Synthesis
@@ -95,7 +95,8 @@ are release 1.1's RTL steps (run record RTL recovery at 32 bins), with 1.0's out
 bank scheduler's row and the outline around release 1.0's notch for the merged rows. The 1.1
 frozen-RTL rows are the stages of one ``make THREADS=12 signoff SIGNOFF_FLAGS=--record`` in a clean
 clone (run record Physical pass of release 1.1), and the row without dummy loads is the clock tree
-stage run again on its placed database with ``-dont_use_dummy_load``.
+stage run again on its placed database with ``-dont_use_dummy_load``. The detailed route row is the second route from
+that run's global-route database, stopped in its ninth pass.
 
 Records: synth-first.rst, bins-parameter.rst, placement-first.rst, placement-pipelined.rst,
 global-route-first.rst, bank-write-stalls.rst, clock-tree-first.rst, routed-first.rst,

@@ -63,6 +63,8 @@ specification's section "RTL freeze"), and its physical pass runs from that comm
 | Logic instances after the clock trees | 99,612 | 77,729 | the same |
 | Setup / hold at FF on global-route parasitics (core) | +24.2 / -1.1 ps | -16.6 / +0.2 ps, no overflow | global route of the same run |
 | Router's violations after its first pass | 31,488 | 35,931 | detailed route of the same run |
+| Detailed route | 0 after six passes, 2 h 32 min to 2 h 50 min | 29 left after eight passes, stopped at 4 h 27 min; 645 after the fourth pass, 78% of them in the spill directory's tiles | second route from that run's global-route database (runs/physical-1.1.rst) |
+| Cell area in the spill directory's worst 10 um tile | 72% | 50.7% placed, 94.0% after the clock trees; 85.5% after a trial of the clock tree stage with the gated-subtree buffers made BUFx4 (core skew 69.7 ps) | scratch reads of that run's databases and of the tree stage run again (runs/physical-1.1.rst) |
 | Hits, waves per 1,000 cycles, latency | 2,000.0, 63.2, 8 | 2,000.0, 63.2, 8 | locked bench |
 | Coverage, lines and branches | 99.74%, 98.94% | 99.75%, 98.76% | `signoff run --only coverage` at commit 579fd73 |
 | Mutants, default draw, all and control | 30 of 30, 20 of 20 | 29 of 30, 18 of 20 | `signoff run --only mutants` at commit 579fd73 |
@@ -99,19 +101,28 @@ Open for 1.1:
   scheduler's shifting queue entries, one in a binner age bit) can be caught only by a change of
   the locked testbench.
 - Seed 2 still fails the 85% bar (23 of 30), as it does on the 1.0 RTL (21 of 30).
-- The detailed route of that run had left 35,931, 7,890 and 5,922 violations after its first three
-  passes (1.0: 31,488, 5,010, 3,353) and was in its fourth pass when this status was written. The
-  ECO stage, the final database, the views, power, the sign-off run with `--record` and the
-  release run have not run on 1.1.
+- No routed database of 1.1 exists. The first route of that run ended with its session in the
+  fourth pass, and a second route from the same global-route database was stopped in its ninth
+  pass after 4 h 27 min with 29 violations left (1.0: none after six passes). The ECO stage, the
+  final database, the views, power, the sign-off run with `--record` and the release run have not
+  run on 1.1.
 - Power on the workload has not been measured on 1.1, so the logic-power target is not judged. A
   clock tree without dummy loads read 1.3 mW less clock power at OpenSTA's default activity, with
   4.3 ps more skew, and is not in the flow.
 - The register skew is 26.8 ps wider than 1.0's at the tree stage, within its target. It lies in
   the gated subtrees of the write queues and the miss queue's records (runs/physical-1.1.rst).
-- The spill directory's slot registers still crowd one tile to 94% cell area, where the router's
-  first pass left the most markers (1,208 in a 10 um tile).
-- The run time of `make signoff` is not yet known for 1.1. Its stages to global route took 77
-  minutes (1.0: 92).
+- The route's late passes are spent in one 10 um tile of the spill directory (40% of the markers
+  after the fourth pass, 79% after the seventh). The placer leaves it at 50.7% cell area, and the
+  clock tree stage fills it to 94.0% with the split slot gates and the BUFx12 subtree that the tree
+  builder roots below each gate (609 BUFx12 below the spill slots' gates, 3,762 below all gates).
+  flow/cts.tcl now makes every BUFx12 below a clock gate a BUFx4 after the tree is built. A trial
+  of the whole stage on eight threads ended with the tile at 85.5%, core skew 69.7 ps, setup
+  +0.5 ps, hold at FF -1.8 ps and 6,184 hold buffers (flow's tree: 94.0%, 73.7 ps, +0.4, -2.8,
+  6,291), and 3.7 mW less clock network power at OpenSTA's default activity. Its effect on the
+  global route and the route is not yet known.
+- Run time: the stages to global route took 77 minutes (1.0: 92) and the detailed route more than
+  4 h 27 min, so `make signoff` of this flow runs past six hours, against the target of about
+  four. The route's late passes are the largest share.
 - Found by reading the 1.0 spill engine and not simulated: a refill allocated in the cycle in which
   a fabric reset is seen may wait for a fill that never comes, or be filled after the reset.
 
