@@ -247,8 +247,11 @@ Clock network power, default activity  15.1 mW               11.4 mW
 =====================================  ====================  ====================
 
 Every figure is within its target, the tile is 8.5 points lower and the clock network at OpenSTA's
-default activity 3.7 mW lower. Whether the route's late passes shrink is judged only by a route;
-global route of this trial had been started when this record was written.
+default activity 3.7 mW lower. Whether the route's late passes shrink is judged only by a route.
+The trial's global route (flow/global_route.tcl, twelve threads, in the same scratch folder) found no
+overflow, with 36.68% of the resources used (flow's database: 36.81%) and 966,399 um of wire
+(971,419 um). Its setup repair began at -140.9 ps on 2,431 endpoints (flow's: -127.0 ps on 2,545)
+and had not ended after 30 minutes when it was stopped, so its slack after repair was not read.
 
 Open
 ----

@@ -118,8 +118,8 @@ Open for 1.1:
   flow/cts.tcl now makes every BUFx12 below a clock gate a BUFx4 after the tree is built. A trial
   of the whole stage on eight threads ended with the tile at 85.5%, core skew 69.7 ps, setup
   +0.5 ps, hold at FF -1.8 ps and 6,184 hold buffers (flow's tree: 94.0%, 73.7 ps, +0.4, -2.8,
-  6,291), and 3.7 mW less clock network power at OpenSTA's default activity. Its effect on the
-  global route and the route is not yet known.
+  6,291), and 3.7 mW less clock network power at OpenSTA's default activity. The trial's global
+  route had no overflow; its setup repair was stopped before it ended, and no route has run on it.
 - Run time: the stages to global route took 77 minutes (1.0: 92) and the detailed route more than
   4 h 27 min, so `make signoff` of this flow runs past six hours, against the target of about
   four. The route's late passes are the largest share.
