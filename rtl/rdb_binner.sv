@@ -576,7 +576,7 @@ module rdb_binner #(
                              || victim_here
                              || (fill_lost && fill_lost_bin == BIN_W'(b)));
 
-      more_waves = HALVES == 2 && !half[b] && (open[b] || count[b] > COUNT_W'(32));
+      more_waves = HALVES == 2 && !half[b] && ((open[b] && !close[b]) || count_next[b] > COUNT_W'(32));
       next_half[b] = more_waves;
 
       release_bin[b] = (close[b] && !(victim_here && victim_spill) && open_count == '0 && !wave_wait[b])
@@ -738,7 +738,7 @@ module rdb_binner #(
           in_launch[b] <= 1'b0;
           if (next_half[b]) begin
             half[b] <= 1'b1;
-            wave_wait[b] <= !open[b];
+            wave_wait[b] <= !open[b] || close[b];
           end
         end
 
