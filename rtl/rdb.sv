@@ -318,7 +318,6 @@ module rdb #(
   // bank access
   logic                     spill_read_req;
   logic [7:0]               spill_read_row;
-  logic                     spill_read_upper;
   logic                     spill_read_grant;
   logic                     fill_write_valid;
   logic [7:0]               fill_row;
@@ -363,7 +362,6 @@ module rdb #(
     .window_ok(window_ok),
     .spill_read_req(spill_read_req),
     .spill_row(spill_read_row),
-    .spill_upper(spill_read_upper),
     .spill_read_grant(spill_read_grant),
     .probe_bin(probe_bin),
     .probe_half(probe_half),
@@ -392,6 +390,7 @@ module rdb #(
   logic [39:0]  req_addr;
   logic [255:0] req_data;
   logic         req_ready;
+  logic [3:0]   req_level;
   logic         fill_valid;
   logic [255:0] fill_data;
   logic         fill_pop;
@@ -449,7 +448,6 @@ module rdb #(
     .wave_done_bin(wave_done_bin),
     .spill_read_req(spill_read_req),
     .spill_read_row(spill_read_row),
-    .spill_read_upper(spill_read_upper),
     .spill_read_grant(spill_read_grant),
     .rd_data(ram_rd),
     .fill_write_valid(fill_write_valid),
@@ -464,6 +462,7 @@ module rdb #(
     .req_addr(req_addr),
     .req_data(req_data),
     .req_ready(req_ready),
+    .req_level(req_level),
     .fill_valid(fill_valid),
     .fill_data(fill_data),
     .fill_pop(fill_pop),
@@ -487,6 +486,7 @@ module rdb #(
     .req_addr(req_addr),
     .req_data(req_data),
     .req_ready(req_ready),
+    .req_level(req_level),
     .fill_valid(fill_valid),
     .fill_data(fill_data),
     .fill_pop(fill_pop),

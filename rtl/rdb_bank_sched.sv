@@ -30,7 +30,6 @@ module rdb_bank_sched #(
 
   input  logic                 spill_read_req,
   input  logic [7:0]           spill_row,
-  input  logic                 spill_upper,
   output logic                 spill_read_grant,
 
   input  logic [2*BIN_W-1:0]   probe_bin,
@@ -152,7 +151,7 @@ module rdb_bank_sched #(
 
   always_comb begin
     for (int q = 0; q < 8; q++) begin
-      read_here[q] = wave_read || (spill_read_grant && spill_upper == q[2]);
+      read_here[q] = wave_read || spill_read_grant;
       write_issue[q] = !read_here[q] && queue_count[q] > 3'(issued[q]);
     end
   end

@@ -10,6 +10,7 @@ module rdb_fab_bridge (
   input  logic [39:0]  req_addr,
   input  logic [255:0] req_data,
   output logic         req_ready,
+  output logic [3:0]   req_level,
 
   output logic         fill_valid,
   output logic [255:0] fill_data,
@@ -56,8 +57,9 @@ module rdb_fab_bridge (
   logic [255:0] fill_in_data;
   logic         fill_space;
   logic         fill_write;
-  logic [2:0]   fill_level;
+  logic [3:0]   fill_level;
   logic [2:0]   fill_owed;
+  logic [2:0]   fill_received;
   logic         fill_credit_now;
   logic [9:0]   outstanding;
   logic [9:0]   outstanding_next;
@@ -119,7 +121,7 @@ module rdb_fab_bridge (
   assign fab_hold = fab_rst || fab_wait;
 
   // request and fill FIFOs
-  rdb_async_fifo #(.WIDTH(297), .DEPTH(4)) request_fifo (
+  rdb_async_fifo #(.WIDTH(297), .DEPTH(8)) request_fifo (
     .scan_en(scan_en),
     .wr_clk(core_clk),
     .wr_rst(core_hold),
@@ -127,7 +129,7 @@ module rdb_fab_bridge (
     .wr_valid(req_valid),
     .wr_data({req_write, req_addr, req_data}),
     .wr_ready(req_ready),
-    .wr_level(),
+    .wr_level(req_level),
     .rd_clk(fab_clk),
     .rd_rst(fab_hold),
     .rd_clear_other(core_rst_fab),
@@ -136,7 +138,7 @@ module rdb_fab_bridge (
     .rd_pop(request_send)
   );
 
-  rdb_async_fifo #(.WIDTH(256), .DEPTH(4)) fill_fifo (
+  rdb_async_fifo #(.WIDTH(256), .DEPTH(8)) fill_fifo (
     .scan_en(scan_en),
     .wr_clk(fab_clk),
     .wr_rst(fab_hold),
@@ -236,14 +238,18 @@ module rdb_fab_bridge (
 
   // fill beats and their credits
   assign fill_write = fill_in_valid && fill_space && !discard;
-  assign fill_credit_now = fill_owed > fill_level;
+  assign fill_received = fill_owed + 3'(fill_in_valid);
+
+  // A beat is credited on arrival while the FIFO has room for it and for the beats that the
+  // endpoint may still send, so that a fill's eight beats arrive back to back on four credits.
+  assign fill_credit_now = fill_received != 3'd0 && 5'(fill_level) + 5'(fill_write) <= 5'(fill_received) + 5'd3;
 
   always_ff @(posedge fab_clk) begin
     if (fab_rst) begin
       fill_owed <= 3'd0;
       fab_fill_credit <= 1'b0;
     end else begin
-      fill_owed <= fill_owed + 3'(fill_in_valid) - 3'(fill_credit_now);
+      fill_owed <= fill_received - 3'(fill_credit_now);
       fab_fill_credit <= fill_credit_now;
     end
   end

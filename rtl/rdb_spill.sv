@@ -60,7 +60,6 @@ module rdb_spill #(
 
   output logic                  spill_read_req,
   output logic [7:0]            spill_read_row,
-  output logic                  spill_read_upper,
   input  logic                  spill_read_grant,
   input  logic [511:0]          rd_data,
 
@@ -77,6 +76,7 @@ module rdb_spill #(
   output logic [39:0]           req_addr,
   output logic [255:0]          req_data,
   input  logic                  req_ready,
+  input  logic [3:0]            req_level,
   input  logic                  fill_valid,
   input  logic [255:0]          fill_data,
   output logic                  fill_pop,
@@ -153,8 +153,6 @@ module rdb_spill #(
     SPILL_RECORD,
     SPILL_DRAIN,
     SPILL_READ,
-    SPILL_WAIT,
-    SPILL_PUSH,
     SPILL_ABORT
   } spill_state_t;
 
@@ -162,6 +160,7 @@ module rdb_spill #(
   logic [BIN_W-1:0] spill_bin;
   logic [5:0]       spill_slot;
   logic             spill_half;
+  logic [1:0]       spill_row;
   logic [2:0]       spill_word;
   logic [2:0]       cooldown;
   logic [5:0]       free_slot;
@@ -190,9 +189,12 @@ module rdb_spill #(
   end
 
   // request channel: spill words first, then fill reads, then new spill reads
+  localparam int REQUEST_DEPTH = 8;
+
   logic             push_spill;
   logic             push_fill_read;
   logic             issue_read;
+  logic             read_granted;
   logic [3:0]       send_pointer;
   logic [3:0]       receive_pointer;
   logic [3:0]       head_pointer;
@@ -206,31 +208,52 @@ module rdb_spill #(
   logic [TABLE-1:0][2:0]         table_rot;
   logic             send_waiting;
   logic             send_blocked;
-  logic             push_upper;
-  logic             push_lower;
 
-  // The bank read is issued from registered state alone, so that the request FIFO's ready does not
-  // reach the bank macros. A word that then finds the FIFO full is read again.
-  logic channel_open;
+  // row pipeline: read issued, row on the bank outputs, upper word held
+  logic             row_read;
+  logic             row_lower;
+  logic             row_upper;
+  logic [255:0]     upper_word;
+  logic             upper_gclk;
+  logic [5:0]       push_slot;
+  logic [2:0]       read_gap;
+
+  // A row is read only when two FIFO words are free beyond those promised to rows in flight and
+  // to this cycle's pushes. The room is registered, so that the FIFO pointers do not reach the
+  // bank macros, and the rows in flight are never refused by the FIFO.
+  logic       channel_open;
+  logic [4:0] words_promised;
+
+  always_comb begin
+    words_promised = 5'(req_level) + 5'(push_fill_read) + (read_granted ? 5'd2 : 5'd0)
+                     + (row_read ? 5'd2 : 5'd0) + (row_lower ? 5'd2 : 5'd0) + 5'(row_upper);
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       channel_open <= 1'b0;
     end else begin
-      channel_open <= req_ready && fab_ready && !fab_reset_seen;
+      channel_open <= req_ready && fab_ready && !fab_reset_seen && words_promised <= 5'(REQUEST_DEPTH - 2);
     end
   end
 
   assign send_waiting = send_pointer != tail_pointer;
-  assign send_blocked = state != SPILL_IDLE && state != SPILL_ABORT && table_slot[send_pointer[2:0]] == spill_slot;
+  assign send_blocked = (state != SPILL_IDLE && state != SPILL_ABORT && table_slot[send_pointer[2:0]] == spill_slot)
+                        || ((row_read || row_lower || row_upper) && table_slot[send_pointer[2:0]] == push_slot);
 
-  assign push_spill = state == SPILL_PUSH;
-  assign push_fill_read = !push_spill && send_waiting && !send_blocked && req_ready && fab_ready && !fab_reset_seen;
-  assign issue_read = state == SPILL_READ && channel_open && !(send_waiting && !send_blocked);
+  assign push_spill = (row_lower || row_upper) && !fab_reset_seen;
+  assign push_fill_read = !push_spill && send_waiting && !send_blocked && req_ready && fab_ready && !fab_reset_seen
+                          && 5'(req_level) + (row_read ? 5'd2 : 5'd0) < 5'(REQUEST_DEPTH);
+
+  // Rows are read two cycles apart, one word is pushed each cycle. An image's first row waits for
+  // four cycles without a spill read, so that a wave waiting for its read window gets it between
+  // images.
+  assign issue_read = state == SPILL_READ && channel_open && !row_read && (spill_row != 2'd0 || read_gap == 3'd0)
+                      && !(send_waiting && !send_blocked);
+  assign read_granted = issue_read && spill_read_grant;
 
   assign spill_read_req = issue_read;
-  assign spill_read_row = 8'(spill_bin) * 8'(ROWS) + (spill_half ? 8'd4 : 8'd0) + 8'(spill_word[2:1]);
-  assign spill_read_upper = spill_word[0];
+  assign spill_read_row = 8'(spill_bin) * 8'(ROWS) + (spill_half ? 8'd4 : 8'd0) + 8'(spill_row);
 
   always_comb begin
     logic [39:0] base;
@@ -238,26 +261,59 @@ module rdb_spill #(
     req_valid = push_spill || push_fill_read;
     req_write = push_spill;
     if (push_spill) begin
-      req_addr = base + {26'd0, spill_slot, spill_word, 5'd0};
+      req_addr = base + {26'd0, push_slot, spill_word, 5'd0};
     end else begin
       req_addr = base + {26'd0, table_slot[send_pointer[2:0]], 8'd0};
     end
-    req_data = ({256{push_upper}} & rd_data[511:256]) | ({256{push_lower}} & rd_data[255:0]);
+    req_data = ({256{row_upper}} & upper_word) | ({256{row_lower}} & rd_data[255:0]);
   end
 
-  // The word half of a push is registered in the wait state, which always precedes the push and holds
-  // the word number, so that the spill data select is one and-or per bit. After a reset or an abort in
-  // the wait state the data may be nonzero for a cycle without a request, where it is never used.
   always_ff @(posedge clk) begin
-    push_upper <= state == SPILL_WAIT && spill_word[0];
-    push_lower <= state == SPILL_WAIT && !spill_word[0];
+    if (rst || fab_reset_seen) begin
+      row_read <= 1'b0;
+      row_lower <= 1'b0;
+      row_upper <= 1'b0;
+      read_gap <= 3'd0;
+    end else begin
+      row_read <= read_granted;
+      row_lower <= row_read;
+      row_upper <= row_lower;
+      if (read_granted) begin
+        read_gap <= 3'd4;
+      end else if (read_gap != 3'd0) begin
+        read_gap <= read_gap - 3'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || (read_granted && spill_row == 2'd0)) begin
+      spill_word <= 3'd0;
+    end else if (push_spill) begin
+      spill_word <= spill_word + 3'd1;
+    end
+    if (read_granted) begin
+      push_slot <= spill_slot;
+    end
+  end
+
+  // the bank outputs change at the next access, so the upper word waits here for its push
+  rdb_clock_gate upper_gate (
+    .clk(clk),
+    .enable(row_lower),
+    .test_en(scan_en),
+    .gclk(upper_gclk)
+  );
+
+  always_ff @(posedge upper_gclk) begin
+    upper_word <= rd_data[511:256];
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= SPILL_IDLE;
       cooldown <= 3'd0;
-      spill_word <= 3'd0;
+      spill_row <= 2'd0;
     end else begin
       if (cooldown != 3'd0) begin
         cooldown <= cooldown - 3'd1;
@@ -272,7 +328,7 @@ module rdb_spill #(
           end
         end
         SPILL_RECORD: begin
-          spill_word <= 3'd0;
+          spill_row <= 2'd0;
           state <= empty_image ? SPILL_IDLE : SPILL_DRAIN;
         end
         SPILL_DRAIN: begin
@@ -281,19 +337,11 @@ module rdb_spill #(
           end
         end
         SPILL_READ: begin
-          if (issue_read && spill_read_grant) begin
-            state <= SPILL_WAIT;
-          end
-        end
-        SPILL_WAIT: begin
-          state <= SPILL_PUSH;
-        end
-        SPILL_PUSH: begin
-          if (req_ready) begin
-            spill_word <= spill_word + 3'd1;
-            state <= spill_word == 3'd7 ? SPILL_IDLE : SPILL_READ;
-          end else begin
-            state <= SPILL_READ;
+          if (read_granted) begin
+            spill_row <= spill_row + 2'd1;
+            if (spill_row == 2'd3) begin
+              state <= SPILL_IDLE;
+            end
           end
         end
         SPILL_ABORT: begin
@@ -333,7 +381,7 @@ module rdb_spill #(
   end
 
   always_comb begin
-    spill_done = (state == SPILL_PUSH && req_ready && spill_word == 3'd7 && !fab_reset_seen)
+    spill_done = (read_granted && spill_row == 2'd3 && !fab_reset_seen)
                  || (empty_image && !fab_reset_seen)
                  || (state == SPILL_ABORT && info_drained);
     spill_done_bin = spill_bin;

@@ -1,4 +1,33 @@
+// fabric edges of spill words and fill beats
 localparam logic [39:0] SPILL_PATH_BASE = 40'h80_0040_0000;
+
+longint spill_path_edge;
+longint spill_word_edge [$];
+realtime spill_word_time [$];
+logic [39:0] spill_word_address [$];
+longint fill_beat_edge [$];
+
+always @(posedge fab_clk) begin
+  spill_path_edge++;
+  if (fab_req_valid && fab_req_write) begin
+    spill_word_edge.push_back(spill_path_edge);
+    spill_word_time.push_back($realtime);
+    spill_word_address.push_back(fab_req_addr);
+  end
+  if (fab_fill_valid)
+    fill_beat_edge.push_back(spill_path_edge);
+end
+
+// The memory returns each request credit one fabric edge after its word, starts from 32 credits,
+// has a fill's beats at once and turns each fill credit round at the edge that samples it. Its
+// reset values are taken at the next fabric reset.
+task automatic prompt_memory();
+  u_memory.initial_credits = 32;
+  u_memory.credit_delay_low = 1;
+  u_memory.credit_delay_high = 1;
+  u_memory.fill_delay_low = 0;
+  u_memory.fill_delay_high = 0;
+endtask
 
 task automatic start_spill_path();
   fork
@@ -6,6 +35,130 @@ task automatic start_spill_path();
     fab_reset();
   join
   configure(4, SPILL_PATH_BASE);
+endtask
+
+task automatic wait_words(int count, int limit);
+  longint start = cycle;
+  while (spill_word_edge.size() < count && cycle - start < limit)
+    tick();
+  if (spill_word_edge.size() < count)
+    fail($sformatf("%0d spill words sent, %0d expected within %0d cycles", spill_word_edge.size(), count, limit));
+endtask
+
+// Image words go out on eight consecutive fabric edges, in address order within one slot.
+function automatic void check_image(int first, string name);
+  logic [39:0] slot_address;
+  slot_address = spill_word_address[first];
+  if (slot_address < SPILL_PATH_BASE || slot_address >= SPILL_PATH_BASE + 64 * 256 || slot_address[7:0] != 0)
+    fail($sformatf("%s: first word at %h, not the start of a slot", name, slot_address));
+  for (int k = 0; k < 8; k++)
+    if (spill_word_address[first + k] != slot_address + 40'(32 * k))
+      fail($sformatf("%s: word %0d at %h, expected %h", name, k, spill_word_address[first + k],
+                     slot_address + 40'(32 * k)));
+  if (spill_word_edge[first + 7] - spill_word_edge[first] != 7)
+    fail($sformatf("%s: eight words over %0d fabric edges", name, spill_word_edge[first + 7] - spill_word_edge[first] + 1));
+endfunction
+
+// A group with count hits and then three groups of one hit each leave four open bins, so a
+// watermark of four makes the first group the victim.
+task automatic spill_one(int group, int count);
+  int first;
+  write_register(ADDR_WATERMARK, 4);
+  first = spill_word_edge.size();
+  for (int i = 0; i < count; i++)
+    push_hit(i % 2, group, hit_record(group, i));
+  for (int g = 1; g <= 3; g++)
+    push_hit(g % 2, group + g, hit_record(group + g, 0));
+  wait_words(first + 8, 400);
+  write_register(ADDR_WATERMARK, 127);
+  if (spill_word_edge.size() >= first + 8)
+    check_image(first, $sformatf("spill of group %h", group));
+endtask
+
+task automatic test_spill_path_words();
+  int first;
+  int images;
+  realtime period;
+
+  prompt_memory();
+  start_spill_path();
+  spill_one('h300, 20);
+
+  // With every bin taken by a group of one hit and the watermark at two, a victim always waits.
+  // The core side then starts an image every 11 core cycles: four row reads two cycles apart, and
+  // four cycles without a spill read before the next image's first row.
+  write_register(ADDR_WATERMARK, 2);
+  first = spill_word_edge.size();
+  fork
+    for (int g = 0; g < 24; g++)
+      push_hit(0, 'h400 + g, hit_record('h400 + g, 0));
+    for (int g = 24; g < 48; g++)
+      push_hit(1, 'h400 + g, hit_record('h400 + g, 0));
+  join
+  for (int quiet = 0, waited = 0; quiet < 200 && waited < 4000; waited++) begin
+    images = spill_word_edge.size();
+    tick();
+    quiet = spill_word_edge.size() == images ? quiet + 1 : 0;
+  end
+  write_register(ADDR_WATERMARK, 127);
+  images = (spill_word_edge.size() - first) / 8;
+  $display("FIGURE stream_images %0d", images);
+  if (images < 24) begin
+    fail($sformatf("%0d images with victims always waiting, at least 24 expected", images));
+    return;
+  end
+  for (int i = 0; i < images; i++)
+    check_image(first + 8 * i, $sformatf("image %0d of the stream", i));
+  period = (spill_word_time[first + 8 * (images - 1)] - spill_word_time[first + 8]) / (images - 2);
+  $display("FIGURE stream_ns_per_image %0.2f", period);
+  if (period > 11.5 * core_period)
+    fail($sformatf("images %0.2f ns apart with victims always waiting, at most %0.2f ns expected", period,
+                   11.5 * core_period));
+endtask
+
+task automatic test_spill_path_beats();
+  int first;
+  int found;
+  logic [63:0] sent [$];
+
+  prompt_memory();
+  start_spill_path();
+  spill_one('h500, 20);
+  for (int i = 0; i < 20; i++)
+    sent.push_back(hit_record('h500, i));
+
+  // a hit of the spilled group refills it, and the fill's eight beats follow on consecutive edges
+  first = fill_beat_edge.size();
+  sent.push_back(hit_record('h500, 20));
+  push_hit(0, 'h500, sent[20]);
+  for (int waited = 0; fill_beat_edge.size() < first + 8 && waited < 400; waited++)
+    tick();
+  if (fill_beat_edge.size() < first + 8) begin
+    fail($sformatf("%0d fill beats within 400 cycles of the refill", fill_beat_edge.size() - first));
+    return;
+  end
+  $display("FIGURE fill_edges %0d", fill_beat_edge[first + 7] - fill_beat_edge[first] + 1);
+  if (fill_beat_edge[first + 7] - fill_beat_edge[first] != 7)
+    fail($sformatf("eight fill beats over %0d fabric edges", fill_beat_edge[first + 7] - fill_beat_edge[first] + 1));
+
+  // the refilled wave carries every record, so the rows went out and came back whole
+  for (int i = 21; i < 32; i++) begin
+    sent.push_back(hit_record('h500, i));
+    push_hit(i % 2, 'h500, sent[i]);
+  end
+  wait_waves(1);
+  if (waves.size() != 1)
+    return;
+  if (waves[0].group != 'h500 || waves[0].lanes != '1)
+    fail($sformatf("wave of group %h with lanes %h", waves[0].group, waves[0].lanes));
+  foreach (sent[i]) begin
+    found = 0;
+    for (int lane = 0; lane < 32; lane++)
+      if (waves[0].records[lane] === sent[i])
+        found++;
+    if (found != 1)
+      fail($sformatf("record %0d of the refilled group is in %0d lanes", i, found));
+  end
 endtask
 
 // At 32 bins a FLUSH that closes a bin in the cycle in which its first wave ends must leave the
