@@ -391,6 +391,7 @@ module rdb #(
   logic [255:0] req_data;
   logic         req_ready;
   logic [3:0]   req_level;
+  logic         req_waiting;
   logic         fill_valid;
   logic [255:0] fill_data;
   logic         fill_pop;
@@ -463,6 +464,7 @@ module rdb #(
     .req_data(req_data),
     .req_ready(req_ready),
     .req_level(req_level),
+    .req_waiting(req_waiting),
     .fill_valid(fill_valid),
     .fill_data(fill_data),
     .fill_pop(fill_pop),
@@ -487,6 +489,7 @@ module rdb #(
     .req_data(req_data),
     .req_ready(req_ready),
     .req_level(req_level),
+    .req_waiting(req_waiting),
     .fill_valid(fill_valid),
     .fill_data(fill_data),
     .fill_pop(fill_pop),

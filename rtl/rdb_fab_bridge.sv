@@ -11,6 +11,7 @@ module rdb_fab_bridge (
   input  logic [255:0] req_data,
   output logic         req_ready,
   output logic [3:0]   req_level,
+  input  logic         req_waiting,
 
   output logic         fill_valid,
   output logic [255:0] fill_data,
@@ -166,7 +167,7 @@ module rdb_fab_bridge (
     end else begin
       fab_ready <= !core_wait && !fab_rst_core;
       fab_reset_seen <= fab_rst_core && !fab_rst_core_last;
-      evt_req <= {fill_valid, req_valid};
+      evt_req <= {fill_valid, req_waiting};
       evt_grant <= {fill_valid && fill_pop, req_valid && req_ready};
     end
   end

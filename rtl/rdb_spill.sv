@@ -77,6 +77,7 @@ module rdb_spill #(
   output logic [255:0]          req_data,
   input  logic                  req_ready,
   input  logic [3:0]            req_level,
+  output logic                  req_waiting,
   input  logic                  fill_valid,
   input  logic [255:0]          fill_data,
   output logic                  fill_pop,
@@ -267,6 +268,9 @@ module rdb_spill #(
     end
     req_data = ({256{row_upper}} & upper_word) | ({256{row_lower}} & rd_data[255:0]);
   end
+
+  // spill request counter: a spill word or a fill read not yet in the FIFO
+  assign req_waiting = state == SPILL_READ || row_read || row_lower || row_upper || send_waiting;
 
   always_ff @(posedge clk) begin
     if (rst || fab_reset_seen) begin

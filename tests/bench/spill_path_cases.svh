@@ -161,6 +161,95 @@ task automatic test_spill_path_beats();
   end
 endtask
 
+task automatic read_spill_counters(output logic [63:0] value [3], output longint at [3]);
+  for (int k = 0; k < 3; k++) begin
+    read_register(ADDR_COUNTERS + 32 * 8 + 8 * k, value[k]);
+    at[k] = response_cycle[responses_received - 1];
+  end
+endtask
+
+// Request and stall each count every cycle between two reads, grant the words that entered.
+function automatic void check_spill_counters(string name, logic [63:0] earlier [3], longint earlier_at [3],
+                                             logic [63:0] later [3], longint later_at [3], bit waiting, int entered);
+  string kinds [3] = '{"request", "stall", "grant"};
+  for (int k = 0; k < 3; k++) begin
+    longint expected;
+    if (k == 2)
+      expected = entered;
+    else
+      expected = waiting ? later_at[k] - earlier_at[k] : 0;
+    $display("FIGURE %s_%s %0d", name, kinds[k], later[k] - earlier[k]);
+    if (later[k] - earlier[k] != expected)
+      fail($sformatf("%s: spill %s counter rose by %0d, expected %0d", name, kinds[k], later[k] - earlier[k], expected));
+  end
+endfunction
+
+task automatic test_spill_path_counters();
+  logic [63:0] earlier [3];
+  logic [63:0] later [3];
+  longint earlier_at [3];
+  longint later_at [3];
+  int words;
+
+  // no request credit after the fabric reset
+  u_memory.initial_credits = 0;
+  start_spill_path();
+  write_register(ADDR_WATERMARK, 2);
+
+  // The group of 32 hits launches and the other three open bins; two victims follow, and the
+  // second one's words wait behind the first one's, which fill the request FIFO.
+  for (int i = 0; i < 32; i++)
+    push_hit(i % 2, 'h600, hit_record('h600, i));
+  for (int g = 1; g <= 3; g++)
+    push_hit(g % 2, 'h600 + g, hit_record('h600 + g, 0));
+  tick(200);
+  read_spill_counters(earlier, earlier_at);
+  tick(400);
+  read_spill_counters(later, later_at);
+  check_spill_counters("words_waiting", earlier, earlier_at, later, later_at, 1, 0);
+
+  // Each credit sends a word and lets one waiting word in, until the second image is in.
+  u_memory.strict_credits = 1;
+  for (int step = 0; step < 2; step++) begin
+    earlier = later;
+    earlier_at = later_at;
+    words = u_memory.writes_accepted;
+    u_memory.credits_to_give = 4;
+    tick(100);
+    read_spill_counters(later, later_at);
+    if (u_memory.writes_accepted - words != 4)
+      fail($sformatf("%0d words sent on four credits", u_memory.writes_accepted - words));
+    $display("FIGURE credits_%0d_grant %0d", 4 * (step + 1), later[2] - earlier[2]);
+    if (later[2] - earlier[2] != 4)
+      fail($sformatf("spill grant counter rose by %0d on four credits, expected 4", later[2] - earlier[2]));
+  end
+  earlier = later;
+  earlier_at = later_at;
+  tick(100);
+  read_spill_counters(later, later_at);
+  check_spill_counters("nothing_waiting", earlier, earlier_at, later, later_at, 0, 0);
+
+  // a refill's read waits for the channel as well
+  write_register(ADDR_WATERMARK, 127);
+  push_hit(0, 'h601, hit_record('h601, 1));
+  tick(100);
+  read_spill_counters(earlier, earlier_at);
+  tick(200);
+  read_spill_counters(later, later_at);
+  check_spill_counters("fill_read_waiting", earlier, earlier_at, later, later_at, 1, 0);
+  earlier = later;
+  earlier_at = later_at;
+  u_memory.credits_to_give = 1;
+  tick(100);
+  read_spill_counters(later, later_at);
+  if (later[2] - earlier[2] != 1)
+    fail($sformatf("spill grant counter rose by %0d when the fill read entered, expected 1", later[2] - earlier[2]));
+
+  u_memory.strict_credits = 0;
+  u_memory.credits_to_give = 16;
+  tick(400);
+endtask
+
 // At 32 bins a FLUSH that closes a bin in the cycle in which its first wave ends must leave the
 // second half waiting to launch, or release the bin when that half is empty. The FLUSH is sent at
 // each offset from the last hit, so that one of them meets the end of the wave.
