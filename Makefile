@@ -68,3 +68,4 @@ check-cells-cases: libs
 -include flow/stages.mk
 include flow/views.mk
 -include tests/checks.mk
+-include tests/bench.mk

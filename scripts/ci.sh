@@ -69,7 +69,7 @@ function_lane() {
         -j "$function_threads" --out build/signoff/ci-function
 }
 
-# four-state check on the RTL, and the bench built at 32 and at 64 bins with its further seeds
+# four-state check on the RTL, the bench built at 32 and at 64 bins with its further seeds, and the directed tests
 bench_lane() {
     run_step bench xcheck "" make xcheck
     run_step bench xcheck_bad "" make xcheck-bad
@@ -79,6 +79,7 @@ bench_lane() {
     ) &
     local bins32=$!
     run_step bench bench_bins64 "" make BENCH_THREADS=1 bench-bins64
+    run_step bench own_bench "" make BENCH_THREADS=1 bench-own
     wait "$bins32" || echo "lane bench (32 bins) ended with status $?" >> "$logs/lanes.txt"
 }
 

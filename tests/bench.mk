@@ -1,0 +1,38 @@
+OWN_HOME = build/checks
+OWN_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+OWN_FILES = tests/xcheck/ICGx2_ASAP7_75t_L.v tb/macros/fakeram_256x64.v tb/macros/fakeregfile_128x64.v \
+            $(OWN_RTL) model/rdb_model.sv tb/rdb_tb_units.sv tb/rdb_tb_memory.sv tests/bench/rdb_own_tb.sv
+OWN_TESTS = smoke
+OWN_LIMIT = 60
+
+# The locked bench's rules set BENCH_THREADS to 4 by default, so its value is taken here only when
+# given on the command line or in the environment.
+own_threads = $(if $(filter command line environment,$(origin BENCH_THREADS)),$(BENCH_THREADS),2)
+
+$(OWN_HOME)/own%/Vrdb_own_tb: $(OWN_FILES) $(wildcard tests/bench/*.svh)
+	mkdir -p $(@D)
+	verilator --binary --timing -j $(own_threads) -Wno-fatal -Wno-lint -Wno-style --top-module rdb_own_tb \
+	    -DRDB_BINS=$* -Itests/bench --Mdir $(@D) $(OWN_FILES) > $(@D)/build.log 2>&1 || (tail -n 20 $(@D)/build.log; false)
+
+# Every run has a time limit of its own beside the bench's watchdog, and the target fails once all
+# runs are made if any of them failed or ended without a verdict.
+own_runs = failed=0; \
+	for home in $(1); do \
+	    for test in $(2); do \
+	        log=$$home/$$test.log; \
+	        timeout $(OWN_LIMIT) $$home/Vrdb_own_tb +test=$$test +period_ns=1.25 +verilator+quiet > $$log 2>&1; \
+	        status=$$?; \
+	        verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -n 1); \
+	        echo "$$home $$test: $${verdict:-no verdict} (exit $$status) $$(grep '^FIGURE' $$log | cut -d' ' -f2- | paste -sd' ')"; \
+	        if [ $$status -ne 0 ] || [ "$$verdict" != "BENCH PASS" ] || grep -q '^BENCH FAIL' $$log; then \
+	            grep -m 3 '^ERROR' $$log; \
+	            failed=$$((failed + 1)); \
+	        fi; \
+	    done; \
+	done; \
+	echo "bench-own: $$failed failed"; \
+	test $$failed -eq 0
+
+.PHONY: bench-own
+bench-own: $(OWN_HOME)/own32/Vrdb_own_tb $(OWN_HOME)/own64/Vrdb_own_tb
+	$(call own_runs,$(^D),$(OWN_TESTS))
