@@ -46,16 +46,20 @@ the raster queue, the configuration registers and the counters. Every compute-un
 is zero after it. A wave whose beats were cut by the reset has no last beat, and the compute units,
 which share the core reset, discard it. Records in memory from earlier spills are abandoned.
 
-``STATUS`` bit 32 (fabric side ready) is low while either domain is in reset and rises between 6
-and 12 core cycles after both resets have ended, depending on the phase of the two clocks.
+``STATUS`` bit 32 (fabric side ready) is low while either domain is in reset. After a core reset it
+rises at core edge 7 or 8, and after a fabric reset at the fourth to sixth core edge after
+``fab_rst_n`` rises, depending on the phase of the two clocks. After both it rises at the later of
+the two.
 
 A fabric reset alone abandons every spill and fill in flight and invalidates the whole spill
 directory, because the block cannot know which writes reached memory. The memory endpoint's port
 logic must share the fabric reset (see Integration requirements). Each record held in the directory,
 and each spilled record that a bin was still waiting to have filled, is added to ``LOST_RECORDS``.
 A bin that was waiting for a fill stops waiting and launches the entries written by its own hits,
-with the lanes of the lost entries masked. Until the fabric side is out of reset, a victim launches
-as a partial wave instead of spilling.
+with the lanes of the lost entries masked. A refill made by a FLUSH has no entries of its own, so it
+launches a hit wave with every lane masked, which takes a slot like any other wave and which a
+compute unit accepts. Until the fabric side is out of reset, a victim launches as a partial wave
+instead of spilling.
 
 While either domain is in reset both asynchronous FIFOs between the domains are held empty on both
 sides. The fabric side keeps, outside the core reset, the number of fill beats it has requested and
@@ -82,10 +86,11 @@ Every kind other than 0 is a hit and is binned by ``group``. A miss goes to the 
 port needs is full and the spare write entry is taken, when an allocation finds no free bin and no victim, when the miss queue is full,
 or when both ports carry a miss in one cycle (port 1 then loses one cycle).
 
-Order of hits. The hits of one group are taken in the order of their edges, and within one edge
-port 0 comes before port 1. A hit never passes an older miss held at the other port's skid, so a
-hit may wait a cycle behind it. The n-th hit of a group after it is allocated a bin (counting from 0)
-takes entry n of that bin, or entry c + n of a bin refilled with c spilled records.
+Order of hits. The hits of one group are taken in the order of their edges, and within one edge port
+0 comes before port 1. A hit never passes an older miss held at the other port, so it waits behind
+that miss for as long as the miss queue is full, and misses that cannot launch stop the hits of both
+ports. The n-th hit of a group after it is allocated a bin (counting from 0) takes entry n of that
+bin, or entry c + n of a bin refilled with c spilled records.
 
 Same group on both ports in one cycle. Both hits join the same bin, port 0's at the lower entry. If
 the group has no open bin, the pair takes one new bin (entries 0 and 1). If port 0's hit takes the
@@ -158,10 +163,10 @@ at edge t + 9 at the latest, provided that a compute unit has a free slot and no
 waiting or leaving.
 
 Throughput. With both traversal ports valid every cycle, hits from fewer groups than ``WATERMARK``
-(so that nothing spills) and free slots, the block takes at least 1,990 hits and launches at least 62 hit waves
-per 1,000 cycles, against the ideal 2,000 and 62.5. This holds for groups in random order and for
-``BINS`` / 2 groups (16) in strict rotation, whose bins all fill at nearly the same time. An order
-chosen so that many groups' next entries fall in one bank can fill that bank's write queue and drop ready for a few
+and free slots, the block takes at least 1,990 hits and launches at least 62 hit waves per 1,000
+cycles, against the ideal 2,000 and 62.5. This holds for groups in random order and for ``BINS`` / 2
+groups (16) in strict rotation, whose bins all fill at nearly the same time. An order chosen so that
+many groups' next entries fall in one bank can fill that bank's write queue and drop ready for a few
 cycles. Bank reads for waves and spills take at most four of any eight consecutive cycles, so that
 bank writes are never held off for longer.
 
@@ -199,8 +204,9 @@ fab_fill_credit       out   one pulse returns one fill-beat credit
 
 Requests. The block holds a request credit count that is zero after a fabric reset and rises by one
 for each ``fab_req_credit`` pulse. Each request word takes one credit. The endpoint gives its initial
-credits by pulses after the reset. Spill writes and fill reads are on one channel and are performed
-by memory in order, so a fill of a slot never overtakes that slot's spill.
+credits by pulses after the reset. The count has eight bits, so the endpoint gives the block at most
+255 credits. Spill writes and fill reads are on one channel and are performed by memory in order, so
+a fill of a slot never overtakes that slot's spill.
 
 Fill beats. The endpoint may have at most four fill beats delivered and not yet credited. It starts
 with four credits after a fabric reset and gains one for each ``fab_fill_credit`` pulse.
@@ -238,11 +244,17 @@ rsp_data[63:0]  out   response word
 ==============  ====  ======================================================
 
 Packets are taken one at a time, and every packet gets one response, in packet order. The first word
-of a packet is its header, with the opcode in bits 63 to 56. ``cmd_ready`` is low in the cycle after
-each word taken, so the stream carries at most one word every two cycles. It is also low while a
-FLUSH is pending, while the ray-generation queue is full and while two responses wait on
-``rsp_ready``. The first response word is offered at edge b + 5 at the earliest, where b is the edge
-that takes the packet's last word.
+of a packet is its header, with the opcode in bits 63 to 56. The first response word is offered at
+edge b + 5 at the earliest, where b is the edge that takes the packet's last word.
+
+``cmd_ready`` is low in the cycle after each word taken, so the stream carries at most one word every
+two cycles. It is also low while two responses wait whose last word has not been offered, so with
+``rsp_ready`` low the block takes three packets (one response offered and two behind it), or two when
+the first response has two words.
+
+``cmd_ready`` is also low while a FLUSH is pending (paragraph "Flush") and while the ray-generation
+queue is full. The queue holds four descriptors besides the one whose waves are being launched, so
+with no free slot five RAYGENs of count above 0 are taken before ``cmd_ready`` stays low.
 
 ==========  ======  ======  =====================================================  ==============
 Packet      Opcode  Words   Header fields and second word                          Response words
@@ -260,21 +272,25 @@ to 0. A READ or READ_CLEAR response always has two words, the second being the d
 status is not 0. A WRITE to a read-only register, a counter, an unaligned or an unmapped address gives
 status 2 and changes nothing. A READ_CLEAR of a register that is not RC reads it and clears nothing. Status 0 is done, 1 refused (a write-once register already written), 2 unknown address,
 3 malformed packet (unknown opcode, or ``cmd_last`` on the wrong word). A malformed packet's words are
-dropped up to ``cmd_last`` and its response has opcode 0xFF.
+dropped up to ``cmd_last`` and its response is one word with opcode 0xFF.
 
 A RAYGEN response is sent when the descriptor is queued. A descriptor with count 0 is answered and
-gives no wave. The ray-generation queue holds four descriptors, and ``cmd_ready`` stays low while it is
-full.
+gives no wave.
 
 Flush. A FLUSH takes a snapshot, in the cycle in which it is parsed, of the open bins, the spill slots
 in use, the miss-queue entries and the queued ray-generation descriptors. Each snapshot bin launches
 as a wave (partial if not full) and leaves the match, so a later hit of its group starts a new bin.
 Each snapshot slot is filled into a bin and launched. The snapshot misses launch in miss waves, which
-may also carry later misses in their remaining lanes. The FLUSH response is sent when all of the
-snapshot has launched, whatever other traffic arrives. No other packet is parsed until then. With
-free slots and a memory that answers a fill within 64 fabric cycles, the response comes within
-16 cycles for each snapshot hit or ray-generation wave, 40 cycles for each snapshot miss wave and
-128 cycles for each snapshot slot, counted from the edge at which the FLUSH is taken.
+may also carry later misses in their remaining lanes.
+
+A FLUSH is pending (``STATUS`` bit 33) until all of its snapshot has launched, whatever other traffic
+arrives, and no other packet is taken while it is pending. If it stops being pending at edge d, its
+response is offered at edge d + 4 at the earliest, and the next packet's header can be taken from
+edge d + 1.
+
+With free slots and a memory that answers a fill within 64 fabric cycles, the FLUSH response comes
+within 16 cycles for each snapshot hit or ray-generation wave, 40 cycles for each snapshot miss wave
+and 128 cycles for each snapshot slot, counted from the edge at which the FLUSH is taken.
 
 A hit that refills a spilled group in the cycle in which the FLUSH is parsed takes the slot first.
 The slot then leaves the snapshot and its refill bin joins it, so the group's records still launch
@@ -282,29 +298,46 @@ exactly once and no extra bin is allocated. Records still held at an ingress whe
 parsed (in its port register or its two skid entries, at most three a port) are not in the snapshot,
 hits and misses alike, however long they have waited there. They launch later like any other record. A hit waits in the skid while
 allocation is held, which lasts as long as every refill entry waits for its fill (up to the fill
-latency of the memory) or no bin is free and no victim can leave. Snapshot waves are launched ahead of other hit waves.
+latency of the memory) or no bin is free and no victim can leave.
 
-Idle age. With ``IDLE_AGE`` = A above 0, a partial bin that has taken no hit for A cycles launches
-between A + 1 and 1.25 A + 4 cycles after its last hit, because the ages are checked in turn.
+Snapshot hit waves that are ready to launch are offered ahead of other hit waves, lowest bin first.
+A snapshot bin that still waits for its fill, or a second half that waits for its bin's first wave,
+holds no later wave back.
 
-Victims. A victim is the open bin that was allocated first, the lowest bin on a tie, among the bins
-that have no wave waiting and are not waiting for a fill. At 32 bins this includes a bin whose first
-wave has launched and whose second half is empty. Such a bin is given up with nothing spilled or
-launched, and the next hit of its group takes entry 0 of a new bin, which has its own rotation. The
-cases in which a bin is passed over are given in the design specification, section "Spill and
-fill". One victim is taken at a time.
-An allocation that finds no free bin waits while a wave is waiting to launch and the victim cannot
-spill, since that wave frees a bin.
+Idle age. With ``IDLE_AGE`` = A above 0, the ages of all bins advance together, once every
+ceil(A / 4) cycles. A bin's age restarts at its allocation and at each hit that it takes, and an open
+bin that holds entries in the wave it is filling launches them as a partial wave at the fifth advance
+without a hit. Its first beat is then sampled between 4 ceil(A / 4) + 10 and 5 ceil(A / 4) + 11
+cycles after the edge that takes its last hit, provided that a compute unit has a free slot and no other wave is
+waiting or leaving. The launch closes the bin like a flush, so the group's next hit starts a new bin
+at entry 0. A hit taken at the edge of the fifth advance joins the launching wave, which then leaves
+as if that hit had filled it (paragraph "Latency").
 
-Configuration write under traffic. A register write takes effect at the edge after the WRITE's last
-word is taken. A wave already granted keeps the weights and slots in force at its grant.
+A write of ``IDLE_AGE`` restarts no age. A bin keeps the advances it has counted and takes the
+remaining ones at the new interval, so it launches between the times that the old and the new value
+give. No age advances while ``IDLE_AGE`` is 0, and a bin that starts ageing then counts from the
+write that switches the age on, as if its last hit were taken with that write's last word.
+
+Victims. A victim is chosen among the open bins that have no wave waiting and are not waiting for a
+fill. It is the one with the greatest age, the lowest bin on a tie, where a bin's age counts the
+cycles with an allocation since its own allocation and stops at 63. At 32 bins this includes a bin
+whose first wave has launched and whose second half is empty. Such a bin is given up with nothing
+spilled or launched, and the next hit of its group takes entry 0 of a new bin, which has its own
+rotation. The cases in which a bin is passed over are given in the design specification, section
+"Spill and fill". One victim is taken at a time. An allocation that finds no free bin waits while a
+wave is waiting to launch and the victim cannot spill, since that wave frees a bin.
+
+Configuration write under traffic. A register write whose last word is taken at edge b takes effect
+at edge b + 1, so a grant at edge b + 2 or later sees new weights or a new slot count, as it sees a
+credit pulse sampled at edge b. A wave already granted keeps the weights and slots in force at its
+grant.
 
 Registers
 ---------
 
 Addresses are byte addresses of 64-bit registers. Bits not listed read 0 and are ignored on a write.
-At the built size of 32 bins ``ID`` reads 0x2001_5244, and ``WATERMARK`` resets to ``BINS`` - 8,
-which is 24.
+At the built size of 32 bins ``ID`` reads 0x2001_5244, ``WATERMARK`` resets to ``BINS`` - 8, which is
+24, and ``STATUS`` resets to 0x2000, with ``BINS`` free bins.
 
 =========  ==================  ======  =======  ========================================================
 Address    Name                Access  Reset    Fields
@@ -314,7 +347,7 @@ Address    Name                Access  Reset    Fields
 0x0010     WATERMARK           RW      24       [6:0] open bins at which the oldest partial bin spills
 0x0018     IDLE_AGE            RW      0        [15:0] cycles without a hit after which a partial bin launches; 0 off
 0x0020     SPILL_BASE          W1      0        [39:8] base address; [0] reads 1 once written
-0x0028     STATUS              RO      0        [6:0] open bins, [14:8] free bins, [22:16] slots in use,
+0x0028     STATUS              RO      0x2000   [6:0] open bins, [14:8] free bins, [22:16] slots in use,
                                                 [31:24] miss-queue level, [32] fabric side ready, [33] flush pending
 0x0030     LOST_RECORDS        RC      0        [31:0] records lost to fabric resets
 0x0040+8n  SLOTS_n (n = 0-9)   W1      0        [7:0] slot count; [15:8] free slots now; [16] written
@@ -323,8 +356,14 @@ Address    Name                Access  Reset    Fields
 
 W1 registers take their first write after a core reset and refuse later ones with status 1. Spilling
 is off until ``SPILL_BASE`` is written, so a victim launches as a partial wave until then. No wave
-goes to unit n until ``SLOTS_n`` is written. RC registers are read by READ and read and cleared by
-READ_CLEAR.
+goes to unit n until ``SLOTS_n`` is written, and a slot count of 0 takes the unit out of use. At
+least one unit needs a count above 0, since otherwise no wave launches and a FLUSH is never
+answered, which holds the command stream until a core reset. RC registers are read by READ and read
+and cleared by READ_CLEAR.
+
+The free-bin field of ``STATUS`` counts a bin twice for one cycle as the bin moves into the
+allocation stage's prefetch of free bins, so it can read up to ``BINS`` + 2, as it does for a READ
+whose header is taken at edge 4 after a core reset.
 
 Counters
 --------
@@ -352,13 +391,18 @@ q      Queue                Request                                 Grant
 A counter read while it counts. For the port queues (0 to 3), a READ or READ_CLEAR whose header is
 taken at edge a returns the events sampled at edges up to and including a. After a READ_CLEAR the
 counter holds the events sampled after edge a. The internal queues (4 to 9) follow the same rule
-against their own internal events, so for them the edge a is an internal one.
+against their own internal events, so for them the edge a is an internal one. A register other than
+a counter is returned as it stands after edge a + 1.
+
+After a core reset the port counters count from the cycle that ends at edge 3, as the inputs that
+cannot be held off are counted (section "Clocks and resets"), and a valid at edge 1 or 2 is not
+counted.
 
 Integration requirements
 ------------------------
 
-* The compute units' slot logic shares the core reset, and a unit discards a wave that has no last
-  beat.
+* The compute units' slot logic shares the core reset, a unit discards a wave that has no last
+  beat, and a unit accepts a hit wave with every lane masked (section "Clocks and resets").
 * ``fab_rst_n`` also resets the memory endpoint's port logic. It cancels the endpoint's outstanding
   reads and restores both credit pools (four fill credits at the endpoint, and request credits given
   again by ``fab_req_credit`` pulses) before either side sends.

@@ -154,16 +154,16 @@ second half is still empty may instead be given up as a victim (see "Spill and f
 next hit then allocates a new bin, and the group's next wave is the first half of that bin, with the
 new bin's own rotation. Built at 64 bins, a bin holds one wave and closes when it is full.
 
-The ready list offers one full wave at a time to the arbiter and holds it until it is granted. Waves
-of a flush snapshot are offered first, lowest bin first. Otherwise the ready list offers the first
-waiting bin after its pointer, in index order and wrapping from the top bin to bin 0. The pointer is
-the top bin after a core reset and moves to the granted bin at the edge after each grant. The choice
-is made from the bins waiting and the pointer two cycles before the wave is offered, so the wave
-offered after a grant is chosen from the bin granted before that grant. A choice is dropped, and
-made again in the next cycle, when its bin has just been granted, has stopped waiting or still has a
-write queued. For example, after a core reset and before any slot count is written, bin 2 fills and
-is offered alone, and bins 0, 30, 3, 1 and 31 fill behind it. The waves then leave from bins 2, 0,
-3, 1, 30 and 31.
+The ready list offers one full wave at a time to the arbiter and holds it until it is granted. Ready
+waves of a flush snapshot are offered first, lowest bin first. Otherwise the ready list offers the
+first waiting bin after its pointer, in index order and wrapping from the top bin to bin 0. The
+pointer is the top bin after a core reset and moves to the granted bin at the edge after each grant.
+The choice is made from the bins waiting and the pointer two cycles before the wave is offered, so
+the wave offered after a grant is chosen from the bin granted before that grant. A choice is dropped,
+and made again in the next cycle, when its bin has just been granted, has stopped waiting or still
+has a write queued. For example, after a core reset and before any slot count is written, bin 2 fills
+and is offered alone, and bins 0, 30, 3, 1 and 31 fill behind it. The waves then leave from bins 2,
+0, 3, 1, 30 and 31.
 
 The wave former reads the four rows of a hit wave on four consecutive cycles, straight into the
 launch register of the dispatch unit. Ray-generation descriptors from the command stream expand into
@@ -329,10 +329,11 @@ t + 8    port                  beat 0 sampled by the compute unit
 
 The Interface specification allows the first beat at edge t + 9. The design point is edge t + 8, so
 one of the nine cycles is margin, which the RTL may spend on one extra register stage where timing
-closure needs it. Beats 1 to 3 follow on the next three edges. A following four-beat wave can be
-granted at the earliest at the edge after the last beat is registered, so the launch port carries at
-most one four-beat wave every six cycles. A hit written into a wave that is not yet full has no
-latency bound. Its wave leaves within this budget of the hit that fills the wave.
+closure needs it. Beats 1 to 3 follow on the next three edges. A following wave can be granted at
+the edge at which the last beat is registered. A miss or ray-generation wave that is waiting then
+starts 5 cycles after the first beat of the four-beat wave before it, with one idle cycle between the
+two, and a hit wave, whose first row is read after its grant, a cycle later. A hit written into a wave that is not
+yet full has no latency bound. Its wave leaves within this budget of the hit that fills the wave.
 
 The match stage is the single-cycle loop described under "Binning". Allocation, victim select and
 the directory update trail it by a cycle. The allocation or write stage carries the write across the
@@ -889,9 +890,10 @@ random banks, and one bank receives 4 or more of them after about one read in tw
 spare entry that bank's queue overflowed and the match stopped for 1 to 4 cycles, which cost the
 sustained workload 0.3% to 0.7% of its hits depending on the seed (1,986.5 to 1,992.0 hits per 1,000
 cycles over five seeds). The spare entry costs 82 flip-flops, against about 630 for a fifth entry in
-every queue. The rule also lets hit waves be read at most once every 8 cycles, twice the
-rate needed, and the launch port carries a four-beat wave at most once every 6 cycles, 166 per 1,000
-cycles, of which hit waves at full rate use 62.5.
+every queue. A hit wave's read waits for four cycles without a bank read, so hit waves are read at
+most once every 9 cycles, 1.8 times the rate needed, and the launch port carries at most 200
+four-beat waves per 1,000 cycles (section "Pipeline and latency"), of which hit waves at full rate
+use 62.5.
 
 The miss path takes one miss a cycle and launches one miss wave every 32 misses. The staging buffer
 frees a beat each cycle of the launch, so staging the next wave never waits for a whole buffer.
