@@ -80,8 +80,10 @@ check-floorplan: $(RDB_BUILD)/3_place.odb
 	FLOORPLAN_DB=$(RDB_BUILD)/2_floorplan.odb PLACED_DB=$(RDB_BUILD)/3_place.odb \
 	    $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(STAGE_LOGS)/check_floorplan.log
 
-# A bank turned to face away from its channel, a notch widened by 20 um and a traversal pin moved by
-# one track must each fail the check.
+# A bank turned to face away from its channel, a notch widened by 20 um, a traversal pin moved by one
+# track and a box made 2.160 um taller must each fail the check. The notch's fractions of the box are
+# listed as open in signoff/pending, so the widened notch and the taller box are checked against an
+# empty list. Each misses its fraction by more than the outline built by the flow.
 CHECK_DB ?= $(RDB_BUILD)/3_place.odb
 
 check-floorplan-bad: $(CHECK_DB)
@@ -92,14 +94,21 @@ check-floorplan-bad: $(CHECK_DB)
 	grep '^FAIL .* faces ' $(STAGE_LOGS)/check_turned_bank.log
 	FLOORPLAN_DB=$(CHECK_DB) BAD_DB=$(RDB_BUILD)/check_wide_notch_placed.odb \
 	    $(OPENROAD) tests/cases/wide_notch.tcl > $(STAGE_LOGS)/check_wide_notch.log 2>&1
-	! FLOORPLAN_DB=$(RDB_BUILD)/2_floorplan.odb PLACED_DB=$(RDB_BUILD)/check_wide_notch_placed.odb \
+	! PENDING_FILE=/dev/null FLOORPLAN_DB=$(RDB_BUILD)/2_floorplan.odb PLACED_DB=$(RDB_BUILD)/check_wide_notch_placed.odb \
 	    $(OPENROAD) scripts/check_floorplan.tcl >> $(STAGE_LOGS)/check_wide_notch.log 2>&1
-	grep '^FAIL  notch ' $(STAGE_LOGS)/check_wide_notch.log
+	grep '^FAIL  notch 118.118 x 78.840 um' $(STAGE_LOGS)/check_wide_notch.log
+	grep '^FAIL  notch width 118.118 um, 50.00% ' $(STAGE_LOGS)/check_wide_notch.log
 	PLACED_DB=$(CHECK_DB) BAD_DB=$(RDB_BUILD)/check_moved_pin.odb \
 	    $(OPENROAD) tests/cases/moved_traversal_pin.tcl > $(STAGE_LOGS)/check_moved_pin.log 2>&1
 	! FLOORPLAN_DB=$(RDB_BUILD)/2_floorplan.odb PLACED_DB=$(RDB_BUILD)/check_moved_pin.odb \
 	    $(OPENROAD) scripts/check_floorplan.tcl >> $(STAGE_LOGS)/check_moved_pin.log 2>&1
 	grep '^FAIL  160 traversal pins .*trv0_valid M5 notch_floor' $(STAGE_LOGS)/check_moved_pin.log
+	PLACED_DB=$(CHECK_DB) BAD_DB=$(RDB_BUILD)/check_tall_box.odb \
+	    $(OPENROAD) tests/cases/tall_box.tcl > $(STAGE_LOGS)/check_tall_box.log 2>&1
+	! PENDING_FILE=/dev/null FLOORPLAN_DB=$(RDB_BUILD)/2_floorplan.odb PLACED_DB=$(RDB_BUILD)/check_tall_box.odb \
+	    $(OPENROAD) scripts/check_floorplan.tcl >> $(STAGE_LOGS)/check_tall_box.log 2>&1
+	grep '^FAIL  box ' $(STAGE_LOGS)/check_tall_box.log
+	grep '^FAIL  notch height 81.000 um, ' $(STAGE_LOGS)/check_tall_box.log
 
 # CI runs the flow through global placement and holds that database to the floorplan and scan targets.
 ci-place: $(RDB_BUILD)/3_3_place_gp.odb

@@ -7,9 +7,14 @@ set failures 0
 set open 0
 
 # own keys listed in signoff/pending
+# A bad input is checked against an empty list (PENDING_FILE=/dev/null), so that a listed miss fails there.
+set pending_file signoff/pending
+if {[info exists ::env(PENDING_FILE)]} {
+  set pending_file $::env(PENDING_FILE)
+}
 set pending {}
-if {[file exists signoff/pending]} {
-  set file [open signoff/pending]
+if {[file exists $pending_file]} {
+  set file [open $pending_file]
   foreach line [split [read $file] "\n"] {
     if {[regexp {^(\S+)\s} $line -> key]} {
       lappend pending $key
@@ -62,11 +67,26 @@ foreach point $outline {
 check {[llength $outline] == 6 && [llength $inner] == 1 && [lsearch -exact $outline [list $width $height]] < 0} \
   "outline is an L with its notch at the northeast corner"
 lassign [lindex $inner 0] notch_x notch_y
-# The notch is the traversal unit's, as in release 1.0, and the arms keep 1.0's proportion.
-check {abs($width - $notch_x - 98.118) < 0.0005 && abs($height - $notch_y - 78.840) < 0.0005} \
-  [format "notch %.3f x %.3f um, target 98.118 x 78.840" [expr {$width - $notch_x}] [expr {$height - $notch_y}]]
-check {abs($notch_x / $notch_y - 147.204 / 96.390) < 0.03} \
-  [format "arms %.3f x %.3f um, ratio %.4f, release 1.0's %.4f" $notch_x $notch_y [expr {$notch_x / $notch_y}] [expr {147.204 / 96.390}]]
+set notch_width [expr {$width - $notch_x}]
+set notch_height [expr {$height - $notch_y}]
+
+# The notch is the traversal unit's, as in release 1.0.
+check {abs($notch_width - 98.118) < 0.0005 && abs($notch_height - 78.840) < 0.0005} \
+  [format "notch %.3f x %.3f um, target 98.118 x 78.840" $notch_width $notch_height]
+
+# box ratio and notch fractions
+# Each length may miss its share of the box by one row (0.270 um), the coarser step of the
+# placement grid. The box is rounded to that grid, and release 1.0's box misses by 0.014 um at most.
+set grid 0.270
+check {abs($width - 1.4 * $height) <= $grid} \
+  [format "box %.3f x %.3f um, ratio %.4f, target 1.4 within %.3f um of width" \
+     $width $height [expr {$width / $height}] $grid] outline_box
+check {abs($notch_width - 0.40 * $width) <= $grid} \
+  [format "notch width %.3f um, %.2f%% of the box width, target 40%% within %.3f um" \
+     $notch_width [expr {100.0 * $notch_width / $width}] $grid] outline_notch
+check {abs($notch_height - 0.45 * $height) <= $grid} \
+  [format "notch height %.3f um, %.2f%% of the box height, target 45%% within %.3f um" \
+     $notch_height [expr {100.0 * $notch_height / $height}] $grid] outline_notch
 
 # utilization at floorplan
 # The floorplan database is read beside the placed one. Cells and macros fill 53% of the L-shaped core,
@@ -76,7 +96,7 @@ odb::read_db $floorplan $::env(FLOORPLAN_DB)
 set floorplan_block [[$floorplan getChip] getBlock]
 set core [$floorplan_block getCoreArea]
 set margin [micron [$core xMin]]
-set core_area [expr {($width - 2 * $margin) * ($height - 2 * $margin) - ($width - $notch_x) * ($height - $notch_y)}]
+set core_area [expr {($width - 2 * $margin) * ($height - 2 * $margin) - $notch_width * $notch_height}]
 set used 0.0
 foreach inst [$floorplan_block getInsts] {
   set master [$inst getMaster]
