@@ -16,9 +16,9 @@ set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram_256x64 */fak
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x64 */fakeregfile_128x64}]
 
 # test controls
-# The functional mode holds scan and test off, in the flow as at sign-off. Shift paths are timed
-# and repaired against the shift constraints instead, since a scan enable timed at 800 MHz would
-# only grow a 16,000-load tree that the tester drives at 100 MHz.
+# The functional mode holds scan and test off, in the flow as at sign-off. The paths from scan_en
+# and test_mode, like the shift paths, are timed and repaired against the shift constraints at the
+# tester's 100 MHz instead, since a scan enable timed at 800 MHz would only grow its 16,000-load tree.
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 

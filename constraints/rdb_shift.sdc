@@ -15,11 +15,6 @@ set_timing_derate -late 1.05
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram_256x64 */fakeregfile_128x64}]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x64 */fakeregfile_128x64}]
 
-# test controls
-# Scan shift holds the scan enable and the test mode high for the whole mode.
-set_case_analysis 1 [get_ports scan_en]
-set_case_analysis 1 [get_ports test_mode]
-
 # port loading
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
@@ -55,15 +50,29 @@ set_input_delay {*}$fabric -max 4000 $inputs
 set_output_delay {*}$fabric -min 0 $outputs
 set_output_delay {*}$fabric -max 4000 $outputs
 
+# scan and test controls
+# No case analysis holds them, since their own paths are timed in this mode alone. scan_en reaches
+# the scan flip-flops and clock gates of both clocks and test_mode the reset selects of both, so each
+# is timed against both clocks. Capture paths through the functional inputs are then timed at the
+# shift period too.
+set inputs [get_ports {scan_en test_mode}]
+set_input_delay {*}$core -min 0 $inputs
+set_input_delay {*}$core -max 4000 $inputs
+set_input_delay {*}$fabric -add_delay -min 0 $inputs
+set_input_delay {*}$fabric -add_delay -max 4000 $inputs
+
 # resets
-# Each reset port stays asynchronous to the scan clocks. With test mode high it reaches the registers
-# directly, so it is bounded to the shift period less the tester's 4 ns and has no hold check.
+# Each reset port stays asynchronous to the scan clocks. With test_mode high it reaches the registers
+# directly, and otherwise its synchronizer, so it is bounded to the shift period less the tester's
+# 4 ns and has no hold check.
 set_max_delay 6000 -ignore_clock_latency -from [get_ports {core_rst_n fab_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n fab_rst_n}]
 
 # clock domain crossings
 # core_clk and fab_clk stay asynchronous in shift. No chain mixes them, so only the functional
-# crossings remain, each bounded to one shift period with no hold check.
+# crossings remain, each bounded to one shift period with no hold check. The bounds also take the
+# scan and test controls' paths into the other clock's registers, which their delays against that
+# clock time in full.
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fab_clk]
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fab_clk]

@@ -56,6 +56,13 @@ from = ["fab_rst_n"]
 to = ["fab_reset.release_meta"]
 reason = "asynchronous fabric reset port into its two-flop synchronizer"
 
+# In shift neither test_mode nor scan_en is held, so the test-mode reset select is searched there.
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["core_rst_n", "fab_rst_n"]
+reason = "with test_mode high each reset port bypasses its synchronizer and reaches the registers of both clocks directly, so that the tester controls the resets in shift and capture; the shift constraints bound each port to 6 ns with no hold check"
+
 [[crossing]]
 scheme = "reset"
 from = ["core_reset.release_stable", "fab_bridge.core_reset_to_fab.q", "fab_bridge.fab_reset_to_core.q", "fab_reset.release_stable"]
