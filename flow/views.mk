@@ -6,6 +6,8 @@ VIEWS_CORNERS = ss tt ff
 VIEWS_MODES = func shift
 VIEWS_LIBS = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_HOME)/rdb_$(corner).lib)
 VIEWS_MIN_LIBS = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_HOME)/rdb_$(corner)_min.lib)
+VIEWS_SHIFT_LIBS = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_HOME)/rdb_shift_$(corner).lib)
+VIEWS_SHIFT_MIN_LIBS = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_HOME)/rdb_shift_$(corner)_min.lib)
 
 # netlists of the cell reports
 VIEWS_SYNTH ?= $(SYNTH_NETLIST)
@@ -18,7 +20,8 @@ VIEWS_CELL_STAGES = synth cts route eco final
 .PHONY: views cell-reports check-liberty check-liberty-bad pin-table pin-table-bad
 views: $(addprefix $(VIEWS_HOME)/,rdb.gds rdb.lef rdb.v rdb.spef) \
        $(foreach mode,$(VIEWS_MODES),$(VIEWS_HOME)/rdb_$(mode).sdc) \
-       $(VIEWS_LIBS) $(VIEWS_MIN_LIBS) $(VIEWS_HOME)/rdb_pins.rst $(VIEWS_CELLS)/summary.txt
+       $(VIEWS_LIBS) $(VIEWS_MIN_LIBS) $(VIEWS_SHIFT_LIBS) $(VIEWS_SHIFT_MIN_LIBS) \
+       $(VIEWS_HOME)/rdb_pins.rst $(VIEWS_CELLS)/summary.txt
 
 $(VIEWS_HOME)/rdb.gds: $(VIEWS_GDS)
 	mkdir -p $(@D)
@@ -56,6 +59,16 @@ $(VIEWS_LIBS): $(VIEWS_HOME)/rdb_%.lib: $(VIEWS_DB) $(VIEWS_HOME)/rdb.spef flow/
 	    $(OPENROAD) flow/views_timing.tcl 2>&1 | tee $(VIEWS_LOGS)/timing_$*.log
 
 $(VIEWS_MIN_LIBS): $(VIEWS_HOME)/rdb_%_min.lib: $(VIEWS_HOME)/rdb_%.lib
+	test -f $@
+
+# The shift models carry the arcs of scan_en and test_mode, which the functional mode holds at 0,
+# and the reset ports' direct paths that test_mode selects.
+$(VIEWS_SHIFT_LIBS): $(VIEWS_HOME)/rdb_shift_%.lib: $(VIEWS_DB) $(VIEWS_HOME)/rdb.spef flow/views_timing.tcl constraints/rdb_views.sdc constraints/rdb_shift.sdc
+	mkdir -p $(VIEWS_LOGS)
+	VIEW_CORNER=$(view_corner_$*) VIEW_DB=$(VIEWS_DB) VIEW_SPEF=$(VIEWS_HOME)/rdb.spef VIEW_LIB=$@ \
+	    VIEW_MODE_SDC=constraints/rdb_shift.sdc $(OPENROAD) flow/views_timing.tcl 2>&1 | tee $(VIEWS_LOGS)/timing_shift_$*.log
+
+$(VIEWS_SHIFT_MIN_LIBS): $(VIEWS_HOME)/rdb_shift_%_min.lib: $(VIEWS_HOME)/rdb_shift_%.lib
 	test -f $@
 
 # cell list and SLVT share of each netlist
@@ -143,7 +156,7 @@ pin-table-bad: $(VIEWS_HOME)/rdb.lef scripts/pin_table.tcl
 # view, the GDS, the netlist, the SPEF and the cell reports included, which are too large to commit
 # and are rebuilt by `make views`. The package is build/release/rdb-$(RELEASE).tar.gz.
 RELEASE ?= 1.0
-RELEASE_TEXT = rdb.lef $(notdir $(VIEWS_LIBS) $(VIEWS_MIN_LIBS)) \
+RELEASE_TEXT = rdb.lef $(notdir $(VIEWS_LIBS) $(VIEWS_MIN_LIBS) $(VIEWS_SHIFT_LIBS) $(VIEWS_SHIFT_MIN_LIBS)) \
 	$(foreach mode,$(VIEWS_MODES),rdb_$(mode).sdc) rdb_pins.rst
 RELEASE_ALL = rdb.gds rdb.v rdb.spef $(RELEASE_TEXT) \
 	$(foreach stage,$(VIEWS_CELL_STAGES),cells/$(stage).txt) cells/summary.txt

@@ -23,8 +23,8 @@ if {[info exists ::env(VIEW_SPEF)]} {
   estimate_parasitics -placement
 }
 
-set name rdb_[string tolower $corner]
 set lib_file $::env(VIEW_LIB)
+set name [file rootname [file tail $lib_file]]
 write_timing_model -library_name $name -cell_name rdb $lib_file
 
 # earliest clock-to-output
