@@ -486,10 +486,15 @@ module rdb_own_tb;
 
   // tests
   `include "basic_cases.svh"
+  `include "spill_path_cases.svh"
 
   task automatic run_test(string name);
     case (name)
       "smoke": test_smoke();
+      "spill_path_words": test_spill_path_words();
+      "spill_path_beats": test_spill_path_beats();
+      "spill_path_counters": test_spill_path_counters();
+      "flush_at_wave_end": test_flush_at_wave_end();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
