@@ -495,6 +495,9 @@ module rdb_own_tb;
       "spill_path_beats": test_spill_path_beats();
       "spill_path_counters": test_spill_path_counters();
       "flush_at_wave_end": test_flush_at_wave_end();
+      "spill_slot_reuse": test_spill_slot_reuse();
+      "flush_after_snapshot_close": test_flush_after_snapshot_close();
+      "spill_path_fabric_reset": test_spill_path_fabric_reset();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask

@@ -284,3 +284,142 @@ task automatic test_flush_at_wave_end();
       group++;
     end
 endtask
+
+// A group of five hits, spilled alone at a watermark of one.
+task automatic spill_alone(int group);
+  int first;
+  for (int i = 0; i < 5; i++)
+    push_hit(i % 2, group, hit_record(group, i));
+  first = spill_word_edge.size();
+  write_register(ADDR_WATERMARK, 1);
+  wait_words(first + 8, 400);
+  write_register(ADDR_WATERMARK, 127);
+endtask
+
+// A slot is free again only once its fill read has entered the request channel. Eight rounds of a
+// spill and a FLUSH refill put slot 0 in every fill-table entry, so that a slot freed by a stale
+// entry would be taken twice by the next two victims.
+task automatic test_spill_slot_reuse();
+  logic [63:0] status;
+  bit answered;
+  int first;
+
+  start_spill_path();
+  for (int round = 0; round < 8; round++) begin
+    first = spill_word_edge.size();
+    spill_alone('h800 + round);
+    send_flush(answered, 2000);
+    if (!answered) begin
+      fail($sformatf("no answer to the FLUSH of round %0d", round));
+      return;
+    end
+    if (spill_word_edge.size() >= first + 8 && spill_word_address[first] != SPILL_PATH_BASE)
+      fail($sformatf("round %0d spilled to %h, expected slot 0 at %h", round, spill_word_address[first], SPILL_PATH_BASE));
+  end
+  wait_idle();
+  read_register(ADDR_STATUS, status);
+  expect_field("STATUS slots in use after the refills", status[22:16], 0);
+
+  first = spill_word_edge.size();
+  spill_alone('h810);
+  spill_alone('h811);
+  read_register(ADDR_STATUS, status);
+  expect_field("STATUS slots in use with two images", status[22:16], 2);
+  if (spill_word_edge.size() >= first + 16 && spill_word_address[first + 8] == spill_word_address[first])
+    fail($sformatf("both victims spilled to %h", spill_word_address[first]));
+endtask
+
+// A FLUSH waits for its snapshot only. With one slot per unit and every unit holding a wave, the
+// snapshot's partial wave and a bin filled after the snapshot both wait for a slot; the one slot
+// returned goes to the snapshot's wave, and the FLUSH is answered while the later bin still waits.
+task automatic test_flush_after_snapshot_close();
+  int number;
+  bit answered;
+  longint taken;
+
+  fork
+    core_reset();
+    fab_reset();
+  join
+  configure(1, SPILL_PATH_BASE);
+  for (int n = 0; n < 10; n++)
+    u_units.hold[n] = 1;
+  for (int g = 0; g < 10; g++)
+    for (int i = 0; i < 32; i++)
+      push_hit(i % 2, 'h900 + g, hit_record('h900 + g, i));
+  wait_waves(10);
+  wait_idle();
+
+  for (int i = 0; i < 3; i++)
+    push_hit(i % 2, 'h90a, hit_record('h90a, i));
+  send_packet('{{OP_FLUSH, 56'd0}}, number);
+  taken = cycle;
+  tick(10);
+  for (int i = 0; i < 2048 / BINS; i++)
+    push_hit(i % 2, 'h90b, hit_record('h90b, i));
+  tick(40);
+  if (responses_received > number)
+    fail("FLUSH answered while its partial wave had no slot");
+
+  u_units.release_count[0] = 1;
+  wait_response(number, 200, answered);
+  if (!answered)
+    fail("FLUSH not answered 200 cycles after its snapshot's wave could launch, with a bin filled after the snapshot waiting");
+  else
+    check_status(number, OP_FLUSH, 0);
+  for (int n = 0; n < 10; n++) begin
+    u_units.hold[n] = 0;
+    u_units.release_count[n] = 4;
+  end
+  wait_idle();
+  if (records_launched != 10 * 32 + 3 + 2048 / BINS)
+    fail($sformatf("%0d records launched, %0d sent", records_launched, 10 * 32 + 3 + 2048 / BINS));
+endtask
+
+// A fabric reset at each offset into a spill, with request credits returned promptly: no word of
+// the abandoned image reaches the port after the reset, every record is launched or counted lost,
+// and the next spill is whole.
+task automatic test_spill_path_fabric_reset();
+  logic [63:0] lost;
+  int sent;
+  int lost_total;
+  int mark;
+  bit answered;
+
+  prompt_memory();
+  start_spill_path();
+  sent = 0;
+  lost_total = 0;
+  for (int offset = 0; offset < 16; offset++) begin
+    int group;
+    group = 'ha00 + 4 * offset;
+    write_register(ADDR_WATERMARK, 4);
+    for (int i = 0; i < 20; i++)
+      push_hit(i % 2, group, hit_record(group, i));
+    for (int g = 1; g <= 3; g++)
+      push_hit(g % 2, group + g, hit_record(group + g, 0));
+    sent += 23;
+    tick(offset);
+    fab_reset();
+    mark = spill_word_edge.size();
+    tick(100);
+    if (spill_word_edge.size() != mark)
+      fail($sformatf("%0d spill words sent after a fabric reset %0d cycles into a spill, with no victim since",
+                     spill_word_edge.size() - mark, offset));
+    write_register(ADDR_WATERMARK, 127);
+    send_flush(answered, 4000);
+    if (!answered) begin
+      fail($sformatf("no answer to the FLUSH after the fabric reset at offset %0d", offset));
+      return;
+    end
+    wait_idle();
+    read_register(ADDR_LOST_RECORDS, lost, 1);
+    lost_total += int'(lost[31:0]);
+  end
+  if (records_launched + lost_total != sent)
+    fail($sformatf("%0d records launched and %0d lost, %0d sent", records_launched, lost_total, sent));
+  $display("FIGURE fabric_reset_lost %0d", lost_total);
+
+  mark = spill_word_edge.size();
+  spill_one('hb00, 20);
+endtask
