@@ -653,15 +653,18 @@ module rdb_spill #(
   // records held in the directory or awaited by bins; a refill moves records between the two and
   // leaves the sum unchanged
   logic [12:0] held_records;
+  logic [5:0]  recording;
   logic [5:0]  recorded;
   logic        lost_gclk;
+
+  assign recording = state == SPILL_RECORD ? 6'(info_count) : 6'd0;
 
   always_ff @(posedge clk) begin
     if (rst || fab_reset_seen) begin
       recorded <= 6'd0;
       held_records <= 13'd0;
     end else begin
-      recorded <= state == SPILL_RECORD ? 6'(info_count) : 6'd0;
+      recorded <= recording;
       held_records <= held_records + 13'(recorded) - (fill_done ? 13'(table_count[receive_pointer[2:0]]) : 13'd0);
     end
   end
@@ -675,7 +678,7 @@ module rdb_spill #(
 
   always_ff @(posedge lost_gclk) begin
     logic [32:0] sum;
-    sum = 33'(lost_clear ? 32'd0 : lost_records) + 33'(held_records) + 33'(recorded);
+    sum = 33'(lost_clear ? 32'd0 : lost_records) + 33'(held_records) + 33'(recorded) + 33'(recording);
     if (rst) begin
       lost_records <= 32'd0;
     end else if (fab_reset_seen) begin

@@ -486,10 +486,13 @@ module rdb_own_tb;
 
   // tests
   `include "basic_cases.svh"
+  `include "spill_reset_cases.svh"
 
   task automatic run_test(string name);
     case (name)
       "smoke": test_smoke();
+      "victim_at_fabric_reset": test_victim_at_fabric_reset();
+      "victim_beside_fill_at_fabric_reset": test_victim_beside_fill_at_fabric_reset();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
