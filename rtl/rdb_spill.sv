@@ -475,6 +475,22 @@ module rdb_spill #(
   assign table_first = refill_alloc != 2'b00 || flush_alloc_ack;
   assign table_second = refill_alloc == 2'b11;
 
+  // A refill looked up before or in the cycle of a fabric reset can be allocated after it when its
+  // allocation has waited, and every refill allocated before the next lookup is such a refill. Its
+  // slot is abandoned, so its entry is loaded as lost and sends no fill read.
+  logic refill_stale;
+  logic abandon_load;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      refill_stale <= 1'b0;
+    end else begin
+      refill_stale <= fab_reset_seen || (refill_stale && refill_take == 2'b00);
+    end
+  end
+
+  assign abandon_load = refill_alloc != 2'b00 && (fab_reset_seen || refill_stale);
+
   always_comb begin
     if (refill_alloc[0]) begin
       first_bin = refill_bin[BIN_W-1:0];
@@ -537,7 +553,8 @@ module rdb_spill #(
       for (int i = 0; i < TABLE; i++) begin
         if (load_first[i] || load_second[i]) begin
           table_valid[i] <= 1'b1;
-          table_lost[i] <= 1'b0;
+          table_lost[i] <= abandon_load;
+          table_notify[i] <= abandon_load;
         end
       end
       tail_pointer <= tail;
@@ -579,6 +596,8 @@ module rdb_spill #(
             table_notify[i] <= 1'b1;
           end
         end
+      end
+      if (fab_reset_seen || abandon_load) begin
         send_pointer <= tail;
         receive_pointer <= tail;
       end

@@ -491,6 +491,8 @@ module rdb_own_tb;
   task automatic run_test(string name);
     case (name)
       "smoke": test_smoke();
+      "refill_at_fabric_reset": test_refill_at_fabric_reset();
+      "refill_held_at_fabric_reset": test_refill_held_at_fabric_reset();
       "victim_at_fabric_reset": test_victim_at_fabric_reset();
       "victim_beside_fill_at_fabric_reset": test_victim_beside_fill_at_fabric_reset();
       default: fail($sformatf("unknown test %s", name));

@@ -36,16 +36,35 @@ end
 // cycles that meet the fabric reset
 // The probes count how often a sweep put the reset on the cycle it aims at, so that a sweep that
 // misses it fails instead of passing unexercised.
+int     spill_reset_at_alloc;
+int     spill_reset_at_lookup;
+int     spill_reset_across;
 int     spill_reset_at_record;
 int     spill_reset_at_record_fill;
+longint spill_reset_clock;
+longint spill_reset_seen_at = -1;
+longint spill_reset_take_at = -1;
 
 always @(negedge core_clk) begin
+  spill_reset_clock++;
   if (core_rst_n && spill_reset_watch) begin
-    if (dut.spill.fab_reset_seen && dut.spill.slot_load != '0) begin
-      spill_reset_at_record++;
-      if ((dut.spill.table_valid & ~dut.spill.table_lost) != '0)
-        spill_reset_at_record_fill++;
+    if (dut.spill.fab_reset_seen) begin
+      spill_reset_seen_at = spill_reset_clock;
+      if (dut.spill.refill_alloc != 2'b00)
+        spill_reset_at_alloc++;
+      if ((dut.binner.hit0_valid && dut.spill.found[0] != '0) || (dut.binner.hit1_valid && dut.spill.found[1] != '0))
+        spill_reset_at_lookup++;
+      if (dut.spill.slot_load != '0) begin
+        spill_reset_at_record++;
+        if ((dut.spill.table_valid & ~dut.spill.table_lost) != '0)
+          spill_reset_at_record_fill++;
+      end
     end
+    if (dut.spill.refill_alloc != 2'b00 && spill_reset_take_at >= 0 && spill_reset_take_at < spill_reset_seen_at
+        && spill_reset_seen_at < spill_reset_clock)
+      spill_reset_across++;
+    if (dut.spill.refill_take != 2'b00)
+      spill_reset_take_at = spill_reset_clock;
   end
 end
 
@@ -158,12 +177,9 @@ endtask
 task automatic spill_reset_close(string name, int try_index, int lost_before, int watermark, int group, int first, int count);
   bit answered;
   int missing;
-  int errors;
   logic [63:0] value;
-  errors = error_count;
   spill_reset_flush(name, try_index, answered);
   if (!answered) begin
-    spill_reset_failed_tries++;
     spill_reset_start(watermark);
     return;
   end
@@ -187,9 +203,13 @@ task automatic spill_reset_close(string name, int try_index, int lost_before, in
     fail($sformatf("%s try %0d: %0d bins open and %0d slots in use after the FLUSH", name, try_index, value[6:0],
                    value[22:16]));
   spill_reset_pending.delete();
+endtask
+
+// a try fails on any error between its start and its end
+function automatic void spill_reset_tally(int errors);
   if (error_count != errors)
     spill_reset_failed_tries++;
-endtask
+endfunction
 
 function automatic void spill_reset_figures(string name, int tries);
   $display("FIGURE %s_cycles %0d", name, cycle);
@@ -203,15 +223,122 @@ function automatic void spill_reset_aim(string name, string aim, int count);
     fail($sformatf("%s: no try put the fabric reset on the cycle aimed at (%s)", name, aim));
 endfunction
 
+// After the reset a group spills and is refilled by a hit as usual, and nothing is lost.
+task automatic spill_reset_refill_after(string name, int try_index, int group);
+  int words;
+  spill_reset_pending.delete();
+  words = u_memory.writes_accepted;
+  spill_reset_hits(group, 0, 2);
+  tick(4);
+  spill_reset_hits(group + 1, 0, 1);
+  spill_reset_hits(group + 2, 0, 1);
+  spill_reset_wait_writes(words + 8);
+  tick(30);
+  spill_reset_hits(group, 2, 4);
+  tick(60);
+  spill_reset_close({name, " refill after the reset"}, try_index, 0, 3, group, 0, 6);
+endtask
+
+// A spilled group's refill hit meets the fabric reset. The sweep moves the reset from before the
+// hit's directory lookup to after its allocation in steps of 0.145 ns, a fraction of both clock
+// periods, so that every cycle is met at several phases.
+task automatic test_refill_at_fabric_reset();
+  int tries = 96;
+  spill_reset_start(3);
+  for (int t = 0; t < tries; t++) begin
+    int errors;
+    int a = 'h100 + 3 * t;
+    int spilled = 2 + t % 24;
+    int words;
+    errors = error_count;
+    spill_reset_pending.delete();
+    words = u_memory.writes_accepted;
+    spill_reset_hits(a, 0, spilled);
+    tick(4);
+    spill_reset_hits(a + 1, 0, 1);
+    spill_reset_hits(a + 2, 0, 1);
+    spill_reset_wait_writes(words + 8);
+    tick(30);
+    fork
+      spill_reset_drop(2.0 + 0.145 * t);
+      begin
+        tick(6);
+        spill_reset_hits(a, spilled, 41);
+      end
+    join
+    tick(60);
+    spill_reset_close("refill_at_fabric_reset", t, 0, 3, a, spilled, 41);
+    spill_reset_refill_after("refill_at_fabric_reset", t, 'h700 + 3 * t);
+    spill_reset_tally(errors);
+  end
+  spill_reset_figures("refill_at_fabric_reset", tries);
+  spill_reset_aim("refill_at_fabric_reset", "allocation", spill_reset_at_alloc);
+  spill_reset_aim("refill_at_fabric_reset", "lookup", spill_reset_at_lookup);
+endtask
+
+// A refill looks up the directory while the fill table is full, so its allocation waits until the
+// fabric reset has ended the fills ahead of it. The sweep moves the reset across the lookup.
+task automatic test_refill_held_at_fabric_reset();
+  int tries = 32;
+  spill_reset_start(3);
+  for (int t = 0; t < tries; t++) begin
+    int errors;
+    int base = 'h600 + 16 * t;
+    int words;
+    int reads;
+    errors = error_count;
+    spill_reset_pending.delete();
+
+    // nine groups spilled, two left open
+    words = u_memory.writes_accepted;
+    for (int g = 0; g < 11; g++) begin
+      spill_reset_hits(base + g, 0, 1);
+      tick(8);
+    end
+    spill_reset_wait_writes(words + 72);
+    write_register(ADDR_WATERMARK, BINS - 4);
+
+    // eight refills fill the table
+    u_memory.fill_delay_low = 300;
+    u_memory.fill_delay_high = 320;
+    reads = u_memory.reads_accepted;
+    for (int g = 0; g < 8; g++)
+      spill_reset_hits(base + g, 1, 1);
+    for (int waited = 0; u_memory.reads_accepted < reads + 8 && waited < 2000; waited++)
+      tick();
+    if (u_memory.reads_accepted < reads + 8)
+      fail($sformatf("refill_held_at_fabric_reset try %0d: %0d fill reads, 8 expected", t, u_memory.reads_accepted - reads));
+
+    fork
+      spill_reset_drop(0.29 * t);
+      begin
+        tick(6);
+        spill_reset_hits(base + 8, 1, 6);
+      end
+    join
+    u_memory.fill_delay_low = 20;
+    u_memory.fill_delay_high = 50;
+    tick(60);
+    spill_reset_close("refill_held_at_fabric_reset", t, 0, 3, base + 8, 1, 6);
+    write_register(ADDR_WATERMARK, 3);
+    spill_reset_refill_after("refill_held_at_fabric_reset", t, base + 11);
+    spill_reset_tally(errors);
+  end
+  spill_reset_figures("refill_held_at_fabric_reset", tries);
+  spill_reset_aim("refill_held_at_fabric_reset", "held_lookup", spill_reset_across);
+endtask
+
 // A victim's slot is recorded in the cycle of the fabric reset. The sweep moves the reset across the
 // hit of the third group, which makes the first group the victim.
 task automatic test_victim_at_fabric_reset();
   int tries = 96;
   spill_reset_start(3);
   for (int t = 0; t < tries; t++) begin
+    int errors;
     int a = 'h200 + 3 * t;
     int count = 1 + (7 * t) % 30;
     logic [63:0] value;
+    errors = error_count;
     spill_reset_pending.delete();
     spill_reset_hits(a, 0, count);
     tick(4);
@@ -228,6 +355,7 @@ task automatic test_victim_at_fabric_reset();
     read_register(ADDR_LOST_RECORDS, value, 1);
     spill_reset_hits(a, count, 10);
     spill_reset_close("victim_at_fabric_reset", t, int'(value[31:0]), 3, a, count, 10);
+    spill_reset_tally(errors);
   end
   spill_reset_figures("victim_at_fabric_reset", tries);
   spill_reset_aim("victim_at_fabric_reset", "record", spill_reset_at_record);
@@ -239,11 +367,13 @@ task automatic test_victim_beside_fill_at_fabric_reset();
   int tries = 64;
   spill_reset_start(3);
   for (int t = 0; t < tries; t++) begin
+    int errors;
     int d = 'h400 + 8 * t;
     int count = 1 + (5 * t) % 12;
     int words;
     int beats;
     logic [63:0] value;
+    errors = error_count;
     spill_reset_pending.delete();
 
     // three groups spilled
@@ -288,6 +418,7 @@ task automatic test_victim_beside_fill_at_fabric_reset();
       spill_reset_hits(d + g, 3, 4);
     spill_reset_hits(d + 5, count, 6);
     spill_reset_close("victim_beside_fill_at_fabric_reset", t, int'(value[31:0]), 3, d + 5, count, 6);
+    spill_reset_tally(errors);
   end
   spill_reset_figures("victim_beside_fill_at_fabric_reset", tries);
   spill_reset_aim("victim_beside_fill_at_fabric_reset", "record_beside_fill", spill_reset_at_record_fill);
