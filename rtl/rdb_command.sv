@@ -177,6 +177,8 @@ module rdb_command #(
   logic [7:0]       slot_counts [10];
   logic [9:0]       slot_written;
   logic             write_refused;
+  logic             slots_given;
+  logic             slots_given_next;
 
   // response pipeline
   logic             stage1_valid;
@@ -211,6 +213,9 @@ module rdb_command #(
   logic             response_has_data;
   logic             rsp_data_clk;
   logic [2:0]       responses_pending;
+  logic [RESPONSE_DEPTH-1:0] response_held;
+  logic             response_wait;
+  logic             response_offer;
 
   // flush
   logic             flush_pending;
@@ -226,6 +231,8 @@ module rdb_command #(
   logic [1:0]       raygen_read_pointer;
   logic [2:0]       raygen_level;
   logic [2:0]       raygen_level_next;
+  logic             raygen_room;
+  logic             raygen_push;
   logic             raygen_pop;
 
   // ray-generation wave source
@@ -303,8 +310,8 @@ module rdb_command #(
       state <= state_next;
   end
 
-  // every response is raised by the packet's last word, except the flush answer
-  assign respond_now = word_valid && word_last && !flush_fire;
+  // every response is raised by the packet's last word, the flush answer included
+  assign respond_now = word_valid && word_last;
 
   always_comb begin
     respond_code = CODE_MALFORMED;
@@ -314,12 +321,12 @@ module rdb_command #(
       respond_address = word[15:0];
       if (known_opcode && !two_words) begin
         respond_code = opcode[2:0];
-        respond_status = word_target == REG_NONE ? STATUS_UNKNOWN : STATUS_DONE;
+        respond_status = word_target == REG_NONE && opcode != OP_FLUSH ? STATUS_UNKNOWN : STATUS_DONE;
       end
     end else if (state == PARSE_SECOND) begin
       respond_code = header_write ? OP_WRITE[2:0] : OP_RAYGEN[2:0];
       if (!header_write)
-        respond_status = STATUS_DONE;
+        respond_status = raygen_room || header_address == 16'd0 ? STATUS_DONE : STATUS_REFUSED;
       else if (header_target == REG_WEIGHTS || header_target == REG_WATERMARK || header_target == REG_IDLE_AGE)
         respond_status = STATUS_DONE;
       else if (header_target == REG_SPILL_BASE || header_target == REG_SLOTS)
@@ -437,6 +444,15 @@ module rdb_command #(
 
   assign slot_count = word[7:0];
 
+  // a slot count above 0, so queued waves launch in time
+  always_comb begin
+    slots_given = 1'b0;
+    for (int n = 0; n < 10; n++)
+      slots_given = slots_given || slot_counts[n] != 8'd0;
+  end
+
+  assign slots_given_next = slots_given || (slot_load != 10'd0 && slot_count != 8'd0);
+
   // counter and LOST_RECORDS access, sampled at the second edge after the header
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -461,7 +477,7 @@ module rdb_command #(
   end
 
   // response pipeline, one fixed latency for every packet to keep packet order
-  assign stage1_next = respond_now || flush_done;
+  assign stage1_next = respond_now;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -474,15 +490,9 @@ module rdb_command #(
   end
 
   always_ff @(posedge clk) begin
-    if (flush_done) begin
-      stage1_code <= OP_FLUSH[2:0];
-      stage1_status <= STATUS_DONE;
-      stage1_address <= header_address;
-    end else begin
-      stage1_code <= respond_code;
-      stage1_status <= respond_status;
-      stage1_address <= respond_address;
-    end
+    stage1_code <= respond_code;
+    stage1_status <= respond_status;
+    stage1_address <= respond_address;
     stage1_target <= word_target;
     stage2_code <= stage1_code;
     stage2_status <= stage1_status;
@@ -525,7 +535,8 @@ module rdb_command #(
   assign response_head = response_queue[response_read_pointer];
   assign response_has_data = response_head.code == OP_READ[2:0] || response_head.code == OP_READ_CLEAR[2:0];
   assign response_load = !rsp_valid || rsp_ready;
-  assign response_pop = response_load && response_count != 2'd0 && (response_second || !response_has_data);
+  assign response_offer = response_count != 2'd0 && !response_wait;
+  assign response_pop = response_load && response_offer && (response_second || !response_has_data);
 
   for (genvar i = 0; i < RESPONSE_DEPTH; i++) begin : response_entry
     rdb_clock_gate gate (
@@ -560,9 +571,9 @@ module rdb_command #(
       response_read_pointer <= response_read_pointer ^ response_pop;
       response_count <= response_count + 2'(response_push) - 2'(response_pop);
       if (response_load) begin
-        rsp_valid <= response_count != 2'd0;
-        rsp_last <= response_count != 2'd0 && (response_second || !response_has_data);
-        if (response_count != 2'd0)
+        rsp_valid <= response_offer;
+        rsp_last <= response_offer && (response_second || !response_has_data);
+        if (response_offer)
           response_second <= !response_second && response_has_data;
       end
     end
@@ -570,7 +581,7 @@ module rdb_command #(
 
   rdb_clock_gate rsp_data_gate (
     .clk(clk),
-    .enable(response_load && response_count != 2'd0),
+    .enable(response_load && response_offer),
     .test_en(scan_en),
     .gclk(rsp_data_clk)
   );
@@ -602,6 +613,22 @@ module rdb_command #(
     end
   end
 
+  // A flush answer waits in the response queue until its snapshot has launched. While every slot
+  // count is still 0, a response queued behind it releases it, because no wave can launch until a
+  // later packet writes a count.
+  for (genvar i = 0; i < RESPONSE_DEPTH; i++) begin : response_hold
+    always_ff @(posedge clk) begin
+      if (rst)
+        response_held[i] <= 1'b0;
+      else if (response_push && response_write_pointer == 1'(i))
+        response_held[i] <= stage2_code == OP_FLUSH[2:0] && flush_pending && !flush_done;
+      else if (flush_done)
+        response_held[i] <= 1'b0;
+    end
+  end
+
+  assign response_wait = response_held[response_read_pointer] && (slots_given || response_count == 2'd1);
+
   // command ready, decided only once the word in the port register is known
   assign responses_pending = 3'(stage1_next) + 3'(stage1_valid) + 3'(stage2_valid) + 3'(response_count);
 
@@ -609,17 +636,21 @@ module rdb_command #(
     if (rst)
       cmd_ready <= 1'b0;
     else
-      cmd_ready <= !word_taken && !flush_pending_next && responses_pending < 3'(RESPONSE_DEPTH) && raygen_level_next != 3'd4;
+      cmd_ready <= !word_taken && responses_pending < 3'(RESPONSE_DEPTH)
+                   && !(slots_given_next && (flush_pending_next || raygen_level_next == 3'd4));
   end
 
   // ray-generation queue
   assign raygen_head = raygen_queue[raygen_read_pointer];
-  assign raygen_level_next = raygen_level + 3'(raygen_fire && header_address != 16'd0) - 3'(raygen_pop);
+  // a descriptor meets a full queue only while every slot count is 0, and is then refused
+  assign raygen_room = raygen_level != 3'd4 || raygen_pop;
+  assign raygen_push = raygen_fire && header_address != 16'd0 && raygen_room;
+  assign raygen_level_next = raygen_level + 3'(raygen_push) - 3'(raygen_pop);
 
   for (genvar i = 0; i < 4; i++) begin : raygen_entry
     rdb_clock_gate gate (
       .clk(clk),
-      .enable(raygen_fire && header_address != 16'd0 && raygen_write_pointer == 2'(i)),
+      .enable(raygen_push && raygen_write_pointer == 2'(i)),
       .test_en(scan_en),
       .gclk(raygen_clk[i])
     );
@@ -638,7 +669,7 @@ module rdb_command #(
       raygen_read_pointer <= 2'd0;
       raygen_level <= 3'd0;
     end else begin
-      raygen_write_pointer <= raygen_write_pointer + 2'(raygen_fire && header_address != 16'd0);
+      raygen_write_pointer <= raygen_write_pointer + 2'(raygen_push);
       raygen_read_pointer <= raygen_read_pointer + 2'(raygen_pop);
       raygen_level <= raygen_level_next;
     end
