@@ -221,6 +221,7 @@ module rdb_command #(
   logic             flush_pending;
   logic             flush_armed;
   logic             flush_done;
+  logic [1:0]       flush_release;
   logic             flush_pending_next;
 
   // ray-generation queue
@@ -613,16 +614,23 @@ module rdb_command #(
     end
   end
 
-  // A flush answer waits in the response queue until its snapshot has launched. While every slot
-  // count is still 0, a response queued behind it releases it, because no wave can launch until a
-  // later packet writes a count.
+  // A flush answer waits in the response queue until two cycles after its snapshot has launched,
+  // the latency of the response pipeline. While every slot count is still 0, a response queued
+  // behind it releases it, because no wave can launch until a later packet writes a count.
+  always_ff @(posedge clk) begin
+    if (rst)
+      flush_release <= 2'b00;
+    else
+      flush_release <= {flush_release[0], flush_done};
+  end
+
   for (genvar i = 0; i < RESPONSE_DEPTH; i++) begin : response_hold
     always_ff @(posedge clk) begin
       if (rst)
         response_held[i] <= 1'b0;
       else if (response_push && response_write_pointer == 1'(i))
-        response_held[i] <= stage2_code == OP_FLUSH[2:0] && flush_pending && !flush_done;
-      else if (flush_done)
+        response_held[i] <= stage2_code == OP_FLUSH[2:0];
+      else if (flush_release[1])
         response_held[i] <= 1'b0;
     end
   end
