@@ -1,11 +1,9 @@
-// Both resets, with every register left at its reset value. The fabric reset ends on a fabric
-// edge, so the last tick brings the inputs back to a core falling edge.
+// both resets, every register left at its reset value
 task automatic reset_unconfigured();
   fork
     core_reset();
     fab_reset();
   join
-  tick();
 endtask
 
 task automatic send_misses(int count, ref logic [63:0] sent [$]);
@@ -118,6 +116,30 @@ task automatic test_flush_read_before_slots();
   check_misses(sent, cycle);
   if (waves.size() > 0 && waves[0].first < release_cycle)
     fail("a miss wave launched before the slot counts were written");
+endtask
+
+// A second FLUSH before any slot count releases the first one's answer and joins its snapshot.
+task automatic test_flush_twice_before_slots();
+  logic [63:0] sent [$];
+  int numbers [$];
+  int first_number;
+  int second_number;
+
+  reset_unconfigured();
+  send_misses(40, sent);
+  send_packet('{{OP_FLUSH, 56'd0}}, first_number);
+  send_packet('{{OP_FLUSH, 56'd0}}, second_number);
+  send_slot_writes(2, numbers);
+  wait_responses(12, 2000);
+  check_response_to(first_number, OP_FLUSH, 16'd0, 0);
+  check_response_to(second_number, OP_FLUSH, 16'd0, 0);
+  foreach (numbers[n])
+    check_response_to(numbers[n], OP_WRITE, 16'(ADDR_SLOTS + 8 * n), 0);
+  if (responses_received < 12)
+    return;
+  if (waves.size() > 0 && waves[0].first <= response_cycle[first_number])
+    fail("a miss wave launched before the first FLUSH was answered");
+  check_misses(sent, response_cycle[second_number]);
 endtask
 
 // The queue and the source's wave hold five descriptors, and a sixth before any slot count is refused.

@@ -486,10 +486,15 @@ module rdb_own_tb;
 
   // tests
   `include "basic_cases.svh"
+  `include "command_cases.svh"
 
   task automatic run_test(string name);
     case (name)
       "smoke": test_smoke();
+      "flush_before_slots": test_flush_before_slots();
+      "flush_read_before_slots": test_flush_read_before_slots();
+      "flush_twice_before_slots": test_flush_twice_before_slots();
+      "raygen_before_slots": test_raygen_before_slots();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
