@@ -486,11 +486,16 @@ module rdb_own_tb;
 
   // tests
   `include "basic_cases.svh"
+  `include "command_cases.svh"
   `include "spill_reset_cases.svh"
 
   task automatic run_test(string name);
     case (name)
       "smoke": test_smoke();
+      "flush_before_slots": test_flush_before_slots();
+      "flush_read_before_slots": test_flush_read_before_slots();
+      "flush_twice_before_slots": test_flush_twice_before_slots();
+      "raygen_before_slots": test_raygen_before_slots();
       "refill_at_fabric_reset": test_refill_at_fabric_reset();
       "refill_held_at_fabric_reset": test_refill_held_at_fabric_reset();
       "victim_at_fabric_reset": test_victim_at_fabric_reset();
