@@ -553,6 +553,7 @@ module rdb_binner #(
   logic [BINS-1:0][COUNT_W-1:0]  count_next;
   logic [BINS-1:0]               close;
   logic [BINS-1:0]               release_bin;
+  logic [BINS-1:0]               stays_open;
   logic [BINS-1:0]               next_half;
 
   assign any_alloc = flush_alloc_go || (advance_alloc && new_valid != 2'b00);
@@ -576,7 +577,9 @@ module rdb_binner #(
                              || victim_here
                              || (fill_lost && fill_lost_bin == BIN_W'(b)));
 
-      more_waves = HALVES == 2 && !half[b] && (open[b] || count[b] > COUNT_W'(32));
+      // state after this cycle's close, which can meet wave_done
+      stays_open[b] = open[b] && !close[b];
+      more_waves = HALVES == 2 && !half[b] && (stays_open[b] || count_next[b] > COUNT_W'(32));
       next_half[b] = more_waves;
 
       release_bin[b] = (close[b] && !(victim_here && victim_spill) && open_count == '0 && !wave_wait[b])
@@ -738,7 +741,9 @@ module rdb_binner #(
           in_launch[b] <= 1'b0;
           if (next_half[b]) begin
             half[b] <= 1'b1;
-            wave_wait[b] <= !open[b];
+            if (stays_open[b]) begin
+              wave_wait[b] <= 1'b0;
+            end
           end
         end
 

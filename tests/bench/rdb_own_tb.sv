@@ -486,10 +486,13 @@ module rdb_own_tb;
 
   // tests
   `include "basic_cases.svh"
+  `include "binner_cases.svh"
 
   task automatic run_test(string name);
     case (name)
       "smoke": test_smoke();
+      "close_at_wave_done_refill": test_close_at_wave_done_refill();
+      "close_at_wave_done_flush": test_close_at_wave_done_flush();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask

@@ -1,0 +1,238 @@
+// hit records seen in spill words
+int binner_spilled [logic [63:0]];
+
+always @(posedge fab_clk)
+  if (fab_rst_n && fab_req_valid && fab_req_write)
+    for (int k = 0; k < 4; k++) begin
+      logic [63:0] value;
+      value = fab_req_data[64 * k +: 64];
+      if (value == hit_record(int'(value[59:48]), int'(value[47:32])))
+        binner_spilled[value] = 1;
+    end
+
+function automatic int binner_spilled_of(int group, int low, int high);
+  int found;
+  for (int n = low; n < high; n++)
+    if (binner_spilled.exists(hit_record(group, n)))
+      found++;
+  return found;
+endfunction
+
+// one hit a cycle on port 0, numbered from first
+task automatic binner_hits(int group, int first, int count);
+  for (int i = 0; i < count; i++)
+    push_hit(0, group, hit_record(group, first + i));
+endtask
+
+// first hit wave at or after index from that carries entries base to base + 31 of the group in the
+// lanes of the rotation
+function automatic int binner_full_wave(int group, int base, int rotation, int from);
+  for (int w = from; w < waves.size(); w++) begin
+    bit match;
+    if (waves[w].kind != CLASS_HIT || waves[w].group != group || waves[w].lanes != '1)
+      continue;
+    match = 1;
+    for (int e = 0; e < 32; e++)
+      if (waves[w].records[hit_lane(e, rotation)] !== hit_record(group, base + e))
+        match = 0;
+    if (match)
+      return w;
+  end
+  return -1;
+endfunction
+
+// records 0 to count - 1 of the group each launched exactly once, and no other record of it
+function automatic void binner_expect_launched(int group, int count, int from, string where);
+  int launches [int];
+  int strays;
+  int missing;
+  int doubled;
+  for (int w = from; w < waves.size(); w++)
+    if (waves[w].kind == CLASS_HIT && waves[w].group == group)
+      for (int j = 0; j < 32; j++)
+        if (waves[w].lanes[j]) begin
+          logic [63:0] value;
+          int number;
+          value = waves[w].records[j];
+          number = int'(value[47:32]);
+          if (value !== hit_record(group, number) || number >= count)
+            strays++;
+          else if (launches.exists(number))
+            launches[number]++;
+          else
+            launches[number] = 1;
+        end
+  for (int n = 0; n < count; n++)
+    if (!launches.exists(n))
+      missing++;
+    else if (launches[n] > 1)
+      doubled++;
+  if (strays != 0 || missing != 0 || doubled != 0)
+    fail($sformatf("%s: group %h launched %0d foreign records, missed %0d of %0d and repeated %0d", where, group, strays,
+                   missing, count, doubled));
+endfunction
+
+// quiet launch port for the given cycles, counted from the call or the last beat after it
+task automatic binner_settle(int quiet);
+  longint start;
+  start = cycle;
+  while (cycle - (last_launch_cycle > start ? last_launch_cycle : start) < quiet || current != null) begin
+    if (cycle - start >= 20000) begin
+      fail("launch port still busy after 20000 cycles");
+      return;
+    end
+    tick();
+  end
+endtask
+
+task automatic binner_flush(string where);
+  bit answered;
+  send_flush(answered, 2000);
+  if (!answered)
+    fail($sformatf("%s: FLUSH not answered within 2000 cycles", where));
+endtask
+
+task automatic binner_expect_idle(string where);
+  logic [63:0] value;
+  read_register(ADDR_STATUS, value);
+  if (value[6:0] != 0 || value[14:8] != BINS || value[33])
+    fail($sformatf("%s: STATUS reads %0d open and %0d free bins, flush pending %0d, at idle", where, value[6:0],
+                   value[14:8], value[33]));
+endtask
+
+// A group's 32nd hit is taken at edge t and a FLUSH header at t + offset. At offset 7 the header is
+// taken at the edge before the first beat of the group's first wave (t + 8), so the FLUSH is parsed
+// in the cycle in which that wave's last row is read. At 32 bins the snapshot closes the bin with
+// its second half empty. Five more hits of the group at t + 11 to t + 13 start a new bin.
+task automatic test_close_at_wave_done_flush();
+  int aligned;
+  for (int offset = 5; offset <= 9; offset++) begin
+    int group;
+    int from;
+    int index;
+    int number;
+    bit answered;
+    longint last_hit;
+    longint flush_taken;
+    string where;
+    group = 'h310 + offset;
+    where = $sformatf("FLUSH taken %0d edges after the 32nd hit", offset);
+    start();
+    from = waves.size();
+    binner_hits(group, 0, 32);
+    last_hit = taken_cycle[0];
+    fork
+      begin
+        tick(offset - 1);
+        send_packet('{{OP_FLUSH, 56'd0}}, number);
+        flush_taken = cycle;
+        wait_response(number, 2000, answered);
+      end
+      begin
+        tick(10);
+        fork
+          begin
+            push_hit(0, group, hit_record(group, 32));
+            push_hit(0, group, hit_record(group, 34));
+            push_hit(0, group, hit_record(group, 36));
+          end
+          begin
+            push_hit(1, group, hit_record(group, 33));
+            push_hit(1, group, hit_record(group, 35));
+          end
+        join
+      end
+    join
+    index = binner_full_wave(group, 0, 0, from);
+    if (index < 0) begin
+      fail($sformatf("%s: the group's first wave did not launch whole", where));
+      continue;
+    end
+    if (waves[index].first - last_hit > 9)
+      fail($sformatf("%s: first beat %0d cycles after the 32nd hit", where, waves[index].first - last_hit));
+    if (flush_taken == waves[index].first - 1)
+      aligned++;
+    if (!answered) begin
+      fail($sformatf("%s: FLUSH not answered within 2000 cycles", where));
+      continue;
+    end
+    binner_flush(where);
+    binner_settle(64);
+
+    // the later hits in a bin of their own, at the second rotation
+    if (index + 1 >= waves.size() || waves[index + 1].group != group || waves[index + 1].kind != CLASS_HIT)
+      fail($sformatf("%s: no wave of the five later hits", where));
+    else
+      for (int e = 0; e < 32; e++) begin
+        int lane;
+        lane = hit_lane(e, 1);
+        if (waves[index + 1].lanes[lane] != (e < 5) || (e < 5 && waves[index + 1].records[lane] !== hit_record(group, 32 + e)))
+          fail($sformatf("%s: later wave entry %0d is %h in lane %0d (lanes %h)", where, e, waves[index + 1].records[lane],
+                         lane, waves[index + 1].lanes));
+      end
+    binner_expect_launched(group, 37, from, where);
+    binner_expect_idle(where);
+  end
+  note($sformatf("%0d of 5 FLUSH headers taken the edge before the first beat", aligned));
+  if (aligned == 0)
+    fail("no FLUSH was parsed in the cycle of the first wave's last row read");
+endtask
+
+// A group of n hits is spilled at a watermark of three by two groups of one hit each. It returns
+// gap cycles later with one hit a cycle until its bin is full, and two more. At 32 bins the fill
+// holds the refilled bin's first wave back, and in some cases the hit that takes entry 63 is taken
+// at the edge before that wave's first beat, so it is matched in the cycle of the bank read of the
+// wave's last row.
+task automatic test_close_at_wave_done_refill();
+  int entries;
+  int cases;
+  int aligned;
+  entries = 2048 / BINS;
+  u_memory.fill_delay_low = 4;
+  u_memory.fill_delay_high = 4;
+  for (int n = 20; n <= 27; n++)
+    for (int gap = 18; gap <= 48; gap += 2) begin
+      int group;
+      int from;
+      int first_wave;
+      int last_wave;
+      longint last_hit;
+      string where;
+      group = 'h400 + 4 * cases;
+      where = $sformatf("spilled at %0d, back after %0d cycles", n, gap);
+      cases++;
+      start();
+      write_register(ADDR_WATERMARK, 3);
+      from = waves.size();
+      binner_hits(group, 0, n);
+      push_hit(0, group + 1, hit_record(group + 1, 0));
+      push_hit(0, group + 2, hit_record(group + 2, 0));
+      tick(gap);
+      binner_hits(group, n, entries - n);
+      last_hit = taken_cycle[0];
+      binner_hits(group, entries, 2);
+      binner_settle(120);
+
+      // every wave of the refilled bin launched before any FLUSH
+      first_wave = binner_full_wave(group, 0, 0, from);
+      last_wave = binner_full_wave(group, entries - 32, 0, from);
+      if (binner_spilled_of(group, 0, n) != n)
+        fail($sformatf("%s: %0d of the %0d records spilled", where, binner_spilled_of(group, 0, n), n));
+      if (first_wave < 0 || last_wave < 0)
+        fail($sformatf("%s: the refilled bin's waves did not launch when full (first %0d, last %0d)", where, first_wave,
+                       last_wave));
+      if (BINS == 32 && first_wave >= 0 && last_hit == waves[first_wave].first - 1)
+        aligned++;
+
+      write_register(ADDR_WATERMARK, BINS - 8);
+      binner_flush(where);
+      binner_settle(64);
+      binner_expect_launched(group, entries + 2, from, where);
+      binner_expect_launched(group + 1, 1, from, where);
+      binner_expect_launched(group + 2, 1, from, where);
+      binner_expect_idle(where);
+    end
+  note($sformatf("%0d of %0d refills with the last entry taken at the first wave's last row read", aligned, cases));
+  if (BINS == 32 && aligned == 0)
+    fail("no refill took its last entry in the cycle of the first wave's last row read");
+endtask
