@@ -996,12 +996,27 @@ module rdb_binner #(
     end
   end
 
+  // A bin whose open wave fills in the cycle of the choice has a full wave from the next edge, so it
+  // is not taken. The fill is found from the takes and the registered count rather than from
+  // count_next, which keeps the count adder off the path through victim_take.
+  logic [BINS-1:0] wave_filling;
+
+  always_comb begin
+    for (int b = 0; b < BINS; b++) begin
+      logic [COUNT_W-1:0] wave_last;
+      wave_last = HALVES == 1 || half[b] ? COUNT_W'(E - 1) : COUNT_W'(31);
+      wave_filling[b] = advance_match && (((take0[b] || take1[b]) && count[b] == wave_last)
+                                          || (take0[b] && take1[b] && count[b] == wave_last - COUNT_W'(1)));
+    end
+  end
+
   // A hit matched in the cycle of the choice is written a cycle later, so while hits can match, a
   // victim is taken only if a bin is left for the allocation beside that write.
   logic spare_bin;
 
   assign spare_bin = free != '0 || prefetch_count > alloc_need;
-  assign victim_valid = victim_best.valid && eligible[victim_best.bin] && !victim_hold && (spare_bin || alloc_starved);
+  assign victim_valid = victim_best.valid && eligible[victim_best.bin] && !wave_filling[victim_best.bin] && !victim_hold
+                        && (spare_bin || alloc_starved);
   assign victim_bin = victim_best.bin;
 
   assign flush_busy = |flush_member;

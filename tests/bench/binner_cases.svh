@@ -236,3 +236,79 @@ task automatic test_close_at_wave_done_refill();
   if (BINS == 32 && aligned == 0)
     fail("no refill took its last entry in the cycle of the first wave's last row read");
 endtask
+
+// A group of m hits is the oldest of three open bins when the third takes its first hit at a
+// watermark of three. Its open wave is filled by its next hits, which start gap cycles after the
+// third group's hit, so as gap grows the fill moves from before the victim choice to after it. A
+// bin whose wave fills before or in the cycle of the choice is not taken, and one that fills a
+// cycle later is spilled, so the last gap at which the group is not spilled, followed by one at
+// which it is, fills the wave in the cycle of the choice.
+task automatic test_victim_fills_wave();
+  int counts [$];
+  int crossings;
+  int cases;
+  counts = '{29, 30, 31};
+  if (BINS == 32)
+    counts = '{29, 30, 31, 61, 62, 63};
+  u_memory.fill_delay_low = 4;
+  u_memory.fill_delay_high = 4;
+  foreach (counts[i]) begin
+    int count;
+    int wave;
+    int open_count;
+    int previous;
+    count = counts[i];
+    wave = count / 32;
+    open_count = count % 32;
+    previous = -1;
+    for (int gap = 0; gap <= 4; gap++) begin
+      int group;
+      int from;
+      int index;
+      int spilled;
+      longint filled;
+      string where;
+      group = 'h500 + 4 * cases;
+      where = $sformatf("%0d hits, the rest %0d cycles after the third group's", count, gap);
+      cases++;
+      start();
+      write_register(ADDR_WATERMARK, 3);
+      from = waves.size();
+      binner_hits(group, 0, count);
+      push_hit(0, group + 1, hit_record(group + 1, 0));
+      push_hit(0, group + 2, hit_record(group + 2, 0));
+      tick(gap);
+      binner_hits(group, count, 32 - open_count);
+      filled = taken_cycle[0];
+      binner_hits(group, count + 32 - open_count, 2);
+      binner_settle(120);
+
+      // a victim spills its open part, never a full wave
+      spilled = binner_spilled_of(group, 32 * wave, 32 * wave + 32);
+      if (spilled == 32 || (spilled != 0 && spilled < open_count))
+        fail($sformatf("%s: %0d records of the wave spilled", where, spilled));
+      index = binner_full_wave(group, 32 * wave, 0, from);
+      if (index < 0)
+        fail($sformatf("%s: wave %0d did not launch when full", where, wave));
+      else if (spilled == 0 && waves[index].first - filled > 9)
+        fail($sformatf("%s: wave %0d's first beat %0d cycles after its last hit", where, wave,
+                       waves[index].first - filled));
+      if (previous == 0 && spilled != 0)
+        crossings++;
+      previous = spilled == 0 ? 0 : 1;
+
+      write_register(ADDR_WATERMARK, BINS - 8);
+      binner_flush(where);
+      binner_settle(64);
+      binner_flush(where);
+      binner_settle(64);
+      binner_expect_launched(group, count + 34 - open_count, from, where);
+      binner_expect_launched(group + 1, 1, from, where);
+      binner_expect_launched(group + 2, 1, from, where);
+      binner_expect_idle(where);
+    end
+  end
+  note($sformatf("%0d of %0d counts crossed from a fill before the choice to a spill", crossings, counts.size()));
+  if (crossings == 0)
+    fail("no case filled the oldest bin's wave in the cycle of the victim choice");
+endtask

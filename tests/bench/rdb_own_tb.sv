@@ -493,6 +493,7 @@ module rdb_own_tb;
       "smoke": test_smoke();
       "close_at_wave_done_refill": test_close_at_wave_done_refill();
       "close_at_wave_done_flush": test_close_at_wave_done_flush();
+      "victim_fills_wave": test_victim_fills_wave();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
