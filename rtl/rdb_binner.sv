@@ -1024,8 +1024,12 @@ module rdb_binner #(
   // flush progress and occupancy
   logic [7:0][3:0] open_partial;
   logic [7:0][3:0] free_partial;
+  logic [2:0]      prefetch_partial;
 
+  // A bin leaves the free list at the edge at which it enters the prefetch, so the prefetch count
+  // is registered with the partial sums.
   always_ff @(posedge clk) begin
+    prefetch_partial <= prefetch_count;
     for (int g = 0; g < 8; g++) begin
       logic [3:0] open_sum;
       logic [3:0] free_sum;
@@ -1044,7 +1048,7 @@ module rdb_binner #(
     logic [6:0] open_total;
     logic [6:0] free_total;
     open_total = '0;
-    free_total = 7'(prefetch_count);
+    free_total = 7'(prefetch_partial);
     for (int g = 0; g < 8; g++) begin
       open_total += 7'(open_partial[g]);
       free_total += 7'(free_partial[g]);

@@ -2,7 +2,7 @@ OWN_HOME = build/checks
 OWN_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 OWN_FILES = tests/xcheck/ICGx2_ASAP7_75t_L.v tb/macros/fakeram_256x64.v tb/macros/fakeregfile_128x64.v \
             $(OWN_RTL) model/rdb_model.sv tb/rdb_tb_units.sv tb/rdb_tb_memory.sv tests/bench/rdb_own_tb.sv
-OWN_TESTS = smoke close_at_wave_done_refill close_at_wave_done_flush victim_fills_wave
+OWN_TESTS = smoke close_at_wave_done_refill close_at_wave_done_flush victim_fills_wave status_open_free
 OWN_LIMIT = 60
 
 # The locked bench's rules set BENCH_THREADS to 4 by default, so its value is taken here only when

@@ -312,3 +312,89 @@ task automatic test_victim_fills_wave();
   if (crossings == 0)
     fail("no case filled the oldest bin's wave in the cycle of the victim choice");
 endtask
+
+// STATUS read back to back while both ports take hits of BINS / 4 groups in random order every
+// cycle. A group's new bin is allocated while its old one still waits for its last wave, which
+// hides a bin counted twice, unless the group has taken no hit for some cycles.
+task automatic test_status_open_free();
+  int numbers [$];
+  int over;
+  int launched;
+  int taken;
+  int serial;
+  bit stop;
+  longint began;
+  rdb_random order;
+  logic [63:0] value;
+  longint released;
+  order = new(32'h5747);
+  start();
+
+  // a READ taken at edge 4 after a core reset, while the prefetch takes its first bins
+  tick();
+  core_rst_n = 0;
+  tick(8);
+  core_rst_n = 1;
+  released = cycle;
+  tick(3);
+  begin
+    int number;
+    bit answered;
+    send_packet('{{OP_READ, 40'd0, 16'(ADDR_STATUS)}}, number);
+    if (cycle != released + 4)
+      fail($sformatf("the READ header was taken at edge %0d after the core reset", cycle - released));
+    wait_response(number, 200, answered);
+    value = response_data[number];
+    if (!answered || value[6:0] + value[14:8] > BINS)
+      fail($sformatf("STATUS read at edge 4 after a core reset: %0d open and %0d free bins", value[6:0], value[14:8]));
+  end
+  configure();
+
+  launched = records_launched;
+  taken = hits_taken;
+  began = cycle;
+  fork
+    while (!stop) begin
+      int group;
+      group = 'h600 + order.below(BINS / 4);
+      serial++;
+      push_hit(0, group, hit_record(group, serial));
+    end
+    while (!stop) begin
+      int group;
+      group = 'h600 + order.below(BINS / 4);
+      serial++;
+      push_hit(1, group, hit_record(group, serial));
+    end
+    begin
+      bit answered;
+      for (int i = 0; i < 1000; i++) begin
+        int number;
+        send_packet('{{OP_READ, 40'd0, 16'(ADDR_STATUS)}}, number);
+        numbers.push_back(number);
+      end
+      wait_response(numbers[$], 200, answered);
+      stop = 1;
+    end
+  join
+
+  foreach (numbers[i]) begin
+    logic [63:0] value;
+    value = response_data[numbers[i]];
+    if (value[6:0] + value[14:8] > BINS) begin
+      over++;
+      if (over <= 3)
+        fail($sformatf("STATUS read %0d: %0d open and %0d free bins", i, value[6:0], value[14:8]));
+    end
+  end
+  note($sformatf("%0d of %0d STATUS reads count more than %0d bins, %0d hits taken in %0d cycles", over, numbers.size(), BINS,
+                 hits_taken - taken, cycle - began));
+  if (hits_taken - taken < 1.8 * (cycle - began))
+    fail($sformatf("only %0d hits taken in the %0d cycles of the reads", hits_taken - taken, cycle - began));
+
+  binner_flush("after the reads");
+  binner_settle(64);
+  if (records_launched - launched != hits_taken - taken)
+    fail($sformatf("%0d hits taken, %0d records launched", hits_taken - taken, records_launched - launched));
+  binner_expect_idle("after the reads");
+endtask

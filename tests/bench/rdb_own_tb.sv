@@ -494,6 +494,7 @@ module rdb_own_tb;
       "close_at_wave_done_refill": test_close_at_wave_done_refill();
       "close_at_wave_done_flush": test_close_at_wave_done_flush();
       "victim_fills_wave": test_victim_fills_wave();
+      "status_open_free": test_status_open_free();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
