@@ -488,6 +488,7 @@ module rdb_own_tb;
   `include "basic_cases.svh"
   `include "command_cases.svh"
   `include "spill_reset_cases.svh"
+  `include "binner_cases.svh"
 
   task automatic run_test(string name);
     case (name)
@@ -500,6 +501,10 @@ module rdb_own_tb;
       "refill_held_at_fabric_reset": test_refill_held_at_fabric_reset();
       "victim_at_fabric_reset": test_victim_at_fabric_reset();
       "victim_beside_fill_at_fabric_reset": test_victim_beside_fill_at_fabric_reset();
+      "close_at_wave_done_refill": test_close_at_wave_done_refill();
+      "close_at_wave_done_flush": test_close_at_wave_done_flush();
+      "victim_fills_wave": test_victim_fills_wave();
+      "status_open_free": test_status_open_free();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
