@@ -54,9 +54,12 @@ the two.
 A fabric reset alone abandons every spill and fill in flight and invalidates the whole spill
 directory, because the block cannot know which writes reached memory. The memory endpoint's port
 logic must share the fabric reset (see Integration requirements). Each record held in the directory,
-and each spilled record that a bin was still waiting to have filled, is added to ``LOST_RECORDS``.
-A bin that was waiting for a fill stops waiting and launches the entries written by its own hits,
-with the lanes of the lost entries masked. A refill made by a FLUSH has no entries of its own, so it
+a victim's included from the edge at which it is chosen, and each spilled record that a refill was
+still waiting to have filled, is added to ``LOST_RECORDS`` once. A bin that was waiting for a fill
+stops waiting and launches the entries written by its own hits, with the lanes of the lost entries
+masked. A refill that found its group in the directory before the reset took effect, and whose bin
+is allocated only after the reset because the allocation waited, is treated in the same way, and no
+fill read is sent for its slot. A refill made by a FLUSH has no entries of its own, so it
 launches a hit wave with every lane masked, which takes a slot like any other wave and which a
 compute unit accepts. Until the fabric side is out of reset, a victim launches as a partial wave
 instead of spilling.
@@ -87,10 +90,12 @@ port needs is full and the spare write entry is taken, when an allocation finds 
 or when both ports carry a miss in one cycle (port 1 then loses one cycle).
 
 Order of hits. The hits of one group are taken in the order of their edges, and within one edge port
-0 comes before port 1. A hit never passes an older miss held at the other port, so it waits behind
-that miss for as long as the miss queue is full, and misses that cannot launch stop the hits of both
-ports. The n-th hit of a group after it is allocated a bin (counting from 0) takes entry n of that
-bin, or entry c + n of a bin refilled with c spilled records.
+0 comes before port 1. The record at a port's head, hit or miss, waits while the other port's head
+holds a record of either kind taken at an earlier edge. A hit therefore waits behind an older miss
+for as long as the miss queue is full, so misses that cannot launch stop the hits of both ports. A
+miss waits in the same way behind an older hit that is held. The n-th hit of a group after it is
+allocated a bin (counting from 0) takes entry n of that bin, or entry c + n of a bin refilled with c
+spilled records.
 
 Same group on both ports in one cycle. Both hits join the same bin, port 0's at the lower entry. If
 the group has no open bin, the pair takes one new bin (entries 0 and 1). If port 0's hit takes the
@@ -147,9 +152,9 @@ in a row. At each grant, if p has a wave waiting and g is below p's weight, p is
 Otherwise the next class after p in the order hit, miss, ray generation, raster (and round to hit)
 that has a wave waiting becomes p and is granted. A weight of 0 counts as 1. A full hit bin
 is not waiting while a spill read holds the banks, and a spill read kept out by hit waves for 16
-cycles takes the banks before the next hit wave. A grant waits until the
-previous wave's last beat has been registered and some compute unit has a free slot, and two grants
-are at least two cycles apart. After a core reset p is the hit class with g = 0.
+cycles takes the banks before the next hit wave. A grant needs some compute unit with a free slot.
+It is registered at the edge that registers the previous wave's last beat at the earliest, and two
+grants are at least two cycles apart. After a core reset p is the hit class with g = 0.
 
 Compute-unit choice. Each compute unit n has a free-slot counter. It is zero after a core reset,
 takes the value written to ``SLOTS_n`` on the first write after reset, falls by one at each grant to
@@ -173,13 +178,13 @@ bank writes are never held off for longer.
 Raster descriptor port
 ----------------------
 
-==================  ====  ==============================================
+==================  ====  ==================================================
 Signal              Dir   Function
-==================  ====  ==============================================
+==================  ====  ==================================================
 raster_valid        in    a raster descriptor is offered
 raster_desc[127:0]  in    descriptor, carried unchanged
 raster_ready        out   the descriptor is taken at an edge with valid high
-==================  ====  ==============================================
+==================  ====  ==================================================
 
 The block holds two descriptors, the port register included, and takes at most two in any five
 cycles. Raster waves launch in their order of acceptance.
@@ -252,9 +257,12 @@ two cycles. It is also low while two responses wait whose last word has not been
 ``rsp_ready`` low the block takes three packets (one response offered and two behind it), or two when
 the first response has two words.
 
-``cmd_ready`` is also low while a FLUSH is pending (paragraph "Flush") and while the ray-generation
-queue is full. The queue holds four descriptors besides the one whose waves are being launched, so
-with no free slot five RAYGENs of count above 0 are taken before ``cmd_ready`` stays low.
+Once some ``SLOTS_n`` holds a count above 0, ``cmd_ready`` is also low while a FLUSH is pending
+(paragraph "Flush") and while the ray-generation queue is full. The queue holds four descriptors
+besides the one whose waves are being launched, so with no free slot five RAYGENs of count above 0
+are taken before ``cmd_ready`` stays low. Until a count above 0 is written no wave can launch, so
+neither condition holds ``cmd_ready`` low, and the packets that write the counts are taken behind
+any FLUSH or RAYGEN sent before them.
 
 ==========  ======  ======  =====================================================  ==============
 Packet      Opcode  Words   Header fields and second word                          Response words
@@ -269,24 +277,40 @@ FLUSH       0x05    1       none                                                
 The first response word has the request's opcode with bit 7 set in bits 63 to 56, the status in bits
 55 to 48 and bits 15 to 0 of the request's header (the address, or the count of a RAYGEN) in bits 15
 to 0. A READ or READ_CLEAR response always has two words, the second being the data, or 0 when the
-status is not 0. A WRITE to a read-only register, a counter, an unaligned or an unmapped address gives
-status 2 and changes nothing. A READ_CLEAR of a register that is not RC reads it and clears nothing. Status 0 is done, 1 refused (a write-once register already written), 2 unknown address,
-3 malformed packet (unknown opcode, or ``cmd_last`` on the wrong word). A malformed packet's words are
-dropped up to ``cmd_last`` and its response is one word with opcode 0xFF.
+status is not 0. A WRITE to a read-only register, a counter, an unaligned or an unmapped address
+gives status 2 and changes nothing. A READ_CLEAR of a register that is not RC reads it and clears
+nothing. Status 0 is done, 1 refused (a write-once register already written, or a RAYGEN that finds
+the ray-generation queue full), 2 unknown address, 3 malformed packet (unknown opcode, or
+``cmd_last`` on the wrong word). A malformed packet's words are dropped up to ``cmd_last`` and its
+response is one word with opcode 0xFF.
 
 A RAYGEN response is sent when the descriptor is queued. A descriptor with count 0 is answered and
-gives no wave.
+gives no wave. A RAYGEN of count above 0 that finds the queue full, which can happen only before
+some ``SLOTS_n`` holds a count above 0, is answered with status 1 and gives no wave.
 
-Flush. A FLUSH takes a snapshot, in the cycle in which it is parsed, of the open bins, the spill slots
-in use, the miss-queue entries and the queued ray-generation descriptors. Each snapshot bin launches
-as a wave (partial if not full) and leaves the match, so a later hit of its group starts a new bin.
-Each snapshot slot is filled into a bin and launched. The snapshot misses launch in miss waves, which
-may also carry later misses in their remaining lanes.
+Flush. A FLUSH takes a snapshot, in the cycle in which it is parsed, of the open bins, the spill
+slots in use, the miss-queue entries and the queued ray-generation descriptors. Each snapshot bin
+launches as a wave (partial if not full) and leaves the match, so a later hit of its group starts a
+new bin. At 32 bins a snapshot bin whose second half is empty launches no second wave and returns to
+the free list after its first wave is read. Each snapshot slot is filled into a bin and launched.
+The snapshot misses launch in miss waves, which may also carry later misses in their remaining
+lanes.
 
-A FLUSH is pending (``STATUS`` bit 33) until all of its snapshot has launched, whatever other traffic
-arrives, and no other packet is taken while it is pending. If it stops being pending at edge d, its
-response is offered at edge d + 4 at the earliest, and the next packet's header can be taken from
-edge d + 1.
+A FLUSH is pending (``STATUS`` bit 33) from the edge after the one that takes it until all of its
+snapshot has launched, whatever other traffic arrives. Its response is queued in packet order like
+any other and counts among the responses that hold ``cmd_ready`` low, so every later packet is
+answered after it. The response is offered once the FLUSH stops being pending, at edge d + 4 at the
+earliest if that happens at edge d. Once some ``SLOTS_n`` holds a count above 0, no other packet is
+taken while a FLUSH is pending, and the next packet's header can be taken from edge d + 1.
+
+Until some ``SLOTS_n`` holds a count above 0, no snapshot can launch and a pending FLUSH holds no
+packet back. Its response then waits only until the next packet's response is queued behind it. If
+that packet wrote a count above 0, the FLUSH response waits for the snapshot as above. Otherwise it
+is offered at edge b + 5 at the earliest, where b is the edge that takes that packet's last word,
+ahead of that packet's response. The snapshot of a FLUSH answered in this way still launches once a
+count is written, and the FLUSH stays pending until it has. A FLUSH taken while another is pending
+adds its snapshot to the pending one, and a RAYGEN queued while a FLUSH is pending keeps it pending
+until its waves have launched.
 
 With free slots and a memory that answers a fill within 64 fabric cycles, the FLUSH response comes
 within 16 cycles for each snapshot hit or ray-generation wave, 40 cycles for each snapshot miss wave
@@ -343,12 +367,15 @@ At the built size of 32 bins ``ID`` reads 0x2001_5244, ``WATERMARK`` resets to `
 Address    Name                Access  Reset    Fields
 =========  ==================  ======  =======  ========================================================
 0x0000     ID                  RO      (fixed)  [15:0] 0x5244, [23:16] version 1, [31:24] BINS (32)
-0x0008     WEIGHTS             RW      0x1111   [3:0] hit, [7:4] miss, [11:8] ray generation, [15:12] raster
+0x0008     WEIGHTS             RW      0x1111   [3:0] hit, [7:4] miss, [11:8] ray generation,
+                                                [15:12] raster
 0x0010     WATERMARK           RW      24       [6:0] open bins at which the oldest partial bin spills
-0x0018     IDLE_AGE            RW      0        [15:0] cycles without a hit after which a partial bin launches; 0 off
+0x0018     IDLE_AGE            RW      0        [15:0] cycles without a hit after which a partial bin
+                                                launches; 0 off
 0x0020     SPILL_BASE          W1      0        [39:8] base address; [0] reads 1 once written
 0x0028     STATUS              RO      0x2000   [6:0] open bins, [14:8] free bins, [22:16] slots in use,
-                                                [31:24] miss-queue level, [32] fabric side ready, [33] flush pending
+                                                [31:24] miss-queue level, [32] fabric side ready,
+                                                [33] flush pending
 0x0030     LOST_RECORDS        RC      0        [31:0] records lost to fabric resets
 0x0040+8n  SLOTS_n (n = 0-9)   W1      0        [7:0] slot count; [15:8] free slots now; [16] written
 0x0100+    counters            RC      0        [31:0], see below
@@ -357,13 +384,15 @@ Address    Name                Access  Reset    Fields
 W1 registers take their first write after a core reset and refuse later ones with status 1. Spilling
 is off until ``SPILL_BASE`` is written, so a victim launches as a partial wave until then. No wave
 goes to unit n until ``SLOTS_n`` is written, and a slot count of 0 takes the unit out of use. At
-least one unit needs a count above 0, since otherwise no wave launches and a FLUSH is never
-answered, which holds the command stream until a core reset. RC registers are read by READ and read
-and cleared by READ_CLEAR.
+least one unit needs a count above 0, since otherwise no wave launches, and a FLUSH is then answered
+only when a later packet's response is queued behind it (section "Command and return streams"). RC
+registers are read by READ and read and cleared by READ_CLEAR.
 
-The free-bin field of ``STATUS`` counts a bin twice for one cycle as the bin moves into the
-allocation stage's prefetch of free bins, so it can read up to ``BINS`` + 2, as it does for a READ
-whose header is taken at edge 4 after a core reset.
+The open-bin and free-bin fields of ``STATUS`` are taken from the bins as they stood at one edge,
+so no bin is counted in both and the two fields add up to at most ``BINS``. A bin in the allocation
+stage's prefetch of free bins counts as free. The miss-queue level counts the misses in the
+128-entry register file alone, and not the up to 32 read from it into the next miss wave's staging
+buffer, so with 40 misses held and no miss wave granted it reads 8.
 
 Counters
 --------
@@ -373,9 +402,9 @@ Open-Source SoCs on FPGA Proof-of-Concept Platforms*, section 5.2, each queue q 
 32-bit counters at 0x0100 + 0x20 q: request at +0x00, stall at +0x08 and grant at +0x10. Request
 counts the cycles with a request, stall those with a request and no grant, grant those with both.
 
-=====  ===================  ======================================  ===========================
+=====  ===================  ======================================  =============================
 q      Queue                Request                                 Grant
-=====  ===================  ======================================  ===========================
+=====  ===================  ======================================  =============================
 0      traversal port 0     trv0_valid                              trv0_valid and trv0_ready
 1      traversal port 1     trv1_valid                              trv1_valid and trv1_ready
 2      raster input         raster_valid                            raster_valid and raster_ready
@@ -386,7 +415,7 @@ q      Queue                Request                                 Grant
 7      raster class         a raster wave waits                     granted
 8      spill request        a request word waits to enter the FIFO  the word enters
 9      fill                 a fill beat waits in the core side      the beat is written
-=====  ===================  ======================================  ===========================
+=====  ===================  ======================================  =============================
 
 A counter read while it counts. For the port queues (0 to 3), a READ or READ_CLEAR whose header is
 taken at edge a returns the events sampled at edges up to and including a. After a READ_CLEAR the
@@ -406,4 +435,5 @@ Integration requirements
 * ``fab_rst_n`` also resets the memory endpoint's port logic. It cancels the endpoint's outstanding
   reads and restores both credit pools (four fill credits at the endpoint, and request credits given
   again by ``fab_req_credit`` pulses) before either side sends.
-* Software writes ``SLOTS_0`` to ``SLOTS_9`` and ``SPILL_BASE`` after each core reset.
+* Software writes ``SLOTS_0`` to ``SLOTS_9`` and ``SPILL_BASE`` after each core reset, with at least
+  one slot count above 0.

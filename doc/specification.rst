@@ -191,7 +191,7 @@ the lowest bin number. The choice passes through three register stages, and the 
 still qualify in the cycle in which it is taken. One victim is taken at a time, and two victims are
 taken at least five cycles apart.
 
-A bin that qualifies is passed over in two cases.
+A bin that qualifies is passed over in three cases.
 
 * A hit write of the bin waits in the allocation stage while that stage is held. The write moves
   only with the allocation beside it, which may be waiting for the victim's bin, while the victim's
@@ -199,6 +199,8 @@ A bin that qualifies is passed over in two cases.
 * No free bin is left beyond those that the allocation stage takes in that cycle, and no allocation
   is waiting for a free bin. This holds back a watermark victim, because a hit matched in the cycle
   of the choice is written a cycle later and may need a bin for the allocation beside it.
+* A hit matched in the cycle of the choice fills the bin's open wave. That wave waits for its bank
+  read from the next edge, and a victim spills only a partial wave.
 
 If no bin qualifies, the allocation waits and the ingress lowers ``ready`` until a bin frees. An
 allocation that finds no free bin also waits while a wave is waiting to launch and the victim
@@ -251,8 +253,13 @@ unit whose slot count has not been written. Spilling stays off until ``SPILL_BAS
 A flush takes a snapshot, in the cycle in which it is parsed, of the open bins, the spill slots in
 use, the miss-queue entries and the queued ray-generation descriptors. It launches each of them as a
 wave, filling spilled groups first, and answers when all of the snapshot has launched, whatever
-traffic arrives meanwhile. An idle age, when configured, launches a partial bin that has seen no hit
-for that number of cycles.
+traffic arrives meanwhile. Until a slot count above 0 is written no snapshot can launch, so a flush
+then holds back no packet, and its answer is sent ahead of the next packet's unless that packet
+writes such a count.
+
+An idle age A, when configured, launches a partial bin that has seen no hit for 4 ceil(A / 4) to
+5 ceil(A / 4) cycles. All bins age together in steps of ceil(A / 4) cycles, and a bin launches at
+the fifth step after its last hit.
 
 Counters
 ~~~~~~~~
@@ -297,12 +304,17 @@ and not received. After a core reset it discards exactly that many, returns thei
 sends no request until the number is zero and the core side is out of reset.
 
 A fabric reset alone abandons every spill and fill in flight and invalidates the whole spill
-directory, because the block cannot know which spill writes reached memory. Every record held in
-the directory, and every spilled record that a bin was still waiting for, is added to
-``LOST_RECORDS``. A bin that was waiting for a fill stops waiting and launches the entries written by
-its own hits, with the lost lanes masked. Until the fabric side is out of reset, victims launch as
-partial waves. The memory endpoint's port logic shares the fabric reset, which cancels its
-outstanding reads, so no fill beat of a read sent before the reset can arrive after it.
+directory, because the block cannot know which spill writes reached memory. Every record held in the
+directory, including a victim's whose slot is recorded in the cycle in which the reset reaches the
+core side, and every spilled record that a refill was still waiting for, is added to
+``LOST_RECORDS`` once. A bin that was waiting for a fill stops waiting and launches the entries
+written by its own hits, with the lost lanes masked. A refill looked up before the reset reaches the
+core side, or in that cycle, can be allocated after it when its allocation waits. Every refill
+allocated before the next refill lookup is of that kind, because pending allocations leave together
+and a lookup needs the allocation stage to advance. Each is entered in the fill table as lost and
+sends no fill read. Until the fabric side is out of reset, victims launch as partial waves. The
+memory endpoint's port logic shares the fabric reset, which cancels its outstanding reads, so no
+fill beat of a read sent before the reset can arrive after it.
 
 While either domain is in reset, both asynchronous FIFOs are held empty on both sides.
 
@@ -319,9 +331,10 @@ t        ingress               record, group and kind in the port register and t
 t + 1    match                 the bin's count, the hit's entry, and the write or allocation request
 t + 2    allocation or write   the write in its bank's queue, through the crossbar (an allocation writes
                                the new bin's tag and rotation at this edge)
-t + 3    bank write            the record written into the bank, and the bin's writes in flight less one
-t + 4    ready list            the full wave, now with no write queued, in the ready list
-t + 5    grant                 the arbiter's grant, the compute unit, the slot taken, row 0's address
+t + 3    bank write, pick      the record written into the bank, the bin's writes in flight less one,
+                               and the full wave, now with no write queued, picked by the ready list
+t + 4    grant                 the arbiter's grant and the compute unit
+t + 5    SRAM input            row 0's address in the banks' input registers, and the slot taken
 t + 6    SRAM read             row 0 read by all eight banks
 t + 7    launch register       beat 0 in the launch register, driving the port
 t + 8    port                  beat 0 sampled by the compute unit
@@ -394,9 +407,12 @@ the same traversal unit, and only the two arms shrink with the synthesized area.
 moving the notch's inner corner only in steps of 2.160 um up and 0.432 um across, whole rows and
 sites that are also whole M4 and M5 tracks. Every traversal pin then keeps its layer, edge and
 offset from the inner corner. The south arm is rounded to the nearest step and the west arm up, so
-the utilization stays at or just under 53%. On the RTL of commit 5ae30be the box is 234.954 by
-168.750 um (39,648.5 um2), with the inner corner at (136.836, 89.910) and a core of 31,045.5 um2 at
-53.0%.
+the utilization stays at or just under 53%. On the RTL of commit c21294e the box is 236.250 by
+168.750 um (39,867.2 um2, ratio 1.400), with the inner corner at (138.132, 89.910) and a core of
+31,261.4 um2 at 52.9%. The notch then takes 41.5% of the box's width and 46.7% of its height
+instead of 40% and 45%. Both fractions hold only at release 1.0's box, where the same cells and
+macros fill 48.2% of the core. The floorplan check reports the miss, which stands in sign-off's
+pending list under ``outline_notch``.
 
 The outline at RTL freeze is the limit. It was 257.040 by 183.600 um (47,192.5 um2) at 64 bins, and
 the bounding box of any later build must stay within 47,193 um2, which sign-off holds as a goal on
@@ -456,12 +472,12 @@ South                               245.3        ``raster_``, ``cmd_``, ``rsp_``
 North, west arm only                147.2        ``fab_``, ``fab_clk``, ``fab_rst_n``    559    0.26
 ==================================  ===========  ======================================  =====  ==============
 
-The lengths are those of the 32-bin outline derived under "Outline", and the pin positions are
-listed in the Crestline-RDB integration manual, section "Pins". The launch port has 542 outputs and
-ten credit inputs. The spill and fill port has 557 signals. At the 48 nm pitch of M4 and M5 the two
-dense edges leave about six tracks per pin on the west edge and five on the north edge, and the
-north edge can also use M7. The east edge of the south arm
-carries no pins.
+The lengths and the notch's positions are those of release 1.0's 32-bin outline derived under
+"Outline". On release 1.1's box the notch's sides lie at y = 0.533 H and x = 0.585 W. The pin
+positions are listed in the Crestline-RDB integration manual, section "Pins". The launch port has
+542 outputs and ten credit inputs. The spill and fill port has 557 signals. At the 48 nm pitch of M4
+and M5 the two dense edges leave about six tracks per pin on the west edge and five on the north
+edge, and the north edge can also use M7. The east edge of the south arm carries no pins.
 
 Routing layers and power
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -489,10 +505,11 @@ core_clk    1.25 ns      10 ns         35 ps              8 ps              all 
 fab_clk     1.499 ns     10 ns         45 ps              8 ps              spill and fill port
 ==========  ===========  ============  =================  ================  ==========================
 
-Setup is checked at SS (0.63 V, 100 C) and hold at SS and FF (0.77 V, 0 C), with 5% OCV derates early
-and late on cells and nets and 10% on the two macros, which have a typical view alone. In ``shift``
-``test_mode`` and ``scan_en`` are high, both clocks run at 10 ns and every port has 4 ns of input
-and output delay.
+Setup is checked at SS (0.63 V, 100 C) and hold at SS and FF (0.77 V, 0 C), with 5% OCV derates
+early and late on cells and nets and 10% on the two macros, which have a typical view alone. In
+``shift`` both clocks run at 10 ns and every port but the two resets has 4 ns of input and output
+delay. Neither ``test_mode`` nor ``scan_en`` is held by case analysis there, so both are timed as
+data inputs against both clocks, and capture through the functional inputs is timed at 10 ns too.
 
 The two clocks are asynchronous. The only paths between them are the Gray pointers of the two
 asynchronous FIFOs, the reset state of each domain seen by the other, and the FIFO words, which are
@@ -509,16 +526,16 @@ Port budgets
 Port delays count from the mean clock arrival at the port registers, so the insertion delay of the
 tree is charged to neither side.
 
-================================  =====  =========  ==========  ============================================
+================================  =====  =========  ==========  =============================================
 Ports                             Clock  Delay      Inside      Reason
-================================  =====  =========  ==========  ============================================
+================================  =====  =========  ==========  =============================================
 ``trv0_``, ``trv1_`` in and out   core   500 ps     715 ps      the traversal unit abuts at the notch
 ``launch_``, ``launch_credit``    core   625 ps     590 ps      the compute units are across the shader array
 ``raster_``, ``cmd_``, ``rsp_``   core   560 ps     655 ps      the shader engine's budget for these streams
 ``fab_`` in and out               fab    825 ps     629 ps      the fabric's share of its own period, up to
                                                                 the memory endpoint
 scan and ``test_mode``            both   4 ns       (shift)     scan shift at 100 MHz
-================================  =====  =========  ==========  ============================================
+================================  =====  =========  ==========  =============================================
 
 The inside column is the period less the outside delay and the setup uncertainty
 (1,250 - 625 - 35 = 590 ps for the launch port). Every output is driven from a register and every
@@ -534,17 +551,19 @@ that skew, and the hold repair at these registers is counted in the repair allow
 Timing exceptions
 ~~~~~~~~~~~~~~~~~
 
-The functional constraints hold ten exceptions and the shift constraints eight, each under a comment
+The functional constraints hold ten exceptions and the shift constraints six, each under a comment
 that gives its reason. No false path, multicycle path or delay bound applies to a path that starts
 and ends on one clock, so none needs a proof. The bounds between the clocks and from the reset ports
 are maximum delays, timed like any other path, and only their hold checks are removed. Case analysis
-removes some paths inside one clock from one mode, and every such path is timed in the other mode.
+holds ``scan_en`` and ``test_mode`` at 0 in ``func`` alone, and every path that it removes there is
+timed in ``shift``, where neither is held.
 
-The endpoints in the table are those that each exception covers in sign-off's whole run on the
-final 32-bin database of commit 26b12cc's flow (run record Pin slew repaired with margin at global
-route); the second run, on the database of commit 1db5c77's ECO stage, gave the same counts. Sign-off counts 32,485 timed endpoints in
-``func`` and 32,483 in ``shift`` (64,968 in all), and its 22,150 excepted endpoints are the sum of
-the column below over both modes. An endpoint is counted once for every exception that covers it, so
+The ``func`` endpoints in the table are those that each exception covers in sign-off's whole run on
+the final 32-bin database of commit 26b12cc's flow (run record Pin slew repaired with margin at
+global route), which times 32,485 endpoints in ``func``. The second run, on the database of commit
+1db5c77's ECO stage, gave the same counts. The ``shift`` endpoints come from sign-off's early run
+(``signoff run --early``) on the global-placement database of the current RTL, with the shift
+constraints described here. An endpoint is counted once for every exception that covers it, so
 each bound and its hold removal count the same endpoints twice.
 
 =====  ============================================================  =========  ==============================
@@ -560,14 +579,16 @@ func   ``set_max_delay 1250`` from ``core_clk`` to ``fab_clk``       308        
 func   ``set_max_delay 1250`` from ``fab_clk`` to ``core_clk``       2,056      crossings
 func   ``set_false_path -hold`` from ``core_clk`` to ``fab_clk``     308        the same
 func   ``set_false_path -hold`` from ``fab_clk`` to ``core_clk``     2,056      the same
-shift  ``set_case_analysis 1`` on ``scan_en``                        not        functional data inputs
-shift  ``set_case_analysis 1`` on ``test_mode``                      counted    reset synchronizers
-shift  ``set_max_delay 6000`` from both reset ports                  6,345      reset ports to the registers
-shift  ``set_false_path -hold`` from both reset ports                6,345      the same
-shift  ``set_max_delay 10000`` from ``core_clk`` to ``fab_clk``      307        crossings
-shift  ``set_max_delay 10000`` from ``fab_clk`` to ``core_clk``      2,055      crossings
-shift  ``set_false_path -hold`` from ``core_clk`` to ``fab_clk``     307        the same
-shift  ``set_false_path -hold`` from ``fab_clk`` to ``core_clk``     2,055      the same
+shift  ``set_max_delay 6000`` from both reset ports                  4,780      reset ports to the registers
+shift  ``set_false_path -hold`` from both reset ports                4,780      the same
+shift  ``set_max_delay 10000`` from ``core_clk`` to ``fab_clk``      1,984      crossings, and the scan and
+                                                                                test controls launched on
+                                                                                the other clock
+shift  ``set_max_delay 10000`` from ``fab_clk`` to ``core_clk``      18,518     crossings, and the scan and
+                                                                                test controls launched on
+                                                                                the other clock
+shift  ``set_false_path -hold`` from ``core_clk`` to ``fab_clk``     1,984      the same
+shift  ``set_false_path -hold`` from ``fab_clk`` to ``core_clk``     18,518     the same
 =====  ============================================================  =========  ==============================
 
 Sign-off counts no endpoints for case analysis. The figures in parentheses are counted in the final
@@ -575,22 +596,23 @@ netlist of the same run (``6_final.v``) by scripts/trace_port.py, which traces e
 its buffers and inverters: ``scan_en`` reaches the SE pins of the 14,880 scan flip-flops and of the
 1,121 clock gates through 440 buffers (434 in the second run's netlist), and ``test_mode`` reaches four gate inputs in the reset
 selects of the two reset ports, through three buffers and an inverter. Holding ``scan_en`` at 0
-leaves those 16,001 pins untimed, and ``scan_en`` is a port with no clock in ``func``. Holding
-``test_mode`` at 0 blocks the test-mode reset select. In ``shift``, ``scan_en`` at 1 selects the
-scan input at every scan flip-flop, so the functional data inputs are timed in ``func`` alone, at
-the functional periods. ``test_mode`` at 1 takes each reset port straight to the registers, so the
-paths from the reset synchronizers to the registers are likewise timed in ``func`` alone.
+leaves those 16,001 pins untimed in ``func``, and holding ``test_mode`` at 0 blocks the test-mode
+reset select there. In ``shift`` neither is held. Both have 4 ns of input delay against each clock,
+so the paths from ``scan_en`` to every SE pin and from ``test_mode`` through the reset selects to
+the registers are timed at 10 ns, setup and hold, against the clock of their endpoint. The copy of
+each port launched on the other clock falls under the bounds between the clocks, which therefore
+cover more endpoints in ``shift`` than in ``func``.
 
 In ``func`` each reset port reaches two endpoints: the first register of its synchronizer and the
-test-mode reset select, which ``test_mode`` holds off. In ``shift`` the reset ports reach 6,345
+test-mode reset select, which ``test_mode`` holds off. In ``shift`` the reset ports reach 4,780
 register inputs on both clocks, from a port with no clock. The crossings from ``core_clk`` to
 ``fab_clk`` end at 300 registers that take spill request words (``fab_req_data``, ``fab_req_addr``,
 the request write and discard flags and the outstanding-beat count) and at 8 synchronizers (two Gray
 pointers of three bits, and two reset-state flags). Those from ``fab_clk`` to ``core_clk`` end at
 2,048 registers of the bank scheduler's write queues that take fill words, and at 8 synchronizers.
 Every word is read under a synchronized pointer, and sign-off's crossing check passed in the same
-run. In ``shift`` one reset-state flag each way is driven from its reset port, so the crossings end
-at one endpoint fewer in each direction. The crossing counts equal those of the 64-bin block's run.
+run. In ``shift`` the reset ports' direct paths through the test-mode select are listed as a
+crossing of their own. The ``func`` crossing counts equal those of the 64-bin block's run.
 
 Clock trees
 ~~~~~~~~~~~
@@ -617,14 +639,14 @@ the gate's delay and the tree below it, and it is repaired like any other path.
 The trees are held to these targets, measured at the registers' clock pins by the project's clock
 report:
 
-==============================  ==========  ====================================================
+==============================  ==========  =====================================================
 Figure                          Target      Reason
-==============================  ==========  ====================================================
+==============================  ==========  =====================================================
 ``core_clk`` skew at SS         100 ps      keeps each port register well inside the 62.5 ps
                                             (5% of the period) that sign-off allows from the mean
 ``fab_clk`` skew at SS          60 ps       the same bound for the fabric port (75 ps)
 clock-pin slew at TT            60 ps       sign-off's bound for ASAP7
-==============================  ==========  ====================================================
+==============================  ==========  =====================================================
 
 Each SRAM clock pin is behind a clock gate of its own, enabled by the macro's access (section
 "Power and drop"). The gate is placed beside the pin, taken off the builder's tree and driven from
@@ -682,9 +704,9 @@ Flip-flops and cells
 
 The estimate below was made before the first synthesis, at the planned 64 bins.
 
-=================================  ==========  =======  ===========================================================
+=================================  ==========  =======  ============================================================
 Unit                               Flip-flops  Cells    Main flip-flops
-=================================  ==========  =======  ===========================================================
+=================================  ==========  =======  ============================================================
 Ingress (two)                      570         1,300    per port a 79-bit register and a two-entry skid (237) and
                                                         four 12-bit group copies (48)
 Binner                             2,300       9,000    64 bins of tag (12), count (7), rotation (3) and state (3),
@@ -702,7 +724,7 @@ Fabric bridge                      2,700       6,500    spill FIFO 4 x 256 (core
 Command and counters               1,600       7,000    30 counters of 32 bits (960), ray-generation queue
                                                         (4 descriptors), configuration, parser
 Total before scan, tree, repair    14,670      44,900
-=================================  ==========  =======  ===========================================================
+=================================  ==========  =======  ============================================================
 
 Clock tree, hold buffers and repair are expected to add 15% to the cell count,
 44,900 x 1.15 = 51,600 placed cells. About 1,700 flip-flops are in the fabric domain: the fill FIFO
@@ -943,9 +965,9 @@ Verification
 The self-checking top-level testbench is written from this document and the Interface
 specification, and has the following runs.
 
-==================  ===========================================================================================
+==================  ============================================================================================
 Run                 Purpose
-==================  ===========================================================================================
+==================  ============================================================================================
 test=workload       both ports valid every cycle with fewer groups than bins, including ``BINS`` / 2 groups
                     (16) in strict rotation, which prints ``FIGURE hits_per_kcycle`` (at least 1,990) and
                     ``FIGURE waves_per_kcycle`` (at least 62) over a steady window of at least 10,000 cycles,
@@ -974,7 +996,7 @@ test=many_groups    a quarter more groups than bins, with every unit's credits w
 test=whole_waves    groups of exactly 32 hits, eight more groups than bins, then a second wave of each group in
                     the opposite order, which at 32 bins often follows a bin given up empty
                     (``make bench-whole-waves``)
-==================  ===========================================================================================
+==================  ============================================================================================
 
 Each reset run also presents a transfer in the first cycle after the reset ends and holds it until
 it is taken, and pulses a credit in that cycle. The Design review names the run that covers each
