@@ -553,6 +553,7 @@ module rdb_binner #(
   logic [BINS-1:0][COUNT_W-1:0]  count_next;
   logic [BINS-1:0]               close;
   logic [BINS-1:0]               release_bin;
+  logic [BINS-1:0]               stays_open;
   logic [BINS-1:0]               next_half;
 
   assign any_alloc = flush_alloc_go || (advance_alloc && new_valid != 2'b00);
@@ -576,7 +577,9 @@ module rdb_binner #(
                              || victim_here
                              || (fill_lost && fill_lost_bin == BIN_W'(b)));
 
-      more_waves = HALVES == 2 && !half[b] && ((open[b] && !close[b]) || count_next[b] > COUNT_W'(32));
+      // state after this cycle's close, which can meet wave_done
+      stays_open[b] = open[b] && !close[b];
+      more_waves = HALVES == 2 && !half[b] && (stays_open[b] || count_next[b] > COUNT_W'(32));
       next_half[b] = more_waves;
 
       release_bin[b] = (close[b] && !(victim_here && victim_spill) && open_count == '0 && !wave_wait[b])
@@ -738,7 +741,9 @@ module rdb_binner #(
           in_launch[b] <= 1'b0;
           if (next_half[b]) begin
             half[b] <= 1'b1;
-            wave_wait[b] <= !open[b] || close[b];
+            if (stays_open[b]) begin
+              wave_wait[b] <= 1'b0;
+            end
           end
         end
 
@@ -991,12 +996,27 @@ module rdb_binner #(
     end
   end
 
+  // A bin whose open wave fills in the cycle of the choice has a full wave from the next edge, so it
+  // is not taken. The fill is found from the takes and the registered count rather than from
+  // count_next, which keeps the count adder off the path through victim_take.
+  logic [BINS-1:0] wave_filling;
+
+  always_comb begin
+    for (int b = 0; b < BINS; b++) begin
+      logic [COUNT_W-1:0] wave_last;
+      wave_last = HALVES == 1 || half[b] ? COUNT_W'(E - 1) : COUNT_W'(31);
+      wave_filling[b] = advance_match && (((take0[b] || take1[b]) && count[b] == wave_last)
+                                          || (take0[b] && take1[b] && count[b] == wave_last - COUNT_W'(1)));
+    end
+  end
+
   // A hit matched in the cycle of the choice is written a cycle later, so while hits can match, a
   // victim is taken only if a bin is left for the allocation beside that write.
   logic spare_bin;
 
   assign spare_bin = free != '0 || prefetch_count > alloc_need;
-  assign victim_valid = victim_best.valid && eligible[victim_best.bin] && !victim_hold && (spare_bin || alloc_starved);
+  assign victim_valid = victim_best.valid && eligible[victim_best.bin] && !wave_filling[victim_best.bin] && !victim_hold
+                        && (spare_bin || alloc_starved);
   assign victim_bin = victim_best.bin;
 
   assign flush_busy = |flush_member;
@@ -1004,8 +1024,12 @@ module rdb_binner #(
   // flush progress and occupancy
   logic [7:0][3:0] open_partial;
   logic [7:0][3:0] free_partial;
+  logic [2:0]      prefetch_partial;
 
+  // A bin leaves the free list at the edge at which it enters the prefetch, so the prefetch count
+  // is registered with the partial sums.
   always_ff @(posedge clk) begin
+    prefetch_partial <= prefetch_count;
     for (int g = 0; g < 8; g++) begin
       logic [3:0] open_sum;
       logic [3:0] free_sum;
@@ -1024,7 +1048,7 @@ module rdb_binner #(
     logic [6:0] open_total;
     logic [6:0] free_total;
     open_total = '0;
-    free_total = 7'(prefetch_count);
+    free_total = 7'(prefetch_partial);
     for (int g = 0; g < 8; g++) begin
       open_total += 7'(open_partial[g]);
       free_total += 7'(free_partial[g]);

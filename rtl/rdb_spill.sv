@@ -527,6 +527,22 @@ module rdb_spill #(
   assign table_first = refill_alloc != 2'b00 || flush_alloc_ack;
   assign table_second = refill_alloc == 2'b11;
 
+  // A refill looked up before or in the cycle of a fabric reset can be allocated after it when its
+  // allocation has waited, and every refill allocated before the next lookup is such a refill. Its
+  // slot is abandoned, so its entry is loaded as lost and sends no fill read.
+  logic refill_stale;
+  logic abandon_load;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      refill_stale <= 1'b0;
+    end else begin
+      refill_stale <= fab_reset_seen || (refill_stale && refill_take == 2'b00);
+    end
+  end
+
+  assign abandon_load = refill_alloc != 2'b00 && (fab_reset_seen || refill_stale);
+
   always_comb begin
     if (refill_alloc[0]) begin
       first_bin = refill_bin[BIN_W-1:0];
@@ -589,7 +605,8 @@ module rdb_spill #(
       for (int i = 0; i < TABLE; i++) begin
         if (load_first[i] || load_second[i]) begin
           table_valid[i] <= 1'b1;
-          table_lost[i] <= 1'b0;
+          table_lost[i] <= abandon_load;
+          table_notify[i] <= abandon_load;
         end
       end
       tail_pointer <= tail;
@@ -631,6 +648,8 @@ module rdb_spill #(
             table_notify[i] <= 1'b1;
           end
         end
+      end
+      if (fab_reset_seen || abandon_load) begin
         send_pointer <= tail;
         receive_pointer <= tail;
       end
@@ -705,15 +724,18 @@ module rdb_spill #(
   // records held in the directory or awaited by bins; a refill moves records between the two and
   // leaves the sum unchanged
   logic [12:0] held_records;
+  logic [5:0]  recording;
   logic [5:0]  recorded;
   logic        lost_gclk;
+
+  assign recording = state == SPILL_RECORD ? 6'(info_count) : 6'd0;
 
   always_ff @(posedge clk) begin
     if (rst || fab_reset_seen) begin
       recorded <= 6'd0;
       held_records <= 13'd0;
     end else begin
-      recorded <= state == SPILL_RECORD ? 6'(info_count) : 6'd0;
+      recorded <= recording;
       held_records <= held_records + 13'(recorded) - (fill_done ? 13'(table_count[receive_pointer[2:0]]) : 13'd0);
     end
   end
@@ -727,7 +749,7 @@ module rdb_spill #(
 
   always_ff @(posedge lost_gclk) begin
     logic [32:0] sum;
-    sum = 33'(lost_clear ? 32'd0 : lost_records) + 33'(held_records) + 33'(recorded);
+    sum = 33'(lost_clear ? 32'd0 : lost_records) + 33'(held_records) + 33'(recorded) + 33'(recording);
     if (rst) begin
       lost_records <= 32'd0;
     end else if (fab_reset_seen) begin

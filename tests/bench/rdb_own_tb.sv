@@ -486,15 +486,29 @@ module rdb_own_tb;
 
   // tests
   `include "basic_cases.svh"
+  `include "command_cases.svh"
+  `include "spill_reset_cases.svh"
+  `include "binner_cases.svh"
   `include "spill_path_cases.svh"
 
   task automatic run_test(string name);
     case (name)
       "smoke": test_smoke();
+      "flush_before_slots": test_flush_before_slots();
+      "flush_read_before_slots": test_flush_read_before_slots();
+      "flush_twice_before_slots": test_flush_twice_before_slots();
+      "raygen_before_slots": test_raygen_before_slots();
+      "refill_at_fabric_reset": test_refill_at_fabric_reset();
+      "refill_held_at_fabric_reset": test_refill_held_at_fabric_reset();
+      "victim_at_fabric_reset": test_victim_at_fabric_reset();
+      "victim_beside_fill_at_fabric_reset": test_victim_beside_fill_at_fabric_reset();
+      "close_at_wave_done_refill": test_close_at_wave_done_refill();
+      "close_at_wave_done_flush": test_close_at_wave_done_flush();
+      "victim_fills_wave": test_victim_fills_wave();
+      "status_open_free": test_status_open_free();
       "spill_path_words": test_spill_path_words();
       "spill_path_beats": test_spill_path_beats();
       "spill_path_counters": test_spill_path_counters();
-      "flush_at_wave_end": test_flush_at_wave_end();
       "spill_slot_reuse": test_spill_slot_reuse();
       "flush_after_snapshot_close": test_flush_after_snapshot_close();
       "spill_path_fabric_reset": test_spill_path_fabric_reset();
