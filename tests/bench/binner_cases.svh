@@ -191,7 +191,7 @@ task automatic test_close_at_wave_done_refill();
   u_memory.fill_delay_low = 4;
   u_memory.fill_delay_high = 4;
   for (int n = 20; n <= 27; n++)
-    for (int gap = 18; gap <= 48; gap += 2) begin
+    for (int gap = 0; gap <= 48; gap++) begin
       int group;
       int from;
       int first_wave;
