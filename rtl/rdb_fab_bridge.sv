@@ -10,7 +10,7 @@ module rdb_fab_bridge (
   input  logic [39:0]  req_addr,
   input  logic [255:0] req_data,
   output logic         req_ready,
-  output logic [3:0]   req_level,
+  output logic [2:0]   req_level,
   input  logic         req_waiting,
 
   output logic         fill_valid,
@@ -58,7 +58,7 @@ module rdb_fab_bridge (
   logic [255:0] fill_in_data;
   logic         fill_space;
   logic         fill_write;
-  logic [3:0]   fill_level;
+  logic [2:0]   fill_level;
   logic [2:0]   fill_owed;
   logic [2:0]   fill_received;
   logic         fill_credit_now;
@@ -122,7 +122,9 @@ module rdb_fab_bridge (
   assign fab_hold = fab_rst || fab_wait;
 
   // request and fill FIFOs
-  rdb_async_fifo #(.WIDTH(297), .DEPTH(8)) request_fifo (
+  localparam int FIFO_DEPTH = 4;
+
+  rdb_async_fifo #(.WIDTH(297), .DEPTH(FIFO_DEPTH)) request_fifo (
     .scan_en(scan_en),
     .wr_clk(core_clk),
     .wr_rst(core_hold),
@@ -139,7 +141,7 @@ module rdb_fab_bridge (
     .rd_pop(request_send)
   );
 
-  rdb_async_fifo #(.WIDTH(256), .DEPTH(8)) fill_fifo (
+  rdb_async_fifo #(.WIDTH(256), .DEPTH(FIFO_DEPTH)) fill_fifo (
     .scan_en(scan_en),
     .wr_clk(fab_clk),
     .wr_rst(fab_hold),
@@ -242,8 +244,9 @@ module rdb_fab_bridge (
   assign fill_received = fill_owed + 3'(fill_in_valid);
 
   // A beat is credited on arrival while the FIFO has room for it and for the beats that the
-  // endpoint may still send, so that a fill's eight beats arrive back to back on four credits.
-  assign fill_credit_now = fill_received != 3'd0 && 5'(fill_level) + 5'(fill_write) <= 5'(fill_received) + 5'd3;
+  // endpoint may still send on its four credits.
+  assign fill_credit_now = fill_received != 3'd0
+                           && 5'(fill_level) + 5'(fill_write) + 5'd5 <= 5'(fill_received) + 5'(FIFO_DEPTH);
 
   always_ff @(posedge fab_clk) begin
     if (fab_rst) begin

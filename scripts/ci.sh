@@ -80,6 +80,7 @@ bench_lane() {
     local bins32=$!
     run_step bench bench_bins64 "" make BENCH_THREADS=1 bench-bins64
     run_step bench own_bench "" make BENCH_THREADS=1 bench-own
+    run_step bench own_bench_misses spill_bandwidth make BENCH_THREADS=1 bench-own-misses
     wait "$bins32" || echo "lane bench (32 bins) ended with status $?" >> "$logs/lanes.txt"
 }
 

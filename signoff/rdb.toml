@@ -37,8 +37,8 @@ reason = "bits 55 to 44 of a command header carry no field in any packet"
 # clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["fab_bridge.fill_fifo.rd_binary[3]", "fab_bridge.fill_fifo.rd_gray", "fab_bridge.fill_fifo.wr_binary[3]", "fab_bridge.fill_fifo.wr_gray",
-        "fab_bridge.request_fifo.rd_binary[3]", "fab_bridge.request_fifo.rd_gray", "fab_bridge.request_fifo.wr_binary[3]",
+from = ["fab_bridge.fill_fifo.rd_binary[2]", "fab_bridge.fill_fifo.rd_gray", "fab_bridge.fill_fifo.wr_binary[2]", "fab_bridge.fill_fifo.wr_gray",
+        "fab_bridge.request_fifo.rd_binary[2]", "fab_bridge.request_fifo.rd_gray", "fab_bridge.request_fifo.wr_binary[2]",
         "fab_bridge.request_fifo.wr_gray"]
 reason = "Gray pointers of the spill and fill FIFOs; the top bit of the binary count equals the Gray top bit, and synthesis merges them, keeping the binary name on all four pointers in the netlist of the frozen RTL (the 64-bin netlist kept the Gray name on the request FIFO's write pointer)"
 
