@@ -413,7 +413,7 @@ q      Queue                Request                                 Grant
 5      miss class           a miss wave waits                       granted
 6      ray generation       a ray-generation wave waits             granted
 7      raster class         a raster wave waits                     granted
-8      spill request        a request word waits to enter the FIFO  the word enters
+8      spill request        a spill word or fill read waits         it enters the request FIFO
 9      fill                 a fill beat waits in the core side      the beat is written
 =====  ===================  ======================================  =============================
 

@@ -402,16 +402,17 @@ rounded to whole rows and sites. At 32 bins the synthesized standard cells take 
 34,348.4 um2 at 53.0% (floorplan of the 32-bin pass on the RTL of merge commit 5a4b657).
 
 From release 1.1 the notch is fixed at 1.0's 98.118 by 78.840 um, so that the block keeps abutting
-the same traversal unit, and only the two arms shrink with the synthesized area. The script scales
-1.0's west arm (147.204 um wide) and south arm (96.390 um tall) together to the core area at 53%,
-moving the notch's inner corner only in steps of 2.160 um up and 0.432 um across, whole rows and
-sites that are also whole M4 and M5 tracks. Every traversal pin then keeps its layer, edge and
-offset from the inner corner. The south arm is rounded to the nearest step and the west arm up, so
-the utilization stays at or just under 53%. On the RTL of commit c21294e the box is 236.250 by
+the same traversal unit, and the box keeps its 1.4:1 ratio around it. The script solves for the box
+height that gives the core area at 53% with the width at 1.4 times the height, then moves the
+notch's inner corner from 1.0's only in steps of 2.160 um up and 0.432 um across, whole rows and
+sites that are also whole M4 and M5 tracks. The height is rounded to the nearest step and the width
+to the step nearest 1.4 times it, so the ratio is held within 0.216 um of width and the utilization
+between about 52.1% and 53.9%. Every traversal pin then keeps its layer, edge and offset from the inner
+corner. On the mended RTL (run record Function defects of the 1.1 RTL) the box is 236.250 by
 168.750 um (39,867.2 um2, ratio 1.400), with the inner corner at (138.132, 89.910) and a core of
-31,261.4 um2 at 52.9%. The notch then takes 41.5% of the box's width and 46.7% of its height
+31,261.4 um2 at 53.2%. The notch then takes 41.5% of the box's width and 46.7% of its height
 instead of 40% and 45%. Both fractions hold only at release 1.0's box, where the same cells and
-macros fill 48.2% of the core. The floorplan check reports the miss, which stands in sign-off's
+macros fill 48.4% of the core. The floorplan check reports the miss, which stands in sign-off's
 pending list under ``outline_notch``.
 
 The outline at RTL freeze is the limit. It was 257.040 by 183.600 um (47,192.5 um2) at 64 bins, and
@@ -924,17 +925,22 @@ Spill and fill bandwidth
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 A spilled bin is at most 32 entries of 64 bits, 2,048 bits, or eight 256-bit words. At one word per
-``fab_clk`` cycle a spill takes 8 x 1.499 = 12.0 ns, 9.6 core cycles, while a bin fills at two hits
-a cycle in no less than 16 core cycles, 20 ns. The port therefore carries one spill every 12 ns when
-its credits allow, 1.7 times the rate at which any one bin can fill. A fill is one request word and
-eight 256-bit beats, 12 ns of beats after the memory's latency. Each fill beat is half a row and
-writes four banks through their write queues. The fill FIFO holds four beats, matching the four fill
-beats that the endpoint may have delivered and not yet credited, and a fill credit is returned as
-each beat leaves the FIFO.
+``fab_clk`` cycle a spill would take 8 x 1.499 = 12.0 ns, 9.6 core cycles, while a bin fills at two
+hits a cycle in no less than 16 core cycles, 20 ns. The request FIFO holds four words, the size that
+the flip-flop budget of the scan chains allows (Design review, DR-11), and a word's place is free
+again on the core side only after the read pointer has crossed the clocks. A spill image therefore
+leaves on 12 ``fab_clk`` edges, 18 ns, within the 20 ns in which one bin can fill. A fill is one request word and
+eight 256-bit beats. Each fill beat is half a row and writes four banks through their write queues.
+The fill FIFO holds four beats, matching the four fill beats that the endpoint may have delivered
+and not yet credited, and a beat is credited once the FIFO has room for it and for the beats that
+the endpoint may still send, so a fill's beats arrive on 12 edges after the memory's latency. Eight
+edges for either would need FIFOs of eight words, 2,212 flip-flops more than the chains hold, and
+the gap is listed as open.
 
-On the core side a spill is four row reads of two words each. A row is read only when two words of
-the spill FIFO are free, so the reads spread out at the pace of the fabric side and stay within the
-read rule of four cycles in eight.
+On the core side a spill is four row reads of two words each, read two cycles apart. A row is read
+only when two words of the request FIFO are free beyond those promised to rows in flight, so the
+reads spread out at the pace of the fabric side and stay within the read rule of four cycles in
+eight, and one word enters the FIFO each core cycle while there is room.
 
 Power and drop
 ~~~~~~~~~~~~~~

@@ -23,9 +23,9 @@ set core_area [expr {($cell_area + $macro_area) / $utilization}]
 
 # outline
 # The traversal unit fills a notch of 98.118 by 78.840 um at the northeast corner, the same as in
-# release 1.0, so that the block still abuts it. The west and south arms shrink to the core area in
-# 1.0's proportion. The inner corner moves from 1.0's only in whole sites and M5 tracks across and in
-# whole rows and M4 tracks up, which keeps every traversal pin's offset from it.
+# release 1.0, so that the block still abuts it. The box keeps the 1.4:1 ratio and the arms take
+# the core area around the notch. The inner corner moves from 1.0's only in whole sites and M5
+# tracks across and in whole rows and M4 tracks up, which keeps every traversal pin's offset from it.
 set notch_width 98.118
 set notch_height 78.840
 set release_notch_x 147.204
@@ -36,19 +36,19 @@ set site_width 0.054
 set row_height 0.27
 set margin [expr {4 * $row_height}]
 set core_notch [expr {$notch_width * $notch_height}]
+set ratio 1.4
 
-# The L's core area is (W - 2m)(H - 2m) less the notch, a quadratic in the arms' scale.
-set a2 [expr {$release_notch_x * $release_notch_y}]
-set a1 [expr {$release_notch_x * ($notch_height - 2 * $margin) + $release_notch_y * ($notch_width - 2 * $margin)}]
-set a0 [expr {($notch_width - 2 * $margin) * ($notch_height - 2 * $margin) - $core_notch - $core_area}]
-set scale [expr {(-$a1 + sqrt($a1 * $a1 - 4.0 * $a2 * $a0)) / (2.0 * $a2)}]
-set notch_y [expr {$release_notch_y + round(($scale - 1.0) * $release_notch_y / $y_step) * $y_step}]
+# The L's core area is (1.4 H - 2m)(H - 2m) less the notch, a quadratic in the box height H.
+set a2 $ratio
+set a1 [expr {-2.0 * $margin * ($ratio + 1.0)}]
+set a0 [expr {4.0 * $margin * $margin - $core_notch - $core_area}]
+set box_height [expr {(-$a1 + sqrt($a1 * $a1 - 4.0 * $a2 * $a0)) / (2.0 * $a2)}]
+
+# The row step is coarse, so the height is rounded to it and the width follows the ratio.
+set notch_y [expr {$release_notch_y + round(($box_height - $notch_height - $release_notch_y) / $y_step) * $y_step}]
 set notch_y [expr {round($notch_y * 1000) / 1000.0}]
 set height [expr {$notch_y + $notch_height}]
-
-# The row step is coarse, so the west arm takes up the rest of the area and is rounded up.
-set notch_x [expr {($core_area + $core_notch) / ($height - 2 * $margin) - $notch_width + 2 * $margin}]
-set notch_x [expr {$release_notch_x + ceil(($notch_x - $release_notch_x) / $x_step - 1e-9) * $x_step}]
+set notch_x [expr {$release_notch_x + round(($ratio * $height - $notch_width - $release_notch_x) / $x_step) * $x_step}]
 set notch_x [expr {round($notch_x * 1000) / 1000.0}]
 set width [expr {$notch_x + $notch_width}]
 

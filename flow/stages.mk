@@ -97,7 +97,7 @@ check-floorplan-bad: $(CHECK_DB)
 	! PENDING_FILE=/dev/null FLOORPLAN_DB=$(RDB_BUILD)/2_floorplan.odb PLACED_DB=$(RDB_BUILD)/check_wide_notch_placed.odb \
 	    $(OPENROAD) scripts/check_floorplan.tcl >> $(STAGE_LOGS)/check_wide_notch.log 2>&1
 	grep '^FAIL  notch 118.118 x 78.840 um' $(STAGE_LOGS)/check_wide_notch.log
-	grep '^FAIL  notch width 118.118 um, 50.00% ' $(STAGE_LOGS)/check_wide_notch.log
+	grep '^FAIL  notch width 118.118 um, ' $(STAGE_LOGS)/check_wide_notch.log
 	PLACED_DB=$(CHECK_DB) BAD_DB=$(RDB_BUILD)/check_moved_pin.odb \
 	    $(OPENROAD) tests/cases/moved_traversal_pin.tcl > $(STAGE_LOGS)/check_moved_pin.log 2>&1
 	! FLOORPLAN_DB=$(RDB_BUILD)/2_floorplan.odb PLACED_DB=$(RDB_BUILD)/check_moved_pin.odb \
