@@ -253,18 +253,60 @@ overflow, with 36.68% of the resources used (flow's database: 36.81%) and 966,39
 (971,419 um). Its setup repair began at -140.9 ps on 2,431 endpoints (flow's: -127.0 ps on 2,545)
 and had not ended after 30 minutes when it was stopped, so its slack after repair was not read.
 
+Run with the changed clock tree stage
+-------------------------------------
+
+The flow of commit 3fa4f6f (the RTL of c21294e, with every BUFx12 below a clock gate made a BUFx4
+after the tree is built) ran ``make THREADS=12 final`` in a clean clone from an empty build folder.
+The directed-test and RTL work of the same session shared the machine (Verilator builds and
+mutant runs on up to six cores), so the stage times below are longer than on a free machine and
+are not the run-time figure.
+
+=====================================  ==========  ======================================
+Stage                                  Time        Figures
+=====================================  ==========  ======================================
+Libraries and synthesis                4 min       63,159 cells
+Floorplan, placement, scan stitching   10 min      64,466 instances, setup +4.4 / +405.6 ps
+Clock trees, chains stitched again     38 min      3,762 buffers below gates made BUFx4
+Global route and repair                56 min      no overflow, 36.68% of the resources
+Detailed route, pass 1                 48.8 min    36,481 violations (old stage: 35,931)
+Detailed route, pass 2                 72.4 min    8,329 violations (old stage: 7,890)
+=====================================  ==========  ======================================
+
+The tree database read 85.2% cell area in the spill directory's worst tile at (170, 70) um
+(94.0% with the old stage, 85.5% in the trial). After repair the clock tree stage gave setup
++0.5 ps (core) and +392.6 ps (fab), hold at FF -1.8 ps (core, bank 1's SRAM write data) and
++5.0 ps (fab), with 6,184 hold buffers, and shift hold +10.1 ps (core) and +15.4 ps (fab). The
+global route's setup repair ran from -140.9 ps on 2,431 endpoints to its 25 ps margin (worst
++23.8 ps at a binner tag gate's enable), and hold repair left +4.9 ps (core) and +5.1 ps (fab).
+
+The route was stopped in its third pass, because the session had to end and the RTL had changed
+(run record Function defects of the 1.1 RTL). Its first two passes did not show fewer violations
+than the old tree's; whether its late passes are shorter was not reached.
+
+Outline ratio
+-------------
+
+With the arms scaled in 1.0's proportion and the width rounded up for area, the box's ratio drifted
+with the cell area: the mended RTL's synthesis (63,043 cells) gave 237.114 x 168.750 um, 1.4051:1,
+which the floorplan check, holding the ratio within one row of width, fails. flow/floorplan.tcl now
+solves for the box height at 53% with the width at 1.4 times the height, rounds the height to the
+2.160 um step of the traversal pins and the width to the 0.432 um step nearest 1.4 times it. On the
+same netlist ``make floorplan`` then gives 236.250 x 168.750 um (1.4000:1) at 53.2% utilization,
+with the notch at 41.53% x 46.72% of the box (listed as ``outline_notch``).
+
 Open
 ----
 
-* No routed database of this pass exists. The flow now changes the clock tree stage at the cause of
-  the route's late passes (section "Cause" above), so the stages from the clock tree on are run
-  again, and judged at the clock tree and at global route before a detailed route. The ECO stage,
-  the final database, the views, ``make release-views`` and the sign-off run with ``--record``
-  follow on that build. The committed views stay release 1.0's until then.
+* No routed database of this pass exists. The run with the changed clock tree stage reached the
+  router's third pass, and the RTL then changed with the function mends, so the next layout starts
+  from their synthesis. The ECO stage, the final database, the views, ``make release-views`` and the
+  sign-off run with ``--record`` follow on that build. The committed views stay release 1.0's until
+  then.
 * Power on the workload needs the sign-off run's power item on a final database, so the logic share
   is not yet judged against 15.3 mW. The smaller gated-subtree buffers also cut clock power, which
   is not yet measured.
-* Run time: the stages to global route took 77 minutes (1.0: 92), the global route's setup repair
-  36 of them, and the detailed route more than 4 h 27 min. A ``make signoff`` of this flow would
-  thus run past six hours, over the four-hour target and too long for one eight-hour session with
-  its hand-off. The route's late passes are the largest share, and their cause is the tile above.
+* Run time: the stages to global route took 77 minutes on a free machine (1.0: 92), the global
+  route's setup repair 36 of them, and the old tree's detailed route more than 4 h 27 min. Whether
+  the changed tree shortens the route's late passes is not yet known, so the four-hour target is
+  not met.

@@ -56,6 +56,10 @@ Clock trees, 1.1 frozen RTL       c21294e   clock tree      +0.4 / +394.8 ps  0 
 Clock trees, no dummy loads       c21294e   clock tree      -0.4 / +397.3 ps  -0.4 ps       -4.8    n/a       n/a     not read
 Global route, 1.1 frozen RTL      c21294e   global route    -16.6 / +385 ps   -0.087 ns     +0.2    0         n/a     not read
 Detailed route, 1.1 frozen RTL    c21294e   route, pass 8   not timed         not timed     n/a     0         29      not read
+Clock trees, BUFx4 subtrees       3fa4f6f   clock tree      +0.5 / +392.6 ps  0             -1.8    n/a       n/a     not read
+Global route, BUFx4 subtrees      3fa4f6f   global route    +23.8 / +384 ps   0             +4.9    0         n/a     78,004
+Detailed route, BUFx4 subtrees    3fa4f6f   route, pass 2   not timed         not timed     n/a     0         8,329   not read
+Synthesis, mended RTL             a2c17eb   synthesis       not run           not run       n/a     n/a       n/a     63,043
 ================================  ========  ==============  ================  ============  ======  ========  ======  ===========
 
 The first placement used a netlist of the working tree between 7b8967f and dd4a3b0. Synthesis
@@ -96,11 +100,13 @@ bank scheduler's row and the outline around release 1.0's notch for the merged r
 frozen-RTL rows are the stages of one ``make THREADS=12 signoff SIGNOFF_FLAGS=--record`` in a clean
 clone (run record Physical pass of release 1.1), and the row without dummy loads is the clock tree
 stage run again on its placed database with ``-dont_use_dummy_load``. The detailed route row is the second route from
-that run's global-route database, stopped in its ninth pass.
+that run's global-route database, stopped in its ninth pass. The rows with BUFx4 subtrees are one clean-clone build of the flow of
+commit 3fa4f6f on the same RTL (run record Physical pass of release 1.1, section "Run with the
+changed clock tree stage"), its route stopped in the third pass.
 
 Records: synth-first.rst, bins-parameter.rst, placement-first.rst, placement-pipelined.rst,
 global-route-first.rst, bank-write-stalls.rst, clock-tree-first.rst, routed-first.rst,
 signoff-first-full.rst, deadlock-32-bins.rst, clock-tree-split.rst, rc-correlation.rst,
 detail-route-passes.rst, eco-route.rst, whole-waves.rst, pass-frozen-rtl.rst, signoff-32-bins.rst,
 slew-margin.rst, release-1.0.rst, make-signoff-empty.rst, recovery-plan.rst, rtl-recovery.rst,
-bench-survivors.rst, physical-1.1.rst.
+bench-survivors.rst, physical-1.1.rst, function-defects.rst.

@@ -44,87 +44,91 @@ Release 1.0 stays the released block until release 1.1 passes its own release ru
 recovers area and power at 32 bins, with the testbench and the reference model locked as they are
 at commit 1a80273: at most 65,000 synthesized standard cells (1.0: 86,432) and at most 15.3 mW of
 logic power on the workload at TT (1.0: 19.1 mW), with every 1.0 target held and a smaller outline
-around the same traversal-unit notch. Its RTL is frozen at merge commit c21294e (the
-specification's section "RTL freeze"), and its physical pass runs from that commit's synthesis.
+around the same traversal-unit notch. Its RTL was frozen at merge commit c21294e (the
+specification's section "RTL freeze"). Directed tests then found function defects in that RTL, and
+their mends (runs/function-defects.rst) change the binner, the spill engine, the fabric bridge, the
+bank scheduler and the command unit, so the 1.1 layout starts again from their
+synthesis. No layout of the mended RTL has run.
 
 | Figure | 1.0 | 1.1 so far | Run |
 |---|---|---|---|
-| Synthesized standard cells (flat, with 9 macros) | 86,432 | 63,159 (target at most 65,000) | synthesis of the frozen RTL, commit c21294e |
-| Cells by unit (`make synth-units`) | 94,149 | 68,285 | `make synth-units` at commit c21294e |
-| Flip-flops, clock gates | 14,905, 196 | 15,125, 319 | the same |
-| Cell area | 16,998.1 um2 | 15,325.1 um2 | synthesis of the frozen RTL |
-| Outline box | 245.322 x 175.230 um, 42,987.8 um2 | 236.250 x 168.750 um, 39,867.2 um2 | floorplan of the frozen RTL, `make signoff` in a clean clone of commit c21294e |
-| Notch | 98.118 x 78.840 um | 98.118 x 78.840 um, 160 traversal pins on 1.0's offsets | `make check-floorplan` |
-| Placed instances | 87,301 | 64,466 | placement of the same run |
+| Synthesized standard cells (flat, with 9 macros) | 86,432 | 63,043 (target at most 65,000; 63,159 before the mends) | `make synth-netlist` on the mended RTL (runs/function-defects.rst) |
+| Flip-flops, clock gates | 14,905, 196 | 15,375, 320 (15,125, 319 before the mends) | the same |
+| Cell area | 16,998.1 um2 | 15,390.8 um2 (15,325.1 before the mends) | the same |
+| Outline box | 245.322 x 175.230 um, 42,987.8 um2, ratio 1.4000 | 236.250 x 168.750 um, 39,867.2 um2, ratio 1.4000, 53.2% utilization | `make floorplan` on the mended RTL |
+| Notch | 98.118 x 78.840 um, 40.00% x 44.99% of the box | 98.118 x 78.840 um, 41.53% x 46.72% of the box (target 40% x 45%, open), 160 traversal pins on 1.0's offsets | `make check-floorplan` |
+| Placed instances | 87,301 | 64,466 | placement of the frozen RTL |
 | Setup at placement, core / fab | +2.9 / +376.0 ps | +4.4 / +405.6 ps | the same |
-| Setup / hold at FF after the clock trees (core) | +0.5 / +0.9 ps | +0.4 / -2.8 ps | clock tree stage of the same run |
-| Core / fab skew at SS, tree database | 46.9 / 21.9 ps | 73.7 / 20.0 ps (targets 100 / 60) | `make clock-report` on that stage's tree |
-| SRAM clock pins against the registers, SS | +8.1 to +34.0 ps | +29.0 to +51.5 ps, behind their own gates | the same |
-| Logic instances after the clock trees | 99,612 | 77,729 | the same |
-| Setup / hold at FF on global-route parasitics (core) | +24.2 / -1.1 ps | -16.6 / +0.2 ps, no overflow | global route of the same run |
-| Router's violations after its first pass | 31,488 | 35,931 | detailed route of the same run |
-| Detailed route | 0 after six passes, 2 h 32 min to 2 h 50 min | 29 left after eight passes, stopped at 4 h 27 min; 645 after the fourth pass, 78% of them in the spill directory's tiles | second route from that run's global-route database (runs/physical-1.1.rst) |
-| Cell area in the spill directory's worst 10 um tile | 72% | 50.7% placed, 94.0% after the clock trees; 85.5% after a trial of the clock tree stage with the gated-subtree buffers made BUFx4 (core skew 69.7 ps) | scratch reads of that run's databases and of the tree stage run again (runs/physical-1.1.rst) |
+| Setup / hold at FF after the clock trees (core) | +0.5 / +0.9 ps | +0.5 / -1.8 ps | clock tree stage of commit 3fa4f6f on the frozen RTL (runs/physical-1.1.rst) |
+| Cell area in the spill directory's worst 10 um tile | 72% | 50.7% placed, 85.2% after the clock trees (94.0% before the tree's subtree buffers were made BUFx4) | the same |
+| Setup / hold at FF on global-route parasitics (core) | +24.2 / -1.1 ps | +23.8 / +4.9 ps, no overflow | global route of the same run |
+| Router's violations after its first and second passes | 31,488, 5,010 | 36,481, 8,329 | detailed route of the same run, stopped in its third pass |
+| Detailed route | 0 after six passes, 2 h 32 min to 2 h 50 min | not completed: with the old tree 29 left after eight passes at 4 h 27 min | runs/physical-1.1.rst |
 | Hits, waves per 1,000 cycles, latency | 2,000.0, 63.2, 8 | 2,000.0, 63.2, 8 | locked bench |
-| Coverage, lines and branches | 99.74%, 98.94% | 99.75%, 98.76% | `signoff run --only coverage` at commit 579fd73 |
-| Mutants, default draw, all and control | 30 of 30, 20 of 20 | 29 of 30, 18 of 20 | `signoff run --only mutants` at commit 579fd73 |
-| Mutants, seeds 1, 2, 3, all | 27, 21, 23 of 30 | 29, 23, 27 of 30 | `--seed N` |
-| Mutants, default draw, with the testbench change for the survivors | not run | 30 of 30, 20 of 20 | runs/bench-survivors.rst (not the locked testbench) |
+| Coverage, lines and branches | 99.74%, 98.94% | 99.76%, 98.63% | `signoff run --only coverage` on the mended RTL of commit a2c17eb |
+| Mutants, default draw, all and control | 30 of 30, 20 of 20 | 29 of 30, 18 of 20 | `signoff run --only mutants` on the mended RTL of commit a2c17eb |
+| Mutants, seeds 1, 2, 3, all | 27, 21, 23 of 30 | 29, 23, 27 of 30 before the mends, not run after | `--seed N` at commit 579fd73 |
+| Spill image on the port, fill beats | not measured | 12 fabric edges each, target 8 (18 to 19 and 12 before the mends) | `make bench-own-misses`, tests spill_path_words and spill_path_beats |
 | SRAM clock power, estimate | 21.5 mW | 8.0 mW on 1.0's enables | `make power-split` on 1.0's power run |
 
 Reached:
 - The cells and the power of 1.0 are located and the changes planned (runs/recovery-plan.rst, the
-  specification's sections "Recovery at 32 bins" and "Power and drop"). A review of the plans
-  found seven faults (Design review, DR-19 to DR-25); six are fixed or their change dropped.
-- Every unit over its plan was rewritten, each step judged alone on the 1.0 RTL and then merged
-  (runs/rtl-recovery.rst): one-hot selects for the write queues and the registered array reads,
-  AND-OR read-outs by decoded index, registers out of reset blocks and onto clock gates, registers
-  held inverted behind the approved flip-flops' inverted outputs, and the counters folded through
-  one adder. The merged RTL passes the locked bench, the further bench runs at 32 and 64 bins, the
-  four-state check and coverage, and meets the mutant bars on the default draw and seeds 1 and 3.
-- The counters' sweep is a one-hot token, so a fault in it corrupts counters that the command test
-  reads (Design review, DR-21). The RTL is frozen at merge commit c21294e.
-- Each SRAM clock pin is gated by its own access, and flow/cts.tcl joins each gate in the place of
-  the macro's leaf buffer.
-- The outline keeps 1.0's notch and traversal pins while the arms shrink (flow/floorplan.tcl), and
-  the floorplan check holds both, failing on a widened notch and on a moved pin.
-- The testbench change that catches the three new survivors of the default draw is written and
-  run (runs/bench-survivors.rst, runs/excerpts/tb-survivors.diff). It is not applied, because the
-  testbench is locked.
-- The ECO stage mends setup misses on extracted wires by flavour swaps that keep every cell's place
-  and wires (flow/eco.tcl).
-- One `make THREADS=12 signoff SIGNOFF_FLAGS=--record` from an empty build in a clean clone of the
-  frozen RTL reached the detailed route (runs/physical-1.1.rst), with every stage's time so far.
+  specification's sections "Recovery at 32 bins" and "Power and drop"), and every unit over its
+  plan was rewritten (runs/rtl-recovery.rst). Each SRAM clock pin is gated by its own access, and
+  flow/cts.tcl joins each gate in the place of the macro's leaf buffer.
+- Function defects found by directed tests in the frozen RTL are mended at their causes, each with
+  a test in the project's own bench (tests/bench/, `make bench-own`, in CI) that fails before its
+  mend and passes after it, at 32 and at 64 bins (runs/function-defects.rst): a bin closed in the
+  cycle of its first wave's last read, a victim whose open wave fills in the cycle of the choice,
+  STATUS counting a bin twice, a refill or a victim record that meets a fabric reset, the command
+  stream stopped by a FLUSH or RAYGEN before the slot counts, queue 8's request and stall counts,
+  and the spill and fill bandwidth of the design specification.
+- `scan_en` and `test_mode` are timed in the shift mode as data inputs at 10 ns, setup and hold,
+  and the shift-mode Liberty models (`rdb_shift_ss`, `_tt`, `_ff`) carry their arcs.
+- flow/floorplan.tcl holds the box at 1.4:1 around the traversal unit's notch, and the floorplan
+  check holds the box ratio and the notch's fractions of the box again, each seen to fail on a bad
+  input (`make check-floorplan-bad`).
+- The interface specification, the design specification and the integration manual state the
+  measured port behaviour where they were wrong or silent (idle age, IDLE_AGE writes, STATUS after
+  reset, launch spacing, register read timing, queue and response limits, credits, and the rules
+  that the mends set).
+- flow/cts.tcl makes every BUFx12 below a clock gate a BUFx4 after the tree is built, which takes
+  the spill directory's worst tile from 94.0% to 85.2% cell area at the clock tree stage, with core
+  skew 69.7 ps in the trial (runs/physical-1.1.rst).
 
 Open for 1.1:
-- Three survivors of the default draw that 1.0's default draw did not have (two in the bank
-  scheduler's shifting queue entries, one in a binner age bit) can be caught only by a change of
-  the locked testbench.
-- Seed 2 still fails the 85% bar (23 of 30), as it does on the 1.0 RTL (21 of 30).
-- No routed database of 1.1 exists. The first route of that run ended with its session in the
-  fourth pass, and a second route from the same global-route database was stopped in its ninth
-  pass after 4 h 27 min with 29 violations left (1.0: none after six passes). The ECO stage, the
-  final database, the views, power, the sign-off run with `--record` and the release run have not
-  run on 1.1.
-- Power on the workload has not been measured on 1.1, so the logic-power target is not judged. A
-  clock tree without dummy loads read 1.3 mW less clock power at OpenSTA's default activity, with
-  4.3 ps more skew, and is not in the flow.
-- The register skew is 26.8 ps wider than 1.0's at the tree stage, within its target. It lies in
-  the gated subtrees of the write queues and the miss queue's records (runs/physical-1.1.rst).
-- The route's late passes are spent in one 10 um tile of the spill directory (40% of the markers
-  after the fourth pass, 79% after the seventh). The placer leaves it at 50.7% cell area, and the
-  clock tree stage fills it to 94.0% with the split slot gates and the BUFx12 subtree that the tree
-  builder roots below each gate (609 BUFx12 below the spill slots' gates, 3,762 below all gates).
-  flow/cts.tcl now makes every BUFx12 below a clock gate a BUFx4 after the tree is built. A trial
-  of the whole stage on eight threads ended with the tile at 85.5%, core skew 69.7 ps, setup
-  +0.5 ps, hold at FF -1.8 ps and 6,184 hold buffers (flow's tree: 94.0%, 73.7 ps, +0.4, -2.8,
-  6,291), and 3.7 mW less clock network power at OpenSTA's default activity. The trial's global
-  route had no overflow; its setup repair was stopped before it ended, and no route has run on it.
-- Run time: the stages to global route took 77 minutes (1.0: 92) and the detailed route more than
-  4 h 27 min, so `make signoff` of this flow runs past six hours, against the target of about
-  four. The route's late passes are the largest share.
-- Found by reading the 1.0 spill engine and not simulated: a refill allocated in the cycle in which
-  a fabric reset is seen may wait for a fill that never comes, or be filled after the reset.
+- No layout of the mended RTL has run, so the figures of the route, the ECO stage, the final
+  database, power, the sign-off run with `--record`, the views and the release run are open. The
+  build of the frozen RTL with the changed clock tree stage was stopped in its route's third pass
+  (runs/physical-1.1.rst).
+- The spill and fill bandwidth of the design specification (section "Spill and fill bandwidth"): a
+  spill image and a fill's eight beats each take 12 fabric edges, 18 ns, against 8 (`spill_bandwidth`
+  in signoff/pending, `make bench-own-misses`). The request and fill FIFOs hold four words, the size
+  that the flip-flop budget of the 40 scan chains allows. FIFOs of eight words met 8 edges, but their
+  2,212 flip-flops broke the chains' limit of 400 (a chain of 534 in the CI placement).
+- The notch keeps the traversal unit's 98.118 x 78.840 um while the box keeps 1.4:1 around 53%
+  utilization, so it is 41.53% x 46.72% of the box against the specification's 40% x 45%
+  (`outline_notch` in signoff/pending). Release 1.0's box meets both fractions, at 48.4%
+  utilization with the mended RTL's cells.
+- Survivors of the default draw with the locked bench on the mended RTL: bank scheduler mutants 5
+  and 94 (the known two, caught by the bench patch of runs/excerpts/tb-survivors.diff) and spill
+  engine mutant 93, the fill table's notice of a refill entered as lost, which the locked bench
+  never reaches. The project's test refill_at_fabric_reset fails with that fault made by hand (21 of
+  96 FLUSHes unanswered, on the fabric-reset mend's commit 4c3e546), but the sign-off mutant check
+  runs the locked bench alone.
+- Seed 2 failed the 85% bar (23 of 30) before the mends, as it does on the 1.0 RTL (21 of 30); the
+  seeds were not run after the mends.
+- Power on the workload has not been measured on 1.1, so the logic-power target is not judged.
+- Run time: the stages to global route took 77 minutes on a free machine (1.0: 92), and the route
+  of the old tree more than 4 h 27 min. Whether the changed tree shortens the route's late passes
+  is not yet known, so the four-hour target is not met.
+- The shift-mode models are not compared with the block's own timing (`make check-liberty` reads
+  the functional models alone), and shift hold is repaired only at the clock tree stage.
+- The command unit answers a FLUSH taken before any slot count above 0 once the next packet's
+  response is queued, before its snapshot has launched (interface specification, section "Flush").
+  When the FLUSH answer was tried two cycles earlier than the response pipeline gives it, the
+  locked bench's flush test failed on a bin rotation; the cause was not read, and the answer keeps
+  its old timing.
 
 ## Targets and measured results
 
@@ -240,7 +244,8 @@ signoff` runs them all on the final database beside the command, after the views
 
 The block is one flat level, so there is no flat-timing script.
 
-Open (signoff/pending is empty: no sign-off check is open):
+Open (signoff/pending holds two of the project's own keys, `outline_notch` and `spill_bandwidth`, described
+under "Release 1.1 in progress"; no sign-off check is open):
 - The ECO stage's route of new cells (`ECO_INSERT=1` or `slew`) does not end clean at this size: the
   router reworks nets that no edit touched (runs/eco-route.rst). The signed-off database needed none,
   since its ECO stage swapped threshold flavours alone.
@@ -292,6 +297,7 @@ time. Every stage is pinned to its thread count, so a run repeats exactly.
 | `make check-floorplan`, `make clock-report` | the placed design against the floorplan and scan targets, the clock report |
 | `make xcheck`, `make scan-flush` | four-state check after reset, scan shift through every chain |
 | `make bench-bins32`, `make bench-whole-waves`, `make bench-bins64` | the bench's further runs at 32 bins and the 64-bin build |
+| `make bench-own`, `make bench-own-misses` | the project's directed bench (tests/bench/) at 32 and at 64 bins; the second runs the tests of the open spill and fill bandwidth |
 | `signoff run signoff/rdb.toml` | the sign-off run |
 
 `build/` is a scratch folder and is never committed.
