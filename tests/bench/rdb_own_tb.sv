@@ -176,7 +176,7 @@ module rdb_own_tb;
     end
   end
 
-  // The helper modules time their credits and fills by the package's cycle counters.
+  // The memory and compute-unit models time their credits and fills by the package's cycle counters.
   always @(posedge fab_clk)
     fab_cycle++;
 
