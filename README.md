@@ -305,12 +305,13 @@ time. Every stage is pinned to its thread count, so a run repeats exactly.
 Test command: `bash scripts/ci.sh`
 
 It runs three lanes side by side: `signoff run --only lock,design,bench,coverage,mutants`; the
-four-state check and the further bench runs at 32 and at 64 bins; and synthesis, the flow through
-global placement with its floorplan and scan check, the scan flush, `signoff run --early` on the
-placed database, and each own check on its bad input. `THREADS` defaults to the machine's core
-count: half of it goes to the function lane, two to the bench lane, whose 32-bin and 64-bin builds
-run side by side, and the rest to the physical lane. A clean clone of commit be99be3 ran it in
-1,062 s with 13 steps passed, with `THREADS=12` and an empty HOME on 15 cores; the function lane is
-the longest. A clean clone of commit 86164dd, with the frozen RTL of release 1.1, ran it in 2,339 s
-with 13 steps passed, with `THREADS=3` and an empty HOME beside a detailed route of twelve
-threads.
+four-state check, the further bench runs at 32 and at 64 bins and the project's directed bench
+(`make bench-own`, then `make bench-own-misses`, reported open while `spill_bandwidth` stands in
+signoff/pending); and synthesis, the flow through global placement with its floorplan and scan
+check, the scan flush, `signoff run --early` on the placed database, and each own check on its bad
+input. `THREADS` defaults to the machine's core count: half of it goes to the function lane, two to
+the bench lane, whose 32-bin and 64-bin builds run side by side, and the rest to the physical lane.
+A clean clone of commit 4ff57ea ran it in 1,993 s with `THREADS=12` and an empty HOME on 15 cores:
+14 steps passed, none failed, and `own_bench_misses` open. The bench lane is the longest (the
+directed bench's step, two builds on one thread and its runs, took 1,279 s), and the whole run is
+over the 20-minute aim.
