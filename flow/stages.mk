@@ -132,6 +132,13 @@ congestion-map: $(RDB_BUILD)/3_place.odb
 	klayout -zz -rd data_file=$(RDB_BUILD)/congestion/gcells.txt -rd image_file=doc/rdb_congestion.png \
 	    -r scripts/congestion_map.py | tee $(RDB_BUILD)/congestion/summary.txt
 
+# standard-cell area in 10 um tiles of a database, the fullest first (a reading aid, not a check)
+.PHONY: tile-density
+TILE_DB ?= $(RDB_BUILD)/4_cts.odb
+
+tile-density: $(TILE_DB)
+	TILE_DB=$(TILE_DB) $(OPENROAD) scripts/tile_density.tcl 2>&1 | tee $(STAGE_LOGS)/tile_density_$(basename $(notdir $(TILE_DB))).log
+
 # clock insertion and skew at the registers and at the SRAM clock pins
 .PHONY: clock-report clock-report-final clock-report-bad clock-report-late check-utilization check-utilization-bad
 CLOCK_DB ?= $(RDB_BUILD)/4_cts.odb
@@ -178,7 +185,7 @@ check-utilization-bad: $(RDB_BUILD)/2_floorplan.odb
 own-checks: $(RDB_BUILD)/6_final.gds
 	$(MAKE) synth-estimate synth-units check-cells-cases xcheck xcheck-bad scan-flush scan-flush-bad \
 	    check-floorplan check-floorplan-bad check-utilization check-utilization-bad \
-	    clock-report-final clock-report-bad clock-report-late bench-bins32 bench-whole-waves bench-bins64 check-liberty check-liberty-bad pin-table-bad
+	    clock-report-final clock-report-bad clock-report-late bench-bins32 bench-whole-waves bench-bins64 bench-own check-liberty check-liberty-bad pin-table-bad
 
 # clock report on the final database and its extracted wires
 clock-report-final: $(RDB_BUILD)/6_final.gds

@@ -69,19 +69,21 @@ function_lane() {
         -j "$function_threads" --out build/signoff/ci-function
 }
 
-# four-state check on the RTL, the bench built at 32 and at 64 bins with its further seeds, and the directed tests
+# four-state check on the RTL, the bench built at 32 and at 64 bins with its further seeds, and the directed
+# tests of each build after it
 bench_lane() {
     run_step bench xcheck "" make xcheck
     run_step bench xcheck_bad "" make xcheck-bad
     (
         run_step bench bench_bins32 "" make BENCH_THREADS=1 bench-bins32
         run_step bench bench_whole_waves "" make BENCH_THREADS=1 bench-whole-waves
+        run_step bench own_bench_32 "" make BENCH_THREADS=1 bench-own-32
     ) &
     local bins32=$!
     run_step bench bench_bins64 "" make BENCH_THREADS=1 bench-bins64
-    run_step bench own_bench "" make BENCH_THREADS=1 bench-own
-    run_step bench own_bench_misses spill_bandwidth make BENCH_THREADS=1 bench-own-misses
+    run_step bench own_bench_64 "" make BENCH_THREADS=1 bench-own-64
     wait "$bins32" || echo "lane bench (32 bins) ended with status $?" >> "$logs/lanes.txt"
+    run_step bench own_bench_misses spill_bandwidth make BENCH_THREADS=1 bench-own-misses
 }
 
 # synthesis, placement and the checks on the placed database

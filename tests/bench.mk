@@ -40,9 +40,13 @@ own_runs = failed=0; \
 	echo "$(3): $$failed failed"; \
 	test $$failed -eq 0
 
-.PHONY: bench-own bench-own-misses
+.PHONY: bench-own bench-own-32 bench-own-64 bench-own-misses
 bench-own: $(OWN_HOME)/own32/Vrdb_own_tb $(OWN_HOME)/own64/Vrdb_own_tb
 	$(call own_runs,$(^D),$(OWN_TESTS),bench-own)
+
+# one build alone, so that CI can run the two beside each other
+bench-own-32 bench-own-64: bench-own-%: $(OWN_HOME)/own%/Vrdb_own_tb
+	$(call own_runs,$(^D),$(OWN_TESTS),bench-own-$*)
 
 bench-own-misses: $(OWN_HOME)/own32/Vrdb_own_tb $(OWN_HOME)/own64/Vrdb_own_tb
 	$(call own_runs,$(^D),$(OWN_MISSES),bench-own-misses)
