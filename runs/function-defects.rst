@@ -121,6 +121,24 @@ bench never loads a refill in or after a fabric reset's cycle. ``refill_at_fabri
 with that fault made by hand (21 of 96 FLUSHes unanswered, run on commit 4c3e546), but the sign-off
 mutant check runs the locked bench alone.
 
+The three further draws ran after the mends on commit 2aacf52, whose RTL equals a2c17eb's
+(``signoff run signoff/rdb.toml --only mutants -j 3 --seed N``, each with its own ``--out``, beside
+the layout run). The figures before the mends are those of the frozen RTL, c21294e (run record RTL
+recovery at 32 bins):
+
+=======  ====================  ====================  ==================  ========
+Draw     Frozen RTL            Mended RTL            Verdict, mended     Time (s)
+=======  ====================  ====================  ==================  ========
+default  29 of 30, 18 of 20    29 of 30, 18 of 20    pass                not kept
+seed 1   29 of 30, 18 of 20    28 of 30, 19 of 20    pass                1,008
+seed 2   23 of 30, 16 of 20    22 of 30, 16 of 20    fail (85% bar)      1,120
+seed 3   27 of 30, 17 of 20    27 of 30, 17 of 20    pass                1,017
+=======  ====================  ====================  ==================  ========
+
+The draws are made on each netlist, so the same seed draws other faults once the RTL has changed,
+and a count that moves by one is not a measure of the mends. The survivors of the mended RTL's
+draws, with the own tests that catch them, are listed in section "Survivors and the own bench".
+
 The binner, fabric-reset and command mends were each also run on their own branches with the locked
 bench, ``make bench-bins32``, ``make bench-bins64``, ``make bench-whole-waves`` and ``make xcheck``,
 all passing. On the merged RTL these run in CI.

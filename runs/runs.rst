@@ -60,6 +60,9 @@ Clock trees, BUFx4 subtrees       3fa4f6f   clock tree      +0.5 / +392.6 ps  0 
 Global route, BUFx4 subtrees      3fa4f6f   global route    +23.8 / +384 ps   0             +4.9    0         n/a     78,004
 Detailed route, BUFx4 subtrees    3fa4f6f   route, pass 2   not timed         not timed     n/a     0         8,329   not read
 Synthesis, mended RTL             a2c17eb   synthesis       not run           not run       n/a     n/a       n/a     63,043
+Placement, mended RTL             2aacf52   placement       +4.5 / +407.1 ps  0             n/a     n/a       n/a     64,872
+Clock trees, mended RTL           2aacf52   clock tree      -26.6 / +394 ps   not read      -4.6    n/a       n/a     80,316
+Global route, mended RTL          2aacf52   global route    -10.5 / +391 ps   not read      +4.6    0         n/a     not read
 ================================  ========  ==============  ================  ============  ======  ========  ======  ===========
 
 The first placement used a netlist of the working tree between 7b8967f and dd4a3b0. Synthesis
@@ -102,11 +105,12 @@ clone (run record Physical pass of release 1.1), and the row without dummy loads
 stage run again on its placed database with ``-dont_use_dummy_load``. The detailed route row is the second route from
 that run's global-route database, stopped in its ninth pass. The rows with BUFx4 subtrees are one clean-clone build of the flow of
 commit 3fa4f6f on the same RTL (run record Physical pass of release 1.1, section "Run with the
-changed clock tree stage"), its route stopped in the third pass.
+changed clock tree stage"), its route stopped in the third pass. The mended-RTL rows are one
+clean-clone build of commit 2aacf52 from an empty folder (run record Layout of the mended 1.1 RTL).
 
 Records: synth-first.rst, bins-parameter.rst, placement-first.rst, placement-pipelined.rst,
 global-route-first.rst, bank-write-stalls.rst, clock-tree-first.rst, routed-first.rst,
 signoff-first-full.rst, deadlock-32-bins.rst, clock-tree-split.rst, rc-correlation.rst,
 detail-route-passes.rst, eco-route.rst, whole-waves.rst, pass-frozen-rtl.rst, signoff-32-bins.rst,
 slew-margin.rst, release-1.0.rst, make-signoff-empty.rst, recovery-plan.rst, rtl-recovery.rst,
-bench-survivors.rst, physical-1.1.rst, function-defects.rst.
+bench-survivors.rst, physical-1.1.rst, function-defects.rst, layout-mended.rst.

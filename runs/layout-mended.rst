@@ -1,0 +1,75 @@
+Layout of the mended 1.1 RTL
+============================
+
+The mended RTL (commit a2c17eb, run record Function defects of the 1.1 RTL) was taken from synthesis
+toward sign-off in a clean clone of commit 2aacf52, whose RTL and stage scripts equal those of
+commit 4ff57ea (the box at 1.4:1, and every BUFx12 below a clock gate made a BUFx4 after the tree is
+built), with a build folder that was empty when it started. ``make THREADS=12 global-route`` built
+the stages to global route, and ``make THREADS=12 route`` then started the detailed route from its
+database. The same session ran three mutant draws (three threads) and directed-bench builds (one or
+two threads) beside it, so the stage times are not the run-time figure.
+
+Stages
+------
+
+The times are those of the stage logs in the clone's build folder.
+
+=====================================  ==========  ==================================================
+Stage                                  Time        Figures
+=====================================  ==========  ==================================================
+Libraries and synthesis                5 min       63,043 cells, 15,390.8 um2
+Floorplan                              1 min       236.250 x 168.750 um, core 31,261.4 um2, 53.2%
+Placement, scan stitching              9 min       64,872 logic instances, setup +4.5 / +407.1 ps
+Clock trees, chains stitched again     45 min      3,876 buffers below gates made BUFx4, 5,831 hold
+                                                   buffers, 80,316 logic instances
+Global route and repair                81 min      no overflow, 36.44% of the resources, setup
+                                                   -10.5 / +390.8 ps, hold +4.6 / +6.5 ps
+=====================================  ==========  ==================================================
+
+Setup is at SS and hold at FF in ``func``, core clock then fabric clock, as the stage scripts
+report them.
+
+Clock trees
+-----------
+
+The tree stage's setup repair began at -219.5 ps on 3,163 endpoints and ended at +0.3 ps. Hold repair
+then inserted 5,831 buffers and left -4.6 ps at bank 1's SRAM write data, with setup at -26.6 ps
+from the spill engine's receive pointer to a bank-queue gate's enable. The shift-mode stage left
+hold at +3.7 ps (core) and +10.0 ps (fab). The scan enable and the test mode, timed in shift mode as
+data inputs, have setup slack of +3,066.5 and +4,575.2 ps and hold slack of +18.0 and +71.9 ps.
+
+``make clock-report`` on the tree database, at SS with placement parasitics:
+
+=====================================  ====================  ====================
+Figure                                 Frozen RTL, BUFx4     Mended RTL
+=====================================  ====================  ====================
+``core_clk`` skew                      69.7 ps               89.9 ps
+``fab_clk`` skew                       23.2 ps               29.9 ps
+Register clock-pin slew at TT          32.5 ps               41.5 ps
+SRAM clock pins against the registers  +21.4 to +43.8 ps     +15.0 to +36.8 ps
+=====================================  ====================  ====================
+
+Every figure is within its target (100 ps, 60 ps, 60 ps). The frozen-RTL column is the trial of
+run record Physical pass of release 1.1.
+
+``make tile-density`` (scripts/tile_density.tcl, standard-cell area in 10 um tiles of the core)
+reads no tile over 80% on the tree database before or after the stage's repair. The fullest tiles
+after the stage are 77.3% at (31, 1) um, beside the banks' south edge, and 77.0% and 75.9% in the
+north arm. In the east arm, where the frozen RTL's late route markers lay, the tiles read 59.6% to
+69.8% (the frozen RTL's worst tile there read 94.0% with the old tree and 85.2% with BUFx4
+subtrees, by a scratch script that summed whole cells by their corner, so the figures compare only
+roughly).
+
+Global route
+------------
+
+No layer overflowed (M2 58.6%, M3 50.4%, M4 43.8% of their resources), with 962,335 um of wire and
+870,898 vias. The setup repair began at -143.2 ps on 3,065 endpoints and took 65 of the stage's
+81 minutes. It ended with 148 endpoints under its 25 ps margin, the worst at -10.5 ps from the spill
+engine's flush select to a binner rotation register, and hold repair then inserted 109 buffers. The
+ECO stage swaps flavours on paths under 10 ps of slack after the route.
+
+Detailed route
+--------------
+
+The route started at 23:07 on twelve threads from the global-route database.
