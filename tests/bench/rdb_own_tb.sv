@@ -490,6 +490,7 @@ module rdb_own_tb;
   `include "spill_reset_cases.svh"
   `include "binner_cases.svh"
   `include "spill_path_cases.svh"
+  `include "ready_list_cases.svh"
 
   task automatic run_test(string name);
     case (name)
@@ -512,6 +513,8 @@ module rdb_own_tb;
       "spill_slot_reuse": test_spill_slot_reuse();
       "flush_after_snapshot_close": test_flush_after_snapshot_close();
       "spill_path_fabric_reset": test_spill_path_fabric_reset();
+      "ready_list_order": test_ready_list_order();
+      "ready_list_flush": test_ready_list_flush();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
