@@ -398,3 +398,194 @@ task automatic test_status_open_free();
     fail($sformatf("%0d hits taken, %0d records launched", hits_taken - taken, records_launched - launched));
   binner_expect_idle("after the reads");
 endtask
+
+// One group takes a first hit and then a hit on each port in every cycle, so that at every bin's end
+// port 0 takes the last entry and port 1 starts the next bin. No slot count is written until every
+// bin is full and the pair at the last bin's end waits for a free bin. The n-th hit taken, in order
+// of edges and port 0 first, is entry n mod E of the group's (n div E)-th bin, so every wave must
+// carry 32 hits in a row.
+task automatic test_pair_at_bin_end();
+  int group = 'hd00;
+  int entries;
+  int total;
+  int pairs_at_end;
+  int position [logic [63:0]];
+  longint taken_at [$];
+  int taken_port [$];
+  int number_at [$];
+  int seen [int];
+  int from;
+  bit answered;
+  entries = 2048 / BINS;
+  total = 2048 + 2 * entries + 1;
+  reset_unconfigured();
+  write_register(ADDR_WATERMARK, 127);
+  from = waves.size();
+  fork
+    begin
+      push_hit(0, group, hit_record(group, 0));
+      taken_at.push_back(taken_cycle[0]);
+      taken_port.push_back(0);
+      number_at.push_back(0);
+      for (int n = 1; n < total; n += 2)
+        fork
+          begin
+            push_hit(0, group, hit_record(group, n));
+            taken_at.push_back(taken_cycle[0]);
+            taken_port.push_back(0);
+            number_at.push_back(n);
+          end
+          begin
+            push_hit(1, group, hit_record(group, n + 1));
+            taken_at.push_back(taken_cycle[1]);
+            taken_port.push_back(1);
+            number_at.push_back(n + 1);
+          end
+        join
+    end
+    begin
+      while (hits_taken < 2049 && cycle < 40000)
+        tick();
+      tick(20);
+      write_register(ADDR_SLOTS, 8);
+    end
+  join
+  send_flush(answered, 2000);
+  if (!answered)
+    fail("FLUSH after the pairs not answered within 2000 cycles");
+  wait_idle(64);
+
+  // order of taking, and the bin ends that a pair met
+  begin
+    int order [$];
+    order = number_at;
+    for (int i = 0; i < order.size(); i++)
+      for (int j = i + 1; j < order.size(); j++) begin
+        int a;
+        int b;
+        a = order[i];
+        b = order[j];
+        if (taken_at[j] < taken_at[i] || (taken_at[j] == taken_at[i] && taken_port[j] < taken_port[i])) begin
+          longint at;
+          int port;
+          order[i] = b;
+          order[j] = a;
+          at = taken_at[i];
+          taken_at[i] = taken_at[j];
+          taken_at[j] = at;
+          port = taken_port[i];
+          taken_port[i] = taken_port[j];
+          taken_port[j] = port;
+        end
+      end
+    foreach (order[i])
+      position[hit_record(group, order[i])] = i;
+    for (int e = entries; e < total; e += entries)
+      if (taken_at[e - 1] == taken_at[e] && taken_port[e - 1] == 0 && taken_port[e] == 1)
+        pairs_at_end++;
+  end
+  $display("FIGURE pairs_at_bin_end %0d", pairs_at_end);
+  if (pairs_at_end < BINS + 1)
+    fail($sformatf("a pair met %0d bin ends, at least %0d expected", pairs_at_end, BINS + 1));
+
+  for (int w = from; w < waves.size(); w++) begin
+    int low;
+    int high;
+    int count;
+    if (waves[w].kind != CLASS_HIT)
+      continue;
+    low = total;
+    high = -1;
+    count = 0;
+    for (int j = 0; j < 32; j++)
+      if (waves[w].lanes[j]) begin
+        int at;
+        if (!position.exists(waves[w].records[j])) begin
+          fail($sformatf("wave %0d lane %0d carries %h, which was never sent", w, j, waves[w].records[j]));
+          continue;
+        end
+        at = position[waves[w].records[j]];
+        if (seen.exists(at))
+          fail($sformatf("hit %0d of the group launched twice", at));
+        seen[at] = 1;
+        low = at < low ? at : low;
+        high = at > high ? at : high;
+        count++;
+      end
+    if (count == 0 || low % 32 != 0 || high - low + 1 != count || (count != 32 && high != total - 1))
+      fail($sformatf("wave %0d carries %0d hits from %0d to %0d of the group in order of taking", w, count, low, high));
+  end
+  if (seen.size() != total)
+    fail($sformatf("%0d of the %0d hits launched", seen.size(), total));
+endtask
+
+// IDLE_AGE is 8, WATERMARK is 127 and no slot count is written. Groups of exactly 32 hits fill the
+// first wave of 31 bins, and a group of one hit takes the remaining bin, first or last in allocation
+// order. At 32 bins each full first wave waits while the second half that its bin is filling holds
+// no entry, so the bin launches nothing at the idle age and stays open, and STATUS counts 31 open
+// bins long after the fifth advance. Each group's 33rd hit then takes entry 32 of its bin, in lane
+// k mod 8 of the second wave's first beat for the k-th allocation. At 64 bins each first wave closes
+// its bin, and the 33rd hit of the j-th group starts a bin at allocation 32 + j, where entry 0 is in
+// lane j mod 8.
+task automatic test_idle_empty_half();
+  for (int pass = 0; pass < 2; pass++) begin
+    int base;
+    int from;
+    int single;
+    int allocations [$];
+    bit answered;
+    logic [63:0] value;
+    string where;
+    base = 'h600 + 'h40 * pass;
+    single = pass == 0 ? 31 : 0;
+    where = $sformatf("idle_empty_half, one-hit group at allocation %0d", single);
+    reset_unconfigured();
+    write_register(ADDR_WATERMARK, 127);
+    write_register(ADDR_IDLE_AGE, 8);
+    from = waves.size();
+    for (int k = 0; k < 32; k++) begin
+      if (k == single)
+        push_hit(0, base + k, hit_record(base + k, 0));
+      else
+        binner_hits(base + k, 0, 32);
+      tick(8);
+    end
+    tick(100);
+    read_register(ADDR_STATUS, value);
+    if (value[6:0] != (BINS == 32 ? 31 : 0))
+      fail($sformatf("%s: STATUS reads %0d open bins, expected %0d", where, value[6:0], BINS == 32 ? 31 : 0));
+
+    for (int k = 0; k < 32; k++)
+      if (k != single)
+        push_hit(0, base + k, hit_record(base + k, 32));
+    tick(20);
+    for (int n = 0; n < 10; n++)
+      write_register(ADDR_SLOTS + 8 * n, 4);
+    send_flush(answered, 4000);
+    if (!answered)
+      fail($sformatf("%s: FLUSH not answered within 4000 cycles", where));
+    wait_idle(64);
+
+    binner_expect_launched(base + single, 1, from, where);
+    for (int k = 0; k < 32; k++)
+      if (k != single)
+        allocations.push_back(k);
+    foreach (allocations[i]) begin
+      int k;
+      int lane;
+      int found;
+      k = allocations[i];
+      binner_expect_launched(base + k, 33, from, where);
+      lane = BINS == 32 ? k % 8 : (k - (k > single ? 1 : 0)) % 8;
+      for (int w = from; w < waves.size(); w++)
+        if (waves[w].kind == CLASS_HIT && waves[w].group == base + k && waves[w].lanes != '1) begin
+          found++;
+          if (waves[w].lanes != 32'(1) << lane || waves[w].records[lane] !== hit_record(base + k, 32))
+            fail($sformatf("%s: the 33rd hit of allocation %0d left in lanes %h, expected lane %0d", where, k,
+                           waves[w].lanes, lane));
+        end
+      if (found != 1)
+        fail($sformatf("%s: %0d partial waves of allocation %0d, one expected", where, found, k));
+    end
+  end
+endtask

@@ -515,6 +515,8 @@ module rdb_own_tb;
       "spill_path_fabric_reset": test_spill_path_fabric_reset();
       "ready_list_order": test_ready_list_order();
       "ready_list_flush": test_ready_list_flush();
+      "pair_at_bin_end": test_pair_at_bin_end();
+      "idle_empty_half": test_idle_empty_half();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
