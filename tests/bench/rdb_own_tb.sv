@@ -491,6 +491,7 @@ module rdb_own_tb;
   `include "binner_cases.svh"
   `include "spill_path_cases.svh"
   `include "ready_list_cases.svh"
+  `include "miss_cases.svh"
 
   task automatic run_test(string name);
     case (name)
@@ -517,6 +518,8 @@ module rdb_own_tb;
       "ready_list_flush": test_ready_list_flush();
       "pair_at_bin_end": test_pair_at_bin_end();
       "idle_empty_half": test_idle_empty_half();
+      "miss_flush_waves": test_miss_flush_waves();
+      "miss_rate": test_miss_rate();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
