@@ -492,6 +492,7 @@ module rdb_own_tb;
   `include "spill_path_cases.svh"
   `include "ready_list_cases.svh"
   `include "miss_cases.svh"
+  `include "directory_cases.svh"
 
   task automatic run_test(string name);
     case (name)
@@ -520,6 +521,9 @@ module rdb_own_tb;
       "idle_empty_half": test_idle_empty_half();
       "miss_flush_waves": test_miss_flush_waves();
       "miss_rate": test_miss_rate();
+      "slots_in_use": test_slots_in_use();
+      "empty_victim": test_empty_victim();
+      "victim_write_behind": test_victim_write_behind();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
