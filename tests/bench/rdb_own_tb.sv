@@ -524,6 +524,7 @@ module rdb_own_tb;
       "slots_in_use": test_slots_in_use();
       "empty_victim": test_empty_victim();
       "victim_write_behind": test_victim_write_behind();
+      "fill_lost_every_bin": test_fill_lost_every_bin();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask

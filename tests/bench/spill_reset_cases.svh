@@ -423,3 +423,67 @@ task automatic test_victim_beside_fill_at_fabric_reset();
   spill_reset_figures("victim_beside_fill_at_fabric_reset", tries);
   spill_reset_aim("victim_beside_fill_at_fabric_reset", "record_beside_fill", spill_reset_at_record_fill);
 endtask
+
+// Eight refills wait for their fills in eight given bins when the fabric reset comes, and each of
+// those bins must stop waiting and launch its own hit. In round r the bins 8r to 8r + 7 take one hit
+// each and every other bin a full wave, which waits because no slot count is written. Eight new
+// groups then find no free bin, so the eight bins' groups are spilled one by one and the new groups
+// take the bins. A hit of each spilled group starves its refill in the same way, which spills the new
+// groups and leaves the refills in the eight bins, waiting on a slow memory.
+task automatic test_fill_lost_every_bin();
+  for (int round = 0; round < BINS / 8; round++) begin
+    int errors;
+    int base;
+    int targets [$];
+    int words;
+    int reads;
+    errors = error_count;
+    base = 'h300 + 'h100 * (round % 4);
+    spill_reset_watch = 0;
+    reset_unconfigured();
+    write_register(ADDR_SPILL_BASE, {24'd0, spill_reset_base});
+    write_register(ADDR_WATERMARK, 127);
+    spill_reset_pending.delete();
+    spill_reset_launched.delete();
+    spill_reset_wave_mark = waves.size();
+    spill_reset_watch = 1;
+
+    for (int k = 0; k < BINS; k++) begin
+      if (allocation_bin(k) / 8 == round) begin
+        targets.push_back(base + k);
+        spill_reset_hits(base + k, 0, 1);
+      end else
+        spill_reset_hits(base + k, 0, 32);
+      tick(8);
+    end
+    for (int j = 0; j < 8; j++) begin
+      words = u_memory.writes_accepted;
+      spill_reset_hits(base + BINS + j, 0, 1);
+      spill_reset_wait_writes(words + 8);
+    end
+
+    u_memory.fill_delay_low = 400;
+    u_memory.fill_delay_high = 420;
+    reads = u_memory.reads_accepted;
+    foreach (targets[j]) begin
+      words = u_memory.writes_accepted;
+      spill_reset_hits(targets[j], 1, 1);
+      spill_reset_wait_writes(words + 8);
+    end
+    for (int waited = 0; u_memory.reads_accepted < reads + 8 && waited < 2000; waited++)
+      tick();
+    if (u_memory.reads_accepted != reads + 8)
+      fail($sformatf("fill_lost_every_bin round %0d: %0d fill reads, 8 expected", round, u_memory.reads_accepted - reads));
+
+    spill_reset_drop(0.0);
+    u_memory.fill_delay_low = 20;
+    u_memory.fill_delay_high = 50;
+    tick(20);
+    for (int n = 0; n < 10; n++)
+      write_register(ADDR_SLOTS + 8 * n, 4);
+    tick(60);
+    spill_reset_close("fill_lost_every_bin", round, 0, 127, targets[0], 1, 1);
+    spill_reset_tally(errors);
+  end
+  spill_reset_figures("fill_lost_every_bin", BINS / 8);
+endtask
