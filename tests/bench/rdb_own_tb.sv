@@ -493,6 +493,7 @@ module rdb_own_tb;
   `include "ready_list_cases.svh"
   `include "miss_cases.svh"
   `include "directory_cases.svh"
+  `include "queue_order_cases.svh"
 
   task automatic run_test(string name);
     case (name)
@@ -525,6 +526,8 @@ module rdb_own_tb;
       "empty_victim": test_empty_victim();
       "victim_write_behind": test_victim_write_behind();
       "fill_lost_every_bin": test_fill_lost_every_bin();
+      "order_beside_queue": test_order_beside_queue();
+      "order_beside_fill": test_order_beside_fill();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
