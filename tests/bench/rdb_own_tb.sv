@@ -490,6 +490,10 @@ module rdb_own_tb;
   `include "spill_reset_cases.svh"
   `include "binner_cases.svh"
   `include "spill_path_cases.svh"
+  `include "ready_list_cases.svh"
+  `include "miss_cases.svh"
+  `include "directory_cases.svh"
+  `include "queue_order_cases.svh"
 
   task automatic run_test(string name);
     case (name)
@@ -512,6 +516,18 @@ module rdb_own_tb;
       "spill_slot_reuse": test_spill_slot_reuse();
       "flush_after_snapshot_close": test_flush_after_snapshot_close();
       "spill_path_fabric_reset": test_spill_path_fabric_reset();
+      "ready_list_order": test_ready_list_order();
+      "ready_list_flush": test_ready_list_flush();
+      "pair_at_bin_end": test_pair_at_bin_end();
+      "idle_empty_half": test_idle_empty_half();
+      "miss_flush_waves": test_miss_flush_waves();
+      "miss_rate": test_miss_rate();
+      "slots_in_use": test_slots_in_use();
+      "empty_victim": test_empty_victim();
+      "victim_write_behind": test_victim_write_behind();
+      "fill_lost_every_bin": test_fill_lost_every_bin();
+      "order_beside_queue": test_order_beside_queue();
+      "order_beside_fill": test_order_beside_fill();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
