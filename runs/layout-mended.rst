@@ -72,4 +72,49 @@ ECO stage swaps flavours on paths under 10 ps of slack after the route.
 Detailed route
 --------------
 
-The route started at 23:07 on twelve threads from the global-route database.
+The route started at 23:07 on twelve threads from the global-route database. Its first pass took
+58 min (peak 30.5 GB) and left 37,838 violations, against 36,481 after 48.8 min with the BUFx4
+subtrees on the frozen RTL and 35,931 after 33.2 min with the old tree, on a machine that here also
+ran the directed-bench builds on two threads:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    544      0    515      0     66      0     11      0
+   EOL                  0   1696      0    411      0    290      0     39      0      9      0      2
+   Metal Spacing      243    857      0   3633      0   1294      0    407      0     64      0     11
+   Recheck             24   4522      0   3038      0   1052      0    270      0     47      0      5
+   Short                0   2344    108   1166     32    861     84    333      8    111      2      5
+   eolKeepOut           0  10641      0   1405      0   1421      0    219      0     42      0      6
+
+``make route-markers MARKER_PASS=0`` read 34,104 of the pass's markers against the global-route
+database: M2 51.3%, M3 26.9%, M4 12.7%, end-of-line keep-out 29.3%, recheck 26.3%, 1,642 on clock
+nets and 398 within 2 um of a macro. The tile with the most markers is again in the east arm, at
+(210, 70) um, with 1,014 markers among 1,581 pins at 72.4% cell area, and its neighbours at (190,
+70) and (180, 70) hold 462 and 407. On the frozen RTL's old tree the worst tile held 1,208 markers
+at 94.4%. Tiles of 1,200 to 1,500 pins hold 143.8 markers on average (114.2 on the frozen RTL).
+
+Open
+----
+
+The detailed route is what keeps one build of the block over the time of one working session: the
+stages to global route took 2 h 20 min here, the first pass of the route an hour, and the frozen
+RTL's route needed more than 4 h 27 min. The build was stopped in the route, so the ECO stage, the
+final database, the views, power, the sign-off run and the release run did not run on the mended
+RTL. The figures of the record check (``runs/signoff.csv``) and the committed views stay those of
+release 1.0.
+
+Three changes could shorten the route, and none has been tried:
+
+* The box at the specification's notch fractions. With the notch kept at the traversal unit's
+  98.118 x 78.840 um, a box of 1.4:1 whose notch is 40% x 45% of it is release 1.0's 245.322 x
+  175.230 um, which holds the mended RTL at 48.4% utilization against the specification's starting
+  53%. It would also close ``outline_notch``, at the cost of the smaller outline.
+* The standard-cell grid's M5 and M6 straps stand 5.4 um apart. Each M2 rail is joined to every M5
+  strap of its net by a via stack through M3 and M4, 16,868 stacks in all (one for every 1.9 um2 of
+  core), which take M3 and M4 tracks where the pins are densest. The drop of release 1.0 was 1.46%
+  of the 3% limit, so a wider pitch has room, but it must be judged by the drop run.
+* Padding the cells of the east arm's fullest tiles, where the late markers of the frozen RTL lay
+  and where the worst tile of this build's first pass lies.
+
+Each would be judged by its global route and the router's first pass against the figures here.

@@ -48,7 +48,9 @@ around the same traversal-unit notch. Its RTL was frozen at merge commit c21294e
 specification's section "RTL freeze"). Directed tests then found function defects in that RTL, and
 their mends (runs/function-defects.rst) change the binner, the spill engine, the fabric bridge, the
 bank scheduler and the command unit, so the 1.1 layout starts again from their
-synthesis. No layout of the mended RTL has run.
+synthesis. One build of the mended RTL from an empty folder reached the detailed route, which was
+stopped before its end (runs/layout-mended.rst), so no routed, final or signed-off database of it
+exists.
 
 | Figure | 1.0 | 1.1 so far | Run |
 |---|---|---|---|
@@ -57,17 +59,18 @@ synthesis. No layout of the mended RTL has run.
 | Cell area | 16,998.1 um2 | 15,390.8 um2 (15,325.1 before the mends) | the same |
 | Outline box | 245.322 x 175.230 um, 42,987.8 um2, ratio 1.4000 | 236.250 x 168.750 um, 39,867.2 um2, ratio 1.4000, 53.2% utilization | `make floorplan` on the mended RTL |
 | Notch | 98.118 x 78.840 um, 40.00% x 44.99% of the box | 98.118 x 78.840 um, 41.53% x 46.72% of the box (target 40% x 45%, open), 160 traversal pins on 1.0's offsets | `make check-floorplan` |
-| Placed instances | 87,301 | 64,466 | placement of the frozen RTL |
-| Setup at placement, core / fab | +2.9 / +376.0 ps | +4.4 / +405.6 ps | the same |
-| Setup / hold at FF after the clock trees (core) | +0.5 / +0.9 ps | +0.5 / -1.8 ps | clock tree stage of commit 3fa4f6f on the frozen RTL (runs/physical-1.1.rst) |
-| Cell area in the spill directory's worst 10 um tile | 72% | 50.7% placed, 85.2% after the clock trees (94.0% before the tree's subtree buffers were made BUFx4) | the same |
-| Setup / hold at FF on global-route parasitics (core) | +24.2 / -1.1 ps | +23.8 / +4.9 ps, no overflow | global route of the same run |
-| Router's violations after its first and second passes | 31,488, 5,010 | 36,481, 8,329 | detailed route of the same run, stopped in its third pass |
-| Detailed route | 0 after six passes, 2 h 32 min to 2 h 50 min | not completed: with the old tree 29 left after eight passes at 4 h 27 min | runs/physical-1.1.rst |
+| Placed instances | 87,301 | 64,872 | placement of the mended RTL in a clean clone of commit 2aacf52 (runs/layout-mended.rst) |
+| Setup at placement, core / fab | +2.9 / +376.0 ps | +4.5 / +407.1 ps | the same |
+| Setup / hold at FF after the clock trees (core) | +0.5 / +0.9 ps | -26.6 / -4.6 ps after 5,831 hold buffers, repaired at global route | clock tree stage of the same build |
+| Clock skew at SS, core / fab | 46.9 / 21.9 ps | 89.9 / 29.9 ps (targets 100 and 60 ps) | `make clock-report` on the same build's tree |
+| Cell area in the fullest 10 um tile after the clock trees | 72% in the spill directory's worst tile | 77.3% at the banks' south edge, none over 80%, the east arm's at most 69.8% (frozen RTL: 94.0% with the old tree, 85.2% with BUFx4 subtrees, read by a scratch script) | `make tile-density` on the same build |
+| Setup / hold at FF on global-route parasitics (core) | +24.2 / -1.1 ps | -10.5 / +4.6 ps, no overflow, 148 endpoints left under the repair's 25 ps margin | global route of the same build |
+| Router's violations after its first pass | 31,488 | 37,838 (frozen RTL: 35,931 with the old tree, 36,481 with BUFx4 subtrees) | detailed route of the same build |
+| Detailed route | 0 after six passes, 2 h 32 min to 2 h 50 min | not completed on the mended RTL; on the frozen RTL with the old tree 29 left after eight passes at 4 h 27 min | runs/layout-mended.rst, runs/physical-1.1.rst |
 | Hits, waves per 1,000 cycles, latency | 2,000.0, 63.2, 8 | 2,000.0, 63.2, 8 | locked bench |
 | Coverage, lines and branches | 99.74%, 98.94% | 99.76%, 98.63% | `signoff run --only coverage` on the mended RTL of commit a2c17eb |
 | Mutants, default draw, all and control | 30 of 30, 20 of 20 | 29 of 30, 18 of 20 | `signoff run --only mutants` on the mended RTL of commit a2c17eb |
-| Mutants, seeds 1, 2, 3, all | 27, 21, 23 of 30 | 29, 23, 27 of 30 before the mends, not run after | `--seed N` at commit 579fd73 |
+| Mutants, seeds 1, 2, 3, all and control | 27, 21, 23 of 30; 16, 16, 15 of 20 | 28, 22, 27 of 30; 19, 16, 17 of 20 (29, 23, 27 and 18, 16, 17 before the mends) | `signoff run --only mutants --seed N` at commit 2aacf52 (runs/function-defects.rst) |
 | Spill image on the port, fill beats | not measured | 12 fabric edges each, target 8 (18 to 19 and 12 before the mends) | `make bench-own-misses`, tests spill_path_words and spill_path_beats |
 | SRAM clock power, estimate | 21.5 mW | 8.0 mW on 1.0's enables | `make power-split` on 1.0's power run |
 
@@ -97,10 +100,12 @@ Reached:
   skew 69.7 ps in the trial (runs/physical-1.1.rst).
 
 Open for 1.1:
-- No layout of the mended RTL has run, so the figures of the route, the ECO stage, the final
-  database, power, the sign-off run with `--record`, the views and the release run are open. The
-  build of the frozen RTL with the changed clock tree stage was stopped in its route's third pass
-  (runs/physical-1.1.rst).
+- The layout of the mended RTL has no routed database: one build from an empty folder reached the
+  detailed route, whose first pass left 37,838 violations after 58 minutes, and it was stopped in
+  a later pass because it could not end in the time left (runs/layout-mended.rst). The figures of
+  the route, the ECO stage, the final database, power, the sign-off run with `--record`, the views
+  and the release run are open, and the shift-mode timing of `scan_en` and `test_mode` has been
+  read only by the flow's own reports up to global route.
 - The spill and fill bandwidth of the design specification (section "Spill and fill bandwidth"): a
   spill image and a fill's eight beats each take 12 fabric edges, 18 ns, against 8 (`spill_bandwidth`
   in signoff/pending, `make bench-own-misses`). The request and fill FIFOs hold four words, the size
@@ -116,8 +121,8 @@ Open for 1.1:
   never reaches. The project's test refill_at_fabric_reset fails with that fault made by hand (21 of
   96 FLUSHes unanswered, on the fabric-reset mend's commit 4c3e546), but the sign-off mutant check
   runs the locked bench alone.
-- Seed 2 failed the 85% bar (23 of 30) before the mends, as it does on the 1.0 RTL (21 of 30); the
-  seeds were not run after the mends.
+- Seed 2 fails the 85% bar after the mends (22 of 30, 23 before them), as it does on the 1.0 RTL
+  (21 of 30). Seeds 1 and 3 pass (28 and 27 of 30).
 - Power on the workload has not been measured on 1.1, so the logic-power target is not judged.
 - Run time: the stages to global route took 77 minutes on a free machine (1.0: 92), and the route
   of the old tree more than 4 h 27 min. Whether the changed tree shortens the route's late passes
@@ -248,7 +253,10 @@ Open (signoff/pending holds two of the project's own keys, `outline_notch` and `
 under "Release 1.1 in progress"; no sign-off check is open):
 - The ECO stage's route of new cells (`ECO_INSERT=1` or `slew`) does not end clean at this size: the
   router reworks nets that no edit touched (runs/eco-route.rst). The signed-off database needed none,
-  since its ECO stage swapped threshold flavours alone.
+  since its ECO stage swapped threshold flavours alone. Both modes stay in flow/eco.tcl outside the
+  default build and CI: the slew split ran at commit b5350d8 on the routed 32-bin database of commit
+  8d99a5b's flow, and the buffer mode's route, put behind `ECO_INSERT=1` at commit 07c9fb8, last ran
+  before that commit (the ECO rows of runs/runs.rst).
 - Builds from the same inputs do not give byte-identical OpenROAD databases. The global-route
   databases of three builds differ in length by up to 40 bytes, and the routed, ECO and final
   databases of the empty-folder build differ from the signed-off ones in 369 bytes where lists of
