@@ -13,9 +13,10 @@ started=$EPOCHSECONDS
 
 # thread shares of the lanes
 # The function lane's sign-off run is the longest step, so it takes half of THREADS. The bench lane
-# builds at both ends of the bin range side by side on two, and the physical lane takes the rest.
+# builds the locked bench and the directed bench at both ends of the bin range, four builds side by
+# side on one thread each, and the physical lane takes the rest.
 function_threads=$((threads / 2))
-bench_threads=2
+bench_threads=4
 physical_threads=$((threads - function_threads - bench_threads))
 if [ "$function_threads" -lt 1 ]; then
     function_threads=1
@@ -69,20 +70,26 @@ function_lane() {
         -j "$function_threads" --out build/signoff/ci-function
 }
 
-# four-state check on the RTL, the bench built at 32 and at 64 bins with its further seeds, and the directed
-# tests of each build after it
+# four-state check on the RTL, then the bench built at 32 and at 64 bins with its further seeds, and
+# the directed tests at both sizes, each build beside the others
 bench_lane() {
     run_step bench xcheck "" make xcheck
     run_step bench xcheck_bad "" make xcheck-bad
+    local builds=()
     (
         run_step bench bench_bins32 "" make BENCH_THREADS=1 bench-bins32
         run_step bench bench_whole_waves "" make BENCH_THREADS=1 bench-whole-waves
-        run_step bench own_bench_32 "" make BENCH_THREADS=1 bench-own-32
     ) &
-    local bins32=$!
-    run_step bench bench_bins64 "" make BENCH_THREADS=1 bench-bins64
-    run_step bench own_bench_64 "" make BENCH_THREADS=1 bench-own-64
-    wait "$bins32" || echo "lane bench (32 bins) ended with status $?" >> "$logs/lanes.txt"
+    builds+=($!)
+    run_step bench bench_bins64 "" make BENCH_THREADS=1 bench-bins64 &
+    builds+=($!)
+    run_step bench own_bench_32 "" make BENCH_THREADS=1 bench-own-32 &
+    builds+=($!)
+    run_step bench own_bench_64 "" make BENCH_THREADS=1 bench-own-64 &
+    builds+=($!)
+    for build in "${builds[@]}"; do
+        wait "$build" || echo "lane bench (build $build) ended with status $?" >> "$logs/lanes.txt"
+    done
     run_step bench own_bench_misses spill_bandwidth make BENCH_THREADS=1 bench-own-misses
 }
 
