@@ -137,7 +137,8 @@ seed 3   27 of 30, 17 of 20    27 of 30, 17 of 20    pass                1,017
 
 The draws are made on each netlist, so the same seed draws other faults once the RTL has changed,
 and a count that moves by one is not a measure of the mends. The survivors of the mended RTL's
-draws, with the own tests that catch them, are listed in section "Survivors and the own bench".
+draws, with the own tests that catch them, are in run record Directed tests for the survivors of
+the mended RTL.
 
 The binner, fabric-reset and command mends were each also run on their own branches with the locked
 bench, ``make bench-bins32``, ``make bench-bins64``, ``make bench-whole-waves`` and ``make xcheck``,
@@ -146,8 +147,8 @@ all passing. On the merged RTL these run in CI.
 Open
 ----
 
-* No layout of the mended RTL has run. Every change here goes into one new layout, then the sign-off
-  run and the release run.
+* The layout of the mended RTL has not reached a routed database (run record Layout of the mended
+  1.1 RTL). Every change here goes into that layout, then the sign-off run and the release run.
 * The spill and fill bandwidth of the design specification (8 fabric edges each) is not met with
   four-word FIFOs, and eight-word FIFOs do not fit the scan chains (``spill_bandwidth`` in
   signoff/pending).

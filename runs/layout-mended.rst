@@ -94,6 +94,10 @@ nets and 398 within 2 um of a macro. The tile with the most markers is again in 
 70) and (180, 70) hold 462 and 407. On the frozen RTL's old tree the worst tile held 1,208 markers
 at 94.4%. Tiles of 1,200 to 1,500 pins hold 143.8 markers on average (114.2 on the frozen RTL).
 
+The second pass had reached half the die with 29,091 violations after 46.5 minutes when the route
+was stopped at 00:57, because it could not end in the time left and the machine was needed for the
+test command's rehearsal. No routed database was written.
+
 Open
 ----
 
@@ -118,3 +122,22 @@ Three changes could shorten the route, and none has been tried:
   and where the worst tile of this build's first pass lies.
 
 Each would be judged by its global route and the router's first pass against the figures here.
+
+The first was taken to placement in a scratch clone of commit 8ac253c, whose floorplan script was
+changed to put the notch's inner corner at release 1.0's (147.204, 96.390) um, from the same
+synthesis, on four threads:
+
+=====================================  ====================  ====================
+Figure                                 Flow's box            Release 1.0's box
+=====================================  ====================  ====================
+Box                                    236.250 x 168.750 um  245.322 x 175.230 um
+Notch share of the box                 41.53% x 46.72%       40.00% x 44.99%
+Core, utilization                      31,261.4 um2, 53.2%   34,348.4 um2, 48.4%
+Logic instances after placement        64,872                64,483
+Setup after placement, core / fab      +4.5 / +407.1 ps      +11.0 / +394.2 ps
+Fullest 10 um tile after placement     62.4%                 60.6%
+=====================================  ====================  ====================
+
+The placer holds its target density of 0.62 in both, so the larger core spreads the cells but
+lowers the fullest tile by less than two points. Its clock tree stage was started and had not been
+read when this record was written.

@@ -113,4 +113,5 @@ global-route-first.rst, bank-write-stalls.rst, clock-tree-first.rst, routed-firs
 signoff-first-full.rst, deadlock-32-bins.rst, clock-tree-split.rst, rc-correlation.rst,
 detail-route-passes.rst, eco-route.rst, whole-waves.rst, pass-frozen-rtl.rst, signoff-32-bins.rst,
 slew-margin.rst, release-1.0.rst, make-signoff-empty.rst, recovery-plan.rst, rtl-recovery.rst,
-bench-survivors.rst, physical-1.1.rst, function-defects.rst, layout-mended.rst.
+bench-survivors.rst, physical-1.1.rst, function-defects.rst, layout-mended.rst,
+own-bench-survivors.rst.

@@ -86,6 +86,9 @@ Reached:
   STATUS counting a bin twice, a refill or a victim record that meets a fabric reset, the command
   stream stopped by a FLUSH or RAYGEN before the slot counts, queue 8's request and stall counts,
   and the spill and fill bandwidth of the design specification.
+- Each mutant that survives the locked bench in the default draw and in seeds 1 to 3 was made by
+  hand and run against the project's own bench, and 12 tests were added for those that no test
+  caught (runs/own-bench-survivors.rst; the open ones are listed below).
 - `scan_en` and `test_mode` are timed in the shift mode as data inputs at 10 ns, setup and hold,
   and the shift-mode Liberty models (`rdb_shift_ss`, `_tt`, `_ff`) carry their arcs.
 - flow/floorplan.tcl holds the box at 1.4:1 around the traversal unit's notch, and the floorplan
@@ -115,18 +118,26 @@ Open for 1.1:
   utilization, so it is 41.53% x 46.72% of the box against the specification's 40% x 45%
   (`outline_notch` in signoff/pending). Release 1.0's box meets both fractions, at 48.4%
   utilization with the mended RTL's cells.
-- Survivors of the default draw with the locked bench on the mended RTL: bank scheduler mutants 5
-  and 94 (the known two, caught by the bench patch of runs/excerpts/tb-survivors.diff) and spill
-  engine mutant 93, the fill table's notice of a refill entered as lost, which the locked bench
-  never reaches. The project's test refill_at_fabric_reset fails with that fault made by hand (21 of
-  96 FLUSHes unanswered, on the fabric-reset mend's commit 4c3e546), but the sign-off mutant check
-  runs the locked bench alone.
+- Mutants that survive the locked bench on the mended RTL: 3 of the default draw and 3, 12 and 6
+  of seeds 1, 2 and 3. The sign-off mutant check runs the locked bench alone, so they stay
+  survivors there. In the project's own bench, 17 of them are caught by a test that fails with the
+  fault made by hand and passes on the RTL, 12 of those by the 12 tests added for them (28 tests in
+  all). Five change nothing that the documents define, and two bank-queue faults of seed 2 (94 and
+  95) are caught in 15 of their 65 places only (runs/own-bench-survivors.rst).
 - Seed 2 fails the 85% bar after the mends (22 of 30, 23 before them), as it does on the 1.0 RTL
   (21 of 30). Seeds 1 and 3 pass (28 and 27 of 30).
+- At 32 bins, a bin whose first wave waits for a slot while its second half holds entries keeps
+  taking hits after the fifth idle advance and closes only once its first wave has been read. The
+  interface specification (section "Command and return streams", paragraph "Idle age") has an open
+  bin with entries in its filling wave launch them at the fifth advance, and does not say what
+  happens while its first wave still waits. The RTL and the documents are unchanged, and no test
+  holds this case (runs/own-bench-survivors.rst, section "Findings").
 - Power on the workload has not been measured on 1.1, so the logic-power target is not judged.
-- Run time: the stages to global route took 77 minutes on a free machine (1.0: 92), and the route
-  of the old tree more than 4 h 27 min. Whether the changed tree shortens the route's late passes
-  is not yet known, so the four-hour target is not met.
+- Run time: the stages to global route of the frozen RTL took 77 minutes on a free machine (1.0:
+  92), and those of the mended RTL 2 h 20 min beside other work, 65 minutes of it in the global
+  route's setup repair. The route's first pass took 58 minutes, and the frozen RTL's route more
+  than 4 h 27 min, so the four-hour target is not met. runs/layout-mended.rst names three untried
+  changes that could shorten the route.
 - The shift-mode models are not compared with the block's own timing (`make check-liberty` reads
   the functional models alone), and shift hold is repaired only at the clock tree stage.
 - The command unit answers a FLUSH taken before any slot count above 0 once the next packet's
@@ -313,13 +324,13 @@ time. Every stage is pinned to its thread count, so a run repeats exactly.
 Test command: `bash scripts/ci.sh`
 
 It runs three lanes side by side: `signoff run --only lock,design,bench,coverage,mutants`; the
-four-state check, the further bench runs at 32 and at 64 bins and the project's directed bench
-(`make bench-own`, then `make bench-own-misses`, reported open while `spill_bandwidth` stands in
-signoff/pending); and synthesis, the flow through global placement with its floorplan and scan
-check, the scan flush, `signoff run --early` on the placed database, and each own check on its bad
-input. `THREADS` defaults to the machine's core count: half of it goes to the function lane, two to
-the bench lane, whose 32-bin and 64-bin builds run side by side, and the rest to the physical lane.
-A clean clone of commit 4ff57ea ran it in 1,993 s with `THREADS=12` and an empty HOME on 15 cores:
-14 steps passed, none failed, and `own_bench_misses` open. The bench lane is the longest (the
-directed bench's step, two builds on one thread and its runs, took 1,279 s), and the whole run is
-over the 20-minute aim.
+four-state check, then the further bench runs at 32 and at 64 bins and the project's directed bench
+at both sizes (`make bench-own-32`, `make bench-own-64`), four builds side by side, and then `make
+bench-own-misses`, reported open while `spill_bandwidth` stands in signoff/pending; and synthesis,
+the flow through global placement with its floorplan and scan check, the scan flush, `signoff run
+--early` on the placed database, and each own check on its bad input. `THREADS` defaults to the
+machine's core count: half of it goes to the function lane, four to the bench lane and the rest to
+the physical lane. A clean clone of commit 032253c ran it in 1,523 s with `THREADS=12` and an empty
+HOME on 15 cores, beside a four-thread clock tree run: 15 steps passed, none failed, and
+`own_bench_misses` open. The function lane is the longest (1,523 s), the directed bench's builds
+took 1,399 and 1,428 s on one thread each, and the whole run is over the 20-minute aim.
