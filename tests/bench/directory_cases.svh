@@ -138,21 +138,21 @@ endtask
 // The victim's last hit is written to a bank whose queue holds writes of younger bins ahead of it,
 // and its image must still carry that hit. After a core reset 18 groups of one hit are flushed away,
 // so that the victim group takes bin 16 at rotation 2. It takes count hits, and its last hit, entry
-// count, falls in bank (count + 2) mod 8. Helper groups, allocated after it, stand each with its next
+// count, falls in bank (count + 2) mod 8. Filler groups, allocated after it, stand each with its next
 // entry in that bank.
 // A group opened at the watermark makes the victim the oldest open bin, and a burst of depth cycles
-// ends offset cycles later with a helper's hit on port 0 and the victim's last hit on port 1. Every
-// earlier cycle of the burst carries two helper hits to the same bank.
+// ends offset cycles later with a filler's hit on port 0 and the victim's last hit on port 1. Every
+// earlier cycle of the burst carries two filler hits to the same bank.
 task automatic victim_behind(int count, int depth, int offset, int base, string where);
   int next_number [int];
-  int helpers;
+  int fillers;
   int schedule [$][2];
   int from;
   int words;
   int bank;
   bit answered;
   int counts [$];
-  helpers = 2 * depth - 1;
+  fillers = 2 * depth - 1;
   bank = (count + 2) % 8;
   core_reset(6);
   write_register(ADDR_SPILL_BASE, {24'd0, spill_reset_base});
@@ -167,13 +167,13 @@ task automatic victim_behind(int count, int depth, int offset, int base, string 
   wait_idle(32);
   from = waves.size();
 
-  // the victim, then the helpers at rotations 3 and up
+  // the victim, then the fillers at rotations 3 and up
   for (int n = 0; n < count; n++)
     push_hit(n % 2, base, hit_record(base, n));
   next_number[base] = count;
   tick(8);
   counts.push_back(count + 4);
-  for (int h = 1; h <= helpers; h++) begin
+  for (int h = 1; h <= fillers; h++) begin
     int rotation;
     int hits;
     rotation = (18 + h) % 8;
@@ -192,9 +192,9 @@ task automatic victim_behind(int count, int depth, int offset, int base, string 
   tick(20);
 
   // the group that crosses the watermark, then the burst
-  write_register(ADDR_WATERMARK, helpers + 2);
+  write_register(ADDR_WATERMARK, fillers + 2);
   words = u_memory.writes_accepted;
-  schedule.push_back('{base + helpers + 1, -1});
+  schedule.push_back('{base + fillers + 1, -1});
   for (int c = 1; c <= offset; c++) begin
     int burst;
     burst = c - (offset - depth + 1);
@@ -203,9 +203,9 @@ task automatic victim_behind(int count, int depth, int offset, int base, string 
     else if (c < offset)
       schedule.push_back('{base + 1 + 2 * burst, base + 2 + 2 * burst});
     else
-      schedule.push_back('{base + helpers, base});
+      schedule.push_back('{base + fillers, base});
   end
-  next_number[base + helpers + 1] = 0;
+  next_number[base + fillers + 1] = 0;
   drive_schedule(schedule, next_number);
   counts.push_back(1);
   wait_spill_words(words + 8);
