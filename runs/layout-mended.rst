@@ -139,5 +139,8 @@ Fullest 10 um tile after placement     62.4%                 60.6%
 =====================================  ====================  ====================
 
 The placer holds its target density of 0.62 in both, so the larger core spreads the cells but
-lowers the fullest tile by less than two points. Its clock tree stage was started and had not been
-read when this record was written.
+lowers the fullest tile by less than two points. On the tree database (before the stage's repair)
+the fullest tile reads 76.1% against 77.0% in the flow's box, and setup starts the repair at
+-221.9 ps on 2,503 endpoints against -219.5 ps on 3,163. The stage was stopped in its setup repair
+at the end of the session, so its repaired figures, its global route and its route were not
+reached.
