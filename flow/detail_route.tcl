@@ -3,8 +3,8 @@ source flow/corners.tcl
 set ::clock_tree_built 1
 read_sdc constraints/rdb.sdc
 
-# The router runs on twelve threads, pinned, since its result depends on the count.
-set_thread_count 12
+# The router runs on fourteen threads, pinned, since its result depends on the count.
+set_thread_count 14
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # The router writes its markers after every pass from the second on (route_drc.rpt-N.rpt). The
