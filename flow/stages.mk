@@ -185,7 +185,7 @@ check-utilization-bad: $(RDB_BUILD)/2_floorplan.odb
 own-checks: $(RDB_BUILD)/6_final.gds
 	$(MAKE) synth-estimate synth-units check-cells-cases xcheck xcheck-bad scan-flush scan-flush-bad \
 	    check-floorplan check-floorplan-bad check-utilization check-utilization-bad \
-	    clock-report-final clock-report-bad clock-report-late bench-bins32 bench-whole-waves bench-bins64 bench-own check-liberty check-liberty-bad pin-table-bad
+	    clock-report-final clock-report-bad clock-report-late bench-bins32 bench-whole-waves bench-bins64 bench-own check-liberty check-liberty-bad check-liberty-shift check-liberty-shift-bad pin-table-bad
 
 # clock report on the final database and its extracted wires
 clock-report-final: $(RDB_BUILD)/6_final.gds

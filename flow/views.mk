@@ -17,7 +17,7 @@ VIEWS_ECO_DB ?= build/rdb/5_3_eco.odb
 VIEWS_CELLS = $(VIEWS_HOME)/cells
 VIEWS_CELL_STAGES = synth cts route eco final
 
-.PHONY: views cell-reports check-liberty check-liberty-bad pin-table pin-table-bad
+.PHONY: views cell-reports check-liberty check-liberty-bad check-liberty-shift check-liberty-shift-bad pin-table pin-table-bad
 views: $(addprefix $(VIEWS_HOME)/,rdb.gds rdb.lef rdb.v rdb.spef) \
        $(foreach mode,$(VIEWS_MODES),$(VIEWS_HOME)/rdb_$(mode).sdc) \
        $(VIEWS_LIBS) $(VIEWS_MIN_LIBS) $(VIEWS_SHIFT_LIBS) $(VIEWS_SHIFT_MIN_LIBS) \
@@ -130,6 +130,37 @@ check-liberty-bad: $(VIEWS_HOME)/rdb_ss.lib $(VIEWS_HOME)/rdb_ss_min.lib $(LIBER
 	tclsh tests/cases/shift_liberty_arc.tcl $(VIEWS_HOME)/rdb_ss.lib $(LIBERTY_BAD)/rdb_ss.lib trv0_valid setup_rising 50
 	! $(call liberty_model,ss,$(LIBERTY_BAD)/rdb_ss.lib,$(VIEWS_HOME)/rdb_ss_min.lib,$(LIBERTY_BAD)/model_ss.log) > /dev/null
 	grep '^FAIL  trv0_valid  setup ' $(LIBERTY_BAD)/model_ss.log
+
+# The shift models against the block's own timing in the shift mode, on the same sample of ports
+# as the functional ones less most data bits, with scan_en and test_mode against each clock.
+LIBERTY_SHIFT = $(LIBERTY_HOME)/shift
+
+$(LIBERTY_SHIFT)/block_%.txt $(LIBERTY_SHIFT)/rdb_wrapper_%.v: $(VIEWS_DB) $(VIEWS_HOME)/rdb.spef scripts/check_liberty.tcl constraints/rdb_views.sdc constraints/rdb_shift.sdc
+	mkdir -p $(LIBERTY_SHIFT)
+	LIBERTY_ROLE=block LIBERTY_MODE=shift VIEW_MODE_SDC=constraints/rdb_shift.sdc LIBERTY_CORNER=$(view_corner_$*) \
+	    VIEW_DB=$(VIEWS_DB) VIEW_SPEF=$(VIEWS_HOME)/rdb.spef \
+	    LIBERTY_FIGURES=$(LIBERTY_SHIFT)/block_$*.txt LIBERTY_WRAPPER=$(LIBERTY_SHIFT)/rdb_wrapper_$*.v \
+	    $(OPENROAD) scripts/check_liberty.tcl > $(LIBERTY_SHIFT)/block_$*.log 2>&1 \
+	    || { tail -20 $(LIBERTY_SHIFT)/block_$*.log; false; }
+
+liberty_shift_model = LIBERTY_ROLE=model LIBERTY_MODE=shift LIBERTY_CORNER=$(view_corner_$(1)) LIBERTY_MODEL=$(2) \
+	    LIBERTY_MIN_MODEL=$(3) LIBERTY_FIGURES=$(LIBERTY_SHIFT)/block_$(1).txt LIBERTY_WRAPPER=$(LIBERTY_SHIFT)/rdb_wrapper_$(1).v \
+	    sta -no_init -no_splash -exit scripts/check_liberty.tcl 2>&1 | tee $(4)
+
+check-liberty-shift: $(VIEWS_SHIFT_LIBS) $(VIEWS_SHIFT_MIN_LIBS) \
+	       $(foreach corner,$(VIEWS_CORNERS),$(LIBERTY_SHIFT)/block_$(corner).txt $(LIBERTY_SHIFT)/rdb_wrapper_$(corner).v)
+	status=0; $(foreach corner,$(VIEWS_CORNERS),$(call liberty_shift_model,$(corner),$(VIEWS_HOME)/rdb_shift_$(corner).lib,$(VIEWS_HOME)/rdb_shift_$(corner)_min.lib,$(LIBERTY_SHIFT)/model_$(corner).log) || status=1;) \
+	exit $$status
+
+# The slow shift model with the setup arcs of scan_en moved 50 ps later must fail on them, which the
+# model as written passes.
+check-liberty-shift-bad: $(VIEWS_HOME)/rdb_shift_ss.lib $(VIEWS_HOME)/rdb_shift_ss_min.lib $(LIBERTY_SHIFT)/block_ss.txt $(LIBERTY_SHIFT)/rdb_wrapper_ss.v tests/cases/shift_liberty_arc.tcl
+	mkdir -p $(LIBERTY_SHIFT)/bad
+	$(call liberty_shift_model,ss,$(VIEWS_HOME)/rdb_shift_ss.lib,$(VIEWS_HOME)/rdb_shift_ss_min.lib,$(LIBERTY_SHIFT)/bad/model_ss_written.log) > /dev/null || true
+	grep '^PASS  scan_en@core_clk  setup ' $(LIBERTY_SHIFT)/bad/model_ss_written.log
+	tclsh tests/cases/shift_liberty_arc.tcl $(VIEWS_HOME)/rdb_shift_ss.lib $(LIBERTY_SHIFT)/bad/rdb_shift_ss.lib scan_en setup_rising 50
+	! $(call liberty_shift_model,ss,$(LIBERTY_SHIFT)/bad/rdb_shift_ss.lib,$(VIEWS_HOME)/rdb_shift_ss_min.lib,$(LIBERTY_SHIFT)/bad/model_ss.log) > /dev/null
+	grep '^FAIL  scan_en@core_clk  setup ' $(LIBERTY_SHIFT)/bad/model_ss.log
 
 # pin map by edge and layer, from the abstract
 # The table fails on a signal pin that is on no edge of the L and on a supply pin off M9.

@@ -4,19 +4,39 @@ set corner $::env(LIBERTY_CORNER)
 set figures $::env(LIBERTY_FIGURES)
 set wrapper $::env(LIBERTY_WRAPPER)
 set tolerance_ps 10.0
-set periods {core_clk 1250 fab_clk 1499}
+# LIBERTY_MODE names the mode of the models: func (the default) or shift.
+set mode func
+if {[info exists ::env(LIBERTY_MODE)] && $::env(LIBERTY_MODE) ne ""} {
+  set mode $::env(LIBERTY_MODE)
+}
 
-# A few bits of every port group on each interface: control bits, and the ends and middle of each bus.
-set sample {
-  trv0_valid trv0_ready trv0_record[0] trv0_record[31] trv0_record[63] trv0_group[0] trv0_group[11] trv0_kind[1]
-  trv1_valid trv1_ready trv1_record[0] trv1_record[31] trv1_record[63] trv1_group[0] trv1_group[11] trv1_kind[1]
-  launch_valid launch_last launch_beat[1] launch_class[1] launch_cu[3] launch_group[0] launch_lanes[7]
-  launch_data[0] launch_data[255] launch_data[511] launch_credit[0] launch_credit[9]
-  raster_valid raster_ready raster_desc[0] raster_desc[127]
-  cmd_valid cmd_ready cmd_last cmd_data[0] cmd_data[63]
-  rsp_valid rsp_ready rsp_last rsp_data[0] rsp_data[63]
-  fab_req_valid fab_req_write fab_req_addr[5] fab_req_addr[39] fab_req_data[0] fab_req_data[255] fab_req_credit
-  fab_fill_valid fab_fill_data[0] fab_fill_data[255] fab_fill_credit
+if {$mode eq "func"} {
+  set periods {core_clk 1250 fab_clk 1499}
+  # A few bits of every port group on each interface: control bits, and the ends and middle of each bus.
+  set sample {
+    trv0_valid trv0_ready trv0_record[0] trv0_record[31] trv0_record[63] trv0_group[0] trv0_group[11] trv0_kind[1]
+    trv1_valid trv1_ready trv1_record[0] trv1_record[31] trv1_record[63] trv1_group[0] trv1_group[11] trv1_kind[1]
+    launch_valid launch_last launch_beat[1] launch_class[1] launch_cu[3] launch_group[0] launch_lanes[7]
+    launch_data[0] launch_data[255] launch_data[511] launch_credit[0] launch_credit[9]
+    raster_valid raster_ready raster_desc[0] raster_desc[127]
+    cmd_valid cmd_ready cmd_last cmd_data[0] cmd_data[63]
+    rsp_valid rsp_ready rsp_last rsp_data[0] rsp_data[63]
+    fab_req_valid fab_req_write fab_req_addr[5] fab_req_addr[39] fab_req_data[0] fab_req_data[255] fab_req_credit
+    fab_fill_valid fab_fill_data[0] fab_fill_data[255] fab_fill_credit
+  }
+} elseif {$mode eq "shift"} {
+  set periods {core_clk 10000 fab_clk 10000}
+  # The scan and test controls, which reach the registers of both clocks and are timed against each
+  # (NAME@CLOCK: that clock launches the input and captures its paths), the first and last chain of
+  # each clock at both ends, and a control bit of each interface.
+  set sample {
+    scan_en@core_clk scan_en@fab_clk test_mode@core_clk test_mode@fab_clk
+    scan_in[0] scan_in[34] scan_in[35] scan_in[39] scan_out[0] scan_out[34] scan_out[35] scan_out[39]
+    trv0_valid launch_valid cmd_valid rsp_valid fab_req_valid fab_fill_valid
+  }
+} else {
+  puts "check_liberty: FAIL, LIBERTY_MODE is '$mode'; it must be func or shift"
+  exit 1
 }
 
 proc fail {message} {
@@ -24,18 +44,30 @@ proc fail {message} {
   exit 1
 }
 
-proc port_clock {name} {
-  return [expr {[string match fab_* $name] ? "fab_clk" : "core_clk"}]
+# the port and clock of a sample entry, and whether the clock was named in it
+# Chains 35 to 39 are the fabric clock's.
+proc port_clock {entry} {
+  if {[regexp {^(.+)@(\w+)$} $entry -> name clock]} {
+    return [list $name $clock 1]
+  }
+  if {[string match fab_* $entry] || [regexp {^scan_(in|out)\[(3[5-9])\]$} $entry]} {
+    return [list $entry fab_clk 0]
+  }
+  return [list $entry core_clk 0]
 }
 
 # Each port is timed alone against its clock at the clock port: an input from a delay of 0, an output
 # into a delay of 0. Inputs give the setup and hold they need at the pin, outputs their latest and
 # earliest clock-to-output. The same figures are read from the block and from its model.
-proc measure {name direction} {
+proc measure {entry direction} {
   global periods
+  lassign [port_clock $entry] name clock named
   set port [get_ports $name]
-  set clock [port_clock $name]
   set period [dict get $periods $clock]
+  set capture {}
+  if {$named} {
+    set capture [list -to [get_clocks $clock]]
+  }
   if {$direction eq "input"} {
     unset_input_delay $port
     set_input_delay 0 -clock [get_clocks $clock] $port
@@ -48,7 +80,7 @@ proc measure {name direction} {
   set found {}
   foreach {kind delay} $kinds {
     if {$direction eq "input"} {
-      set ends [find_timing_paths -from $port -path_delay $delay -sort_by_slack -group_path_count 1]
+      set ends [find_timing_paths -from $port {*}$capture -path_delay $delay -sort_by_slack -group_path_count 1]
     } else {
       set ends [find_timing_paths -to $port -path_delay $delay -sort_by_slack -group_path_count 1]
     }
@@ -101,16 +133,17 @@ if {$role eq "block"} {
   # without them. The figures with the derates are kept beside, to give the top its margin.
   set derated {}
   foreach name $sample {
-    if {[llength [get_ports -quiet $name]] != 1} {
-      fail "the block has no port $name"
+    set port_name [lindex [port_clock $name] 0]
+    if {[llength [get_ports -quiet $port_name]] != 1} {
+      fail "the block has no port $port_name"
     }
-    dict set derated $name [measure $name [get_property [get_ports $name] direction]]
+    dict set derated $name [measure $name [get_property [get_ports $port_name] direction]]
   }
   unset_timing_derate
 
   set channel [open $figures w]
   foreach name $sample {
-    set direction [get_property [get_ports $name] direction]
+    set direction [get_property [get_ports [lindex [port_clock $name] 0]] direction]
     foreach {kind value estimate} [measure $name $direction] {kind_derated value_derated estimate_derated} [dict get $derated $name] {
       if {$value eq "none" || $value_derated eq "none"} {
         close $channel
@@ -146,7 +179,7 @@ if {$role eq "block"} {
   puts $channel "  rdb model ([join [lmap base [dict keys $buses] {string cat . $base ( $base )}] {, }]);"
   puts $channel "endmodule"
   close $channel
-  puts "check_liberty: [llength $sample] ports of the block at $corner in $figures"
+  puts "check_liberty: [llength $sample] port entries of the block in $mode at $corner in $figures"
   exit 0
 }
 
@@ -207,8 +240,8 @@ foreach line $lines {
 if {$count == 0} {
   fail "no figures in $figures"
 }
-puts "check_liberty: $corner, $count figures of [llength [dict keys $measured]] ports, tolerance $tolerance_ps ps, $estimates resting on the SRAM view"
+puts "check_liberty: $mode at $corner, $count figures of [llength [dict keys $measured]] port entries, tolerance $tolerance_ps ps, $estimates resting on the SRAM view"
 if {$misses} {
-  fail "$misses of $count figures outside $tolerance_ps ps at $corner"
+  fail "$misses of $count figures outside $tolerance_ps ps in $mode at $corner"
 }
 puts "check_liberty: PASS"

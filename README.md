@@ -138,8 +138,10 @@ Open for 1.1:
   route's setup repair. The route's first pass took 58 minutes, and the frozen RTL's route more
   than 4 h 27 min, so the four-hour target is not met. runs/layout-mended.rst names three untried
   changes that could shorten the route.
-- The shift-mode models are not compared with the block's own timing (`make check-liberty` reads
-  the functional models alone), and shift hold is repaired only at the clock tree stage.
+- The shift-mode models are compared with the block's own timing by `make check-liberty-shift`
+  (in the own checks, seen to fail with the slow model's `scan_en` setup arcs moved 50 ps on a
+  clock-tree database with estimated wires), which has not yet run on a final database of 1.1.
+  Shift hold is repaired only at the clock tree stage.
 - The command unit answers a FLUSH taken before any slot count above 0 once the next packet's
   response is queued, before its snapshot has launched (interface specification, section "Flush").
   When the FLUSH answer was tried two cycles earlier than the response pipeline gives it, the
@@ -255,8 +257,8 @@ signoff` runs them all on the final database beside the command, after the views
   the SRAM clock pins (scripts/clock_report.tcl, `make clock-report-bad`, `make clock-report-late`);
 - the four-state check after reset (`make xcheck-bad`) and the scan flush through every chain
   (`make scan-flush`, `make scan-flush-bad`);
-- the Liberty models against the block's own timing (`make check-liberty-bad`) and the pin table
-  against the abstract (`make pin-table-bad`).
+- the Liberty models against the block's own timing, functional and shift (`make check-liberty-bad`,
+  `make check-liberty-shift-bad`), and the pin table against the abstract (`make pin-table-bad`).
 
 The block is one flat level, so there is no flat-timing script.
 
@@ -309,7 +311,7 @@ time. Every stage is pinned to its thread count, so a run repeats exactly.
 | `make eco` | the ECO stage on the routed database, whose output fill and the GDS are built from: threshold-flavour swaps for hold; `ECO_INSERT=1` also inserts buffers and routes their nets |
 | `make layout-image` | doc/rdb_layout.png from the final DEF |
 | `make views` | hand-off views in build/views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, cell reports |
-| `make check-liberty`, `make pin-table` | the Liberty models against the block's timing, the pin table from the abstract |
+| `make check-liberty`, `make check-liberty-shift`, `make pin-table` | the functional and the shift Liberty models against the block's timing, the pin table from the abstract |
 | `make signoff` | every stage to GDS, the views, then the own checks beside the whole sign-off run; fails if either does, after both have run; `SIGNOFF_FLAGS=--release` makes the run the release run, `SIGNOFF_FLAGS=--record` renews runs/signoff.csv (the command refuses both at once) |
 | `make congestion-map` | doc/rdb_congestion.png from a global route of the placed design |
 | `make power-split` | the sign-off power run's figures by kind of instance and the SRAMs' by pin (`make power-split-bad` on a bad input) |
