@@ -403,7 +403,9 @@ foreach inst [$block getInsts] {
 }
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
-set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M2 0.6
+set_global_routing_layer_adjustment M3 0.45
+set_global_routing_layer_adjustment M4 0.35
 if {$insert} {
   global_route -start_incremental
 }

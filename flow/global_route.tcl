@@ -7,12 +7,15 @@ set slvt_cells [get_lib_cells */*_ASAP7_75t_SL]
 set_dont_use $slvt_cells
 
 # routing layers
-# M8 and M9 carry the supply alone. Clocks keep off M2 and M3, where the cell pins crowd. M2 also
-# takes every pin's access stub, and 87% of the first detailed pass's violations on the last routed
-# database were there, so it keeps half of its tracks free for them.
+# M8 and M9 carry the supply alone. Clocks keep off M2 and M3, where the cell pins crowd. M2 takes
+# every pin's access stub and M3 most of the vias up from it, and they held 51% and 27% of the
+# detailed router's first-pass violations on the mended RTL while M5 to M7 used 6% to 30% of their
+# resources here, so M2 to M4 keep more tracks free and the longer wires go up.
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
-set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M2 0.6
+set_global_routing_layer_adjustment M3 0.45
+set_global_routing_layer_adjustment M4 0.35
 
 # Capacitance per layer from the extracted wires of the last routed database.
 source flow/layer_rc.tcl
