@@ -98,6 +98,28 @@ The second pass had reached half the die with 29,091 violations after 46.5 minut
 was stopped at 00:57, because it could not end in the time left and the machine was needed for the
 test command's rehearsal. No routed database was written.
 
+The route on fourteen threads
+-----------------------------
+
+The router was then pinned to fourteen threads of the machine's fifteen (commit 2d36aab), and the
+route started again from the same global-route database with no other work on the machine. Its
+passes, by the router's log:
+
+=====  ==========  =======  ==========
+Pass   Violations  Minutes  Peak (GB)
+=====  ==========  =======  ==========
+0      37,838      47.5     31.0
+1      8,417       93.3     34.8
+2      6,636       69       not read
+=====  ==========  =======  ==========
+
+The first pass left the same count as on twelve threads, in 47.5 minutes against 58. The second
+pass took twice the first's time, where the 64-bin route's took 1.35 times it (run record Detailed
+route, pass by pass), and left 8,417 violations against release 1.0's 5,010. The third pass had reached 90% of the die
+with 6,636 left after 69 minutes when the machine was shut down, so no routed database was written
+and the pass's own count was not read. Its three passes had then taken 3 h 30 min, against release 1.0's
+2 h 50 min for the whole route.
+
 Open
 ----
 
