@@ -120,6 +120,91 @@ with 6,636 left after 69 minutes when the machine was shut down, so no routed da
 and the pass's own count was not read. Its three passes had then taken 3 h 30 min, against release 1.0's
 2 h 50 min for the whole route.
 
+Global route with more of M2 to M4 kept free
+--------------------------------------------
+
+M2 and M3 held 78% of the first pass's markers, while the global route used 25% to 30% of the
+resources of M5 and M6 and 6% of M7. Commit 004a2c5 raises the global route's layer adjustments to
+0.6 on M2, 0.45 on M3 and 0.35 on M4, keeping 0.25 on M5 to M7, so that the router's guides leave
+more of the lower tracks free and take the longer wires up. This session rebuilt the mended RTL
+from an empty build folder at that commit: synthesis, placement and the clock trees repeated the
+figures above exactly (63,043 cells, 64,872 placed instances, setup +4.5 ps at placement, -26.6 ps
+and 5,831 hold buffers after the tree).
+
+=====================================  ====================  ====================
+Global route                           Adjustments 0.25      0.6 / 0.45 / 0.35
+=====================================  ====================  ====================
+M2, M3, M4 usage of their resources    58.6%, 50.4%, 43.8%   62.7%, 59.7%, 55.2%
+M5, M6, M7 usage                       not read              38.2%, 40.1%, 15.2%
+Wire                                   962,335 um            1,002,690 um
+Electrical repair                      not read              342 buffers on 171 nets
+Setup before its repair                -143.2 ps, 3,065      -160.1 ps, 3,756
+                                       endpoints             endpoints
+Setup after it, core / fab             -10.5 / +390.8 ps     +21.5 / +383.4 ps
+Endpoints left under its 25 ps margin  148                   2
+Hold buffers, hold after them (core)   109, +4.6 ps          105, +4.4 ps
+Stage time                             81 min                81 min
+=====================================  ====================  ====================
+
+The usage of M2 to M4 is of their reduced resources, so the higher shares say that the lower
+layers carry about as much wire as before while the upper ones take the added 4.2%. Setup started
+its repair 17 ps worse and ended it 32 ps better, with two endpoints under the margin in place of
+148, in the same stage time. The worst path left is from a binner load register to a bin's open
+flag. The detailed route started from this database at 09:49 (section "Route with the
+adjustments").
+
+Route with the adjustments
+--------------------------
+
+The router (fourteen threads, commit 2d36aab's settings) started from the global-route database of
+commit 004a2c5 at 09:49 with no other work on the machine. Its first pass left 30,544 violations in
+45.4 minutes (peak 31.0 GB), against 37,838 in 47.5 minutes from the database with 0.25 on every
+layer and 31,488 on release 1.0:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    419      0    506      0    102      0     28      0
+   EOL                  0   1171      0    166      0    239      0     38      0      9      0      0
+   Metal Spacing      244    563      0   1916      0    871      0    427      0     59      0     11
+   Recheck             16   4404      0   3213      0   1374      0    468      0     94      0     24
+   Short                0   1415     54    453     34    566     95    473     14    185      4      9
+   eolKeepOut           0   8871      0    630      0   1113      0    224      0     42      0      0
+
+M3's spacing markers fell from 3,633 to 1,916 and M2's shorts from 2,344 to 1,415; M5's and M6's
+rose a little, as they now carry more of the wire. ``make route-markers MARKER_PASS=0`` read 29,664
+markers against the global-route database: M2 53.9%, M3 21.2%, M4 13.1%, end-of-line keep-out
+33.7%, recheck 32.3%, 1,425 on clock nets and 394 within 2 um of a macro. The worst tile is still
+the east arm's at (210, 70) um, with 588 markers among 1,583 pins at 72.5% cell area (1,014
+before), and its neighbours at (190, 70) and (180, 70) hold 360 and 336 (462 and 407 before).
+Tiles of 1,200 to 1,500 pins hold 126.5 markers on average (143.8 before).
+
+A lower placement density
+-------------------------
+
+The tree and the hold buffers raise the fullest tiles by about 15 points over placement, so a
+clone of the same commit was placed at a target density of 0.58 in place of 0.62, from the same
+floorplan database, beside the build above:
+
+=====================================  ====================  ====================
+Figure                                 Density 0.62          Density 0.58
+=====================================  ====================  ====================
+Placed instances, setup (core)         64,872, +4.5 ps       65,412, +2.5 ps
+Fullest 10 um tile after placement     62.4%                 60.0%
+Clock tree stage with shift repair     56 min                46 min
+Setup, hold after the tree (core)      -26.6 ps, -4.6 ps     -0.1 ps, +2.7 ps
+Hold buffers                           5,831                 5,959
+Fullest 10 um tile after the tree      77.3%                 82.6% at (71, 161) um
+Core skew, register clock-pin slew     89.9 ps, 41.5 ps      80.8 ps, 37.9 ps
+Global-route wire                      1,002,690 um          1,024,799 um
+Setup before global-route repair       -160.1 ps, 3,756      -292.3 ps, 4,436
+                                       endpoints             endpoints
+=====================================  ====================  ====================
+
+The lower density spread the cells and lengthened the wires, so setup on global-route parasitics
+started 132 ps worse, and its fullest tile after the tree was fuller, on the north edge. The run was
+stopped in the global route's setup repair and the density stays at 0.62.
+
 Open
 ----
 
