@@ -179,6 +179,20 @@ the east arm's at (210, 70) um, with 588 markers among 1,583 pins at 72.5% cell 
 before), and its neighbours at (190, 70) and (180, 70) hold 360 and 336 (462 and 407 before).
 Tiles of 1,200 to 1,500 pins hold 126.5 markers on average (143.8 before).
 
+=====  ==========================  ==========================  ==============
+Pass   Adjustments 0.25            0.6 / 0.45 / 0.35           Release 1.0
+=====  ==========================  ==========================  ==============
+0      37,838 in 47.5 min          30,544 in 45.4 min          31,488
+1      8,417 in 93.3 min           4,666 in 83.6 min           5,010
+=====  ==========================  ==========================  ==============
+
+The second pass left 4,666 violations, 45% fewer than with the old adjustments and fewer than
+release 1.0's, after 2 h 9 min of passes (peak 33.8 GB). Of them 1,584 are M2 end-of-line keep-outs
+and 696 M3 spacing markers. The third pass started at 12:04. The route had to be stopped before
+the end of the working session, so the passes after it, the routed database and the stages after
+the route were not reached in this build; the section "Open" gives the time that a whole build
+from an empty folder now needs.
+
 A lower placement density
 -------------------------
 
@@ -208,14 +222,19 @@ stopped in the global route's setup repair and the density stays at 0.62.
 Open
 ----
 
-The detailed route is what keeps one build of the block over the time of one working session: the
-stages to global route took 2 h 20 min here, the first pass of the route an hour, and the frozen
-RTL's route needed more than 4 h 27 min. The build was stopped in the route, so the ECO stage, the
-final database, the views, power, the sign-off run and the release run did not run on the mended
-RTL. The figures of the record check (``runs/signoff.csv``) and the committed views stay those of
-release 1.0.
+The detailed route is what keeps one build of the block over the time of one working session. The
+build from an empty folder at commit 004a2c5 took 2 h 35 min to the global-route database
+(synthesis and floorplan 7 min, placement 11, clock trees 56, global route 81), beside the density
+trial and the test command's rehearsal until its global route, and the route's first two passes
+2 h 9 min on a machine of its own. Release 1.0's ECO stage, fill, views and sign-off run took about
+an hour after its route. The build was stopped in the route, so the ECO stage, the final database,
+the views, power, the sign-off run and the release run did not run on the mended RTL. The figures
+of the record check (``runs/signoff.csv``) and the committed views stay those of release 1.0.
 
-Three changes could shorten the route, and none has been tried:
+Of the changes named for a shorter route, the raised layer adjustments were taken through the
+route's second pass (above), the box at the specification's notch fractions to the clock tree
+stage (below), and a lower placement density to global route (above). The list of changes as it
+was named before this build, of which the strap pitch and the padding have not been tried:
 
 * The box at the specification's notch fractions. With the notch kept at the traversal unit's
   98.118 x 78.840 um, a box of 1.4:1 whose notch is 40% x 45% of it is release 1.0's 245.322 x
@@ -223,14 +242,15 @@ Three changes could shorten the route, and none has been tried:
   53%. It would also close ``outline_notch``, at the cost of the smaller outline.
 * The standard-cell grid's M5 and M6 straps stand 5.4 um apart. Each M2 rail is joined to every M5
   strap of its net by a via stack through M3 and M4, 16,868 stacks in all (one for every 1.9 um2 of
-  core), which take M3 and M4 tracks where the pins are densest. The drop of release 1.0 was 1.46%
+  core), which take M3 and M4 tracks where the pins are densest. The platform's own grid for these
+  layers uses the same pitch. The drop of release 1.0 was 1.46%
   of the 3% limit, so a wider pitch has room, but it must be judged by the drop run.
 * Padding the cells of the east arm's fullest tiles, where the late markers of the frozen RTL lay
   and where the worst tile of this build's first pass lies.
 
-Each would be judged by its global route and the router's first pass against the figures here.
+Each is judged by its global route and the router's first passes against the figures here.
 
-The first was taken to placement in a scratch clone of commit 8ac253c, whose floorplan script was
+The box was taken to placement in a scratch clone of commit 8ac253c, whose floorplan script was
 changed to put the notch's inner corner at release 1.0's (147.204, 96.390) um, from the same
 synthesis, on four threads:
 

@@ -65,6 +65,7 @@ Clock trees, mended RTL           2aacf52   clock tree      -26.6 / +394 ps   no
 Global route, mended RTL          2aacf52   global route    -10.5 / +391 ps   not read      +4.6    0         n/a     not read
 Detailed route, fourteen threads  2d36aab   route, pass 2   not timed         not timed     n/a     0         8,417   not read
 Global route, layer adjustments   004a2c5   global route    +21.5 / +383 ps   0             +4.4    0         n/a     not read
+Detailed route, adjustments       004a2c5   route, pass 2   not timed         not timed     n/a     0         4,666   not read
 ================================  ========  ==============  ================  ============  ======  ========  ======  ===========
 
 The first placement used a netlist of the working tree between 7b8967f and dd4a3b0. Synthesis
@@ -111,7 +112,9 @@ changed clock tree stage"), its route stopped in the third pass. The mended-RTL 
 clean-clone build of commit 2aacf52 from an empty folder (run record Layout of the mended 1.1 RTL). The fourteen-thread row is the route started again
 from that build's global-route database with the router of commit 2d36aab, cut off in its third pass
 when the machine was shut down; its DRC column gives the violations after the second pass. The
-layer-adjustment row is a clean build of commit 004a2c5 from an empty folder through global route.
+layer-adjustment rows are a clean build of commit 004a2c5 from an empty folder through global route
+and the detailed route from it, stopped in its third pass; the DRC column gives the violations
+after the second.
 
 Records: synth-first.rst, bins-parameter.rst, placement-first.rst, placement-pipelined.rst,
 global-route-first.rst, bank-write-stalls.rst, clock-tree-first.rst, routed-first.rst,

@@ -48,9 +48,9 @@ around the same traversal-unit notch. Its RTL was frozen at merge commit c21294e
 specification's section "RTL freeze"). Directed tests then found function defects in that RTL, and
 their mends (runs/function-defects.rst) change the binner, the spill engine, the fabric bridge, the
 bank scheduler and the command unit, so the 1.1 layout starts again from their
-synthesis. One build of the mended RTL from an empty folder reached the detailed route, which was
-stopped before its end (runs/layout-mended.rst), so no routed, final or signed-off database of it
-exists.
+synthesis. Two builds of the mended RTL from an empty folder reached the detailed route, and each
+route was stopped before its end (runs/layout-mended.rst), so no routed, final or signed-off
+database of it exists.
 
 | Figure | 1.0 | 1.1 so far | Run |
 |---|---|---|---|
@@ -64,9 +64,9 @@ exists.
 | Setup / hold at FF after the clock trees (core) | +0.5 / +0.9 ps | -26.6 / -4.6 ps after 5,831 hold buffers, repaired at global route | clock tree stage of the same build |
 | Clock skew at SS, core / fab | 46.9 / 21.9 ps | 89.9 / 29.9 ps (targets 100 and 60 ps) | `make clock-report` on the same build's tree |
 | Cell area in the fullest 10 um tile after the clock trees | 72% in the spill directory's worst tile | 77.3% at the banks' south edge, none over 80%, the east arm's at most 69.8% (frozen RTL: 94.0% with the old tree, 85.2% with BUFx4 subtrees, read by a scratch script) | `make tile-density` on the same build |
-| Setup / hold at FF on global-route parasitics (core) | +24.2 / -1.1 ps | -10.5 / +4.6 ps, no overflow, 148 endpoints left under the repair's 25 ps margin | global route of the same build |
-| Router's violations after its first pass | 31,488 | 37,838 (frozen RTL: 35,931 with the old tree, 36,481 with BUFx4 subtrees) | detailed route of the same build |
-| Detailed route | 0 after six passes, 2 h 32 min to 2 h 50 min | not completed on the mended RTL; on the frozen RTL with the old tree 29 left after eight passes at 4 h 27 min | runs/layout-mended.rst, runs/physical-1.1.rst |
+| Setup / hold at FF on global-route parasitics (core) | +24.2 / -1.1 ps | +21.5 / +4.4 ps, no overflow, 2 endpoints left under the repair's 25 ps margin (-10.5 / +4.6 ps and 148 endpoints with the old layer adjustments of 0.25) | global route of a clean build of commit 004a2c5, whose synthesis, placement and tree repeat the figures above (runs/layout-mended.rst) |
+| Router's violations after its first and second passes | 31,488, 5,010 | 30,544 in 45 min, 4,666 in 84 min on fourteen threads (37,838 and 8,417 with the old adjustments; frozen RTL: 35,931 with the old tree, 36,481 with BUFx4 subtrees after the first) | detailed route of the same build |
+| Detailed route | 0 after six passes, 2 h 32 min to 2 h 50 min | not completed on the mended RTL: both routes were stopped in their third pass; on the frozen RTL with the old tree 29 left after eight passes at 4 h 27 min | runs/layout-mended.rst, runs/physical-1.1.rst |
 | Hits, waves per 1,000 cycles, latency | 2,000.0, 63.2, 8 | 2,000.0, 63.2, 8 | locked bench |
 | Coverage, lines and branches | 99.74%, 98.94% | 99.76%, 98.63% | `signoff run --only coverage` on the mended RTL of commit a2c17eb |
 | Mutants, default draw, all and control | 30 of 30, 20 of 20 | 29 of 30, 18 of 20 | `signoff run --only mutants` on the mended RTL of commit a2c17eb |
@@ -101,11 +101,17 @@ Reached:
 - flow/cts.tcl makes every BUFx12 below a clock gate a BUFx4 after the tree is built, which takes
   the spill directory's worst tile from 94.0% to 85.2% cell area at the clock tree stage, with core
   skew 69.7 ps in the trial (runs/physical-1.1.rst).
+- flow/global_route.tcl keeps more of M2 to M4 free (layer adjustments 0.6, 0.45 and 0.35, M5 to
+  M7 at 0.25), and the ECO stage's incremental route takes the same. On the mended RTL this took
+  setup after the global route's repair from -10.5 to +21.5 ps and the router's violations after
+  its second pass from 8,417 to 4,666, in 2 h 9 min against 2 h 21 min (runs/layout-mended.rst).
+  The detailed router runs on fourteen threads, pinned.
 
 Open for 1.1:
-- The layout of the mended RTL has no routed database: one build from an empty folder reached the
-  detailed route, whose first pass left 37,838 violations after 58 minutes, and it was stopped in
-  a later pass because it could not end in the time left (runs/layout-mended.rst). The figures of
+- The layout of the mended RTL has no routed database: two builds from an empty folder reached the
+  detailed route, and each route was stopped in its third pass because it could not end, with the
+  stages after it, in the time left. With the layer adjustments of commit 004a2c5 the first two
+  passes left 30,544 and 4,666 violations in 2 h 9 min (runs/layout-mended.rst). The figures of
   the route, the ECO stage, the final database, power, the sign-off run with `--record`, the views
   and the release run are open, and the shift-mode timing of `scan_en` and `test_mode` has been
   read only by the flow's own reports up to global route.
@@ -134,10 +140,11 @@ Open for 1.1:
   holds this case (runs/own-bench-survivors.rst, section "Findings").
 - Power on the workload has not been measured on 1.1, so the logic-power target is not judged.
 - Run time: the stages to global route of the frozen RTL took 77 minutes on a free machine (1.0:
-  92), and those of the mended RTL 2 h 20 min beside other work, 65 minutes of it in the global
-  route's setup repair. The route's first pass took 58 minutes, and the frozen RTL's route more
-  than 4 h 27 min, so the four-hour target is not met. runs/layout-mended.rst names three untried
-  changes that could shorten the route.
+  92), and those of the mended RTL 2 h 35 min at commit 004a2c5 beside other work, 56 minutes of it
+  in the clock tree stage and 81 in the global route. The route's first two passes took 2 h 9 min
+  on fourteen threads, and the frozen RTL's route more than 4 h 27 min, so the four-hour target is
+  not met. A lower placement density lengthened the wires and was dropped at global route; the
+  strap pitch and cell padding named in runs/layout-mended.rst have not been tried.
 - The shift-mode models are compared with the block's own timing by `make check-liberty-shift`
   (in the own checks, seen to fail with the slow model's `scan_en` setup arcs moved 50 ps on a
   clock-tree database with estimated wires), which has not yet run on a final database of 1.1.
