@@ -188,7 +188,12 @@ Pass   Adjustments 0.25            0.6 / 0.45 / 0.35           Release 1.0
 
 The second pass left 4,666 violations, 45% fewer than with the old adjustments and fewer than
 release 1.0's, after 2 h 9 min of passes (peak 33.8 GB). Of them 1,584 are M2 end-of-line keep-outs
-and 696 M3 spacing markers. The third pass started at 12:04. The route had to be stopped before
+and 696 M3 spacing markers. ``make route-markers MARKER_PASS=1`` puts 252 of them (5.4%) in the
+east arm's tile at (210, 70) um and no more than 98 in any other. A scratch script that listed the
+instances whose lower left corner lies in that tile on the global-route database found the spill
+unit's directory there: 67 scan flip-flops, 33 ICGx4 clock gates, 86 BUFx4 and 10 BUFx8 buffers,
+83 of the buffers on the spill unit's clock subtrees. The tile holds more clock buffers than
+flip-flops, and the clock nets keep to M4 and above. The third pass started at 12:04. The route had to be stopped before
 the end of the working session, so the passes after it, the routed database and the stages after
 the route were not reached in this build; the section "Open" gives the time that a whole build
 from an empty folder now needs.

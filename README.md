@@ -144,7 +144,9 @@ Open for 1.1:
   in the clock tree stage and 81 in the global route. The route's first two passes took 2 h 9 min
   on fourteen threads, and the frozen RTL's route more than 4 h 27 min, so the four-hour target is
   not met. A lower placement density lengthened the wires and was dropped at global route; the
-  strap pitch and cell padding named in runs/layout-mended.rst have not been tried.
+  strap pitch and cell padding named in runs/layout-mended.rst have not been tried. After the
+  second pass, 5.4% of the violations lie in one 10 um tile of the spill directory, which holds 33
+  clock gates, 83 clock buffers of their subtrees and 67 flip-flops.
 - The shift-mode models are compared with the block's own timing by `make check-liberty-shift`
   (in the own checks, seen to fail with the slow model's `scan_en` setup arcs moved 50 ps on a
   clock-tree database with estimated wires), which has not yet run on a final database of 1.1.
